@@ -1,0 +1,351 @@
+// Gokyo-CLIC front end
+
+module clic_front #(
+  parameter int LANES = 16
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+
+  input  logic                   fe_reset_core,
+  input  logic                   ul_overflow,
+
+  input  logic                   fifo_valid,
+  input  logic [66:0]            fifo_data,
+  output logic                   fifo_pop,
+
+  input  logic                   ref_valid,
+  input  logic [31:0]            ref_data,
+  output logic                   ref_ready,
+
+  output logic                   st_enabled,
+  output logic                   st_search,
+  output logic                   st_track,
+  output logic                   st_clearing,
+  output logic                   st_timing_lost,
+  output logic                   st_ref_late,
+  output logic                   st_pkt_error,
+  output logic                   st_cfg_lost,
+  output logic [15:0]            st_count,
+
+  output clic_pkg::ul_beat_t     ul_bus,
+  output clic_pkg::ref_word_t    ref_bus,
+  output clic_pkg::raw_beat_t    raw_bus,
+  input  clic_pkg::corr_result_t corr_result,
+
+  output logic                   slice_clear,
+  output logic [3:0]             mu_shift,
+  output clic_pkg::state_e       corr_mode,
+  output logic [5:0]             corr_lead
+);
+
+  import clic_pkg::*;
+
+  // Control
+
+  logic        enabled;
+  logic        enable_ready;
+  logic        enabling;
+  logic        timing_lost;
+  logic        clearing;
+  logic        tag_error;
+  logic        round_tick;
+  logic [2:0]  op_ant_sel;
+  logic [5:0]  op_lead;
+  logic [31:0] op_d_nom;
+  logic [3:0]  op_mu_shift;
+  logic [4:0]  op_trk_shift;
+
+  // Decoder
+  logic        armed;
+  logic        sample_transfer;
+  logic        marker_transfer;
+  logic        open_request;
+  logic        open_check;
+  logic        open_accept;
+  logic [31:0] open_start;
+  logic [12:0] open_count;
+  logic [31:0] word_q;
+  logic        take_stay;
+  logic        take_next;
+  logic        take_open;
+  logic        block_open;
+  logic        cfg_search;
+  logic [2:0]  cfg_ant_sel;
+  logic [5:0]  cfg_lead;
+  logic [31:0] cfg_d_nom;
+  logic [3:0]  cfg_mu_shift;
+  logic [4:0]  cfg_trk_shift;
+  logic [9:0]  cfg_mu_init;
+  logic [2:0]  count_select;
+  logic        clear_flags;
+  logic        clear_counters;
+  logic        packet_error;
+  logic [15:0] discarded_count;
+  logic [15:0] packet_error_count;
+  logic [15:0] block_count;
+
+  // Pacer and tracker
+  logic [31:0]      word_d;
+  logic [9:0]       word_mu;
+  logic             word_fir;
+  logic             window_start;
+  logic [15:0]      next_word;
+  logic             interp_start;
+  logic [4:0][31:0] slot_value;
+  logic [3:0]       mask_even;
+  logic [3:0]       mask_odd;
+  logic             empty_even;
+  logic             empty_odd;
+  logic             parity_even;
+  logic             parity_odd;
+  logic             last_even;
+  logic             last_odd;
+  logic [9:0]       interp_mu;
+  logic [15:0]      interp_word;
+  logic             interp_fir;
+  logic             late_event;
+  logic [15:0]      late_count;
+  logic             tracking;
+  logic             track_start_valid;
+  logic [15:0]      track_start_word;
+  logic [15:0]      skipped_count;
+  logic [15:0]      offset_value;
+  logic [9:0]       phase_value;
+  logic [15:0]      best_lag_value;
+
+  // Ring
+  logic     ring_write;
+  ref_pos_t ring_even;
+  ref_pos_t ring_odd;
+  ref_pos_t aligned_even;
+  ref_pos_t aligned_odd;
+
+  clic_control u_control (
+    .clk               (clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .fe_reset_core     (fe_reset_core),
+    .ul_overflow       (ul_overflow),
+    .tag_error         (tag_error),
+    .enabling          (enabling),
+    .armed             (armed),
+    .tracking          (tracking),
+    .cfg_search        (cfg_search),
+    .cfg_ant_sel       (cfg_ant_sel),
+    .cfg_lead          (cfg_lead),
+    .cfg_d_nom         (cfg_d_nom),
+    .cfg_mu_shift      (cfg_mu_shift),
+    .cfg_trk_shift     (cfg_trk_shift),
+    .count_select      (count_select),
+    .clear_flags       (clear_flags),
+    .packet_error      (packet_error),
+    .late_event        (late_event),
+    .late_count        (late_count),
+    .skipped_count     (skipped_count),
+    .discarded_count   (discarded_count),
+    .packet_error_count(packet_error_count),
+    .block_count       (block_count),
+    .offset_value      (offset_value),
+    .phase_value       (phase_value),
+    .best_lag_value    (best_lag_value),
+    .enabled           (enabled),
+    .enable_ready      (enable_ready),
+    .timing_lost       (timing_lost),
+    .clearing          (clearing),
+    .op_ant_sel        (op_ant_sel),
+    .op_lead           (op_lead),
+    .op_d_nom          (op_d_nom),
+    .op_mu_shift       (op_mu_shift),
+    .op_trk_shift      (op_trk_shift),
+    .corr_mode         (corr_mode),
+    .st_enabled        (st_enabled),
+    .st_search         (st_search),
+    .st_track          (st_track),
+    .st_clearing       (st_clearing),
+    .st_timing_lost    (st_timing_lost),
+    .st_ref_late       (st_ref_late),
+    .st_pkt_error      (st_pkt_error),
+    .st_cfg_lost       (st_cfg_lost),
+    .st_count          (st_count)
+  );
+
+  assign slice_clear = clearing;
+  assign mu_shift = op_mu_shift;
+  assign corr_lead = op_lead;
+
+  clic_issue u_issue (
+    .clk              (clk),
+    .rst              (rst),
+    .fe_reset_core    (fe_reset_core),
+    .ul_overflow      (ul_overflow),
+    .fifo_valid       (fifo_valid),
+    .fifo_data        (fifo_data),
+    .fifo_pop         (fifo_pop),
+    .enable_ready     (enable_ready),
+    .enabled          (enabled),
+    .search_live      (cfg_search),
+    .ant_sel_live     (cfg_ant_sel),
+    .ant_sel_op       (op_ant_sel),
+    .track_start_valid(track_start_valid),
+    .track_start_word (track_start_word),
+    .aligned_even     (aligned_even),
+    .aligned_odd      (aligned_odd),
+    .round_tick       (round_tick),
+    .enabling         (enabling),
+    .tag_error        (tag_error),
+    .ul_bus           (ul_bus),
+    .raw_bus          (raw_bus)
+  );
+
+  clic_decoder u_decoder (
+    .clk               (clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .ref_valid         (ref_valid),
+    .ref_data          (ref_data),
+    .ref_ready         (ref_ready),
+    .clearing          (clearing),
+    .timing_lost       (timing_lost),
+    .enabling          (enabling),
+    .take_stay         (take_stay),
+    .take_next         (take_next),
+    .take_open         (take_open),
+    .block_open        (block_open),
+    .sample_transfer   (sample_transfer),
+    .marker_transfer   (marker_transfer),
+    .open_request      (open_request),
+    .open_check        (open_check),
+    .open_accept       (open_accept),
+    .open_start        (open_start),
+    .open_count        (open_count),
+    .word_q            (word_q),
+    .armed             (armed),
+    .cfg_search        (cfg_search),
+    .cfg_ant_sel       (cfg_ant_sel),
+    .cfg_lead          (cfg_lead),
+    .cfg_d_nom         (cfg_d_nom),
+    .cfg_mu_shift      (cfg_mu_shift),
+    .cfg_trk_shift     (cfg_trk_shift),
+    .cfg_mu_init       (cfg_mu_init),
+    .count_select      (count_select),
+    .clear_flags       (clear_flags),
+    .clear_counters    (clear_counters),
+    .packet_error      (packet_error),
+    .discarded_count   (discarded_count),
+    .packet_error_count(packet_error_count),
+    .block_count       (block_count)
+  );
+
+  clic_pacer u_pacer (
+    .clk             (clk),
+    .rst             (rst),
+    .enabled         (enabled),
+    .enabling        (enabling),
+    .round_tick      (round_tick),
+    .lead_half       (cfg_lead[5:1]),
+    .armed           (armed),
+    .sample_transfer (sample_transfer),
+    .marker_transfer (marker_transfer),
+    .open_request    (open_request),
+    .open_check      (open_check),
+    .open_accept     (open_accept),
+    .open_start      (open_start),
+    .open_count      (open_count),
+    .ref_data        (ref_data),
+    .word_q          (word_q),
+    .take_stay       (take_stay),
+    .take_next       (take_next),
+    .take_open       (take_open),
+    .block_open      (block_open),
+    .word_d          (word_d),
+    .word_mu         (word_mu),
+    .word_fir        (word_fir),
+    .window_start    (window_start),
+    .next_word       (next_word),
+    .interp_start    (interp_start),
+    .slot_value      (slot_value),
+    .mask_even       (mask_even),
+    .mask_odd        (mask_odd),
+    .empty_even      (empty_even),
+    .empty_odd       (empty_odd),
+    .parity_even     (parity_even),
+    .parity_odd      (parity_odd),
+    .last_even       (last_even),
+    .last_odd        (last_odd),
+    .interp_mu       (interp_mu),
+    .interp_word     (interp_word),
+    .interp_fir      (interp_fir),
+    .clear_counters  (clear_counters),
+    .late_event      (late_event),
+    .late_count      (late_count)
+  );
+
+  clic_interp u_interp (
+    .clk         (clk),
+    .rst         (rst),
+    .flush       (!enabled && !enabling),
+    .start       (interp_start),
+    .slot_value  (slot_value),
+    .mask_even   (mask_even),
+    .mask_odd    (mask_odd),
+    .empty_even  (empty_even),
+    .empty_odd   (empty_odd),
+    .parity_even (parity_even),
+    .parity_odd  (parity_odd),
+    .last_even   (last_even),
+    .last_odd    (last_odd),
+    .mu          (interp_mu),
+    .word        (interp_word),
+    .fir         (interp_fir),
+    .release_word(ref_bus),
+    .ring_write  (ring_write),
+    .ring_even   (ring_even),
+    .ring_odd    (ring_odd)
+  );
+
+  clic_ring u_ring (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .enabling    (enabling),
+    .round_tick  (round_tick),
+    .lead_half   (cfg_lead[5:1]),
+    .write       (ring_write),
+    .write_even  (ring_even),
+    .write_odd   (ring_odd),
+    .aligned_even(aligned_even),
+    .aligned_odd (aligned_odd)
+  );
+
+  clic_tracker #(
+    .LANES(LANES)
+  ) u_tracker (
+    .clk              (clk),
+    .rst              (rst),
+    .enabled          (enabled),
+    .enabling         (enabling),
+    .timing_lost      (timing_lost),
+    .search_live      (cfg_search),
+    .d_nom_live       (cfg_d_nom),
+    .mu_init_live     (cfg_mu_init),
+    .d_nom_op         (op_d_nom),
+    .trk_shift_op     (op_trk_shift),
+    .lead_half_op     (op_lead[5:1]),
+    .corr_result      (corr_result),
+    .window_start     (window_start),
+    .next_word        (next_word),
+    .word_d           (word_d),
+    .word_mu          (word_mu),
+    .word_fir         (word_fir),
+    .tracking         (tracking),
+    .track_start_valid(track_start_valid),
+    .track_start_word (track_start_word),
+    .clear_counters   (clear_counters),
+    .skipped_count    (skipped_count),
+    .offset_value     (offset_value),
+    .phase_value      (phase_value),
+    .best_lag_value   (best_lag_value)
+  );
+
+endmodule

@@ -1,0 +1,163 @@
+// Uplink issue unit
+
+module clic_issue (
+  input  logic                clk,
+  input  logic                rst,
+
+  input  logic                fe_reset_core,
+  input  logic                ul_overflow,
+  input  logic                fifo_valid,
+  input  logic [66:0]         fifo_data,
+  output logic                fifo_pop,
+
+  input  logic                enable_ready,
+  input  logic                enabled,
+  input  logic                search_live,
+  input  logic [2:0]          ant_sel_live,
+  input  logic [2:0]          ant_sel_op,
+  input  logic                track_start_valid,
+  input  logic [15:0]         track_start_word,
+  input  clic_pkg::ref_pos_t  aligned_even,
+  input  clic_pkg::ref_pos_t  aligned_odd,
+
+  output logic                round_tick,
+  output logic                enabling,
+  output logic                tag_error,
+  output clic_pkg::ul_beat_t  ul_bus,
+  output clic_pkg::raw_beat_t raw_bus
+);
+
+  import clic_pkg::*;
+
+  typedef enum logic [1:0] {
+    ORDER_DROP,
+    ORDER_WAIT,
+    ORDER_CHECK
+  } order_e;
+
+  order_e      order;
+  logic [2:0]  expected_tag;
+  logic        pop_wait;
+  logic [2:0]  tag;
+  logic        forward;
+  logic        in_order;
+  logic        tick_candidate;
+  logic        active_beat;
+  logic [31:0] round;
+  logic [31:0] round_now;
+  logic        first_round;
+  logic        first_now;
+  logic        track;
+  logic        track_now;
+  logic [2:0]  ant_sel_now;
+
+  // Pop at most every second cycle
+  assign fifo_pop = fifo_valid && !pop_wait && !fe_reset_core;
+  assign tag = fifo_data[66:64];
+
+  // Check the tag order
+  // After a reset beats are dropped until tag 0. After a tag error or an
+  // overflow they pass uncancelled until tag 0.
+  assign forward = fifo_pop && !(order == ORDER_DROP && tag != 3'd0);
+  assign in_order = fifo_pop && (order == ORDER_CHECK ? tag == expected_tag : tag == 3'd0);
+  assign tag_error = fifo_pop && order == ORDER_CHECK && tag != expected_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst || fe_reset_core) begin
+      order <= ORDER_DROP;
+      expected_tag <= '0;
+      pop_wait <= 1'b0;
+    end
+    else begin
+      pop_wait <= fifo_pop;
+      if (in_order) begin
+        order <= ORDER_CHECK;
+        expected_tag <= tag + 3'd1;
+      end
+      else if (tag_error) begin
+        order <= ORDER_WAIT;
+      end
+      if (ul_overflow && order == ORDER_CHECK) begin
+        order <= ORDER_WAIT;
+      end
+    end
+  end
+
+  // Rounds
+  assign tick_candidate = in_order && tag == 3'd0;
+  assign enabling = tick_candidate && enable_ready;
+  assign round_tick = tick_candidate && (enabled || enabling);
+  assign active_beat = in_order && (enabled || enabling);
+
+  always_comb begin
+    round_now = round;
+    if (enabling) begin
+      round_now = '0;
+    end
+    else if (round_tick) begin
+      round_now = round + 32'd1;
+    end
+  end
+
+  assign first_now = enabling || (first_round && !round_tick);
+  assign track_now = (enabling && !search_live) ||
+                     (track && !enabling) ||
+                     (round_tick && track_start_valid && round_now[15:0] == track_start_word);
+  assign ant_sel_now = enabling ? ant_sel_live : ant_sel_op;
+
+  always_ff @(posedge clk) begin
+    if (rst || (!enabled && !enabling)) begin
+      round <= '0;
+      first_round <= 1'b0;
+      track <= 1'b0;
+    end
+    else begin
+      round <= round_now;
+      first_round <= first_now;
+      track <= track_now;
+    end
+  end
+
+  // Uplink bus
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ul_bus <= '0;
+    end
+    else begin
+      ul_bus.valid <= forward;
+      ul_bus.aligned_valid <= round_tick;
+      if (forward) begin
+        ul_bus.ant <= tag;
+        ul_bus.data <= fifo_data[63:0];
+        ul_bus.cancel <= active_beat;
+        ul_bus.first_round <= active_beat && first_now;
+        ul_bus.track <= active_beat && track_now;
+        ul_bus.round <= round_now[15:0];
+      end
+      if (round_tick) begin
+        ul_bus.aligned_even <= aligned_even;
+        ul_bus.aligned_odd <= aligned_odd;
+      end
+    end
+  end
+
+  // Raw copy for the correlator
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      raw_bus <= '0;
+    end
+    else begin
+      raw_bus.aligned_valid <= round_tick;
+      raw_bus.beat_valid <= active_beat && tag == ant_sel_now;
+      if (active_beat) begin
+        raw_bus.round <= round_now[15:0];
+        raw_bus.data <= fifo_data[63:0];
+      end
+      if (round_tick) begin
+        raw_bus.aligned_even <= aligned_even;
+        raw_bus.aligned_odd <= aligned_odd;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,189 @@
+// Gokyo-CLIC slice
+
+module clic_slice
+  import clic_pkg::*;
+#(
+  parameter int ANT = 0
+) (
+  input  logic       clk,
+  input  logic       rst,
+  input  logic       scan_en,
+  input  logic       clear,
+  input  logic [3:0] mu_shift,
+  input  ul_beat_t   ul_in,
+  output ul_beat_t   ul_out,
+  input  ref_word_t  ref_in,
+  output ref_word_t  ref_out
+);
+
+  localparam logic [2:0] TAG = 3'(ANT);
+
+  function automatic logic [15:0] saturated_difference(logic [15:0] minuend, logic [15:0] subtrahend);
+    logic [16:0] difference;
+    difference = {minuend[15], minuend} - {subtrahend[15], subtrahend};
+    if (difference[16] != difference[15]) begin
+      return difference[16] ? 16'h8000 : 16'h7fff;
+    end
+    return difference[15:0];
+  endfunction
+
+  logic                  clearing;
+  logic                  own_beat;
+  logic                  subtract;
+  logic                  own_stage;
+  logic [63:0]           cleaned;
+  logic [63:0]           buffer_word;
+
+  logic                  ul_valid;
+  logic                  ul_aligned_valid;
+  ul_beat_t              ul_stage;
+  logic                  ref_valid;
+  ref_word_t             ref_stage;
+
+  cplx_t [3:0]           taps;
+  logic                  taps_ready;
+  logic                  fir_start;
+  logic                  update_valid;
+  logic [WORD_IDX_W-1:0] update_word;
+  logic                  update_twice;
+  logic [63:0]           first_increment;
+  logic [63:0]           second_increment;
+
+  logic                  sram_ce;
+  logic                  sram_we;
+  logic [7:0]            sram_addr;
+  logic [63:0]           sram_wdata;
+  logic [63:0]           sram_rdata;
+
+  // Register the clear
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clearing <= 1'b0;
+    end
+    else begin
+      clearing <= clear;
+    end
+  end
+
+  // Clean this antenna's beat
+
+  // A beat of round 0 passes unchanged because its buffer word was never
+  // read. During a clear every beat passes unchanged.
+  assign own_beat = ul_in.valid && ul_in.cancel && ul_in.ant == TAG && !clear;
+  assign subtract = own_beat && !ul_in.first_round;
+
+  always_comb begin
+    for (int component = 0; component < 4; component++) begin
+      cleaned[16*component +: 16] = saturated_difference(ul_in.data[16*component +: 16],
+                                                         buffer_word[16*component +: 16]);
+    end
+  end
+
+  // Register both buses
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ul_valid <= 1'b0;
+      ul_aligned_valid <= 1'b0;
+      ref_valid <= 1'b0;
+      own_stage <= 1'b0;
+    end
+    else begin
+      ul_valid <= ul_in.valid;
+      ul_aligned_valid <= ul_in.aligned_valid;
+      ref_valid <= ref_in.valid;
+      own_stage <= own_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ul_stage <= ul_in;
+    if (subtract) begin
+      ul_stage.data <= cleaned;
+    end
+    ref_stage <= ref_in;
+  end
+
+  always_comb begin
+    ul_out = ul_stage;
+    ul_out.valid = ul_valid;
+    ul_out.aligned_valid = ul_aligned_valid;
+    ref_out = ref_stage;
+    ref_out.valid = ref_valid;
+  end
+
+  // Estimate the channel
+
+  clic_slice_lms u_lms (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .clear         (clearing),
+    .mu_shift      (mu_shift),
+    .own_beat      (own_stage),
+    .track         (ul_out.track),
+    .error_negative({ul_out.data[63], ul_out.data[47], ul_out.data[31], ul_out.data[15]}),
+    .aligned_valid (ul_out.valid && ul_out.aligned_valid && !clearing),
+    .aligned_empty ({ul_out.aligned_odd.empty, ul_out.aligned_even.empty}),
+    .aligned_value ({ul_out.aligned_odd.value, ul_out.aligned_even.value}),
+    .fir_start     (fir_start),
+    .taps          (taps),
+    .taps_ready    (taps_ready)
+  );
+
+  // Reconstruct the interferer
+
+  clic_slice_fir u_fir (
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .clear           (clearing),
+    .released_valid  (ref_out.valid),
+    .released_fir_on (ref_out.fir_on),
+    .released_word   (ref_out.word),
+    .released_empty  ({ref_out.odd.empty, ref_out.even.empty}),
+    .released_parity ({ref_out.odd.parity, ref_out.even.parity}),
+    .released_value  ({ref_out.odd.value, ref_out.even.value}),
+    .taps            (taps),
+    .taps_ready      (taps_ready),
+    .start           (fir_start),
+    .update_valid    (update_valid),
+    .update_word     (update_word),
+    .update_twice    (update_twice),
+    .first_increment (first_increment),
+    .second_increment(second_increment)
+  );
+
+  // Schedule the buffer port
+
+  clic_slice_port u_port (
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .clear           (clearing),
+    .read_request    (own_stage),
+    .read_word       (ul_out.round + WORD_IDX_W'(1)),
+    .buffer_word     (buffer_word),
+    .update_valid    (update_valid),
+    .update_word     (update_word),
+    .update_twice    (update_twice),
+    .first_increment (first_increment),
+    .second_increment(second_increment),
+    .sram_ce         (sram_ce),
+    .sram_we         (sram_we),
+    .sram_addr       (sram_addr),
+    .sram_wdata      (sram_wdata),
+    .sram_rdata      (sram_rdata)
+  );
+
+  sram_buffer u_sram (
+    .clk  (clk),
+    .ce   (sram_ce),
+    .we   (sram_we),
+    .addr (sram_addr),
+    .wdata(sram_wdata),
+    .rdata(sram_rdata)
+  );
+
+endmodule

@@ -1,0 +1,285 @@
+// Delay tracker
+
+module clic_tracker #(
+  parameter int LANES = 16
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+
+  input  logic                   enabled,
+  input  logic                   enabling,
+  input  logic                   timing_lost,
+  input  logic                   search_live,
+  input  logic [31:0]            d_nom_live,
+  input  logic [9:0]             mu_init_live,
+  input  logic [31:0]            d_nom_op,
+  input  logic [4:0]             trk_shift_op,
+  input  logic [4:0]             lead_half_op,
+
+  input  clic_pkg::corr_result_t corr_result,
+
+  input  logic                   window_start,
+  input  logic [15:0]            next_word,
+  output logic [31:0]            word_d,
+  output logic [9:0]             word_mu,
+  output logic                   word_fir,
+
+  output logic                   tracking,
+  output logic                   track_start_valid,
+  output logic [15:0]            track_start_word,
+
+  input  logic                   clear_counters,
+  output logic [15:0]            skipped_count,
+  output logic [15:0]            offset_value,
+  output logic [9:0]             phase_value,
+  output logic [15:0]            best_lag_value
+);
+
+  import clic_pkg::*;
+
+  logic [31:0] d_current;
+  logic [9:0]  mu_current;
+  logic [31:0] d_initial;
+  logic [9:0]  mu_initial;
+
+  logic        pending_valid;
+  logic [15:0] pending_word;
+  logic [31:0] pending_d;
+  logic [9:0]  pending_mu;
+  logic        pending_done;
+  logic        pending_search;
+  logic [15:0] pending_lag;
+  logic        pending_due;
+
+  assign d_initial = search_live ? d_nom_live + 32'(512 - LANES) : d_nom_live;
+  assign mu_initial = search_live ? '0 : mu_init_live;
+
+  // Offsets for the next word
+  // A result takes effect at the word it names and stays pending until the
+  // pacer opens that word.
+  assign pending_due = pending_valid && signed'(next_word - pending_word) >= 16'sd0;
+
+  always_comb begin
+    if (!enabled) begin
+      word_d = d_initial;
+      word_mu = mu_initial;
+      word_fir = !search_live;
+    end
+    else if (pending_due) begin
+      word_d = pending_d;
+      word_mu = pending_mu;
+      word_fir = tracking || pending_done;
+    end
+    else begin
+      word_d = d_current;
+      word_mu = mu_current;
+      word_fir = tracking;
+    end
+  end
+
+  // Loop filter
+  // Stage 1 holds the discriminator, stage 2 the clamped step, and the
+  // pending register is the phase register.
+
+  logic [15:0]        effect_word;
+  logic               track_result;
+  logic               discriminator_valid;
+  logic signed [29:0] discriminator;
+  logic [15:0]        discriminator_word;
+  logic               step_valid;
+  logic signed [7:0]  step;
+  logic [15:0]        step_word;
+  logic signed [29:0] shifted;
+  logic signed [11:0] phase_sum;
+
+  assign effect_word = corr_result.word_end + 16'd4 + {11'd0, lead_half_op};
+  assign track_result = enabled && corr_result.valid && corr_result.kind == RESULT_TRACK;
+  assign shifted = discriminator >>> trk_shift_op;
+  assign phase_sum = signed'({2'b00, mu_current}) + 12'(step);
+
+  always_ff @(posedge clk) begin
+    if (rst || !enabled) begin
+      discriminator_valid <= 1'b0;
+      step_valid <= 1'b0;
+      discriminator <= '0;
+      discriminator_word <= '0;
+      step <= '0;
+      step_word <= '0;
+    end
+    else begin
+      discriminator_valid <= track_result;
+      if (track_result) begin
+        discriminator <= signed'({1'b0, corr_result.mag_early}) - signed'({1'b0, corr_result.mag_late});
+        discriminator_word <= effect_word;
+      end
+      step_valid <= discriminator_valid;
+      if (discriminator_valid) begin
+        if (shifted > 30'sd64) begin
+          step <= 8'sd64;
+        end
+        else if (shifted < -30'sd64) begin
+          step <= -8'sd64;
+        end
+        else begin
+          step <= shifted[7:0];
+        end
+        step_word <= discriminator_word;
+      end
+    end
+  end
+
+  // Pending update
+  always_ff @(posedge clk) begin
+    if (rst || !enabled) begin
+      pending_valid <= 1'b0;
+      pending_word <= '0;
+      pending_d <= '0;
+      pending_mu <= '0;
+      pending_done <= 1'b0;
+      pending_search <= 1'b0;
+      pending_lag <= '0;
+    end
+    else if (step_valid) begin
+      pending_valid <= 1'b1;
+      pending_word <= step_word;
+      pending_done <= 1'b0;
+      pending_search <= 1'b0;
+      if (phase_sum >= 12'sd1024) begin
+        pending_mu <= 10'(phase_sum - 12'sd1024);
+        pending_d <= d_current + 32'd1;
+      end
+      else if (phase_sum < 12'sd0) begin
+        pending_mu <= 10'(phase_sum + 12'sd1024);
+        pending_d <= d_current - 32'd1;
+      end
+      else begin
+        pending_mu <= phase_sum[9:0];
+        pending_d <= d_current;
+      end
+    end
+    else if (corr_result.valid && corr_result.kind == RESULT_SEARCH_STEP) begin
+      pending_valid <= 1'b1;
+      pending_word <= effect_word;
+      pending_d <= d_current - 32'(LANES);
+      pending_mu <= '0;
+      pending_done <= 1'b0;
+      pending_search <= 1'b1;
+      pending_lag <= corr_result.best_lag;
+    end
+    else if (corr_result.valid && corr_result.kind == RESULT_SEARCH_DONE) begin
+      pending_valid <= 1'b1;
+      pending_word <= effect_word;
+      pending_d <= d_nom_op + 32'(corr_result.best_lag);
+      pending_mu <= '0;
+      pending_done <= 1'b1;
+      pending_search <= 1'b1;
+      pending_lag <= corr_result.best_lag;
+    end
+    else if (window_start && pending_due) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  // Offsets in effect
+  always_ff @(posedge clk) begin
+    if (rst || timing_lost) begin
+      d_current <= d_nom_op;
+      mu_current <= '0;
+      best_lag_value <= '0;
+    end
+    else if (window_start) begin
+      d_current <= word_d;
+      mu_current <= word_mu;
+      if (enabled && pending_due && pending_search) begin
+        best_lag_value <= pending_lag;
+      end
+    end
+  end
+
+  assign offset_value = 16'(d_current - d_nom_op);
+  assign phase_value = mu_current;
+
+  // Tracking start
+  always_ff @(posedge clk) begin
+    if (rst || (!enabled && !enabling)) begin
+      tracking <= 1'b0;
+      track_start_valid <= 1'b0;
+      track_start_word <= '0;
+    end
+    else if (enabling) begin
+      tracking <= !search_live;
+      track_start_valid <= 1'b0;
+    end
+    else if (window_start && pending_due && pending_done) begin
+      tracking <= 1'b1;
+      track_start_valid <= 1'b1;
+      track_start_word <= next_word;
+    end
+  end
+
+  // Skipped anchors
+  logic [31:0] d_fall;
+  logic [15:0] skipped_step;
+  logic [16:0] skipped_sum;
+
+  assign d_fall = d_current - word_d;
+  assign skipped_step = d_fall[31] ? 16'd0 : (d_fall[31:16] != 16'd0 ? 16'hFFFF : d_fall[15:0]);
+  assign skipped_sum = {1'b0, skipped_count} + {1'b0, skipped_step};
+
+  always_ff @(posedge clk) begin
+    if (rst || clear_counters) begin
+      skipped_count <= '0;
+    end
+    else if (enabled && window_start) begin
+      skipped_count <= skipped_sum[16] ? 16'hFFFF : skipped_sum[15:0];
+    end
+  end
+
+  // Loop bound
+  // The discriminator register reaches the phase register in two cycles.
+  // The count below checks the bound of eight.
+  logic [3:0] loop_cycles;
+  logic       loop_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst || !enabled) begin
+      loop_busy <= 1'b0;
+      loop_cycles <= '0;
+    end
+    else if (track_result) begin
+      loop_busy <= 1'b1;
+      loop_cycles <= '0;
+    end
+    else if (step_valid) begin
+      loop_busy <= 1'b0;
+    end
+    else if (loop_busy) begin
+      loop_cycles <= loop_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && loop_busy) begin
+      assert (loop_cycles < 4'd8);
+    end
+  end
+
+  // Result deadline
+  // A result must be pending before the pacer opens the word that it names,
+  // or the word opens with the old offsets.
+  logic        result_late;
+
+  assign result_late = enabled && (
+    (corr_result.valid && signed'(effect_word - next_word) < 16'sd0) ||
+    (window_start && corr_result.valid && effect_word == next_word) ||
+    (window_start && discriminator_valid && discriminator_word == next_word) ||
+    (window_start && step_valid && step_word == next_word) ||
+    (window_start && pending_due && pending_word != next_word));
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!result_late);
+    end
+  end
+
+endmodule
