@@ -15,7 +15,6 @@ module clic_decoder (
 
   input  logic        take_stay,
   input  logic        take_next,
-  input  logic        take_open,
   input  logic        block_open,
   output logic        sample_transfer,
   output logic        marker_transfer,
@@ -24,7 +23,7 @@ module clic_decoder (
   output logic        open_accept,
   output logic [31:0] open_start,
   output logic [12:0] open_count,
-  output logic [31:0] word_q,
+  output logic        config_write,
   output logic        armed,
 
   output logic        cfg_search,
@@ -74,6 +73,7 @@ module clic_decoder (
   stream_e     state_next;
   role_e       role;
   role_e       role_q;
+  logic [31:0] word_q;
   logic        transfer;
   logic        marker_seen;
   logic        word_transfer;
@@ -104,8 +104,9 @@ module clic_decoder (
   assign header_bad = role_q == ROLE_HEADER && !((word_q[31:24] == TYPE_BLOCK || word_q[31:24] == TYPE_WRITE) && word_q[15:0] == 16'd2);
   assign state_now = header_bad ? STREAM_HUNT : state;
 
-  // A failed header check cancels the block opened in the cycle before.
-  assign sample_in_block = block_open && !(open_check && !open_accept);
+  // Ready is low in the cycle that checks a header, so no sample can
+  // transfer into a block that the check then cancels.
+  assign sample_in_block = block_open;
 
   always_comb begin
     role = ROLE_NONE;
@@ -147,7 +148,9 @@ module clic_decoder (
     end
   end
 
-  assign sample_transfer = role == ROLE_SAMPLE;
+  // A bad header only redirects the payload states, so the sample path
+  // needs the registered state alone.
+  assign sample_transfer = word_transfer && state == STREAM_IDLE && sample_in_block;
   assign open_request = word_transfer && state_now == STREAM_CHECKWORD && packet_type == TYPE_BLOCK && armed;
 
   // Reference ready
@@ -158,8 +161,9 @@ module clic_decoder (
     else if (state_next != STREAM_IDLE) begin
       ready_next = 1'b1;
     end
+    // The new block's head is classified two cycles after its check word.
     else if (open_request) begin
-      ready_next = take_open;
+      ready_next = 1'b0;
     end
     else if (!block_open) begin
       ready_next = 1'b1;
@@ -245,44 +249,54 @@ module clic_decoder (
   end
 
   // Packet checks
+  // The payload checks are made when the second payload word is processed,
+  // so that the check word only adds the CRC compare.
 
   logic        check_cycle;
   logic        block_fields_ok;
-  logic        block_order_ok;
-  logic        block_ok;
-  logic [7:0]  write_address;
-  logic [31:0] write_data;
   logic        write_fields_ok;
+  logic        block_ok;
   logic        write_ok;
   logic        packet_ok;
+  logic [7:0]  write_address;
+  logic [31:0] write_data;
 
   assign check_cycle = role_q == ROLE_CHECKWORD;
   assign crc_ok = word_q == {16'h0000, crc};
 
-  assign block_fields_ok = payload1[31:16] == 16'd0 && payload1[15:0] >= 16'd8 && payload1[15:0] <= 16'd8191;
-  assign block_order_ok = !previous_valid || signed'(payload0 - previous_end) >= 32'sd0;
-  assign block_ok = packet_type == TYPE_BLOCK && block_fields_ok && block_order_ok;
-
-  assign write_address = payload0[7:0];
-  assign write_data = payload1;
-
   always_comb begin
-    case (write_address)
-      8'h00: write_fields_ok = write_data[31:5] == '0 && (!write_data[0] || d_nom_written);
-      8'h01: write_fields_ok = write_data[31:6] == '0 && !write_data[0] && write_data[5:0] >= 6'd8 && write_data[5:0] <= 6'd32;
+    case (payload0[7:0])
+      8'h00: write_fields_ok = word_q[31:5] == '0 && (!word_q[0] || d_nom_written);
+      8'h01: write_fields_ok = word_q[31:6] == '0 && !word_q[0] && word_q[5:0] >= 6'd8 && word_q[5:0] <= 6'd32;
       8'h02: write_fields_ok = 1'b1;
-      8'h03: write_fields_ok = write_data[31:4] == '0 && write_data[3:0] >= 4'd4;
-      8'h04: write_fields_ok = write_data[31:5] == '0 && write_data[4:0] >= 5'd4 && write_data[4:0] <= 5'd24;
-      8'h05: write_fields_ok = write_data[31:10] == '0;
-      8'h06: write_fields_ok = write_data[31:3] == '0;
-      8'h07: write_fields_ok = write_data[31:2] == '0;
+      8'h03: write_fields_ok = word_q[31:4] == '0 && word_q[3:0] >= 4'd4;
+      8'h04: write_fields_ok = word_q[31:5] == '0 && word_q[4:0] >= 5'd4 && word_q[4:0] <= 5'd24;
+      8'h05: write_fields_ok = word_q[31:10] == '0;
+      8'h06: write_fields_ok = word_q[31:3] == '0;
+      8'h07: write_fields_ok = word_q[31:2] == '0;
       default: write_fields_ok = 1'b0;
     endcase
   end
 
-  assign write_ok = packet_type == TYPE_WRITE && payload0[31:8] == '0 && write_fields_ok;
+  assign block_fields_ok = word_q[31:16] == 16'd0 && word_q[15:0] >= 16'd8 && word_q[15:0] <= 16'd8191;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      block_ok <= 1'b0;
+      write_ok <= 1'b0;
+    end
+    else if (role_q == ROLE_PAYLOAD1) begin
+      block_ok <= packet_type == TYPE_BLOCK && block_fields_ok &&
+                  (!previous_valid || signed'(payload0 - previous_end) >= 32'sd0);
+      write_ok <= packet_type == TYPE_WRITE && payload0[31:8] == '0 && write_fields_ok;
+    end
+  end
+
   assign packet_ok = crc_ok && !header_reserved && (block_ok || write_ok);
   assign open_accept = packet_ok;
+
+  assign write_address = payload0[7:0];
+  assign write_data = payload1;
 
   // Block order
 
@@ -310,6 +324,7 @@ module clic_decoder (
   logic write_clear;
 
   assign write_strobe = check_cycle && packet_ok && packet_type == TYPE_WRITE;
+  assign config_write = write_strobe;
   assign write_ctrl = write_strobe && write_address == 8'h00;
   assign write_lead = write_strobe && write_address == 8'h01;
   assign write_d_nom = write_strobe && write_address == 8'h02;

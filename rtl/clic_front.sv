@@ -65,10 +65,8 @@ module clic_front #(
   logic        open_accept;
   logic [31:0] open_start;
   logic [12:0] open_count;
-  logic [31:0] word_q;
   logic        take_stay;
   logic        take_next;
-  logic        take_open;
   logic        block_open;
   logic        cfg_search;
   logic [2:0]  cfg_ant_sel;
@@ -87,6 +85,8 @@ module clic_front #(
 
   // Pacer and tracker
   logic [31:0]      word_d;
+  logic             offsets_changed;
+  logic             config_write;
   logic [9:0]       word_mu;
   logic             word_fir;
   logic             window_start;
@@ -210,7 +210,6 @@ module clic_front #(
     .enabling          (enabling),
     .take_stay         (take_stay),
     .take_next         (take_next),
-    .take_open         (take_open),
     .block_open        (block_open),
     .sample_transfer   (sample_transfer),
     .marker_transfer   (marker_transfer),
@@ -219,7 +218,7 @@ module clic_front #(
     .open_accept       (open_accept),
     .open_start        (open_start),
     .open_count        (open_count),
-    .word_q            (word_q),
+    .config_write      (config_write),
     .armed             (armed),
     .cfg_search        (cfg_search),
     .cfg_ant_sel       (cfg_ant_sel),
@@ -253,12 +252,11 @@ module clic_front #(
     .open_start      (open_start),
     .open_count      (open_count),
     .ref_data        (ref_data),
-    .word_q          (word_q),
     .take_stay       (take_stay),
     .take_next       (take_next),
-    .take_open       (take_open),
     .block_open      (block_open),
     .word_d          (word_d),
+    .offsets_changed (offsets_changed),
     .word_mu         (word_mu),
     .word_fir        (word_fir),
     .window_start    (window_start),
@@ -326,6 +324,7 @@ module clic_front #(
     .enabled          (enabled),
     .enabling         (enabling),
     .timing_lost      (timing_lost),
+    .config_write     (config_write),
     .search_live      (cfg_search),
     .d_nom_live       (cfg_d_nom),
     .mu_init_live     (cfg_mu_init),
@@ -333,11 +332,13 @@ module clic_front #(
     .trk_shift_op     (op_trk_shift),
     .lead_half_op     (op_lead[5:1]),
     .corr_result      (corr_result),
+    .round_tick       (round_tick),
     .window_start     (window_start),
     .next_word        (next_word),
     .word_d           (word_d),
     .word_mu          (word_mu),
     .word_fir         (word_fir),
+    .offsets_changed  (offsets_changed),
     .tracking         (tracking),
     .track_start_valid(track_start_valid),
     .track_start_word (track_start_word),

@@ -43,8 +43,8 @@ module clic_issue (
   logic        in_order;
   logic        tick_candidate;
   logic        active_beat;
-  logic [31:0] round;
-  logic [31:0] round_now;
+  logic [15:0] round;
+  logic [15:0] round_now;
   logic        first_round;
   logic        first_now;
   logic        track;
@@ -95,14 +95,14 @@ module clic_issue (
       round_now = '0;
     end
     else if (round_tick) begin
-      round_now = round + 32'd1;
+      round_now = round + 16'd1;
     end
   end
 
   assign first_now = enabling || (first_round && !round_tick);
   assign track_now = (enabling && !search_live) ||
                      (track && !enabling) ||
-                     (round_tick && track_start_valid && round_now[15:0] == track_start_word);
+                     (round_tick && track_start_valid && round_now == track_start_word);
   assign ant_sel_now = enabling ? ant_sel_live : ant_sel_op;
 
   always_ff @(posedge clk) begin
@@ -132,7 +132,7 @@ module clic_issue (
         ul_bus.cancel <= active_beat;
         ul_bus.first_round <= active_beat && first_now;
         ul_bus.track <= active_beat && track_now;
-        ul_bus.round <= round_now[15:0];
+        ul_bus.round <= round_now;
       end
       if (round_tick) begin
         ul_bus.aligned_even <= aligned_even;
@@ -150,7 +150,7 @@ module clic_issue (
       raw_bus.aligned_valid <= round_tick;
       raw_bus.beat_valid <= active_beat && tag == ant_sel_now;
       if (active_beat) begin
-        raw_bus.round <= round_now[15:0];
+        raw_bus.round <= round_now;
         raw_bus.data <= fifo_data[63:0];
       end
       if (round_tick) begin

@@ -18,13 +18,12 @@ module clic_pacer (
   input  logic [31:0]      open_start,
   input  logic [12:0]      open_count,
   input  logic [31:0]      ref_data,
-  input  logic [31:0]      word_q,
   output logic             take_stay,
   output logic             take_next,
-  output logic             take_open,
   output logic             block_open,
 
   input  logic [31:0]      word_d,
+  input  logic             offsets_changed,
   input  logic [9:0]       word_mu,
   input  logic             word_fir,
   output logic             window_start,
@@ -82,11 +81,12 @@ module clic_pacer (
     end
   endfunction
 
-  function automatic head_flags_t decode_head(input logic signed [7:0] offset);
+  // Decode the sample `step` places behind a head at `offset` from the anchor.
+  function automatic head_flags_t decode_head(input logic signed [7:0] offset, input int step);
     head_flags_t flags;
-    flags.below = offset < -8'sd2;
-    flags.up_to_two = offset <= 8'sd2;
-    flags.slot = 3'(offset + 8'sd2);
+    flags.below = offset < 8'(-2 - step);
+    flags.up_to_two = offset <= 8'(2 - step);
+    flags.slot = 3'(offset[2:0] + 3'(2 + step));
     return flags;
   endfunction
 
@@ -147,17 +147,16 @@ module clic_pacer (
 
   // Anchors
   // The current anchor belongs to the last word whose window opened. The
-  // next anchor is prepared for the coming tick and is fresh once it and
-  // the flags computed from it have held for a cycle.
+  // next anchor is prepared for the coming tick. Its distances and flags
+  // take three cycles to follow a change of the offsets, the block or the
+  // configuration, and a window opens only once they have settled.
 
   logic [31:0] word_next;
   logic [31:0] anchor_current;
   logic [31:0] anchor_next;
-  logic [31:0] anchor_calculated;
   logic        released;
-  logic        anchor_match_q;
-  logic        block_stable_q;
-  logic        anchor_fresh;
+  logic [1:0]  settle;
+  logic        settled;
 
   always_ff @(posedge clk) begin
     if (rst || !active) begin
@@ -169,22 +168,24 @@ module clic_pacer (
   end
 
   assign next_word = word_next[15:0];
-  assign anchor_calculated = {word_next[30:0], 1'b0} - word_d;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       anchor_next <= '0;
-      anchor_match_q <= 1'b0;
-      block_stable_q <= 1'b0;
+      settle <= '0;
     end
     else begin
-      anchor_next <= anchor_calculated;
-      anchor_match_q <= anchor_calculated == anchor_next;
-      block_stable_q <= !open_request;
+      anchor_next <= {word_next[30:0], 1'b0} - word_d;
+      if (offsets_changed || window_start || open_request) begin
+        settle <= '0;
+      end
+      else if (settle != 2'd3) begin
+        settle <= settle + 2'd1;
+      end
     end
   end
 
-  assign anchor_fresh = anchor_match_q && anchor_calculated == anchor_next && block_stable_q && !open_request;
+  assign settled = settle == 2'd3;
 
   always_ff @(posedge clk) begin
     if (rst || !active) begin
@@ -198,67 +199,60 @@ module clic_pacer (
   end
 
   // Distances
+  // Each distance register describes the head sample of the next cycle, so
+  // a transfer in this cycle only selects between two subtractions.
 
   logic [31:0] late_limit;
   logic        late_valid;
-  logic        late_just;
+  logic [2:1]  late_just;
+  logic [31:0] index_plus_one;
   logic [31:0] current_distance;
   logic [31:0] next_distance;
-  logic [31:0] next_start_distance;
-  logic [31:0] next_end_distance;
   logic [31:0] late_distance;
-  logic [31:0] open_distance;
+  logic [31:0] start_distance;
+  logic [31:0] end_distance;
 
-  assign current_distance = sample_index - anchor_current;
-  assign next_distance = sample_index - anchor_next;
-  assign next_start_distance = block_start - anchor_next;
-  assign next_end_distance = block_start + {19'd0, block_count} + ~anchor_next;
-  assign late_distance = late_limit - sample_index;
-  assign open_distance = open_start - anchor_current;
+  assign index_plus_one = sample_index + 32'd1;
 
-  // Head flags for the next cycle
-  // Index j of each pair describes the sample j places behind the head, so
-  // that a transfer in this cycle only selects the other entry.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current_distance <= '0;
+      next_distance <= '0;
+      late_distance <= '0;
+      start_distance <= '0;
+      end_distance <= '0;
+    end
+    else begin
+      if (open_request) begin
+        current_distance <= open_start - anchor_current;
+      end
+      else if (window_start) begin
+        current_distance <= sample_transfer ? index_plus_one - anchor_next : sample_index - anchor_next;
+      end
+      else begin
+        current_distance <= sample_transfer ? index_plus_one - anchor_current : sample_index - anchor_current;
+      end
+      next_distance <= sample_transfer ? index_plus_one - anchor_next : sample_index - anchor_next;
+      late_distance <= sample_transfer ? late_limit - index_plus_one : late_limit - sample_index;
+      start_distance <= block_start - anchor_next;
+      end_distance <= block_start + {19'd0, block_count} + ~anchor_next;
+    end
+  end
+
+  // Head flags
+  // Entry j of a pair describes the sample j places behind the head.
 
   head_flags_t [1:0] current_flags;
   head_flags_t [1:0] next_flags;
   logic [1:0]        late_flags;
-  head_flags_t [1:0] current_flags_d;
-  head_flags_t [1:0] next_flags_d;
-  logic [1:0]        late_flags_d;
   logic              next_start_near;
   logic              next_end_reached;
   logic              next_end_close;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     logic signed [7:0] current_offset;
     logic signed [7:0] next_offset;
     logic signed [7:0] late_room;
-    next_offset = clamp_difference(next_distance);
-    late_room = clamp_difference(late_distance);
-    if (window_start) begin
-      current_offset = next_offset;
-    end
-    else begin
-      current_offset = clamp_difference(current_distance);
-    end
-    if (open_request) begin
-      current_offset = clamp_difference(open_distance);
-    end
-    else if (sample_transfer) begin
-      current_offset = current_offset + 8'sd1;
-      next_offset = next_offset + 8'sd1;
-      late_room = late_room - 8'sd1;
-    end
-    current_flags_d[0] = decode_head(current_offset);
-    current_flags_d[1] = decode_head(current_offset + 8'sd1);
-    next_flags_d[0] = decode_head(next_offset);
-    next_flags_d[1] = decode_head(next_offset + 8'sd1);
-    late_flags_d[0] = late_valid && !open_request && late_room >= 8'sd0;
-    late_flags_d[1] = late_valid && !open_request && late_room >= 8'sd1;
-  end
-
-  always_ff @(posedge clk) begin
     if (rst) begin
       current_flags <= '0;
       next_flags <= '0;
@@ -268,28 +262,45 @@ module clic_pacer (
       next_end_close <= 1'b0;
     end
     else begin
-      current_flags <= current_flags_d;
-      next_flags <= next_flags_d;
-      late_flags <= late_flags_d;
-      next_start_near <= clamp_difference(next_start_distance) <= 8'sd1;
-      next_end_reached <= !next_end_distance[31];
-      next_end_close <= clamp_difference(next_end_distance) <= 8'sd2;
+      next_offset = clamp_difference(next_distance);
+      current_offset = window_start ? next_offset : clamp_difference(current_distance);
+      late_room = clamp_difference(late_distance);
+      for (int j = 0; j < 2; j++) begin
+        head_flags_t current_stay;
+        head_flags_t current_moved;
+        head_flags_t next_stay;
+        head_flags_t next_moved;
+        current_stay = decode_head(current_offset, j);
+        current_moved = decode_head(current_offset, j + 1);
+        next_stay = decode_head(next_offset, j);
+        next_moved = decode_head(next_offset, j + 1);
+        current_flags[j] <= sample_transfer ? current_moved : current_stay;
+        next_flags[j] <= sample_transfer ? next_moved : next_stay;
+      end
+      late_flags[0] <= late_valid && (sample_transfer ? late_room >= 8'sd1 : late_room >= 8'sd0);
+      late_flags[1] <= late_valid && (sample_transfer ? late_room >= 8'sd2 : late_room >= 8'sd1);
+      next_start_near <= clamp_difference(start_distance) <= 8'sd1;
+      next_end_reached <= !end_distance[31];
+      next_end_close <= clamp_difference(end_distance) <= 8'sd2;
     end
   end
 
   // Classification
   // A head sample is late (up to the late limit of its block), skipped
   // (below the current anchor - 2, at any time), needed (in the open
-  // window up to its high end) or held.
+  // window up to its high end) or held. The late flags lag a new limit by
+  // two cycles, which the anchor's own flags cover meanwhile.
 
   logic        window_open;
   logic        window_needs;
   logic        high_at_end;
+  logic        late_stale;
   logic        late_now;
   logic        skip_now;
   logic        need_now;
 
-  assign late_now = late_flags[0] || (late_just && (high_at_end || current_flags[0].up_to_two));
+  assign late_stale = late_just[1] || late_just[2];
+  assign late_now = late_flags[0] || (late_stale && (high_at_end || current_flags[0].up_to_two));
   assign skip_now = released && current_flags[0].below;
   assign need_now = window_open && window_needs && !current_flags[0].below &&
                     (high_at_end || current_flags[0].up_to_two);
@@ -307,6 +318,7 @@ module clic_pacer (
   logic [3:0] counted_cycles;
   logic [1:0] pending_ticks;
   logic [2:0] since_close;
+  logic       push_q;
   logic       counted;
   logic       timeout;
   logic [1:0] block_after;
@@ -319,9 +331,12 @@ module clic_pacer (
   assign counted = !transfer_skip;
   assign timeout = window_open && counted && counted_cycles == 4'd7;
 
-  // index 0 without a sample transfer in this cycle, index 1 with one
-  assign block_after[0] = !marker_transfer && !(open_check && !open_accept) && remaining >= 13'd1;
-  assign block_after[1] = remaining >= 13'd2;
+  // Index 0 assumes no sample transfer in this cycle, index 1 one transfer.
+  // A header check cannot meet an open window or a window start (the marker
+  // before it closes the window and the block change holds the next one), so
+  // the speculative count stands in for the block here.
+  assign block_after[0] = !marker_transfer && remaining != 13'd0;
+  assign block_after[1] = remaining[12:1] != 12'd0;
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
@@ -334,7 +349,9 @@ module clic_pacer (
   assign window_close = window_open && (!remain_after[sample_transfer] || timeout);
   assign missing = timeout && remain_after[sample_transfer];
 
-  assign can_open = !window_open && anchor_fresh && since_close == 3'd7 && active;
+  // A window does not open in the cycle after a history push, because the
+  // gather offsets are one cycle behind the history.
+  assign can_open = !window_open && settled && !push_q && since_close == 3'd7 && active;
   assign window_start = (round_tick || pending_ticks != 2'd0) && can_open;
 
   always_ff @(posedge clk) begin
@@ -381,10 +398,10 @@ module clic_pacer (
     if (rst || !armed) begin
       late_valid <= 1'b0;
       late_limit <= '0;
-      late_just <= 1'b0;
+      late_just <= '0;
     end
     else begin
-      late_just <= missing;
+      late_just <= {late_just[1], missing};
       if (block_ends || open_request) begin
         late_valid <= 1'b0;
       end
@@ -396,6 +413,8 @@ module clic_pacer (
   end
 
   // Ready for the next cycle
+  // A new block's head is classified two cycles after its check word, so
+  // ready stays low meanwhile.
 
   logic [1:0] take;
   logic       next_counted;
@@ -411,7 +430,7 @@ module clic_pacer (
       logic need_a;
       timeout_a = window_open && (a == 0 || next_counted) && counted_cycles == 4'd7;
       missing_a = timeout_a && remain_after[a];
-      late_a = late_flags[a] || ((late_just || missing_a) && (high_at_end || current_flags[a].up_to_two));
+      late_a = late_flags[a] || ((late_just[1] || missing_a) && (high_at_end || current_flags[a].up_to_two));
       if (window_start) begin
         skip_a = next_flags[a].below;
         need_a = pending_nonempty[a] && !next_flags[a].below && (next_end_close || next_flags[a].up_to_two);
@@ -420,13 +439,12 @@ module clic_pacer (
         skip_a = released && current_flags[a].below;
         need_a = window_open && !timeout_a && remain_after[a] && !current_flags[a].below;
       end
-      take[a] = late_a || skip_a || need_a;
+      take[a] = !open_check && (late_a || skip_a || need_a);
     end
   end
 
   assign take_stay = take[0];
   assign take_next = remaining == 13'd1 || take[1];
-  assign take_open = released && clamp_difference(open_distance) < -8'sd2;
 
   // Window slots
   // Slot k holds the sample at anchor - 2 + k. Needed samples go straight
@@ -591,34 +609,46 @@ module clic_pacer (
   end
 
   // History update
+  // Consumed samples enter the history in their transfer cycle. Entry
+  // distances are counted from the newest entry, and 31 stands for any
+  // larger distance.
 
-  logic        class_late_q;
-  logic        class_push_q;
-  logic [31:0] index_q;
-  logic        parity_q;
-  logic        last_q;
-  logic [31:0] gap_full;
-  logic [4:0]  gap;
+  logic       class_late_q;
+  logic       push;
+  logic [4:0] gap_count;
+  logic [4:0] block_jump_q;
+  logic [31:0] block_jump;
+
+  assign push = transfer_skip || transfer_need;
+  assign block_jump = open_start - sample_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       class_late_q <= 1'b0;
-      class_push_q <= 1'b0;
-      index_q <= '0;
-      parity_q <= 1'b0;
-      last_q <= 1'b0;
+      push_q <= 1'b0;
+      block_jump_q <= 5'd31;
     end
     else begin
       class_late_q <= transfer_late;
-      class_push_q <= transfer_skip || transfer_need;
-      index_q <= sample_index;
-      parity_q <= parity;
-      last_q <= remaining == 13'd1;
+      push_q <= push;
+      block_jump_q <= block_jump[31:5] == '0 ? block_jump[4:0] : 5'd31;
     end
   end
 
-  assign gap_full = index_q - history_index;
-  assign gap = gap_full[31:5] == '0 ? gap_full[4:0] : 5'd31;
+  always_ff @(posedge clk) begin
+    if (rst || !armed) begin
+      gap_count <= 5'd31;
+    end
+    else if (open_request) begin
+      gap_count <= 6'(gap_count) + 6'(block_jump_q) >= 6'd31 ? 5'd31 : gap_count + block_jump_q;
+    end
+    else if (push) begin
+      gap_count <= 5'd1;
+    end
+    else if (sample_transfer && gap_count != 5'd31) begin
+      gap_count <= gap_count + 5'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || !armed) begin
@@ -628,22 +658,22 @@ module clic_pacer (
       history_distance <= '0;
       history_index <= '0;
     end
-    else if (class_push_q) begin
+    else if (push) begin
       history_valid <= {history_valid[3:0], 1'b1};
-      history_parity <= {history_parity[3:0], parity_q};
-      history_last <= {history_last[3:0], last_q};
+      history_parity <= {history_parity[3:0], parity};
+      history_last <= {history_last[3:0], remaining == 13'd1};
       history_distance[0] <= '0;
       for (int j = 1; j < 5; j++) begin
-        history_distance[j] <= 6'(history_distance[j - 1]) + 6'(gap) >= 6'd31 ? 5'd31 : history_distance[j - 1] + gap;
+        history_distance[j] <= 6'(history_distance[j - 1]) + 6'(gap_count) >= 6'd31 ? 5'd31 : history_distance[j - 1] + gap_count;
       end
-      history_index <= index_q;
+      history_index <= sample_index;
     end
   end
 
   // History values, always written before use
   always_ff @(posedge clk) begin
-    if (class_push_q) begin
-      history_value <= {history_value[3:0], word_q};
+    if (push) begin
+      history_value <= {history_value[3:0], ref_data};
     end
   end
 

@@ -73,11 +73,9 @@ module clic_slice
   assign own_beat = ul_in.valid && ul_in.cancel && ul_in.ant == TAG && !clear;
   assign subtract = own_beat && !ul_in.first_round;
 
-  always_comb begin
-    for (int component = 0; component < 4; component++) begin
-      cleaned[16*component +: 16] = saturated_difference(ul_in.data[16*component +: 16],
-                                                         buffer_word[16*component +: 16]);
-    end
+  for (genvar component = 0; component < 4; component++) begin : g_subtract
+    assign cleaned[16*component +: 16] = saturated_difference(ul_in.data[16*component +: 16],
+                                                              buffer_word[16*component +: 16]);
   end
 
   // Register both buses

@@ -88,18 +88,20 @@ module clic_slice_fir
   logic                  operand_first;
   logic                  operand_last;
   logic                  operand_end;
-  logic signed [15:0]    operand_coefficient [2];
-  logic signed [15:0]    operand_sample [2];
+  logic [1:0][15:0]      operand_coefficient;
+  logic [1:0][15:0]      operand_sample;
 
   logic                  partial_valid;
   logic                  partial_newer;
   logic                  partial_first;
   logic                  partial_last;
   logic                  partial_end;
-  logic [31:0]           product_sum [2];
-  logic [31:0]           product_carry [2];
-  logic [31:0]           partial_sum [2];
-  logic [31:0]           partial_carry [2];
+  logic [31:0]           first_product_sum;
+  logic [31:0]           first_product_carry;
+  logic [31:0]           second_product_sum;
+  logic [31:0]           second_product_carry;
+  logic [1:0][31:0]      partial_sum;
+  logic [1:0][31:0]      partial_carry;
 
   logic                  term_valid;
   logic                  term_newer;
@@ -132,8 +134,7 @@ module clic_slice_fir
   // skid queue. Every word then waits in the window until the LMS has
   // finished the update of the round before the one that released it.
   assign arriving = released_valid && !clear;
-  assign arriving_word = '{fir_on: released_fir_on, word: released_word, empty: released_empty,
-                           parity: released_parity, value: released_value};
+  assign arriving_word = {released_fir_on, released_word, released_empty, released_parity, released_value};
   assign skid_waiting = |skid_valid;
   assign skid_word = skid_head ? g_skid[1].stored : g_skid[0].stored;
   assign candidate_valid = skid_waiting || arriving;
@@ -324,23 +325,29 @@ module clic_slice_fir
 
   // Multiply to carry-save form
 
-  for (genvar m = 0; m < 2; m++) begin : g_multiplier
-    clic_slice_multiplier u_multiplier (
-      .multiplicand(operand_sample[m]),
-      .multiplier  (operand_coefficient[m]),
-      .negate      (m == 1 && !operand_imaginary),
-      .sum         (product_sum[m]),
-      .carry       (product_carry[m])
-    );
-  end
+  clic_slice_multiplier u_first_multiplier (
+    .multiplicand(operand_sample[0]),
+    .multiplier  (operand_coefficient[0]),
+    .negate      (1'b0),
+    .sum         (first_product_sum),
+    .carry       (first_product_carry)
+  );
+
+  clic_slice_multiplier u_second_multiplier (
+    .multiplicand(operand_sample[1]),
+    .multiplier  (operand_coefficient[1]),
+    .negate      (!operand_imaginary),
+    .sum         (second_product_sum),
+    .carry       (second_product_carry)
+  );
 
   always_ff @(posedge pipe_clk) begin
     partial_newer <= operand_newer;
     partial_first <= operand_first;
     partial_last <= operand_last;
     partial_end <= operand_end;
-    partial_sum <= product_sum;
-    partial_carry <= product_carry;
+    partial_sum <= {second_product_sum, first_product_sum};
+    partial_carry <= {second_product_carry, first_product_carry};
   end
 
   // Combine into one term

@@ -40,7 +40,6 @@ module clic_slice_lms
   logic [1:0]                    beat_valid;
   logic                          beat_head;
   logic                          beat_tail;
-  logic [4:0]                    beat_entry [2];
   logic [4:0]                    beat_next;
   logic                          round_ready;
   logic                          history_ready;
@@ -110,14 +109,16 @@ module clic_slice_lms
   end
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_beat
+    logic [4:0] stored;
+
     always_ff @(posedge clk) begin
       if (own_beat && beat_tail == 1'(entry)) begin
-        beat_entry[entry] <= {track, error_negative};
+        stored <= {track, error_negative};
       end
     end
   end
 
-  assign beat_next = beat_entry[beat_head];
+  assign beat_next = beat_head ? g_beat[1].stored : g_beat[0].stored;
 
   // Start an update
 
@@ -273,12 +274,9 @@ module clic_slice_lms
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      taps[k].i = weight[2*k][TAP_W-1:4];
-      taps[k].q = weight[2*k+1][TAP_W-1:4];
-    end
-  end
+  // Take c[k] = h[k] >>> 4 for the FIR, imaginary part above real part
+  assign taps = {weight[7][TAP_W-1:4], weight[6][TAP_W-1:4], weight[5][TAP_W-1:4], weight[4][TAP_W-1:4],
+                 weight[3][TAP_W-1:4], weight[2][TAP_W-1:4], weight[1][TAP_W-1:4], weight[0][TAP_W-1:4]};
 
   // Check the queues
 

@@ -127,7 +127,8 @@ module clic_slice_port
     else begin
       access <= access_next;
       sram_ce <= access_next != ACCESS_IDLE;
-      sram_we <= access_next inside {ACCESS_CLEAR, ACCESS_ERASE, ACCESS_ADD, ACCESS_FORWARD};
+      sram_we <= access_next == ACCESS_CLEAR || access_next == ACCESS_ERASE
+              || access_next == ACCESS_ADD || access_next == ACCESS_FORWARD;
       select_add <= access_next == ACCESS_ADD;
       select_forward <= access_next == ACCESS_FORWARD;
     end
@@ -190,14 +191,14 @@ module clic_slice_port
   // Add the increment to the read or forwarded word
 
   // This is the one-cycle path from the macro's read data to its write
-  // data. Only the operand gating and the saturating adder sit on it.
+  // data. Only the forwarding mux, an AND-OR on the operand, and the
+  // saturating adder sit on it.
   assign operand = (sram_rdata & {64{select_add}}) | (forwarded & {64{select_forward}});
   assign increment = (first_increment & {64{select_add}}) | (second_increment & {64{select_forward}});
 
-  always_comb begin
-    for (int component = 0; component < 4; component++) begin
-      sram_wdata[16*component +: 16] = saturated_sum(operand[16*component +: 16], increment[16*component +: 16]);
-    end
+  for (genvar component = 0; component < 4; component++) begin : g_add
+    assign sram_wdata[16*component +: 16] = saturated_sum(operand[16*component +: 16],
+                                                          increment[16*component +: 16]);
   end
 
   // Keep the first result for a second update

@@ -9,6 +9,7 @@ module clic_tracker #(
   input  logic                   enabled,
   input  logic                   enabling,
   input  logic                   timing_lost,
+  input  logic                   config_write,
   input  logic                   search_live,
   input  logic [31:0]            d_nom_live,
   input  logic [9:0]             mu_init_live,
@@ -18,11 +19,13 @@ module clic_tracker #(
 
   input  clic_pkg::corr_result_t corr_result,
 
+  input  logic                   round_tick,
   input  logic                   window_start,
   input  logic [15:0]            next_word,
   output logic [31:0]            word_d,
   output logic [9:0]             word_mu,
   output logic                   word_fir,
+  output logic                   offsets_changed,
 
   output logic                   tracking,
   output logic                   track_start_valid,
@@ -37,6 +40,17 @@ module clic_tracker #(
 
   import clic_pkg::*;
 
+  logic [15:0]        effect_word;
+  logic               track_result;
+  logic               discriminator_valid;
+  logic signed [29:0] discriminator;
+  logic [15:0]        discriminator_word;
+  logic               step_valid;
+  logic signed [7:0]  step;
+  logic [15:0]        step_word;
+  logic signed [29:0] shifted;
+  logic signed [11:0] phase_sum;
+
   logic [31:0] d_current;
   logic [9:0]  mu_current;
   logic [31:0] d_initial;
@@ -48,16 +62,76 @@ module clic_tracker #(
   logic [9:0]  pending_mu;
   logic        pending_done;
   logic        pending_search;
+  logic [5:0]  pending_skip;
   logic [15:0] pending_lag;
   logic        pending_due;
 
-  assign d_initial = search_live ? d_nom_live + 32'(512 - LANES) : d_nom_live;
   assign mu_initial = search_live ? '0 : mu_init_live;
+
+  // Offsets at the enable, from the live registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d_initial <= '0;
+    end
+    else begin
+      d_initial <= search_live ? d_nom_live + 32'(512 - LANES) : d_nom_live;
+    end
+  end
 
   // Offsets for the next word
   // A result takes effect at the word it names and stays pending until the
-  // pacer opens that word.
-  assign pending_due = pending_valid && signed'(next_word - pending_word) >= 16'sd0;
+  // pacer opens that word. The due flag is registered with the pending
+  // values and follows the next word.
+  logic        pending_write;
+  logic [15:0] pending_word_d;
+  logic [15:0] due_distance;
+  logic [15:0] new_due_distance;
+  logic        config_write_q;
+
+  // The next word steps by one when a window starts in this cycle, so each
+  // distance is compared for both cases and the start selects at the end.
+  // A new result's distance is formed from three operands in one sum, with
+  // the constant part E' - word_end kept in a register.
+  logic [15:0] effect_bias;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      effect_bias <= '0;
+    end
+    else begin
+      effect_bias <= -(16'd4 + {11'd0, lead_half_op});
+    end
+  end
+
+  assign due_distance = next_word - pending_word;
+  assign new_due_distance = step_valid ? next_word - step_word : next_word + effect_bias - corr_result.word_end;
+
+  always_ff @(posedge clk) begin
+    if (rst || !enabled) begin
+      pending_due <= 1'b0;
+    end
+    else if (pending_write) begin
+      pending_due <= window_start ? signed'(new_due_distance) >= -16'sd1 : signed'(new_due_distance) >= 16'sd0;
+    end
+    else if (window_start && pending_due) begin
+      pending_due <= 1'b0;
+    end
+    else begin
+      pending_due <= pending_valid && (window_start ? signed'(due_distance) >= -16'sd1 : signed'(due_distance) >= 16'sd0);
+    end
+  end
+
+  // The pacer waits for its anchor to follow any change of these offsets.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      config_write_q <= 1'b0;
+    end
+    else begin
+      config_write_q <= config_write;
+    end
+  end
+
+  assign offsets_changed = pending_write || config_write_q;
 
   always_comb begin
     if (!enabled) begin
@@ -81,16 +155,6 @@ module clic_tracker #(
   // Stage 1 holds the discriminator, stage 2 the clamped step, and the
   // pending register is the phase register.
 
-  logic [15:0]        effect_word;
-  logic               track_result;
-  logic               discriminator_valid;
-  logic signed [29:0] discriminator;
-  logic [15:0]        discriminator_word;
-  logic               step_valid;
-  logic signed [7:0]  step;
-  logic [15:0]        step_word;
-  logic signed [29:0] shifted;
-  logic signed [11:0] phase_sum;
 
   assign effect_word = corr_result.word_end + 16'd4 + {11'd0, lead_half_op};
   assign track_result = enabled && corr_result.valid && corr_result.kind == RESULT_TRACK;
@@ -129,51 +193,56 @@ module clic_tracker #(
   end
 
   // Pending update
+  logic        search_step;
+  logic        search_done;
+  logic [31:0] track_d;
+  logic [5:0]  track_skip;
+
+  assign search_step = corr_result.valid && corr_result.kind == RESULT_SEARCH_STEP;
+  assign search_done = corr_result.valid && corr_result.kind == RESULT_SEARCH_DONE;
+  assign pending_write = step_valid || search_step || search_done;
+  assign pending_word_d = step_valid ? step_word : effect_word;
+
+  // wrap the phase
+  always_comb begin
+    track_d = d_current;
+    track_skip = '0;
+    if (phase_sum >= 12'sd1024) begin
+      track_d = d_current + 32'd1;
+    end
+    else if (phase_sum < 12'sd0) begin
+      track_d = d_current - 32'd1;
+      track_skip = 6'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || !enabled) begin
       pending_valid <= 1'b0;
       pending_word <= '0;
       pending_d <= '0;
       pending_mu <= '0;
+      pending_skip <= '0;
       pending_done <= 1'b0;
       pending_search <= 1'b0;
       pending_lag <= '0;
     end
-    else if (step_valid) begin
+    else if (pending_write) begin
       pending_valid <= 1'b1;
-      pending_word <= step_word;
-      pending_done <= 1'b0;
-      pending_search <= 1'b0;
-      if (phase_sum >= 12'sd1024) begin
-        pending_mu <= 10'(phase_sum - 12'sd1024);
-        pending_d <= d_current + 32'd1;
-      end
-      else if (phase_sum < 12'sd0) begin
-        pending_mu <= 10'(phase_sum + 12'sd1024);
-        pending_d <= d_current - 32'd1;
+      pending_word <= pending_word_d;
+      pending_done <= !step_valid && search_done;
+      pending_search <= !step_valid;
+      if (step_valid) begin
+        pending_d <= track_d;
+        pending_mu <= 10'(phase_sum);
+        pending_skip <= track_skip;
       end
       else begin
-        pending_mu <= phase_sum[9:0];
-        pending_d <= d_current;
+        pending_d <= search_done ? d_nom_op + 32'(corr_result.best_lag) : d_current - 32'(LANES);
+        pending_mu <= '0;
+        pending_skip <= search_done ? 6'd0 : 6'(LANES);
+        pending_lag <= corr_result.best_lag;
       end
-    end
-    else if (corr_result.valid && corr_result.kind == RESULT_SEARCH_STEP) begin
-      pending_valid <= 1'b1;
-      pending_word <= effect_word;
-      pending_d <= d_current - 32'(LANES);
-      pending_mu <= '0;
-      pending_done <= 1'b0;
-      pending_search <= 1'b1;
-      pending_lag <= corr_result.best_lag;
-    end
-    else if (corr_result.valid && corr_result.kind == RESULT_SEARCH_DONE) begin
-      pending_valid <= 1'b1;
-      pending_word <= effect_word;
-      pending_d <= d_nom_op + 32'(corr_result.best_lag);
-      pending_mu <= '0;
-      pending_done <= 1'b1;
-      pending_search <= 1'b1;
-      pending_lag <= corr_result.best_lag;
     end
     else if (window_start && pending_due) begin
       pending_valid <= 1'b0;
@@ -218,19 +287,17 @@ module clic_tracker #(
   end
 
   // Skipped anchors
-  logic [31:0] d_fall;
-  logic [15:0] skipped_step;
+  // A fall of D by one (a downward wrap) or by LANES (a search step) jumps
+  // over as many anchors when it takes effect.
   logic [16:0] skipped_sum;
 
-  assign d_fall = d_current - word_d;
-  assign skipped_step = d_fall[31] ? 16'd0 : (d_fall[31:16] != 16'd0 ? 16'hFFFF : d_fall[15:0]);
-  assign skipped_sum = {1'b0, skipped_count} + {1'b0, skipped_step};
+  assign skipped_sum = {1'b0, skipped_count} + {11'd0, pending_skip};
 
   always_ff @(posedge clk) begin
     if (rst || clear_counters) begin
       skipped_count <= '0;
     end
-    else if (enabled && window_start) begin
+    else if (enabled && window_start && pending_due) begin
       skipped_count <= skipped_sum[16] ? 16'hFFFF : skipped_sum[15:0];
     end
   end
@@ -265,15 +332,28 @@ module clic_tracker #(
   end
 
   // Result deadline
-  // A result must be pending before the pacer opens the word that it names,
-  // or the word opens with the old offsets.
+  // A result must sit in the phase register for three cycles before the tick
+  // that opens the word it names, because the pacer prepares that word's
+  // anchor and flags from it. Otherwise the window opens late or with the
+  // old offsets.
+  logic [1:0]  pending_age;
   logic        result_late;
+
+  always_ff @(posedge clk) begin
+    if (rst || !pending_valid || pending_write) begin
+      pending_age <= '0;
+    end
+    else if (pending_age != 2'd3) begin
+      pending_age <= pending_age + 2'd1;
+    end
+  end
 
   assign result_late = enabled && (
     (corr_result.valid && signed'(effect_word - next_word) < 16'sd0) ||
-    (window_start && corr_result.valid && effect_word == next_word) ||
-    (window_start && discriminator_valid && discriminator_word == next_word) ||
-    (window_start && step_valid && step_word == next_word) ||
+    (round_tick && corr_result.valid && effect_word == next_word) ||
+    (round_tick && discriminator_valid && discriminator_word == next_word) ||
+    (round_tick && step_valid && step_word == next_word) ||
+    (round_tick && pending_valid && pending_word == next_word && pending_age != 2'd3) ||
     (window_start && pending_due && pending_word != next_word));
 
   always_ff @(posedge clk) begin

@@ -1,7 +1,7 @@
 // Gokyo-CLIC top
 
 module gokyo_clic #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -884,9 +884,20 @@ module gokyo_clic_tb;
     $display("[%0t] test %s, core_clk %0.4f ns, fe_clk %0.4f ns, fe_clk phase %0d ps", $realtime, test_name,
              core_period_ns, FE_PERIOD_NS, fe_phase_ps);
 
+    // Keep the design's assertions off until both resets have reached every
+    // register through their synchronizers; from a random start state the
+    // registers hold arbitrary values before that.
+    $assertoff;
     fork
       run_core_clock();
       run_fe_clock();
+      begin
+        repeat (6) @(posedge fe_clk);
+        if (core_rst_n !== 1'b0 || fe_rst_n !== 1'b0) begin
+          fail("the resets were released before they reached every register");
+        end
+        $asserton;
+      end
     join_none
 
     run_script({"tests/cases/", test_name, ".txt"});

@@ -5,7 +5,9 @@ read_db $::env(CASE_INPUT)
 set turned 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp {(u_slice3|\[3\\?\]\.u_slice)/} [$inst getName]]} {
+    $inst setPlacementStatus PLACED
     $inst setOrient MY
+    $inst setPlacementStatus FIRM
     incr turned
   }
 }
