@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# CI steps for Gokyo-CLIC
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+JOBS="${JOBS:-8}"
+CI_OUT=build/ci
+PLACED=build/flow/results/asap7/gokyo_clic/base/3_place.odb
+mkdir -p "$CI_OUT"
+passed=0
+failed=0
+
+step() {
+  local name="$1"
+  shift
+  local log="$CI_OUT/$name.log"
+  local start=$SECONDS
+  echo "ci: $name: running, log in $log"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name: PASS in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    echo "ci: $name: FAIL in $((SECONDS - start)) s"
+    tail -n 30 "$log" | sed 's/^/  | /'
+  fi
+}
+
+
+cases_current() {
+  python3 model/gen_cases.py || return 1
+  git diff --exit-code --stat -- tests/cases
+}
+
+signoff_function() {
+  signoff run signoff/gokyo_clic.toml --only lock,design,bench,mutants --out "$CI_OUT/signoff" -j "$JOBS" \
+    | tee "$CI_OUT/signoff.txt"
+  grep -Eq '^SIGNOFF (PASS|PARTIAL)' "$CI_OUT/signoff.txt"
+}
+
+signoff_early() {
+  [ -f "$PLACED" ] || { echo "no placed database $PLACED"; return 1; }
+  signoff run signoff/gokyo_clic.toml --early "$PLACED" --out "$CI_OUT/early" -j "$JOBS" \
+    | tee "$CI_OUT/early.txt"
+  grep -Eq '^SIGNOFF (PASS|PARTIAL)' "$CI_OUT/early.txt"
+}
+
+step model python3 model/check_model.py
+step cases cases_current
+step signoff-function signoff_function
+step place make place NUM_CORES="$JOBS"
+step signoff-early signoff_early
+step floorplan make check-floorplan
+step floorplan-bad-input make check-floorplan-bad
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
