@@ -34,3 +34,25 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en low"
+
+# reference handshake and status: the specification's 0.5 ns output budget on core_clk
+[[timing.port]]
+name = ["ref_ready", "st_*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 0.50]
+
+# scan shift keeps the functional ports' budgets
+[[timing.port]]
+name = ["ul_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.81]
+
+[[timing.port]]
+name = ["cl_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.92]
+
+[[timing.port]]
+name = ["ref_valid", "ref_data*"]
+modes = ["shift"]
+input_ns = [0.0, 0.50]

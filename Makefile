@@ -1,0 +1,115 @@
+# Gokyo-CLIC build
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 4
+
+# ==============================================================================
+# Flow: technology set-up, synthesis, floorplan and placement
+# ==============================================================================
+
+FLOW_BUILD ?= build/flow
+RTL ?= $(sort $(wildcard rtl/*.sv))
+SETUP_DIR = flow/tech/generated
+RESULTS = $(FLOW_BUILD)/results/asap7/gokyo_clic/base
+
+-include $(SETUP_DIR)/setup.mk
+
+# The platform overwrites DONT_USE_CELLS and appends to FILL_CELLS, so both go on the command line.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(FLOW_BUILD)) \
+  NUM_CORES=$(NUM_CORES) \
+  VERILOG_FILES="$(abspath $(RTL))" \
+  DONT_USE_CELLS="$(GOKYO_DONT_USE)" \
+  FILL_CELLS="$(GOKYO_FILL_CELLS)"
+
+export STAGE_SETTINGS = $(FLOW_HOME) $(shell openroad -version 2>/dev/null | tail -1) $(shell yosys -V 2>/dev/null) $(RTL)
+STAGE = flow/stage.sh
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+
+SETUP_FILES = $(SETUP_DIR)/setup.mk $(SETUP_DIR)/layer_rc.tcl $(SETUP_DIR)/setup_margins.tsv
+SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth.tcl flow/flow.sdc constraints/func.sdc $(SETUP_FILES)
+FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/place_done.tcl
+
+.PHONY: setup synth floorplan place check-place check-floorplan check-floorplan-bad
+
+setup:
+	@mkdir -p $(FLOW_BUILD)
+	SETUP_DIR=$(SETUP_DIR) openroad -exit -no_init -threads 1 flow/tech/make_setup.tcl > $(FLOW_BUILD)/setup.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/setup.log; exit 1; }
+	grep '^setup:' $(FLOW_BUILD)/setup.log
+
+synth:
+	@$(STAGE) synth $(FLOW_BUILD) - $(RESULTS)/1_synth.odb $(SYNTH_INPUTS) -- \
+	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+floorplan: synth
+	@$(STAGE) floorplan $(FLOW_BUILD) synth $(RESULTS)/2_floorplan.odb $(FLOORPLAN_INPUTS) -- \
+	  $(ORFS) do-floorplan
+
+place: floorplan
+	@$(STAGE) place $(FLOW_BUILD) floorplan $(RESULTS)/3_place.odb $(PLACE_INPUTS) -- \
+	  $(ORFS) do-place
+	@$(MAKE) --no-print-directory check-place
+
+# Hold the placed design to its constraints, macro rules and supplies
+check-place:
+	@failed=0; \
+	for sdc in flow/flow.sdc constraints/func.sdc constraints/shift.sdc; do \
+	  log=$(FLOW_BUILD)/check_place.$$(basename $$sdc .sdc).log; \
+	  CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$$sdc \
+	    $(ORFS) -s run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl > $$log 2>&1 || failed=1; \
+	  grep '^check-place:' $$log || { tail -n 20 $$log; failed=1; }; \
+	done; \
+	exit $$failed
+
+# Hold the placed design and the flow's settings to the floorplan and scan targets
+CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan:
+	CHECK_DB=$(RESULTS)/3_place.odb CHECK_SYNTH_DB=$(RESULTS)/1_synth.odb CHECK_SETTINGS=flow/config.mk \
+	  $(CHECK_FLOORPLAN) 2>&1 | grep '^check-floorplan:'
+
+# Show the check refusing a placed design with one SRAM turned
+check-floorplan-bad:
+	@mkdir -p $(FLOW_BUILD)/cases
+	CASE_INPUT=$(RESULTS)/3_place.odb CASE_OUTPUT=$(FLOW_BUILD)/cases/macro_turned.odb \
+	  $(OPENROAD) tests/cases/floorplan/macro_turned.tcl 2>&1 | grep '^macro_turned:'
+	CHECK_DB=$(FLOW_BUILD)/cases/macro_turned.odb CHECK_SYNTH_DB=$(RESULTS)/1_synth.odb CHECK_SETTINGS=flow/config.mk \
+	  $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/cases/macro_turned.log 2>&1; status=$$?; \
+	  grep '^check-floorplan:' $(FLOW_BUILD)/cases/macro_turned.log; \
+	  if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the turned SRAM passed"; exit 1; fi; \
+	  grep -q 'FAIL macro slice 3 .*turned MY' $(FLOW_BUILD)/cases/macro_turned.log \
+	    || { echo "check-floorplan-bad: failed for another reason"; exit 1; }; \
+	  echo "check-floorplan-bad: refused as expected"
+
+# ==============================================================================
+# Model, bench, sign-off and CI
+# ==============================================================================
+
+.PHONY: model cases bench mutants ci signoff
+
+# Check the reference model and write the bench's cases from it
+model: cases
+	python3 model/check_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+# Run the bench and its mutants through the sign-off command
+bench:
+	signoff run signoff/gokyo_clic.toml --only lock,design,bench --out build/signoff_bench -j $(NUM_CORES)
+
+mutants:
+	signoff run signoff/gokyo_clic.toml --only mutants --out build/signoff_mutants -j $(NUM_CORES)
+
+# The landing checks: model, cases, bench and mutants, placement, early sign-off, floorplan targets
+ci:
+	JOBS=8 scripts/ci.sh
+
+# The complete sign-off; the flow stops at placement so far, so the layout checks fail on missing files
+signoff: place
+	signoff run signoff/gokyo_clic.toml -j $(NUM_CORES)

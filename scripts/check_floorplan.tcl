@@ -1,0 +1,246 @@
+# Floorplan and scan targets
+
+set failures 0
+proc fail {message} {
+  global failures
+  incr failures
+  puts "check-floorplan: FAIL $message"
+}
+proc pass {message} {
+  puts "check-floorplan: ok   $message"
+}
+proc note {message} {
+  puts "check-floorplan: note $message"
+}
+
+# Read the flow's settings
+set settings {}
+set channel [open $::env(CHECK_SETTINGS)]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $channel
+proc setting {name} {
+  global settings
+  if {![dict exists $settings $name]} { error "check-floorplan: $name is not set in $::env(CHECK_SETTINGS)" }
+  return [dict get $settings $name]
+}
+puts "check-floorplan: settings $::env(CHECK_SETTINGS), design $::env(CHECK_DB)"
+
+# Hold the settings to the targets
+foreach {name expected} {START_UTILIZATION 52 OUTLINE_ASPECT 5 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 TOP_SUPPLY_LAYER M9} {
+  if {[setting $name] ne $expected} {
+    fail "setting $name is [setting $name], the target is $expected"
+  } else {
+    pass "setting $name = $expected"
+  }
+}
+foreach name {IO_PLACER_H IO_PLACER_V} {
+  if {![regexp {^M([1-7])$} [setting $name]]} {
+    fail "setting $name puts pins on [setting $name], above M7"
+  } else {
+    pass "setting $name = [setting $name]"
+  }
+}
+
+# Read the placed design
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {[$die dx] / $units}]
+set die_height [expr {[$die dy] / $units}]
+set core_area [expr {[$core dx] * [$core dy] / $units / $units}]
+
+# Outline 5:1
+set aspect [expr {$die_width / $die_height}]
+set line [format "outline %.3f x %.3f um, %.3f:1 (4.95 to 5.05)" $die_width $die_height $aspect]
+if {$aspect < 4.95 || $aspect > 5.05} { fail $line } else { pass $line }
+
+# Starting utilization: the synthesized netlist with its flops taken as scan flops, and the macros, over the core
+set synth_db $::env(CHECK_SYNTH_DB)
+set masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] { dict set masters [$master getName] [expr {[$master getWidth] * [$master getHeight] / $units / $units}] }
+}
+set start_area 0.0
+set synth_chip [odb::dbDatabase_create]
+odb::read_db $synth_chip $synth_db
+foreach inst [[[$synth_chip getChip] getBlock] getInsts] {
+  set name [[$inst getMaster] getName]
+  regsub {^DFF([HL])QNx([0-9])_ASAP7_75t_[A-Z]+$} $name {SDF\1x\2_ASAP7_75t_R} name
+  set start_area [expr {$start_area + [dict get $masters $name]}]
+}
+set start [expr {100.0 * $start_area / $core_area}]
+set line [format "start utilization %.2f%% (%.1f um2 over a core of %.1f um2, target 52%%, 51.0 to 52.5)" $start $start_area $core_area]
+if {$start < 51.0 || $start > 52.5} { fail $line } else { pass $line }
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE_SPACER}} {
+    set placed_area [expr {$placed_area + [$master getWidth] * [$master getHeight] / $units / $units}]
+  }
+}
+note [format "utilization after placement %.2f%%" [expr {100.0 * $placed_area / $core_area}]]
+
+# SRAM row: eight macros, R0, flush with the south core edge, slice 0 westmost, pitch about 42 um from x = 30 um
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  if {![regexp {u_slice([0-9]+)/} $name -> slice] && ![regexp {\[([0-9]+)\]\.u_slice/} $name -> slice]} {
+    fail "macro $name belongs to no slice"
+    continue
+  }
+  lappend srams [list $slice $inst]
+}
+set srams [lsort -integer -index 0 $srams]
+if {[llength $srams] != 8} { fail "macros: [llength $srams] found, 8 expected" }
+set previous ""
+foreach entry $srams {
+  lassign $entry slice inst
+  set box [$inst getBBox]
+  set x [expr {[$box xMin] / $units}]
+  set problems {}
+  if {[$inst getOrient] ne "R0"} { lappend problems "turned [$inst getOrient], pins must face west" }
+  if {[$box yMin] != [$core yMin]} { lappend problems "not flush with the south core edge" }
+  if {$previous ne "" && ($x - $previous < 41.0 || $x - $previous > 43.0)} {
+    lappend problems [format "pitch %.3f um" [expr {$x - $previous}]]
+  }
+  if {$previous eq "" && abs($x - 30.0) > 2.0} { lappend problems "first macro not near x = 30 um" }
+  set line [format "macro slice %d at x = %.3f um, %s" $slice $x [$inst getOrient]]
+  if {[llength $problems]} { fail "$line: [join $problems {, }]" } else { pass $line }
+  set previous $x
+}
+
+# Keep-outs: rows stop at the macro halo
+set halo_x [expr {round([setting MACRO_ROWS_HALO_X] * $units)}]
+set halo_y [expr {round([setting MACRO_ROWS_HALO_Y] * $units)}]
+set crossing 0
+foreach row [$block getRows] {
+  set area [$row getBBox]
+  foreach entry $srams {
+    set box [[lindex $entry 1] getBBox]
+    if {[$area xMin] < [$box xMax] + $halo_x && [$area xMax] > [$box xMin] - $halo_x && [$area yMin] < [$box yMax] + $halo_y && [$area yMax] > [$box yMin]} {
+      incr crossing
+    }
+  }
+}
+set line "rows: $crossing reach into a macro halo of [setting MACRO_ROWS_HALO_X] x [setting MACRO_ROWS_HALO_Y] um"
+if {$crossing} { fail $line } else { pass $line }
+
+# Pin sides, as fractions of the die width along the north edge
+set sides {
+  {ul_*} west 0.00 1.00
+  {cl_*} east 0.00 1.00
+  {ref_* st_*} north 0.00 0.30
+  {core_clk fe_clk core_rst_n fe_rst_n} north 0.40 0.60
+  {test_mode scan_en scan_in* scan_out*} north 0.50 1.00
+}
+set misplaced {}
+set counted 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set rule ""
+  foreach {patterns side from to} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set rule [list $side $from $to] }
+    }
+  }
+  if {$rule eq ""} {
+    lappend misplaced "$name has no side"
+    continue
+  }
+  lassign $rule side from to
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      incr counted
+      set layer [[$box getTechLayer] getRoutingLevel]
+      if {$layer > 7} { lappend misplaced "$name on [[$box getTechLayer] getName]" }
+      set found [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" : [$box yMax] >= [$die yMax] ? "north" : [$box yMin] <= [$die yMin] ? "south" : "inside"}]
+      set along [expr {([$box xMin] + [$box xMax]) / 2.0 / [$die dx]}]
+      if {$found ne $side || ($side eq "north" && ($along < $from || $along > $to))} {
+        lappend misplaced [format "%s on the %s edge at %.2f" $name $found $along]
+      }
+    }
+  }
+}
+set line "pins: $counted signal pins by interface, none on the south edge, none above M7"
+if {[llength $misplaced]} { fail "$line: [llength $misplaced] misplaced, first [lindex $misplaced 0]" } else { pass $line }
+
+# Routing layers: signals on M1 to M7, M8 and M9 carrying only power
+set high_signals {}
+set high_supplies {}
+set decoder [odb::dbWireDecoder]
+set paths [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+foreach net [$block getNets] {
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [$box getTechLayer]
+      if {[$layer getRoutingLevel] <= 7} continue
+      if {$supply} { dict incr high_supplies [$layer getName] } else { lappend high_signals [$net getName] }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $supply} continue
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $paths && [[$decoder getLayer] getRoutingLevel] > 7} {
+      lappend high_signals [$net getName]
+      break
+    }
+  }
+}
+set line "routing layers: supplies on [join [lsort [dict keys $high_supplies]] { and }] above M7, [llength $high_signals] signal nets above M7"
+if {[llength $high_signals] || [lsort [dict keys $high_supplies]] ne {M8 M9}} { fail $line } else { pass $line }
+
+# Scan: every flop a scan flop, its enable driven from scan_en through buffers at most
+proc driving_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} continue
+      if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+set plain {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match DFF* $master]} { lappend plain [$inst getName] }
+  if {[string match SDF* $master]} { lappend scan_flops $inst }
+}
+set loose {}
+foreach inst $scan_flops {
+  if {[driving_port [[$inst findITerm SE] getNet]] ne "scan_en"} { lappend loose [$inst getName] }
+}
+set line "scan: [llength $scan_flops] scan flops, [llength $plain] plain flops, [llength $loose] scan enables not driven from scan_en"
+if {[llength $plain] || [llength $loose] || ![llength $scan_flops]} { fail $line } else { pass $line }
+
+# Scan chains, once stitched
+if {[setting SCAN_STITCHED]} {
+  fail "scan chains: stitched chains are not traced yet"
+} else {
+  note "scan chains: not stitched yet (SCAN_STITCHED = 0), [setting SCAN_CHAINS] planned"
+}
+
+if {$failures} {
+  puts "check-floorplan: $failures failed"
+  exit 1
+}
+puts "check-floorplan: passed"
