@@ -22,6 +22,8 @@
     "rtl/clic_slice_lms.sv",
     "rtl/clic_slice_multiplier.sv",
     "rtl/clic_slice_port.sv",
+    "rtl/clic_slice_saturating_adder.sv",
+    "rtl/clic_slice_shifter.sv",
     "rtl/clic_tracker.sv",
     "rtl/clock_gate.sv",
     "rtl/gokyo_clic.sv",

@@ -46,8 +46,10 @@ export SCAN_STITCHED = 0
 # Macros
 # A row along the south core edge, pins facing west, slice 0 westmost
 export MACRO_PLACEMENT_TCL = $(GOKYO_ROOT)/flow/macro_place.tcl
+# Slice 0's SRAM starts 30 um in, behind the uplink FIFO and issue unit; the row then spreads
+# evenly so that the last SRAM ends 40 um from the east core edge, room for the cleaned FIFO.
 export MACRO_ROW_START = 30
-export MACRO_ROW_PITCH = 42
+export MACRO_ROW_EAST = 40
 # Rows stop 2.16 um short of each side, which keeps cells off the pin edge and leaves the router room
 # to reach all 139 pins, and 1.08 um above the top.
 export MACRO_ROWS_HALO_X = 2.16

@@ -3,9 +3,6 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Drop dead logic first, so that it is not counted
-eliminate_dead_logic
-
 # Swap plain flops for scan flops and move other sequential cells to the named flavor
 source [file join [file dirname [info script]] scan_swap.tcl]
 

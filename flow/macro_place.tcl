@@ -20,12 +20,18 @@ if {[llength $srams] != 8 || [lsort -unique [lmap s $srams { lindex $s 0 }]] ne 
   error "macro place: expected the SRAMs of slices 0 to 7, found [lmap s $srams { [lindex $s 1] getName }]"
 }
 
+# Spread the row over the core width, each slice's logic in the gap west of its SRAM
+set width [expr {[[lindex $srams 0 1] getMaster] getWidth] / double($units)}]
+set span [expr {[$core dx] / double($units) - $::env(MACRO_ROW_START) - $::env(MACRO_ROW_EAST) - $width}]
+set pitch [expr {$span / 7.0}]
+puts [format "macro place: pitch %.3f um from x = %.3f um" $pitch $::env(MACRO_ROW_START)]
+
 # Place each on a column of sites and M5 tracks, flush with the south core edge, pins facing west
 set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $units)}]
 foreach entry $srams {
   lassign $entry slice inst
   set master [$inst getMaster]
-  set x [expr {round(($::env(MACRO_ROW_START) + $slice * $::env(MACRO_ROW_PITCH)) * $units / double($column)) * $column}]
+  set x [expr {round(([$core xMin] / double($units) + $::env(MACRO_ROW_START) + $slice * $pitch) * $units / double($column)) * $column}]
   set y [$core yMin]
   if {$x - $halo < [$core xMin] || $x + [$master getWidth] + $halo > [$core xMax]} {
     error "macro place: [$inst getName] at x = [expr {$x / double($units)}] um does not fit the core"

@@ -282,7 +282,9 @@ def case_workload(lanes):
 def case_search(lanes):
     script = Script("search", lanes, "coarse search finds a planted offset over contiguous blocks, then tracks")
     nominal = 1000
-    lag = -430
+    # The lag falls on the last lane at 8 lanes, with bit 4 clear, so that a
+    # lane that never adds or a stuck bit of the result changes the outcome.
+    lag = -433
     lead = 8
     first_anchor = lead - (nominal + 512 - lanes)
     steps = -(-1024 // lanes)
@@ -322,7 +324,7 @@ def case_track_wrap(lanes):
     wave, uplink = uplink_signals(rounds, delay, 31, -400, 2 * rounds + 100, channels)
     script.add("power_up 40")
     script.add("wait_clear_pulse")
-    regs = enable(script, dict(LEAD=32, MU_SHIFT=6, TRK_SHIFT=6, MU_INIT=820), 200, antenna=5)
+    regs = enable(script, dict(LEAD=32, MU_SHIFT=6, TRK_SHIFT=6, MU_INIT=820), 200, antenna=0)
     segments, _ = contiguous(wave, -150, 2 * rounds + 200, [96])
     words, _, result = fit_stream(lanes, regs, uplink.beats, segments)
     up, down = wrap_counts(result)

@@ -18,15 +18,6 @@ module clic_slice
 
   localparam logic [2:0] TAG = 3'(ANT);
 
-  function automatic logic [15:0] saturated_difference(logic [15:0] minuend, logic [15:0] subtrahend);
-    logic [16:0] difference;
-    difference = {minuend[15], minuend} - {subtrahend[15], subtrahend};
-    if (difference[16] != difference[15]) begin
-      return difference[16] ? 16'h8000 : 16'h7fff;
-    end
-    return difference[15:0];
-  endfunction
-
   logic                  clearing;
   logic                  own_beat;
   logic                  subtract;
@@ -37,17 +28,23 @@ module clic_slice
   logic                  ul_valid;
   logic                  ul_aligned_valid;
   ul_beat_t              ul_stage;
+  ref_pos_t              ul_aligned_odd;
+  ref_pos_t              ul_aligned_even;
   logic                  ref_valid;
   ref_word_t             ref_stage;
+  logic                  aligned_clk;
+  logic                  ref_clk;
 
   cplx_t [3:0]           taps;
   logic                  taps_ready;
   logic                  fir_start;
   logic                  update_valid;
-  logic [WORD_IDX_W-1:0] update_word;
+  logic [7:0]            update_word;
   logic                  update_twice;
-  logic [63:0]           first_increment;
-  logic [63:0]           second_increment;
+  logic                  increment_valid;
+  logic [1:0]            increment_component;
+  logic [15:0]           first_increment;
+  logic [15:0]           second_increment;
 
   logic                  sram_ce;
   logic                  sram_we;
@@ -74,8 +71,12 @@ module clic_slice
   assign subtract = own_beat && !ul_in.first_round;
 
   for (genvar component = 0; component < 4; component++) begin : g_subtract
-    assign cleaned[16*component +: 16] = saturated_difference(ul_in.data[16*component +: 16],
-                                                              buffer_word[16*component +: 16]);
+    logic [16:0] difference;
+
+    assign difference = {ul_in.data[16*component+15], ul_in.data[16*component +: 16]}
+                      - {buffer_word[16*component+15], buffer_word[16*component +: 16]};
+    assign cleaned[16*component +: 16] = difference[16] != difference[15] ? {difference[16], {15{!difference[16]}}}
+                                                                          : difference[15:0];
   end
 
   // Register both buses
@@ -100,6 +101,33 @@ module clic_slice
     if (subtract) begin
       ul_stage.data <= cleaned;
     end
+  end
+
+  // The aligned pair and the released word are loaded only when valid and
+  // then held. They serve as the LMS's pending pair and the FIR's waiting
+  // word until the next one arrives, at least 16 cycles later.
+  clock_gate u_aligned_gate (
+    .clk    (clk),
+    .enable (ul_in.valid && ul_in.aligned_valid),
+    .rst    (rst),
+    .scan_en(scan_en),
+    .gclk   (aligned_clk)
+  );
+
+  always_ff @(posedge aligned_clk) begin
+    ul_aligned_odd <= ul_in.aligned_odd;
+    ul_aligned_even <= ul_in.aligned_even;
+  end
+
+  clock_gate u_ref_gate (
+    .clk    (clk),
+    .enable (ref_in.valid),
+    .rst    (rst),
+    .scan_en(scan_en),
+    .gclk   (ref_clk)
+  );
+
+  always_ff @(posedge ref_clk) begin
     ref_stage <= ref_in;
   end
 
@@ -107,6 +135,8 @@ module clic_slice
     ul_out = ul_stage;
     ul_out.valid = ul_valid;
     ul_out.aligned_valid = ul_aligned_valid;
+    ul_out.aligned_odd = ul_aligned_odd;
+    ul_out.aligned_even = ul_aligned_even;
     ref_out = ref_stage;
     ref_out.valid = ref_valid;
   end
@@ -133,46 +163,50 @@ module clic_slice
   // Reconstruct the interferer
 
   clic_slice_fir u_fir (
-    .clk             (clk),
-    .rst             (rst),
-    .scan_en         (scan_en),
-    .clear           (clearing),
-    .released_valid  (ref_out.valid),
-    .released_fir_on (ref_out.fir_on),
-    .released_word   (ref_out.word),
-    .released_empty  ({ref_out.odd.empty, ref_out.even.empty}),
-    .released_parity ({ref_out.odd.parity, ref_out.even.parity}),
-    .released_value  ({ref_out.odd.value, ref_out.even.value}),
-    .taps            (taps),
-    .taps_ready      (taps_ready),
-    .start           (fir_start),
-    .update_valid    (update_valid),
-    .update_word     (update_word),
-    .update_twice    (update_twice),
-    .first_increment (first_increment),
-    .second_increment(second_increment)
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .clear              (clearing),
+    .released_valid     (ref_out.valid),
+    .released_fir_on    (ref_out.fir_on),
+    .released_word      (ref_out.word[7:0]),
+    .released_empty     ({ref_out.odd.empty, ref_out.even.empty}),
+    .released_parity    ({ref_out.odd.parity, ref_out.even.parity}),
+    .released_value     ({ref_out.odd.value, ref_out.even.value}),
+    .taps               (taps),
+    .taps_ready         (taps_ready),
+    .start              (fir_start),
+    .update_valid       (update_valid),
+    .update_word        (update_word),
+    .update_twice       (update_twice),
+    .increment_valid    (increment_valid),
+    .increment_component(increment_component),
+    .first_increment    (first_increment),
+    .second_increment   (second_increment)
   );
 
   // Schedule the buffer port
 
   clic_slice_port u_port (
-    .clk             (clk),
-    .rst             (rst),
-    .scan_en         (scan_en),
-    .clear           (clearing),
-    .read_request    (own_stage),
-    .read_word       (ul_out.round + WORD_IDX_W'(1)),
-    .buffer_word     (buffer_word),
-    .update_valid    (update_valid),
-    .update_word     (update_word),
-    .update_twice    (update_twice),
-    .first_increment (first_increment),
-    .second_increment(second_increment),
-    .sram_ce         (sram_ce),
-    .sram_we         (sram_we),
-    .sram_addr       (sram_addr),
-    .sram_wdata      (sram_wdata),
-    .sram_rdata      (sram_rdata)
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .clear              (clearing),
+    .read_request       (own_stage),
+    .read_word          (ul_out.round[7:0] + 8'd1),
+    .buffer_word        (buffer_word),
+    .update_valid       (update_valid),
+    .update_word        (update_word),
+    .update_twice       (update_twice),
+    .increment_valid    (increment_valid),
+    .increment_component(increment_component),
+    .first_increment    (first_increment),
+    .second_increment   (second_increment),
+    .sram_ce            (sram_ce),
+    .sram_we            (sram_we),
+    .sram_addr          (sram_addr),
+    .sram_wdata         (sram_wdata),
+    .sram_rdata         (sram_rdata)
   );
 
   sram_buffer u_sram (

@@ -27,46 +27,38 @@ module clic_slice_lms
     return 19'($signed(value ^ {16{negate}}));
   endfunction
 
-  function automatic logic signed [TAP_W-1:0] saturated_step(logic signed [TAP_W-1:0] weight,
-                                                             logic signed [18:0] step);
-    logic signed [TAP_W:0] sum;
-    sum = (TAP_W+1)'(weight) + (TAP_W+1)'(step);
-    if (sum[TAP_W] != sum[TAP_W-1]) begin
-      return sum[TAP_W] ? {1'b1, {(TAP_W-1){1'b0}}} : {1'b0, {(TAP_W-1){1'b1}}};
-    end
-    return sum[TAP_W-1:0];
-  endfunction
-
   logic [1:0]                    beat_valid;
   logic                          beat_head;
   logic                          beat_tail;
   logic [4:0]                    beat_next;
-  logic                          round_ready;
-  logic                          history_ready;
   logic                          launch;
   logic                          finish;
-  logic [3:0]                    negative;
   logic                          stepping;
+  logic                          skipping;
   logic [2:0]                    step;
+  logic                          rotate;
   logic                          applying;
   logic                          applying_last;
 
-  logic                          pending_valid;
-  logic [1:0]                    pending_empty;
-  cplx_t [1:0]                   pending_value;
+  logic                          pair_held;
+  logic                          history_ready;
   logic                          shift;
-  logic [4:0]                    history_empty;
-  cplx_t [4:0]                   history_value;
+  logic [2:0]                    older_empty;
+  cplx_t [2:0]                   older_value;
+  logic [1:0]                    newer_empty;
+  cplx_t [1:0]                   newer_value;
 
-  cplx_t                         earlier;
-  cplx_t                         later;
-  logic                          imaginary;
+  logic [3:0]                    negate;
+  logic [3:0]                    negate_next;
   logic signed [18:0]            gradient;
-  logic signed [18:0]            gradient_step;
-  logic signed [7:0][TAP_W-1:0]  weight;
+  logic signed [18:0]            gradient_value;
+  logic signed [14:0]            shifted;
+  logic [7:0][TAP_W-1:0]         ring;
+  logic [TAP_W-1:0]              weight;
+  logic [TAP_W-1:0]              stepped;
 
-  logic                          pending_clk;
-  logic                          history_clk;
+  logic                          older_clk;
+  logic                          newer_clk;
   logic                          weight_clk;
 
   // Order the FIR starts and the updates
@@ -90,6 +82,7 @@ module clic_slice_lms
 
   // Queue the error signs of own beats
 
+  // The head entry stays until its round has finished.
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       beat_valid <= '0;
@@ -97,7 +90,7 @@ module clic_slice_lms
       beat_tail <= 1'b0;
     end
     else begin
-      if (launch) begin
+      if (finish) begin
         beat_valid[beat_head] <= 1'b0;
         beat_head <= !beat_head;
       end
@@ -120,54 +113,50 @@ module clic_slice_lms
 
   assign beat_next = beat_head ? g_beat[1].stored : g_beat[0].stored;
 
-  // Start an update
+  // Start a round
 
-  // An update needs its own beat and the aligned pair of its round in the
-  // history. A round without tracking or with an empty position in the
-  // history finishes at once and leaves the taps unchanged.
-  assign round_ready = beat_valid[beat_head] && !taps_ready && !stepping && !applying;
-  assign launch = round_ready && history_ready;
-  assign finish = (launch && !(beat_next[4] && &(~history_empty))) || applying_last;
+  // A round needs its own beat and the aligned pair of its round in the
+  // history. It steps through the eight tap components when tracking is in
+  // effect and the history holds no empty position. Otherwise it only turns
+  // the history and leaves the taps unchanged.
+  assign launch = beat_valid[beat_head] && history_ready && !taps_ready && !stepping && !skipping && !applying;
+  assign finish = applying_last || (skipping && step == 3'd2);
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       stepping <= 1'b0;
+      skipping <= 1'b0;
       step <= '0;
     end
     else if (launch) begin
-      stepping <= beat_next[4] && &(~history_empty);
+      stepping <= beat_next[4] && !(|older_empty) && !(|newer_empty);
+      skipping <= !(beat_next[4] && !(|older_empty) && !(|newer_empty));
       step <= '0;
     end
-    else if (stepping) begin
+    else if (stepping || skipping) begin
       step <= step + 3'd1;
-      if (step == 3'd7) begin
+      if (stepping && step == 3'd7) begin
         stepping <= 1'b0;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (launch) begin
-      negative <= beat_next[3:0];
+      if (skipping && step == 3'd2) begin
+        skipping <= 1'b0;
+      end
     end
   end
 
   // Hold the aligned pair until its round is next
 
-  assign shift = pending_valid && !history_ready;
+  // The pair stays on the slice's uplink bus register until the next aligned
+  // pair arrives, one round later.
+  assign shift = (pair_held || aligned_valid) && !history_ready;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      pending_valid <= 1'b0;
+      pair_held <= 1'b0;
       history_ready <= 1'b0;
     end
     else begin
-      if (aligned_valid) begin
-        pending_valid <= 1'b1;
-      end
-      else if (shift) begin
-        pending_valid <= 1'b0;
-      end
+      pair_held <= (pair_held || aligned_valid) && !shift;
 
       if (shift) begin
         history_ready <= 1'b1;
@@ -178,62 +167,115 @@ module clic_slice_lms
     end
   end
 
-  clock_gate u_pending_gate (
+  // Turn the aligned history
+
+  // At launch the older part holds positions 2r-3 to 2r-1 and the newer
+  // part 2r and 2r+1. The ring turns by one after each tap, so tap k always
+  // reads y(2r-k) and y(2r+1-k) from the newer part. After three turns the
+  // older part holds positions 2r-1 to 2r+1, and the next aligned pair goes
+  // into the newer part. A round without an update turns the ring all the
+  // same.
+  assign rotate = (stepping && step[0] && step != 3'd7) || skipping;
+
+  clock_gate u_older_gate (
     .clk    (clk),
-    .enable (aligned_valid),
+    .enable (rotate || clear),
     .rst    (rst),
     .scan_en(scan_en),
-    .gclk   (pending_clk)
+    .gclk   (older_clk)
   );
 
-  always_ff @(posedge pending_clk) begin
-    pending_empty <= aligned_empty;
-    pending_value <= aligned_value;
-  end
-
-  // Shift the aligned history
-
-  // Index 0 holds position 2r-3 and index 4 position 2r+1.
-  clock_gate u_history_gate (
+  clock_gate u_newer_gate (
     .clk    (clk),
-    .enable (shift || clear),
+    .enable (rotate || shift || clear),
     .rst    (rst),
     .scan_en(scan_en),
-    .gclk   (history_clk)
+    .gclk   (newer_clk)
   );
 
-  always_ff @(posedge history_clk) begin
+  always_ff @(posedge older_clk) begin
     if (rst || clear) begin
-      history_empty <= '1;
+      older_empty <= '1;
     end
     else begin
-      history_empty <= {pending_empty, history_empty[4:2]};
+      older_empty <= {older_empty[1:0], newer_empty[1]};
     end
   end
 
-  always_ff @(posedge history_clk) begin
-    history_value <= {pending_value, history_value[4:2]};
+  // The older entries alternate in polarity, so that only one step of the
+  // turn needs an inverter between the kit's inverting flops.
+  always_ff @(posedge older_clk) begin
+    older_value <= {~older_value[1:0], ~newer_value[1]};
+  end
+
+  always_ff @(posedge newer_clk) begin
+    if (rst || clear) begin
+      newer_empty <= '1;
+    end
+    else if (shift) begin
+      newer_empty <= aligned_empty;
+    end
+    else begin
+      newer_empty <= {newer_empty[0], older_empty[2]};
+    end
+  end
+
+  always_ff @(posedge newer_clk) begin
+    if (shift) begin
+      newer_value <= aligned_value;
+    end
+    else begin
+      newer_value <= {newer_value[0], ~older_value[2]};
+    end
   end
 
   // Form the gradient of one tap component
 
   // Steps run over tap k = step / 2, real part on even steps. The terms are
-  // csgn(e(2r)) * conj(y(2r-k)) and csgn(e(2r+1)) * conj(y(2r+1-k)).
-  assign earlier = history_value[3 - step[2:1]];
-  assign later = history_value[4 - step[2:1]];
-  assign imaginary = step[0];
-
+  // csgn(e(2r)) * conj(y(2r-k)) and csgn(e(2r+1)) * conj(y(2r+1-k)). The
+  // negations of a step are registered one cycle ahead.
   always_comb begin
-    logic [3:0] negate;
+    logic imaginary;
+    imaginary = launch ? 1'b0 : !step[0];
     if (imaginary) begin
-      negate = {!negative[2], negative[3], !negative[0], negative[1]};
+      negate_next = {!beat_next[2], beat_next[3], !beat_next[0], beat_next[1]};
     end
     else begin
-      negate = negative;
+      negate_next = beat_next[3:0];
     end
-    gradient = flipped(earlier.i, negate[0]) + flipped(earlier.q, negate[1])
-             + flipped(later.i, negate[2]) + flipped(later.q, negate[3])
-             + 19'(negate[0]) + 19'(negate[1]) + 19'(negate[2]) + 19'(negate[3]);
+  end
+
+  always_ff @(posedge clk) begin
+    negate <= negate_next;
+  end
+
+  // Add the four terms as carry-save rows. The negations add their ones in
+  // the free low bits of the carry rows.
+  always_comb begin
+    logic [18:0] first;
+    logic [18:0] second;
+    logic [18:0] third;
+    logic [18:0] fourth;
+    logic [18:0] partial_sum;
+    logic [18:0] partial_carry;
+    logic [18:0] total_sum;
+    logic [18:0] total_carry;
+    first = flipped(newer_value[0].i, negate[0]);
+    second = flipped(newer_value[0].q, negate[1]);
+    third = flipped(newer_value[1].i, negate[2]);
+    fourth = flipped(newer_value[1].q, negate[3]);
+    partial_sum = first ^ second ^ third;
+    partial_carry = {(first[17:0] & second[17:0]) | (first[17:0] & third[17:0]) | (second[17:0] & third[17:0]),
+                     negate[0]};
+    total_sum = partial_sum ^ partial_carry ^ fourth;
+    total_carry = {(partial_sum[17:0] & partial_carry[17:0]) | (partial_sum[17:0] & fourth[17:0])
+                   | (partial_carry[17:0] & fourth[17:0]),
+                   negate[1]};
+    gradient = total_sum + total_carry + 19'(negate[2]) + 19'(negate[3]);
+  end
+
+  always_ff @(posedge clk) begin
+    gradient_value <= gradient;
   end
 
   always_ff @(posedge clk) begin
@@ -247,16 +289,14 @@ module clic_slice_lms
     end
   end
 
-  always_ff @(posedge clk) begin
-    gradient_step <= gradient;
-  end
-
   // Apply the step to the working taps
 
   // The eight tap components rotate through one adder, real part of tap 0
   // first, and are back in place after the eighth step. Reset and clear
   // turn the ring with zeros, which empties it in eight cycles, well within
-  // the shortest reset and the clear.
+  // the shortest reset and the clear. Even entries hold the ones' complement
+  // of their component, so that the ring shifts without an inverter between
+  // the kit's inverting flops.
   clock_gate u_weight_gate (
     .clk    (clk),
     .enable (applying || clear),
@@ -265,26 +305,45 @@ module clic_slice_lms
     .gclk   (weight_clk)
   );
 
+  clic_slice_shifter u_shifter (
+    .gradient(gradient_value),
+    .shift   (mu_shift),
+    .step    (shifted)
+  );
+
+  clic_slice_saturating_adder #(
+    .WIDTH(TAP_W)
+  ) u_adder (
+    .left (TAP_W'(shifted)),
+    .right(weight),
+    .sum  (stepped)
+  );
+
+  assign weight = ~ring[0];
+
   always_ff @(posedge weight_clk) begin
     if (rst || clear) begin
-      weight <= {TAP_W'(0), weight[7:1]};
+      ring <= {TAP_W'(0), ~ring[7:1]};
     end
     else begin
-      weight <= {saturated_step(weight[0], gradient_step >>> mu_shift), weight[7:1]};
+      ring <= {stepped, ~ring[7:1]};
     end
   end
 
   // Take c[k] = h[k] >>> 4 for the FIR, imaginary part above real part
-  assign taps = {weight[7][TAP_W-1:4], weight[6][TAP_W-1:4], weight[5][TAP_W-1:4], weight[4][TAP_W-1:4],
-                 weight[3][TAP_W-1:4], weight[2][TAP_W-1:4], weight[1][TAP_W-1:4], weight[0][TAP_W-1:4]};
+  for (genvar tap = 0; tap < 4; tap++) begin : g_tap
+    assign taps[tap].i = ~ring[2*tap][TAP_W-1:4];
+    assign taps[tap].q = ring[2*tap+1][TAP_W-1:4];
+  end
 
-  // Check the queues
+  // Check the queues and the step size
 
   always_ff @(posedge clk) begin
     if (!rst && !clear) begin
-      assert (!(aligned_valid && pending_valid && !shift));
-      assert (!(own_beat && &beat_valid && !launch));
+      assert (!(aligned_valid && pair_held));
+      assert (!(own_beat && &beat_valid && !finish));
       assert (!(fir_start && !taps_ready));
+      assert (!(stepping && mu_shift < 4'd4));
     end
   end
 

@@ -1,79 +1,103 @@
-// Slice Booth multiplier, carry-save result
+// Slice dual Booth multiply-accumulate
 
 module clic_slice_multiplier (
-  input  logic signed [15:0] multiplicand,
-  input  logic signed [15:0] multiplier,
-  input  logic               negate,
-  output logic [31:0]        sum,
-  output logic [31:0]        carry
+  input  logic signed [15:0] first_multiplicand,
+  input  logic [7:0][2:0]    first_digits,
+  input  logic signed [15:0] second_multiplicand,
+  input  logic [7:0][2:0]    second_digits,
+  input  logic               restart,
+  input  logic [34:0]        accumulated_sum,
+  input  logic [34:0]        accumulated_carry,
+  output logic [34:0]        sum,
+  output logic [34:0]        carry
 );
 
-  // Each radix-4 row carries its sign inverted, so the sign extensions of
-  // all eight rows fold into one constant, -(2**17 + 2**19 + ... + 2**31).
-  // Negate turns every digit around, which gives minus the product.
-  localparam logic [31:0] SIGN_CORRECTION = 32'h5556_0000;
+  // The multipliers come as radix-4 Booth digits (negative, double, single),
+  // those of the second product already negated where it is subtracted. The
+  // result is the accumulated value plus both products, as two rows whose
+  // sum modulo 2**35 is exact. A restart drops the accumulated rows and adds
+  // the rounding constant 2**13 instead. Each row carries its sign bit
+  // inverted, so the sign extensions of all sixteen rows fold into one
+  // constant, -2 * (2**16 + 2**18 + ... + 2**30) modulo 2**35.
+  localparam int WIDTH = 35;
+  localparam logic [WIDTH-1:0] SIGN_CORRECTION = 35'h7_5556_0000;
 
-  function automatic logic [63:0] compress(logic [31:0] first, logic [31:0] second, logic [31:0] third);
-    logic [31:0] partial_sum;
-    logic [30:0] partial_carry;
-    partial_sum = first ^ second ^ third;
-    partial_carry = (first[30:0] & second[30:0]) | (first[30:0] & third[30:0]) | (second[30:0] & third[30:0]);
-    return {partial_carry, 1'b0, partial_sum};
+  typedef logic [WIDTH-1:0] row_t;
+
+  function automatic row_t booth_row(logic [15:0] multiplicand, logic [2:0] code, int digit);
+    logic [16:0] magnitude;
+    logic [16:0] selected;
+    if (code[0]) begin
+      magnitude = {multiplicand[15], multiplicand};
+    end
+    else if (code[1]) begin
+      magnitude = {multiplicand, 1'b0};
+    end
+    else begin
+      magnitude = '0;
+    end
+    selected = magnitude ^ {17{code[2]}};
+    return row_t'({!selected[16], selected[15:0]}) << (2 * digit);
   endfunction
 
-  logic [8:0][31:0] rows;
-  logic [5:0][31:0] level1;
-  logic [3:0][31:0] level2;
-  logic [2:0][31:0] level3;
+  function automatic logic [2*WIDTH-1:0] compress(row_t first, row_t second, row_t third);
+    row_t partial_sum;
+    row_t partial_carry;
+    partial_sum = first ^ second ^ third;
+    partial_carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return {partial_carry, partial_sum};
+  endfunction
+
+  row_t [18:0] rows;
+  row_t [12:0] level1;
+  row_t [8:0]  level2;
+  row_t [5:0]  level3;
+  row_t [3:0]  level4;
+  row_t [2:0]  level5;
 
   // Form the partial products
 
+  // The ones of each negative row sit in the two free bits below the next
+  // row. Those of the two top rows are added into the constant row.
   always_comb begin
-    logic [16:0] multiplier_bits;
-    logic [31:0] negate_bits;
-    multiplier_bits = {multiplier, 1'b0};
-    negate_bits = '0;
     for (int digit = 0; digit < 8; digit++) begin
-      logic       high;
-      logic       middle;
-      logic       low;
-      logic       single;
-      logic       double;
-      logic [17:0] magnitude;
-      logic [17:0] row;
-      high = multiplier_bits[2*digit+2];
-      middle = multiplier_bits[2*digit+1];
-      low = multiplier_bits[2*digit];
-      single = middle ^ low;
-      double = (high && !middle && !low) || (!high && middle && low);
-      if (single) begin
-        magnitude = {{2{multiplicand[15]}}, multiplicand};
+      rows[digit] = booth_row(first_multiplicand, first_digits[digit], digit);
+      rows[8+digit] = booth_row(second_multiplicand, second_digits[digit], digit);
+      if (digit > 0) begin
+        rows[digit][2*digit-2] = first_digits[digit-1][2];
+        rows[8+digit][2*digit-2] = second_digits[digit-1][2];
       end
-      else if (double) begin
-        magnitude = {multiplicand[15], multiplicand, 1'b0};
-      end
-      else begin
-        magnitude = '0;
-      end
-      row = (high ^ negate) ? ~magnitude : magnitude;
-      rows[digit] = 32'({!row[17], row[16:0]}) << (2 * digit);
-      negate_bits[2*digit] = high ^ negate;
     end
-    rows[8] = SIGN_CORRECTION | negate_bits;
+    rows[16] = SIGN_CORRECTION;
+    rows[16][13] = restart;
+    rows[16][14] = first_digits[7][2] ^ second_digits[7][2];
+    rows[16][15] = first_digits[7][2] & second_digits[7][2];
+    rows[17] = restart ? '0 : accumulated_sum;
+    rows[18] = restart ? '0 : accumulated_carry;
   end
 
-  // Reduce nine rows to two
+  // Reduce nineteen rows to two
 
-  assign {level1[1], level1[0]} = compress(rows[0], rows[1], rows[2]);
-  assign {level1[3], level1[2]} = compress(rows[3], rows[4], rows[5]);
-  assign {level1[5], level1[4]} = compress(rows[6], rows[7], rows[8]);
+  for (genvar group = 0; group < 6; group++) begin : g_level1
+    assign {level1[2*group+1], level1[2*group]} = compress(rows[3*group], rows[3*group+1], rows[3*group+2]);
+  end
+  assign level1[12] = rows[18];
 
-  assign {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
-  assign {level2[3], level2[2]} = compress(level1[3], level1[4], level1[5]);
+  for (genvar group = 0; group < 4; group++) begin : g_level2
+    assign {level2[2*group+1], level2[2*group]} = compress(level1[3*group], level1[3*group+1], level1[3*group+2]);
+  end
+  assign level2[8] = level1[12];
 
-  assign {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
-  assign level3[2] = level2[3];
+  for (genvar group = 0; group < 3; group++) begin : g_level3
+    assign {level3[2*group+1], level3[2*group]} = compress(level2[3*group], level2[3*group+1], level2[3*group+2]);
+  end
 
-  assign {carry, sum} = compress(level3[0], level3[1], level3[2]);
+  assign {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
+  assign {level4[3], level4[2]} = compress(level3[3], level3[4], level3[5]);
+
+  assign {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+  assign level5[2] = level4[3];
+
+  assign {carry, sum} = compress(level5[0], level5[1], level5[2]);
 
 endmodule

@@ -87,7 +87,8 @@ foreach inst [$block getInsts] {
 }
 note [format "utilization after placement %.2f%%" [expr {100.0 * $placed_area / $core_area}]]
 
-# SRAM row: eight macros, R0, flush with the south core edge, slice 0 westmost, pitch about 42 um from x = 30 um
+# SRAM row: eight macros, R0, flush with the south core edge, slice 0 westmost, spread evenly
+# from MACRO_ROW_START to MACRO_ROW_EAST short of the east core edge
 set srams {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -108,10 +109,11 @@ foreach entry $srams {
   set problems {}
   if {[$inst getOrient] ne "R0"} { lappend problems "turned [$inst getOrient], pins must face west" }
   if {[$box yMin] != [$core yMin]} { lappend problems "not flush with the south core edge" }
-  if {$previous ne "" && ($x - $previous < 41.0 || $x - $previous > 43.0)} {
-    lappend problems [format "pitch %.3f um" [expr {$x - $previous}]]
+  set start [expr {[$core xMin] / $units + [setting MACRO_ROW_START]}]
+  set pitch [expr {([$core dx] / $units - [setting MACRO_ROW_START] - [setting MACRO_ROW_EAST] - [$box dx] / $units) / 7.0}]
+  if {abs($x - ($start + $slice * $pitch)) > 0.5} {
+    lappend problems [format "x %.3f um, %.3f um expected" $x [expr {$start + $slice * $pitch}]]
   }
-  if {$previous eq "" && abs($x - 30.0) > 2.0} { lappend problems "first macro not near x = 30 um" }
   set line [format "macro slice %d at x = %.3f um, %s" $slice $x [$inst getOrient]]
   if {[llength $problems]} { fail "$line: [join $problems {, }]" } else { pass $line }
   set previous $x
