@@ -21,7 +21,7 @@ if {[llength $srams] != 8 || [lsort -unique [lmap s $srams { lindex $s 0 }]] ne 
 }
 
 # Spread the row over the core width, each slice's logic in the gap west of its SRAM
-set width [expr {[[lindex $srams 0 1] getMaster] getWidth] / double($units)}]
+set width [expr {[[[lindex $srams 0 1] getMaster] getWidth] / double($units)}]
 set span [expr {[$core dx] / double($units) - $::env(MACRO_ROW_START) - $::env(MACRO_ROW_EAST) - $width}]
 set pitch [expr {$span / 7.0}]
 puts [format "macro place: pitch %.3f um from x = %.3f um" $pitch $::env(MACRO_ROW_START)]
