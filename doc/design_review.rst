@@ -94,7 +94,8 @@ First review
      - high
      - The slice is budgeted at 4,000 cells, LANES takes any value from 8 to
        32, and it is set from the first synthesis.
-     - first synthesis, counted by unit (run record of the trial netlist)
+     - first synthesis, counted by unit (run records trial 1 and trial 2);
+       still open, see N6
    * - R11
      - The cell area left out the scan flops' size.
      - medium
@@ -203,3 +204,14 @@ Findings from the specification
      - medium
      - The cleaned FIFO holds 16 beats.
      - ``test=workload``, ``test=reset_both``
+   * - N6
+     - The first synthesis counted 161,046 cells at 16 lanes and 155,043 at 8,
+       three times the estimate: 24,349 flops against 13,000, each costing
+       an inverter as well on the kit's inverted-output flop, and a slice of
+       12,900 cells against 4,000.
+     - high
+     - ``LANES`` takes its smallest value, 8. The slice was reworked to 8,700
+       cells (one FIR accumulator in carry-save form, held bus payload in
+       place of queues). The estimate of about 50,000 is not reached and
+       stays open with its figure.
+     - run records trial 1 and trial 2

@@ -280,8 +280,10 @@ block header), and a last mark when it is non-empty and its anchor is the
 N-th sample of its block header. A truncated block, or one whose last sample
 is late or skipped, gives no last mark.
 
-In tracking the window and the interpolator together take at most 15 core
-cycles from the tick, because the next tick may follow 16 cycles later. A
+A released word reaches each slice some cycles after the tag-0 beat of its
+round, depending on when its last sample arrives. The slices accept it from 7
+cycles before to 20 cycles after that beat, and an assertion in each slice
+checks the bound in every bench run. A
 search step skips ``LANES`` - 3 samples in one window, which can hold the
 window open past the next tick. The next word's window then opens when this
 one closes. The FIR is idle during the search, and the correlator uses word w

@@ -41,15 +41,29 @@ module clic_front #(
 
   import clic_pkg::*;
 
-  // Control
+  // The reference port registers each word before the units see it, so the
+  // units run one cycle behind the port. The uplink beats are registered
+  // after the pop and their tags are checked one cycle ahead of the units.
+  // Ready and the status outputs are registered at the port's time from the
+  // signals named _next, which give the units' state one cycle ahead. Each
+  // unit registers its own copy of the reset, so that no wide logic starts
+  // at the synchronizer.
 
+  // Control
   logic        enabled;
+  logic        enabled_next;
+  logic        enabling_next;
   logic        enable_ready;
   logic        enabling;
   logic        timing_lost;
   logic        clearing;
+  logic        clearing_next;
   logic        tag_error;
+  logic        tag_error_next;
+  logic        tick_candidate_next;
   logic        round_tick;
+  logic        round_tick_next;
+  logic        active_next;
   logic [2:0]  op_ant_sel;
   logic [5:0]  op_lead;
   logic [31:0] op_d_nom;
@@ -58,27 +72,33 @@ module clic_front #(
 
   // Decoder
   logic        armed;
+  logic        armed_next;
+  logic [31:0] ref_word;
   logic        sample_transfer;
+  logic        sample_control;
   logic        marker_transfer;
   logic        open_request;
   logic        open_check;
   logic        open_accept;
   logic [31:0] open_start;
   logic [12:0] open_count;
-  logic        take_stay;
-  logic        take_next;
   logic        block_open;
+  logic        block_open_next;
+  logic        take_stay_next;
+  logic        take_moved_next;
   logic        cfg_search;
+  logic        cfg_search_next;
   logic [2:0]  cfg_ant_sel;
   logic [5:0]  cfg_lead;
   logic [31:0] cfg_d_nom;
   logic [3:0]  cfg_mu_shift;
   logic [4:0]  cfg_trk_shift;
   logic [9:0]  cfg_mu_init;
-  logic [2:0]  count_select;
-  logic        clear_flags;
+  logic [2:0]  count_select_next;
   logic        clear_counters;
-  logic        packet_error;
+  logic        clear_flags_next;
+  logic        clear_counters_next;
+  logic        packet_error_next;
   logic [15:0] discarded_count;
   logic [15:0] packet_error_count;
   logic [15:0] block_count;
@@ -104,15 +124,15 @@ module clic_front #(
   logic [9:0]       interp_mu;
   logic [15:0]      interp_word;
   logic             interp_fir;
-  logic             late_event;
+  logic             late_event_next;
   logic [15:0]      late_count;
-  logic             tracking;
+  logic             tracking_next;
   logic             track_start_valid;
   logic [15:0]      track_start_word;
-  logic [15:0]      skipped_count;
-  logic [15:0]      offset_value;
-  logic [9:0]       phase_value;
-  logic [15:0]      best_lag_value;
+  logic [15:0]      skipped_count_next;
+  logic [31:0]      d_current_next;
+  logic [9:0]       mu_current_next;
+  logic [15:0]      best_lag_next;
 
   // Ring
   logic     ring_write;
@@ -122,52 +142,59 @@ module clic_front #(
   ref_pos_t aligned_odd;
 
   clic_control u_control (
-    .clk               (clk),
-    .rst               (rst),
-    .scan_en           (scan_en),
-    .fe_reset_core     (fe_reset_core),
-    .ul_overflow       (ul_overflow),
-    .tag_error         (tag_error),
-    .enabling          (enabling),
-    .armed             (armed),
-    .tracking          (tracking),
-    .cfg_search        (cfg_search),
-    .cfg_ant_sel       (cfg_ant_sel),
-    .cfg_lead          (cfg_lead),
-    .cfg_d_nom         (cfg_d_nom),
-    .cfg_mu_shift      (cfg_mu_shift),
-    .cfg_trk_shift     (cfg_trk_shift),
-    .count_select      (count_select),
-    .clear_flags       (clear_flags),
-    .packet_error      (packet_error),
-    .late_event        (late_event),
-    .late_count        (late_count),
-    .skipped_count     (skipped_count),
-    .discarded_count   (discarded_count),
-    .packet_error_count(packet_error_count),
-    .block_count       (block_count),
-    .offset_value      (offset_value),
-    .phase_value       (phase_value),
-    .best_lag_value    (best_lag_value),
-    .enabled           (enabled),
-    .enable_ready      (enable_ready),
-    .timing_lost       (timing_lost),
-    .clearing          (clearing),
-    .op_ant_sel        (op_ant_sel),
-    .op_lead           (op_lead),
-    .op_d_nom          (op_d_nom),
-    .op_mu_shift       (op_mu_shift),
-    .op_trk_shift      (op_trk_shift),
-    .corr_mode         (corr_mode),
-    .st_enabled        (st_enabled),
-    .st_search         (st_search),
-    .st_track          (st_track),
-    .st_clearing       (st_clearing),
-    .st_timing_lost    (st_timing_lost),
-    .st_ref_late       (st_ref_late),
-    .st_pkt_error      (st_pkt_error),
-    .st_cfg_lost       (st_cfg_lost),
-    .st_count          (st_count)
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .fe_reset_core      (fe_reset_core),
+    .ul_overflow        (ul_overflow),
+    .tag_error          (tag_error),
+    .tag_error_next     (tag_error_next),
+    .enabling           (enabling),
+    .tick_candidate_next(tick_candidate_next),
+    .armed              (armed),
+    .armed_next         (armed_next),
+    .tracking_next      (tracking_next),
+    .cfg_search         (cfg_search),
+    .cfg_search_next    (cfg_search_next),
+    .cfg_ant_sel        (cfg_ant_sel),
+    .cfg_lead           (cfg_lead),
+    .cfg_d_nom          (cfg_d_nom),
+    .cfg_mu_shift       (cfg_mu_shift),
+    .cfg_trk_shift      (cfg_trk_shift),
+    .count_select_next  (count_select_next),
+    .clear_flags_next   (clear_flags_next),
+    .packet_error_next  (packet_error_next),
+    .late_event_next    (late_event_next),
+    .late_count         (late_count),
+    .skipped_count_next (skipped_count_next),
+    .discarded_count    (discarded_count),
+    .packet_error_count (packet_error_count),
+    .block_count        (block_count),
+    .d_current_next     (d_current_next),
+    .mu_current_next    (mu_current_next),
+    .best_lag_next      (best_lag_next),
+    .enabled            (enabled),
+    .enabled_next       (enabled_next),
+    .enabling_next      (enabling_next),
+    .enable_ready       (enable_ready),
+    .timing_lost        (timing_lost),
+    .clearing           (clearing),
+    .clearing_next      (clearing_next),
+    .op_ant_sel         (op_ant_sel),
+    .op_lead            (op_lead),
+    .op_d_nom           (op_d_nom),
+    .op_mu_shift        (op_mu_shift),
+    .op_trk_shift       (op_trk_shift),
+    .corr_mode          (corr_mode),
+    .st_enabled         (st_enabled),
+    .st_search          (st_search),
+    .st_track           (st_track),
+    .st_clearing        (st_clearing),
+    .st_timing_lost     (st_timing_lost),
+    .st_ref_late        (st_ref_late),
+    .st_pkt_error       (st_pkt_error),
+    .st_cfg_lost        (st_cfg_lost),
+    .st_count           (st_count)
   );
 
   assign slice_clear = clearing;
@@ -175,108 +202,124 @@ module clic_front #(
   assign corr_lead = op_lead;
 
   clic_issue u_issue (
-    .clk              (clk),
-    .rst              (rst),
-    .fe_reset_core    (fe_reset_core),
-    .ul_overflow      (ul_overflow),
-    .fifo_valid       (fifo_valid),
-    .fifo_data        (fifo_data),
-    .fifo_pop         (fifo_pop),
-    .enable_ready     (enable_ready),
-    .enabled          (enabled),
-    .search_live      (cfg_search),
-    .ant_sel_live     (cfg_ant_sel),
-    .ant_sel_op       (op_ant_sel),
-    .track_start_valid(track_start_valid),
-    .track_start_word (track_start_word),
-    .aligned_even     (aligned_even),
-    .aligned_odd      (aligned_odd),
-    .round_tick       (round_tick),
-    .enabling         (enabling),
-    .tag_error        (tag_error),
-    .ul_bus           (ul_bus),
-    .raw_bus          (raw_bus)
+    .clk                (clk),
+    .rst                (rst),
+    .fe_reset_core      (fe_reset_core),
+    .ul_overflow        (ul_overflow),
+    .fifo_valid         (fifo_valid),
+    .fifo_data          (fifo_data),
+    .fifo_pop           (fifo_pop),
+    .enable_ready       (enable_ready),
+    .enabled            (enabled),
+    .search_live        (cfg_search),
+    .ant_sel_live       (cfg_ant_sel),
+    .ant_sel_op         (op_ant_sel),
+    .track_start_valid  (track_start_valid),
+    .track_start_word   (track_start_word),
+    .aligned_even       (aligned_even),
+    .aligned_odd        (aligned_odd),
+    .tick_candidate_next(tick_candidate_next),
+    .tag_error_next     (tag_error_next),
+    .round_tick         (round_tick),
+    .enabling           (enabling),
+    .tag_error          (tag_error),
+    .ul_bus             (ul_bus),
+    .raw_bus            (raw_bus)
   );
 
+  // Tick as the port sees it
+  assign active_next = enabled_next || enabling_next;
+  assign round_tick_next = tick_candidate_next && active_next;
+
   clic_decoder u_decoder (
-    .clk               (clk),
-    .rst               (rst),
-    .scan_en           (scan_en),
-    .ref_valid         (ref_valid),
-    .ref_data          (ref_data),
-    .ref_ready         (ref_ready),
-    .clearing          (clearing),
-    .timing_lost       (timing_lost),
-    .enabling          (enabling),
-    .take_stay         (take_stay),
-    .take_next         (take_next),
-    .block_open        (block_open),
-    .sample_transfer   (sample_transfer),
-    .marker_transfer   (marker_transfer),
-    .open_request      (open_request),
-    .open_check        (open_check),
-    .open_accept       (open_accept),
-    .open_start        (open_start),
-    .open_count        (open_count),
-    .config_write      (config_write),
-    .armed             (armed),
-    .cfg_search        (cfg_search),
-    .cfg_ant_sel       (cfg_ant_sel),
-    .cfg_lead          (cfg_lead),
-    .cfg_d_nom         (cfg_d_nom),
-    .cfg_mu_shift      (cfg_mu_shift),
-    .cfg_trk_shift     (cfg_trk_shift),
-    .cfg_mu_init       (cfg_mu_init),
-    .count_select      (count_select),
-    .clear_flags       (clear_flags),
-    .clear_counters    (clear_counters),
-    .packet_error      (packet_error),
-    .discarded_count   (discarded_count),
-    .packet_error_count(packet_error_count),
-    .block_count       (block_count)
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .ref_valid          (ref_valid),
+    .ref_data           (ref_data),
+    .ref_ready          (ref_ready),
+    .clearing_next      (clearing_next),
+    .timing_lost        (timing_lost),
+    .enabling           (enabling),
+    .block_open         (block_open),
+    .block_open_next    (block_open_next),
+    .take_stay_next     (take_stay_next),
+    .take_moved_next    (take_moved_next),
+    .ref_word           (ref_word),
+    .sample_transfer    (sample_transfer),
+    .sample_control     (sample_control),
+    .marker_transfer    (marker_transfer),
+    .open_request       (open_request),
+    .open_check         (open_check),
+    .open_accept        (open_accept),
+    .open_start         (open_start),
+    .open_count         (open_count),
+    .config_write       (config_write),
+    .armed              (armed),
+    .armed_next         (armed_next),
+    .cfg_search         (cfg_search),
+    .cfg_search_next    (cfg_search_next),
+    .cfg_ant_sel        (cfg_ant_sel),
+    .cfg_lead           (cfg_lead),
+    .cfg_d_nom          (cfg_d_nom),
+    .cfg_mu_shift       (cfg_mu_shift),
+    .cfg_trk_shift      (cfg_trk_shift),
+    .cfg_mu_init        (cfg_mu_init),
+    .count_select_next  (count_select_next),
+    .clear_counters     (clear_counters),
+    .clear_flags_next   (clear_flags_next),
+    .clear_counters_next(clear_counters_next),
+    .packet_error_next  (packet_error_next),
+    .discarded_count    (discarded_count),
+    .packet_error_count (packet_error_count),
+    .block_count        (block_count)
   );
 
   clic_pacer u_pacer (
-    .clk             (clk),
-    .rst             (rst),
-    .enabled         (enabled),
-    .enabling        (enabling),
-    .round_tick      (round_tick),
-    .lead_half       (cfg_lead[5:1]),
-    .armed           (armed),
-    .sample_transfer (sample_transfer),
-    .marker_transfer (marker_transfer),
-    .open_request    (open_request),
-    .open_check      (open_check),
-    .open_accept     (open_accept),
-    .open_start      (open_start),
-    .open_count      (open_count),
-    .ref_data        (ref_data),
-    .take_stay       (take_stay),
-    .take_next       (take_next),
-    .block_open      (block_open),
-    .word_d          (word_d),
-    .offsets_changed (offsets_changed),
-    .word_mu         (word_mu),
-    .word_fir        (word_fir),
-    .window_start    (window_start),
-    .next_word       (next_word),
-    .interp_start    (interp_start),
-    .slot_value      (slot_value),
-    .mask_even       (mask_even),
-    .mask_odd        (mask_odd),
-    .empty_even      (empty_even),
-    .empty_odd       (empty_odd),
-    .parity_even     (parity_even),
-    .parity_odd      (parity_odd),
-    .last_even       (last_even),
-    .last_odd        (last_odd),
-    .interp_mu       (interp_mu),
-    .interp_word     (interp_word),
-    .interp_fir      (interp_fir),
-    .clear_counters  (clear_counters),
-    .late_event      (late_event),
-    .late_count      (late_count)
+    .clk                (clk),
+    .rst                (rst),
+    .enabled            (enabled),
+    .enabling           (enabling),
+    .round_tick         (round_tick),
+    .round_tick_next    (round_tick_next),
+    .active_next        (active_next),
+    .lead_half          (cfg_lead[5:1]),
+    .armed              (armed),
+    .sample_transfer    (sample_transfer),
+    .sample_control     (sample_control),
+    .marker_transfer    (marker_transfer),
+    .open_request       (open_request),
+    .open_check         (open_check),
+    .open_accept        (open_accept),
+    .open_start         (open_start),
+    .open_count         (open_count),
+    .ref_word           (ref_word),
+    .block_open         (block_open),
+    .block_open_next    (block_open_next),
+    .take_stay_next     (take_stay_next),
+    .take_moved_next    (take_moved_next),
+    .word_d             (word_d),
+    .offsets_changed    (offsets_changed),
+    .word_mu            (word_mu),
+    .word_fir           (word_fir),
+    .window_start       (window_start),
+    .next_word          (next_word),
+    .interp_start       (interp_start),
+    .slot_value         (slot_value),
+    .mask_even          (mask_even),
+    .mask_odd           (mask_odd),
+    .empty_even         (empty_even),
+    .empty_odd          (empty_odd),
+    .parity_even        (parity_even),
+    .parity_odd         (parity_odd),
+    .last_even          (last_even),
+    .last_odd           (last_odd),
+    .interp_mu          (interp_mu),
+    .interp_word        (interp_word),
+    .interp_fir         (interp_fir),
+    .clear_counters_next(clear_counters_next),
+    .late_event_next    (late_event_next),
+    .late_count         (late_count)
   );
 
   clic_interp u_interp (
@@ -319,34 +362,35 @@ module clic_front #(
   clic_tracker #(
     .LANES(LANES)
   ) u_tracker (
-    .clk              (clk),
-    .rst              (rst),
-    .enabled          (enabled),
-    .enabling         (enabling),
-    .timing_lost      (timing_lost),
-    .config_write     (config_write),
-    .search_live      (cfg_search),
-    .d_nom_live       (cfg_d_nom),
-    .mu_init_live     (cfg_mu_init),
-    .d_nom_op         (op_d_nom),
-    .trk_shift_op     (op_trk_shift),
-    .lead_half_op     (op_lead[5:1]),
-    .corr_result      (corr_result),
-    .round_tick       (round_tick),
-    .window_start     (window_start),
-    .next_word        (next_word),
-    .word_d           (word_d),
-    .word_mu          (word_mu),
-    .word_fir         (word_fir),
-    .offsets_changed  (offsets_changed),
-    .tracking         (tracking),
-    .track_start_valid(track_start_valid),
-    .track_start_word (track_start_word),
-    .clear_counters   (clear_counters),
-    .skipped_count    (skipped_count),
-    .offset_value     (offset_value),
-    .phase_value      (phase_value),
-    .best_lag_value   (best_lag_value)
+    .clk               (clk),
+    .rst               (rst),
+    .enabled           (enabled),
+    .enabled_next      (enabled_next),
+    .enabling          (enabling),
+    .timing_lost       (timing_lost),
+    .config_write      (config_write),
+    .search_live       (cfg_search),
+    .d_nom_live        (cfg_d_nom),
+    .mu_init_live      (cfg_mu_init),
+    .d_nom_op          (op_d_nom),
+    .trk_shift_op      (op_trk_shift),
+    .lead_half_op      (op_lead[5:1]),
+    .corr_result       (corr_result),
+    .round_tick        (round_tick),
+    .window_start      (window_start),
+    .next_word         (next_word),
+    .word_d            (word_d),
+    .word_mu           (word_mu),
+    .word_fir          (word_fir),
+    .offsets_changed   (offsets_changed),
+    .tracking_next     (tracking_next),
+    .track_start_valid (track_start_valid),
+    .track_start_word  (track_start_word),
+    .clear_counters    (clear_counters),
+    .skipped_count_next(skipped_count_next),
+    .d_current_next    (d_current_next),
+    .mu_current_next   (mu_current_next),
+    .best_lag_next     (best_lag_next)
   );
 
 endmodule

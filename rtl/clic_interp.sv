@@ -30,6 +30,13 @@ module clic_interp (
   // Chains 0 and 1 are I and Q of the even position, 2 and 3 of the odd one.
   localparam int CHAINS = 4;
 
+  // Local reset, kept as this unit's own register
+  (* keep *) logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
+
   // Recode a fractional position into radix-4 Booth digits {negative, two, one}.
   function automatic logic [5:0][2:0] booth_digits(input logic [11:0] position);
     logic [12:0] bits;
@@ -47,19 +54,78 @@ module clic_interp (
 
   // Schedule
   // Each word runs through the stages below, counted from start (phase 0).
-  // Multiply-adds issue at 1 (step 1), 3 (prompt 2), 4 (early 2),
-  // 5 (prompt 3), 6 (early 3), 7 (late 2) and 9 (late 3), and each sum is
-  // ready one cycle later. The next word may start nine cycles later.
-  logic [10:0] phase;
+  // The sample differences are registered at 0 and the coefficients at 1.
+  // Multiply-adds issue at 2 (step 1), 4 (prompt 2), 5 (early 2),
+  // 6 (prompt 3), 7 (early 3), 8 (late 2) and 10 (late 3), and each sum is
+  // ready one cycle later. The next word may start nine cycles later. The
+  // word fields are read at 1, and the pacer holds them until its next
+  // window closes.
+  logic [11:0] phase;
 
   assign phase[0] = start;
 
+  // The difference stage delays every later stage by one cycle, so those
+  // stages take the reset and the flush one cycle later too.
+  logic rst_late;
+  logic flush_late;
+
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
-      phase[10:1] <= '0;
+    rst_late <= rst_local;
+    flush_late <= flush;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_local || flush) begin
+      phase[1] <= 1'b0;
     end
     else begin
-      phase[10:1] <= phase[9:0];
+      phase[1] <= phase[0];
+    end
+    if (rst_late || flush_late) begin
+      phase[11:2] <= '0;
+    end
+    else begin
+      phase[11:2] <= phase[10:1];
+    end
+  end
+
+  // Sample differences
+  // With P0 to P3 the masked samples of a chain, the first stage forms
+  // P3 - P0, P1 - P2, 2 P0 - P3 and P2 - P0, so that each coefficient
+  // below is a sum of three terms.
+
+  logic [CHAINS-1:0][16:0] outer_difference;
+  logic [CHAINS-1:0][16:0] inner_difference;
+  logic [CHAINS-1:0][17:0] edge_difference;
+  logic [CHAINS-1:0][16:0] span_difference;
+  logic [CHAINS-1:0][15:0] second_sample;
+
+  // Difference registers, always written before use
+  always_ff @(posedge clk) begin
+    if (start) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        logic signed [17:0] p [4];
+        for (int k = 0; k < 4; k++) begin
+          logic [31:0] slot;
+          logic        keep;
+          slot = chain < 2 ? slot_value[k] : slot_value[k + 1];
+          keep = chain < 2 ? mask_even[k] : mask_odd[k];
+          if (!keep) begin
+            p[k] = '0;
+          end
+          else if (chain % 2 == 0) begin
+            p[k] = 18'(signed'(slot[15:0]));
+          end
+          else begin
+            p[k] = 18'(signed'(slot[31:16]));
+          end
+        end
+        outer_difference[chain] <= 17'(p[3] - p[0]);
+        inner_difference[chain] <= 17'(p[1] - p[2]);
+        edge_difference[chain] <= (p[0] <<< 1) - p[3];
+        span_difference[chain] <= 17'(p[2] - p[0]);
+        second_sample[chain] <= p[1][15:0];
+      end
     end
   end
 
@@ -83,32 +149,20 @@ module clic_interp (
 
   // Coefficient registers, always written before use
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (phase[1]) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
-        logic signed [15:0] p [4];
-        logic signed [19:0] e [4];
-        for (int k = 0; k < 4; k++) begin
-          logic [31:0] sample;
-          logic        keep;
-          sample = chain < 2 ? slot_value[k] : slot_value[k + 1];
-          keep = chain < 2 ? mask_even[k] : mask_odd[k];
-          if (!keep) begin
-            p[k] = '0;
-          end
-          else if (chain % 2 == 0) begin
-            p[k] = signed'(sample[15:0]);
-          end
-          else begin
-            p[k] = signed'(sample[31:16]);
-          end
-        end
-        for (int k = 0; k < 4; k++) begin
-          e[k] = 20'(p[k]);
-        end
-        coefficient3[chain] <= 19'(e[3] - e[0] + e[1] + (e[1] <<< 1) - e[2] - (e[2] <<< 1));
-        coefficient2[chain] <= (e[0] <<< 1) - e[1] - (e[1] <<< 2) + (e[2] <<< 2) - e[3];
-        coefficient1[chain] <= 17'(e[2] - e[0]);
-        middle_sample[chain] <= p[1];
+        logic signed [19:0] outer;
+        logic signed [19:0] inner;
+        logic signed [19:0] edge_term;
+        logic signed [19:0] second;
+        outer = 20'(signed'(outer_difference[chain]));
+        inner = 20'(signed'(inner_difference[chain]));
+        edge_term = 20'(signed'(edge_difference[chain]));
+        second = 20'(signed'(second_sample[chain]));
+        coefficient3[chain] <= 19'(outer + inner + (inner <<< 1));
+        coefficient2[chain] <= edge_term - second - (inner <<< 2);
+        coefficient1[chain] <= span_difference[chain];
+        middle_sample[chain] <= second_sample[chain];
       end
       digits_prompt <= booth_digits(12'd1024 - {2'd0, mu});
       digits_early <= booth_digits(12'd512 - {2'd0, mu});
@@ -146,27 +200,27 @@ module clic_interp (
       multiplicand = signed'(result_q[chain][30:10]);
       digits = digits_prompt;
       addend = step3_addend;
-      if (phase[1]) begin
+      if (phase[2]) begin
         multiplicand = 21'(signed'(coefficient3[chain]));
         addend = {{2{coefficient2[chain][19]}}, coefficient2[chain], 10'd0};
       end
-      else if (phase[3]) begin
+      else if (phase[4]) begin
         addend = step2_addend;
       end
-      else if (phase[4]) begin
+      else if (phase[5]) begin
         multiplicand = signed'(early_step1[chain]);
         digits = digits_early;
         addend = step2_addend;
       end
-      else if (phase[6]) begin
+      else if (phase[7]) begin
         digits = digits_early;
       end
-      else if (phase[7]) begin
+      else if (phase[8]) begin
         multiplicand = signed'(late_step1[chain]);
         digits = digits_late;
         addend = step2_addend;
       end
-      else if (phase[9]) begin
+      else if (phase[10]) begin
         digits = digits_late;
       end
     end
@@ -183,7 +237,7 @@ module clic_interp (
     // before use
     always_ff @(posedge clk) begin
       result_q[chain] <= result[chain];
-      if (phase[3]) begin
+      if (phase[4]) begin
         early_step1[chain] <= 21'((signed'(result_q[chain][31:9]) - 23'(signed'(coefficient3[chain]))) >>> 1);
         late_step1[chain] <= 21'((signed'(result_q[chain][31:9]) + 23'(signed'(coefficient3[chain]))) >>> 1);
       end
@@ -209,15 +263,15 @@ module clic_interp (
   logic [CHAINS-1:0] late_negative;
 
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
+    if (rst_late || flush_late) begin
       release_word <= '0;
       ring_write <= 1'b0;
       early_negative <= '0;
       late_negative <= '0;
     end
     else begin
-      release_word.valid <= phase[6];
-      if (phase[6]) begin
+      release_word.valid <= phase[7];
+      if (phase[7]) begin
         release_word.fir_on <= meta_fir;
         release_word.word <= meta_word;
         release_word.even.empty <= meta_empty_even;
@@ -231,17 +285,17 @@ module clic_interp (
         release_word.odd.value.i <= round_prompt(result[2][31:11]);
         release_word.odd.value.q <= round_prompt(result[3][31:11]);
       end
-      if (phase[7]) begin
+      if (phase[8]) begin
         for (int chain = 0; chain < CHAINS; chain++) begin
           early_negative[chain] <= result[chain][31];
         end
       end
-      if (phase[10]) begin
+      if (phase[11]) begin
         for (int chain = 0; chain < CHAINS; chain++) begin
           late_negative[chain] <= result[chain][31];
         end
       end
-      ring_write <= phase[10];
+      ring_write <= phase[11];
     end
   end
 

@@ -7,20 +7,24 @@ module clic_pacer (
   input  logic             enabled,
   input  logic             enabling,
   input  logic             round_tick,
+  input  logic             round_tick_next,
+  input  logic             active_next,
   input  logic [4:0]       lead_half,
 
   input  logic             armed,
   input  logic             sample_transfer,
+  input  logic             sample_control,
   input  logic             marker_transfer,
   input  logic             open_request,
   input  logic             open_check,
   input  logic             open_accept,
   input  logic [31:0]      open_start,
   input  logic [12:0]      open_count,
-  input  logic [31:0]      ref_data,
-  output logic             take_stay,
-  output logic             take_next,
+  input  logic [31:0]      ref_word,
   output logic             block_open,
+  output logic             block_open_next,
+  output logic             take_stay_next,
+  output logic             take_moved_next,
 
   input  logic [31:0]      word_d,
   input  logic             offsets_changed,
@@ -43,8 +47,8 @@ module clic_pacer (
   output logic [15:0]      interp_word,
   output logic             interp_fir,
 
-  input  logic             clear_counters,
-  output logic             late_event,
+  input  logic             clear_counters_next,
+  output logic             late_event_next,
   output logic [15:0]      late_count
 );
 
@@ -68,17 +72,35 @@ module clic_pacer (
     end
   endfunction
 
-  // Clamp a history distance to a range that no entry distance reaches.
-  function automatic logic signed [7:0] clamp_history(input logic [31:0] value);
-    if (value[31:6] == {26{value[31]}}) begin
-      return value[7:0];
+  // Test whether x[31:low] equals y[31:low] + 1, bit by bit without a
+  // carry chain. The difference x ^ y must be the run of ones that the
+  // increment flips.
+  function automatic logic is_successor(input logic [31:0] x, input logic [31:0] y, input int low);
+    logic [31:0] flipped;
+    logic        match;
+    flipped = x ^ y;
+    match = flipped[low];
+    for (int i = low; i < 31; i++) begin
+      match = match && flipped[i + 1] == (flipped[i] && y[i]);
     end
-    else if (value[31]) begin
-      return -8'sd64;
+    return match;
+  endfunction
+
+  // Offset of a history index from an anchor, within -64 to 63. Any other
+  // offset is held at 63. Neither value comes within two of the anchor once
+  // an entry distance of 0 to 30 is taken off, so the gather is unchanged.
+  // The range is tested on the upper bits without a full subtraction.
+  function automatic logic signed [7:0] history_offset(input logic [31:0] index, input logic [31:0] anchor);
+    logic same;
+    logic fits;
+    same = index[31:6] == anchor[31:6];
+    if (index[5:0] < anchor[5:0]) begin
+      fits = same || is_successor(index, anchor, 6);
     end
     else begin
-      return 8'sd63;
+      fits = same || is_successor(anchor, index, 6);
     end
+    return fits ? index[7:0] - anchor[7:0] : 8'sd63;
   endfunction
 
   // Decode the sample `step` places behind a head at `offset` from the anchor.
@@ -90,6 +112,16 @@ module clic_pacer (
     return flags;
   endfunction
 
+  // Local reset, kept as this unit's own register
+  // The unit runs one cycle behind the reference port. Signals named _next
+  // give a register or signal as it will be in the next cycle, which is the
+  // port's view of it.
+  (* keep *) logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
+
   logic active;
   assign active = enabled || enabling;
 
@@ -98,31 +130,64 @@ module clic_pacer (
   // and confirms it one cycle later.
 
   logic [31:0] sample_index;
+  logic [31:0] sample_index_next;
+  logic [31:0] index_plus_one;
   logic [31:0] block_start;
-  logic [12:0] block_count;
+  logic [31:0] block_last;
   logic [12:0] remaining;
+  logic [12:0] remaining_next;
   logic        parity;
   logic        parity_committed;
   logic        block_ends;
 
   assign block_open = remaining != 13'd0;
   assign block_ends = (open_check && !open_accept) || (marker_transfer && block_open) ||
-                      (sample_transfer && remaining == 13'd1);
+                      (sample_control && remaining == 13'd1);
+
+  always_comb begin
+    remaining_next = remaining;
+    if (rst_local || !armed) begin
+      remaining_next = '0;
+    end
+    else if (open_request) begin
+      remaining_next = open_count;
+    end
+    else if ((open_check && !open_accept) || marker_transfer) begin
+      remaining_next = '0;
+    end
+    else if (sample_control) begin
+      remaining_next = remaining - 13'd1;
+    end
+  end
+
+  // The index after a transfer is kept in its own register, so that a
+  // transfer only selects between results and never enters an adder.
+  always_comb begin
+    sample_index_next = sample_index;
+    if (rst_local || !armed) begin
+      sample_index_next = '0;
+    end
+    else if (open_request) begin
+      sample_index_next = open_start;
+    end
+    else if (sample_transfer) begin
+      sample_index_next = index_plus_one;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (rst || !armed) begin
-      sample_index <= '0;
+    remaining <= remaining_next;
+    sample_index <= sample_index_next;
+    index_plus_one <= sample_index_next + 32'd1;
+    if (rst_local || !armed) begin
       block_start <= '0;
-      block_count <= '0;
-      remaining <= '0;
+      block_last <= '1;
       parity <= 1'b0;
       parity_committed <= 1'b0;
     end
     else if (open_request) begin
-      sample_index <= open_start;
       block_start <= open_start;
-      block_count <= open_count;
-      remaining <= open_count;
+      block_last <= open_start + {19'd0, open_count} - 32'd1;
       parity <= !parity_committed;
     end
     else begin
@@ -130,17 +195,7 @@ module clic_pacer (
         parity_committed <= parity;
       end
       if (open_check && !open_accept) begin
-        remaining <= '0;
         parity <= parity_committed;
-      end
-      else if (marker_transfer) begin
-        remaining <= '0;
-      end
-      else if (sample_transfer) begin
-        remaining <= remaining - 13'd1;
-      end
-      if (sample_transfer) begin
-        sample_index <= sample_index + 32'd1;
       end
     end
   end
@@ -152,14 +207,17 @@ module clic_pacer (
   // configuration, and a window opens only once they have settled.
 
   logic [31:0] word_next;
+  logic [31:0] word_position;
   logic [31:0] anchor_current;
+  logic [31:0] anchor_limit;
   logic [31:0] anchor_next;
   logic        released;
+  logic        released_next;
   logic [1:0]  settle;
-  logic        settled;
+  logic [1:0]  settle_next;
 
   always_ff @(posedge clk) begin
-    if (rst || !active) begin
+    if (rst_local || !active) begin
       word_next <= {27'd0, lead_half};
     end
     else if (window_start) begin
@@ -168,33 +226,49 @@ module clic_pacer (
   end
 
   assign next_word = word_next[15:0];
+  assign word_position = {word_next[30:0], 1'b0};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       anchor_next <= '0;
-      settle <= '0;
     end
     else begin
-      anchor_next <= {word_next[30:0], 1'b0} - word_d;
-      if (offsets_changed || window_start || open_request) begin
-        settle <= '0;
-      end
-      else if (settle != 2'd3) begin
-        settle <= settle + 2'd1;
-      end
+      anchor_next <= word_position - word_d;
     end
   end
 
-  assign settled = settle == 2'd3;
+  always_comb begin
+    settle_next = settle;
+    if (rst_local || offsets_changed || window_start || open_request) begin
+      settle_next = '0;
+    end
+    else if (settle != 2'd3) begin
+      settle_next = settle + 2'd1;
+    end
+  end
 
+  always_comb begin
+    released_next = released;
+    if (rst_local || !active) begin
+      released_next = 1'b0;
+    end
+    else if (window_start) begin
+      released_next = 1'b1;
+    end
+  end
+
+  // The late limit of a window without the block's end is its anchor + 2,
+  // kept beside the anchor.
   always_ff @(posedge clk) begin
-    if (rst || !active) begin
+    settle <= settle_next;
+    released <= released_next;
+    if (rst_local || !active) begin
       anchor_current <= '0;
-      released <= 1'b0;
+      anchor_limit <= 32'd2;
     end
     else if (window_start) begin
       anchor_current <= anchor_next;
-      released <= 1'b1;
+      anchor_limit <= anchor_next + 32'd2;
     end
   end
 
@@ -205,17 +279,15 @@ module clic_pacer (
   logic [31:0] late_limit;
   logic        late_valid;
   logic [2:1]  late_just;
-  logic [31:0] index_plus_one;
+  logic [2:1]  late_just_next;
   logic [31:0] current_distance;
   logic [31:0] next_distance;
   logic [31:0] late_distance;
   logic [31:0] start_distance;
   logic [31:0] end_distance;
 
-  assign index_plus_one = sample_index + 32'd1;
-
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       current_distance <= '0;
       next_distance <= '0;
       late_distance <= '0;
@@ -235,7 +307,7 @@ module clic_pacer (
       next_distance <= sample_transfer ? index_plus_one - anchor_next : sample_index - anchor_next;
       late_distance <= sample_transfer ? late_limit - index_plus_one : late_limit - sample_index;
       start_distance <= block_start - anchor_next;
-      end_distance <= block_start + {19'd0, block_count} + ~anchor_next;
+      end_distance <= block_last - anchor_next;
     end
   end
 
@@ -243,46 +315,51 @@ module clic_pacer (
   // Entry j of a pair describes the sample j places behind the head.
 
   head_flags_t [1:0] current_flags;
+  head_flags_t [1:0] current_flags_next;
   head_flags_t [1:0] next_flags;
-  logic [1:0]        late_flags;
+  head_flags_t [1:0] next_flags_next;
+  logic              late_flag;
+  logic [1:0]        late_flags_next;
   logic              next_start_near;
+  logic              next_start_near_next;
   logic              next_end_reached;
+  logic              next_end_reached_next;
   logic              next_end_close;
+  logic              next_end_close_next;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     logic signed [7:0] current_offset;
     logic signed [7:0] next_offset;
     logic signed [7:0] late_room;
-    if (rst) begin
-      current_flags <= '0;
-      next_flags <= '0;
-      late_flags <= '0;
-      next_start_near <= 1'b0;
-      next_end_reached <= 1'b0;
-      next_end_close <= 1'b0;
+    next_offset = clamp_difference(next_distance);
+    current_offset = window_start ? next_offset : clamp_difference(current_distance);
+    late_room = clamp_difference(late_distance);
+    for (int j = 0; j < 2; j++) begin
+      current_flags_next[j] = sample_control ? decode_head(current_offset, j + 1) : decode_head(current_offset, j);
+      next_flags_next[j] = sample_control ? decode_head(next_offset, j + 1) : decode_head(next_offset, j);
     end
-    else begin
-      next_offset = clamp_difference(next_distance);
-      current_offset = window_start ? next_offset : clamp_difference(current_distance);
-      late_room = clamp_difference(late_distance);
-      for (int j = 0; j < 2; j++) begin
-        head_flags_t current_stay;
-        head_flags_t current_moved;
-        head_flags_t next_stay;
-        head_flags_t next_moved;
-        current_stay = decode_head(current_offset, j);
-        current_moved = decode_head(current_offset, j + 1);
-        next_stay = decode_head(next_offset, j);
-        next_moved = decode_head(next_offset, j + 1);
-        current_flags[j] <= sample_transfer ? current_moved : current_stay;
-        next_flags[j] <= sample_transfer ? next_moved : next_stay;
-      end
-      late_flags[0] <= late_valid && (sample_transfer ? late_room >= 8'sd1 : late_room >= 8'sd0);
-      late_flags[1] <= late_valid && (sample_transfer ? late_room >= 8'sd2 : late_room >= 8'sd1);
-      next_start_near <= clamp_difference(start_distance) <= 8'sd1;
-      next_end_reached <= !end_distance[31];
-      next_end_close <= clamp_difference(end_distance) <= 8'sd2;
+    late_flags_next[0] = late_valid && (sample_control ? late_room >= 8'sd1 : late_room >= 8'sd0);
+    late_flags_next[1] = late_valid && (sample_control ? late_room >= 8'sd2 : late_room >= 8'sd1);
+    next_start_near_next = clamp_difference(start_distance) <= 8'sd1;
+    next_end_reached_next = !end_distance[31];
+    next_end_close_next = clamp_difference(end_distance) <= 8'sd2;
+    if (rst_local) begin
+      current_flags_next = '0;
+      next_flags_next = '0;
+      late_flags_next = '0;
+      next_start_near_next = 1'b0;
+      next_end_reached_next = 1'b0;
+      next_end_close_next = 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    current_flags <= current_flags_next;
+    next_flags <= next_flags_next;
+    late_flag <= late_flags_next[0];
+    next_start_near <= next_start_near_next;
+    next_end_reached <= next_end_reached_next;
+    next_end_close <= next_end_close_next;
   end
 
   // Classification
@@ -300,7 +377,7 @@ module clic_pacer (
   logic        need_now;
 
   assign late_stale = late_just[1] || late_just[2];
-  assign late_now = late_flags[0] || (late_stale && (high_at_end || current_flags[0].up_to_two));
+  assign late_now = late_flag || (late_stale && (high_at_end || current_flags[0].up_to_two));
   assign skip_now = released && current_flags[0].below;
   assign need_now = window_open && window_needs && !current_flags[0].below &&
                     (high_at_end || current_flags[0].up_to_two);
@@ -313,12 +390,27 @@ module clic_pacer (
   assign transfer_need = sample_transfer && !late_now && !skip_now && need_now;
   assign transfer_skip = sample_transfer && !late_now && !transfer_need;
 
+  // The same classification from the second sample flag drives the window
+  // control and the look-ahead.
+  logic control_need;
+  logic control_skip;
+
+  assign control_need = sample_control && !late_now && !skip_now && need_now;
+  assign control_skip = sample_control && !late_now && !control_need;
+
   // Window control
 
   logic [3:0] counted_cycles;
+  logic [3:0] counted_cycles_next;
   logic [1:0] pending_ticks;
+  logic [1:0] pending_ticks_next;
   logic [2:0] since_close;
-  logic       push_q;
+  logic [2:0] since_close_next;
+  logic       window_start_next;
+  logic       window_open_next;
+  logic       window_needs_next;
+  logic       high_at_end_next;
+  logic       push;
   logic       counted;
   logic       timeout;
   logic [1:0] block_after;
@@ -326,9 +418,8 @@ module clic_pacer (
   logic       window_close;
   logic       missing;
   logic [1:0] pending_nonempty;
-  logic       can_open;
 
-  assign counted = !transfer_skip;
+  assign counted = !control_skip;
   assign timeout = window_open && counted && counted_cycles == 4'd7;
 
   // Index 0 assumes no sample transfer in this cycle, index 1 one transfer.
@@ -346,81 +437,159 @@ module clic_pacer (
     end
   end
 
-  assign window_close = window_open && (!remain_after[sample_transfer] || timeout);
-  assign missing = timeout && remain_after[sample_transfer];
+  assign window_close = window_open && (!remain_after[sample_control] || timeout);
+  assign missing = timeout && remain_after[sample_control];
 
   // A window does not open in the cycle after a history push, because the
-  // gather offsets are one cycle behind the history.
-  assign can_open = !window_open && settled && !push_q && since_close == 3'd7 && active;
-  assign window_start = (round_tick || pending_ticks != 2'd0) && can_open;
-
+  // gather offsets are one cycle behind the history. The start itself is
+  // registered from its look-ahead below, because it drives most of the
+  // unit.
   always_ff @(posedge clk) begin
-    if (rst || !active) begin
-      window_open <= 1'b0;
-      window_needs <= 1'b0;
-      high_at_end <= 1'b0;
-      counted_cycles <= '0;
-      pending_ticks <= '0;
-      since_close <= 3'd7;
+    window_start <= window_start_next;
+  end
+
+  always_comb begin
+    window_open_next = window_open;
+    window_needs_next = window_needs;
+    high_at_end_next = high_at_end;
+    counted_cycles_next = counted_cycles;
+    pending_ticks_next = pending_ticks;
+    since_close_next = since_close;
+    if (rst_local || !active) begin
+      window_open_next = 1'b0;
+      window_needs_next = 1'b0;
+      high_at_end_next = 1'b0;
+      counted_cycles_next = '0;
+      pending_ticks_next = '0;
+      since_close_next = 3'd7;
     end
     else begin
       if (window_start) begin
-        window_open <= 1'b1;
-        window_needs <= pending_nonempty[sample_transfer];
-        high_at_end <= next_end_close;
-        counted_cycles <= '0;
+        window_open_next = 1'b1;
+        window_needs_next = pending_nonempty[sample_control];
+        high_at_end_next = next_end_close;
+        counted_cycles_next = '0;
       end
       else begin
         if (window_close) begin
-          window_open <= 1'b0;
+          window_open_next = 1'b0;
         end
         if (window_open && counted) begin
-          counted_cycles <= counted_cycles + 4'd1;
+          counted_cycles_next = counted_cycles + 4'd1;
         end
       end
       if (round_tick && !window_start) begin
-        pending_ticks <= pending_ticks + 2'd1;
+        pending_ticks_next = pending_ticks + 2'd1;
       end
       else if (!round_tick && window_start) begin
-        pending_ticks <= pending_ticks - 2'd1;
+        pending_ticks_next = pending_ticks - 2'd1;
       end
       if (window_close) begin
-        since_close <= '0;
+        since_close_next = '0;
       end
       else if (since_close != 3'd7) begin
-        since_close <= since_close + 3'd1;
+        since_close_next = since_close + 3'd1;
       end
     end
   end
 
-  // Late limit, kept for the block that it belongs to
   always_ff @(posedge clk) begin
-    if (rst || !armed) begin
+    window_open <= window_open_next;
+    window_needs <= window_needs_next;
+    high_at_end <= high_at_end_next;
+    counted_cycles <= counted_cycles_next;
+    pending_ticks <= pending_ticks_next;
+    since_close <= since_close_next;
+  end
+
+  // Late limit, kept for the block that it belongs to
+  always_comb begin
+    late_just_next = {late_just[1], missing};
+    if (rst_local || !armed) begin
+      late_just_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_just <= late_just_next;
+    if (rst_local || !armed) begin
       late_valid <= 1'b0;
       late_limit <= '0;
-      late_just <= '0;
     end
     else begin
-      late_just <= {late_just[1], missing};
       if (block_ends || open_request) begin
         late_valid <= 1'b0;
       end
       else if (missing) begin
         late_valid <= 1'b1;
-        late_limit <= high_at_end ? block_start + {19'd0, block_count} - 32'd1 : anchor_current + 32'd2;
+        late_limit <= high_at_end ? block_last : anchor_limit;
       end
     end
   end
 
-  // Ready for the next cycle
-  // A new block's head is classified two cycles after its check word, so
-  // ready stays low meanwhile.
+  // Ready for the port
+  // The reference port registers a word before this unit sees it, so the
+  // port's ready for the next cycle is formed from the state that this unit
+  // has after the current cycle. A new block's head is classified two cycles
+  // after its check word, so ready stays low meanwhile.
 
+  logic [1:0] block_after_next;
+  logic [1:0] remain_after_next;
+  logic [1:0] pending_nonempty_next;
+  logic       open_check_next;
+  logic       pushed_next;
+  logic       can_open_next;
+  logic       late_now_next;
+  logic       skip_now_next;
+  logic       counted_next;
   logic [1:0] take;
-  logic       next_counted;
 
-  assign next_counted = late_now || !skip_now;
+  assign pushed_next = !rst_local && (control_skip || control_need);
+  assign open_check_next = !rst_local && open_request;
 
+  // The remaining count after this cycle is classified from the count
+  // itself, so that the decrement stays out of this path.
+  logic remaining_one_next;
+
+  always_comb begin
+    block_after_next = '0;
+    remaining_one_next = 1'b0;
+    if (rst_local || !armed || (!open_request && ((open_check && !open_accept) || marker_transfer))) begin
+      block_after_next = '0;
+    end
+    else if (open_request) begin
+      block_after_next = {open_count[12:1] != 12'd0, open_count != 13'd0};
+      remaining_one_next = open_count == 13'd1;
+    end
+    else if (sample_control) begin
+      block_after_next = {remaining > 13'd2, remaining[12:1] != 12'd0};
+      remaining_one_next = remaining == 13'd2;
+    end
+    else begin
+      block_after_next = {remaining[12:1] != 12'd0, remaining != 13'd0};
+      remaining_one_next = remaining == 13'd1;
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      remain_after_next[a] = block_after_next[a] && window_needs_next &&
+                             (high_at_end_next || current_flags_next[a].up_to_two);
+      pending_nonempty_next[a] = block_after_next[a] && next_start_near_next && next_end_reached_next &&
+                                 (next_end_close_next || next_flags_next[a].up_to_two);
+    end
+  end
+
+  assign can_open_next = !window_open_next && settle_next == 2'd3 && !pushed_next &&
+                         since_close_next == 3'd7 && active_next;
+  assign window_start_next = (round_tick_next || pending_ticks_next != 2'd0) && can_open_next;
+
+  assign late_now_next = late_flags_next[0] ||
+                         ((late_just_next[1] || late_just_next[2]) && (high_at_end_next || current_flags_next[0].up_to_two));
+  assign skip_now_next = released_next && current_flags_next[0].below;
+  assign counted_next = late_now_next || !skip_now_next;
+
+  // Index a assumes a sample transfers in the next cycle when a is 1.
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       logic timeout_a;
@@ -428,28 +597,31 @@ module clic_pacer (
       logic late_a;
       logic skip_a;
       logic need_a;
-      timeout_a = window_open && (a == 0 || next_counted) && counted_cycles == 4'd7;
-      missing_a = timeout_a && remain_after[a];
-      late_a = late_flags[a] || ((late_just[1] || missing_a) && (high_at_end || current_flags[a].up_to_two));
-      if (window_start) begin
-        skip_a = next_flags[a].below;
-        need_a = pending_nonempty[a] && !next_flags[a].below && (next_end_close || next_flags[a].up_to_two);
+      timeout_a = window_open_next && (a == 0 || counted_next) && counted_cycles_next == 4'd7;
+      missing_a = timeout_a && remain_after_next[a];
+      late_a = late_flags_next[a] ||
+               ((late_just_next[1] || missing_a) && (high_at_end_next || current_flags_next[a].up_to_two));
+      if (window_start_next) begin
+        skip_a = next_flags_next[a].below;
+        need_a = pending_nonempty_next[a] && !next_flags_next[a].below &&
+                 (next_end_close_next || next_flags_next[a].up_to_two);
       end
       else begin
-        skip_a = released && current_flags[a].below;
-        need_a = window_open && !timeout_a && remain_after[a] && !current_flags[a].below;
+        skip_a = released_next && current_flags_next[a].below;
+        need_a = window_open_next && !timeout_a && remain_after_next[a] && !current_flags_next[a].below;
       end
-      take[a] = !open_check && (late_a || skip_a || need_a);
+      take[a] = !open_check_next && (late_a || skip_a || need_a);
     end
   end
 
-  assign take_stay = take[0];
-  assign take_next = remaining == 13'd1 || take[1];
+  assign block_open_next = block_after_next[0];
+  assign take_stay_next = take[0];
+  assign take_moved_next = remaining_one_next || take[1];
 
   // Window slots
   // Slot k holds the sample at anchor - 2 + k. Needed samples go straight
-  // from the port into their slot, so that the interpolator can start in
-  // the cycle after the last one arrives.
+  // from the port register into their slot, so that the interpolator can
+  // start in the cycle after the last one arrives.
 
   logic [4:0]  slot_valid;
   logic [4:0]  slot_parity;
@@ -502,7 +674,7 @@ module clic_pacer (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !armed) begin
+    if (rst_local || !armed) begin
       slot_valid <= '0;
       slot_parity <= '0;
       slot_last <= '0;
@@ -530,14 +702,14 @@ module clic_pacer (
         slot_value[k] <= gather_value[k];
       end
       else if (slot_write[k]) begin
-        slot_value[k] <= ref_data;
+        slot_value[k] <= ref_word;
       end
     end
   end
 
   // Window word
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       window_mu <= '0;
       window_word <= '0;
       window_fir <= 1'b0;
@@ -569,7 +741,7 @@ module clic_pacer (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !active) begin
+    if (rst_local || !active) begin
       interp_start <= 1'b0;
     end
     else begin
@@ -578,7 +750,7 @@ module clic_pacer (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       mask_even <= '0;
       mask_odd <= '0;
       empty_even <= 1'b1;
@@ -609,34 +781,31 @@ module clic_pacer (
   end
 
   // History update
-  // Consumed samples enter the history in their transfer cycle. Entry
+  // Consumed samples enter the history as they are classified. Entry
   // distances are counted from the newest entry, and 31 stands for any
   // larger distance.
 
-  logic       class_late_q;
-  logic       push;
   logic [4:0] gap_count;
   logic [4:0] block_jump_q;
-  logic [31:0] block_jump;
+  logic        block_jump_near;
 
   assign push = transfer_skip || transfer_need;
-  assign block_jump = open_start - sample_index;
+  // The jump is tested for 0 to 31 on its upper bits without a full
+  // subtraction.
+  assign block_jump_near = open_start[4:0] < sample_index[4:0] ?
+                           is_successor(open_start, sample_index, 5) : open_start[31:5] == sample_index[31:5];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      class_late_q <= 1'b0;
-      push_q <= 1'b0;
+    if (rst_local) begin
       block_jump_q <= 5'd31;
     end
     else begin
-      class_late_q <= transfer_late;
-      push_q <= push;
-      block_jump_q <= block_jump[31:5] == '0 ? block_jump[4:0] : 5'd31;
+      block_jump_q <= block_jump_near ? open_start[4:0] - sample_index[4:0] : 5'd31;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !armed) begin
+    if (rst_local || !armed) begin
       gap_count <= 5'd31;
     end
     else if (open_request) begin
@@ -651,7 +820,7 @@ module clic_pacer (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !armed) begin
+    if (rst_local || !armed) begin
       history_valid <= '0;
       history_parity <= '0;
       history_last <= '0;
@@ -673,28 +842,29 @@ module clic_pacer (
   // History values, always written before use
   always_ff @(posedge clk) begin
     if (push) begin
-      history_value <= {history_value[3:0], ref_data};
+      history_value <= {history_value[3:0], ref_word};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       history_offset_q <= '0;
     end
     else begin
-      history_offset_q <= clamp_history(history_index - anchor_next);
+      history_offset_q <= history_offset(history_index, anchor_next);
     end
   end
 
   // Late samples
+  // The counter runs at the port's time, like the status flags.
 
-  assign late_event = class_late_q;
+  assign late_event_next = !rst_local && transfer_late;
 
   clic_counter u_late (
     .clk        (clk),
     .rst        (rst),
-    .clear      (clear_counters),
-    .event_pulse(late_event),
+    .clear      (clear_counters_next),
+    .event_pulse(late_event_next),
     .count      (late_count)
   );
 

@@ -23,6 +23,13 @@ module clic_ring (
 
   localparam ref_pos_t EMPTY_POSITION = '{empty: 1'b1, default: '0};
 
+  // Local reset, kept as this unit's own register
+  (* keep *) logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
+
   logic [4:0]       write_slot;
   logic [4:0]       read_slot;
   logic [4:0]       early_rounds;
@@ -34,7 +41,7 @@ module clic_ring (
   // Word w sits in slot w mod 20. The first released word is LEAD/2 and
   // rounds below it read as empty.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       write_slot <= '0;
       read_slot <= '0;
       early_rounds <= '0;
@@ -76,7 +83,7 @@ module clic_ring (
     clock_gate u_gate (
       .clk    (clk),
       .enable (write && write_slot == 5'(i)),
-      .rst    (rst),
+      .rst    (rst_local),
       .scan_en(scan_en),
       .gclk   (word_clock)
     );

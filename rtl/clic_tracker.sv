@@ -7,6 +7,7 @@ module clic_tracker #(
   input  logic                   rst,
 
   input  logic                   enabled,
+  input  logic                   enabled_next,
   input  logic                   enabling,
   input  logic                   timing_lost,
   input  logic                   config_write,
@@ -27,18 +28,25 @@ module clic_tracker #(
   output logic                   word_fir,
   output logic                   offsets_changed,
 
-  output logic                   tracking,
+  output logic                   tracking_next,
   output logic                   track_start_valid,
   output logic [15:0]            track_start_word,
 
   input  logic                   clear_counters,
-  output logic [15:0]            skipped_count,
-  output logic [15:0]            offset_value,
-  output logic [9:0]             phase_value,
-  output logic [15:0]            best_lag_value
+  output logic [15:0]            skipped_count_next,
+  output logic [31:0]            d_current_next,
+  output logic [9:0]             mu_current_next,
+  output logic [15:0]            best_lag_next
 );
 
   import clic_pkg::*;
+
+  // Local reset, kept as this unit's own register
+  (* keep *) logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
 
   logic [15:0]        effect_word;
   logic               track_result;
@@ -52,9 +60,12 @@ module clic_tracker #(
   logic signed [11:0] phase_sum;
 
   logic [31:0] d_current;
+  logic [31:0] d_initial_next;
   logic [9:0]  mu_current;
-  logic [31:0] d_initial;
   logic [9:0]  mu_initial;
+  logic        tracking;
+  logic [15:0] skipped_count;
+  logic [15:0] best_lag_value;
 
   logic        pending_valid;
   logic [15:0] pending_word;
@@ -69,12 +80,10 @@ module clic_tracker #(
   assign mu_initial = search_live ? '0 : mu_init_live;
 
   // Offsets at the enable, from the live registers
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      d_initial <= '0;
-    end
-    else begin
-      d_initial <= search_live ? d_nom_live + 32'(512 - LANES) : d_nom_live;
+  always_comb begin
+    d_initial_next = search_live ? d_nom_live + 32'(512 - LANES) : d_nom_live;
+    if (rst_local) begin
+      d_initial_next = '0;
     end
   end
 
@@ -95,7 +104,7 @@ module clic_tracker #(
   logic [15:0] effect_bias;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       effect_bias <= '0;
     end
     else begin
@@ -106,24 +115,30 @@ module clic_tracker #(
   assign due_distance = next_word - pending_word;
   assign new_due_distance = step_valid ? next_word - step_word : next_word + effect_bias - corr_result.word_end;
 
-  always_ff @(posedge clk) begin
-    if (rst || !enabled) begin
-      pending_due <= 1'b0;
+  logic pending_due_next;
+
+  always_comb begin
+    if (rst_local || !enabled) begin
+      pending_due_next = 1'b0;
     end
     else if (pending_write) begin
-      pending_due <= window_start ? signed'(new_due_distance) >= -16'sd1 : signed'(new_due_distance) >= 16'sd0;
+      pending_due_next = window_start ? signed'(new_due_distance) >= -16'sd1 : signed'(new_due_distance) >= 16'sd0;
     end
     else if (window_start && pending_due) begin
-      pending_due <= 1'b0;
+      pending_due_next = 1'b0;
     end
     else begin
-      pending_due <= pending_valid && (window_start ? signed'(due_distance) >= -16'sd1 : signed'(due_distance) >= 16'sd0);
+      pending_due_next = pending_valid && (window_start ? signed'(due_distance) >= -16'sd1 : signed'(due_distance) >= 16'sd0);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_due <= pending_due_next;
   end
 
   // The pacer waits for its anchor to follow any change of these offsets.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       config_write_q <= 1'b0;
     end
     else begin
@@ -135,17 +150,14 @@ module clic_tracker #(
 
   always_comb begin
     if (!enabled) begin
-      word_d = d_initial;
       word_mu = mu_initial;
       word_fir = !search_live;
     end
     else if (pending_due) begin
-      word_d = pending_d;
       word_mu = pending_mu;
       word_fir = tracking || pending_done;
     end
     else begin
-      word_d = d_current;
       word_mu = mu_current;
       word_fir = tracking;
     end
@@ -162,7 +174,7 @@ module clic_tracker #(
   assign phase_sum = signed'({2'b00, mu_current}) + 12'(step);
 
   always_ff @(posedge clk) begin
-    if (rst || !enabled) begin
+    if (rst_local || !enabled) begin
       discriminator_valid <= 1'b0;
       step_valid <= 1'b0;
       discriminator <= '0;
@@ -216,11 +228,28 @@ module clic_tracker #(
     end
   end
 
+  logic [31:0] pending_d_next;
+
+  always_comb begin
+    pending_d_next = pending_d;
+    if (rst_local || !enabled) begin
+      pending_d_next = '0;
+    end
+    else if (pending_write) begin
+      if (step_valid) begin
+        pending_d_next = track_d;
+      end
+      else begin
+        pending_d_next = search_done ? d_nom_op + 32'(corr_result.best_lag) : d_current - 32'(LANES);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst || !enabled) begin
+    pending_d <= pending_d_next;
+    if (rst_local || !enabled) begin
       pending_valid <= 1'b0;
       pending_word <= '0;
-      pending_d <= '0;
       pending_mu <= '0;
       pending_skip <= '0;
       pending_done <= 1'b0;
@@ -233,12 +262,10 @@ module clic_tracker #(
       pending_done <= !step_valid && search_done;
       pending_search <= !step_valid;
       if (step_valid) begin
-        pending_d <= track_d;
         pending_mu <= 10'(phase_sum);
         pending_skip <= track_skip;
       end
       else begin
-        pending_d <= search_done ? d_nom_op + 32'(corr_result.best_lag) : d_current - 32'(LANES);
         pending_mu <= '0;
         pending_skip <= search_done ? 6'd0 : 6'(LANES);
         pending_lag <= corr_result.best_lag;
@@ -250,37 +277,72 @@ module clic_tracker #(
   end
 
   // Offsets in effect
-  always_ff @(posedge clk) begin
-    if (rst || timing_lost) begin
-      d_current <= d_nom_op;
-      mu_current <= '0;
-      best_lag_value <= '0;
+  always_comb begin
+    d_current_next = d_current;
+    mu_current_next = mu_current;
+    best_lag_next = best_lag_value;
+    if (rst_local || timing_lost) begin
+      d_current_next = d_nom_op;
+      mu_current_next = '0;
+      best_lag_next = '0;
     end
     else if (window_start) begin
-      d_current <= word_d;
-      mu_current <= word_mu;
+      d_current_next = word_d;
+      mu_current_next = word_mu;
       if (enabled && pending_due && pending_search) begin
-        best_lag_value <= pending_lag;
+        best_lag_next = pending_lag;
       end
     end
   end
 
-  assign offset_value = 16'(d_current - d_nom_op);
-  assign phase_value = mu_current;
+  // Offset for the next word
+  // The offset is registered from its value one cycle ahead, so that the
+  // pacer's anchor subtraction starts at a register.
+  logic [31:0] word_d_next;
+
+  always_comb begin
+    if (!enabled_next) begin
+      word_d_next = d_initial_next;
+    end
+    else if (pending_due_next) begin
+      word_d_next = pending_d_next;
+    end
+    else begin
+      word_d_next = d_current_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_d <= word_d_next;
+    d_current <= d_current_next;
+    mu_current <= mu_current_next;
+    best_lag_value <= best_lag_next;
+  end
 
   // Tracking start
+  always_comb begin
+    tracking_next = tracking;
+    if (rst_local || (!enabled && !enabling)) begin
+      tracking_next = 1'b0;
+    end
+    else if (enabling) begin
+      tracking_next = !search_live;
+    end
+    else if (window_start && pending_due && pending_done) begin
+      tracking_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst || (!enabled && !enabling)) begin
-      tracking <= 1'b0;
+    tracking <= tracking_next;
+    if (rst_local || (!enabled && !enabling)) begin
       track_start_valid <= 1'b0;
       track_start_word <= '0;
     end
     else if (enabling) begin
-      tracking <= !search_live;
       track_start_valid <= 1'b0;
     end
     else if (window_start && pending_due && pending_done) begin
-      tracking <= 1'b1;
       track_start_valid <= 1'b1;
       track_start_word <= next_word;
     end
@@ -293,13 +355,18 @@ module clic_tracker #(
 
   assign skipped_sum = {1'b0, skipped_count} + {11'd0, pending_skip};
 
-  always_ff @(posedge clk) begin
-    if (rst || clear_counters) begin
-      skipped_count <= '0;
+  always_comb begin
+    skipped_count_next = skipped_count;
+    if (rst_local || clear_counters) begin
+      skipped_count_next = '0;
     end
     else if (enabled && window_start && pending_due) begin
-      skipped_count <= skipped_sum[16] ? 16'hFFFF : skipped_sum[15:0];
+      skipped_count_next = skipped_sum[16] ? 16'hFFFF : skipped_sum[15:0];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    skipped_count <= skipped_count_next;
   end
 
   // Loop bound
@@ -309,7 +376,7 @@ module clic_tracker #(
   logic       loop_busy;
 
   always_ff @(posedge clk) begin
-    if (rst || !enabled) begin
+    if (rst_local || !enabled) begin
       loop_busy <= 1'b0;
       loop_cycles <= '0;
     end
@@ -326,7 +393,7 @@ module clic_tracker #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && loop_busy) begin
+    if (!rst_local && loop_busy) begin
       assert (loop_cycles < 4'd8);
     end
   end
@@ -340,7 +407,7 @@ module clic_tracker #(
   logic        result_late;
 
   always_ff @(posedge clk) begin
-    if (rst || !pending_valid || pending_write) begin
+    if (rst_local || !pending_valid || pending_write) begin
       pending_age <= '0;
     end
     else if (pending_age != 2'd3) begin
@@ -357,7 +424,7 @@ module clic_tracker #(
     (window_start && pending_due && pending_word != next_word));
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst_local) begin
       assert (!result_late);
     end
   end

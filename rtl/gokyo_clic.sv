@@ -179,9 +179,17 @@ module gokyo_clic #(
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
 
+    // Give each slice its own copy of the reset, so that no wide cone starts
+    // at the synchronizer.
+    (* keep *) logic slice_rst;
+
+    always_ff @(posedge core_clk) begin
+      slice_rst <= core_rst;
+    end
+
     // Carry the clear and the LMS step along with the buses.
     always_ff @(posedge core_clk) begin
-      if (core_rst) begin
+      if (slice_rst) begin
         clear_chain[slice+1] <= 1'b1;
         mu_shift_chain[slice+1] <= '0;
       end
@@ -195,7 +203,7 @@ module gokyo_clic #(
       .ANT(slice)
     ) u_slice (
       .clk     (core_clk),
-      .rst     (core_rst),
+      .rst     (slice_rst),
       .scan_en (scan_en),
       .clear   (clear_chain[slice+1]),
       .mu_shift(mu_shift_chain[slice+1]),
@@ -204,6 +212,13 @@ module gokyo_clic #(
       .ref_in  (ref_chain[slice]),
       .ref_out (ref_chain[slice+1])
     );
+  end
+
+  // Reset copy for the correlator and its pipelines
+  (* keep *) logic corr_rst;
+
+  always_ff @(posedge core_clk) begin
+    corr_rst <= core_rst;
   end
 
   // Raw bus east to the correlator
@@ -228,7 +243,7 @@ module gokyo_clic #(
       .VALID_MASK(RAW_VALID_BITS)
     ) u_stage (
       .clk(core_clk),
-      .rst(core_rst),
+      .rst(corr_rst),
       .in (raw_chain[stage]),
       .out(raw_chain[stage+1])
     );
@@ -240,7 +255,7 @@ module gokyo_clic #(
     .LANES(LANES)
   ) u_correlator (
     .clk    (core_clk),
-    .rst    (core_rst),
+    .rst    (corr_rst),
     .scan_en(scan_en),
     .mode   (corr_mode),
     .lead   (corr_lead),
@@ -258,7 +273,7 @@ module gokyo_clic #(
       .VALID_MASK(RESULT_VALID_BITS)
     ) u_stage (
       .clk(core_clk),
-      .rst(core_rst),
+      .rst(corr_rst),
       .in (result_chain[stage]),
       .out(result_chain[stage+1])
     );
