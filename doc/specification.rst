@@ -536,6 +536,10 @@ The die size is fixed at RTL freeze from the measured netlist.
 Sizing
 ------
 
-``LANES`` sets the size: 8 to 32 lanes, about 350 cells a lane. A full search
-takes ceil(1024 / ``LANES``) blocks. It is set after the first synthesis so
-that the synthesized cell count comes nearest 50,000.
+``LANES`` sets the size: 8 to 32 lanes. A full search takes
+ceil(1024 / ``LANES``) blocks. It was set after the first synthesis so that
+the synthesized cell count comes nearest 50,000. That synthesis counted
+161,046 cells at 16 lanes and 155,043 at 8, about 560 cells a lane, so
+``LANES`` is 8 and a search takes 128 blocks. After the slice rework the
+count is 123,561 (trial 2 in the run records), still well above the plan's
+estimate.

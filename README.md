@@ -9,30 +9,32 @@ and an overlap-add reconstruction into one 256x64 SRAM per antenna. It is
 one flat ASAP7 block at 1.0 GHz (core) and 491.52 MHz (front end), built with
 OpenROAD-flow-scripts.
 
-![Placement density of trial 2](runs/trial2_place.png)
+![Placement density of trial 3](runs/trial3_place.png)
 
-*Trial 2, placed (commit 503259f): 488 x 97 um, placement density, the SRAM
+*Trial 3, placed (commit 72292f4): 492 x 98 um, placement density, the SRAM
 row along the south edge.*
 
 **Status: not signed off.** The RTL is complete and passes its bench bit for
-bit; the flow reaches detailed placement. Clock trees, routing, GDS and the
-complete sign-off run are not built yet, and timing at placement is not met.
+bit; the flow reaches detailed placement, where `func` timing at SS is within
+5% of the period. Clock trees, scan stitching, routing, GDS and the complete
+sign-off run are not built yet. The cell count is about 2.5 times the
+estimate of 50,000 (see doc/design_review.rst, N6).
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Cleaned-sample rate | at least 983 Msps, no beat dropped | 983.04 Msps, none dropped | bench `test=workload`, commit 5b02717 |
-| Bench, bit-exact against the model | every run | 12 of 12 runs pass | `make bench`, commit 503259f |
+| Bench, bit-exact against the model | every run | 12 of 12 runs pass | `make bench`, commit 72292f4 |
 | Mutants | 85% of 30, 70% of 20 in control | see runs/mutants.rst | `make mutants` |
-| Cells | about 50,000 (estimate) | 123,561 synthesized at LANES 8 (open) | trial 2 |
-| Outline | 5:1 at 52% start | 487.728 x 97.470 um, 5.004:1, 51.79% | trial 2 |
-| core_clk at SS, placed | WNS at least -50 ps (trial target) | -704.1 ps (open) | trial 2 |
-| fe_clk at SS, placed | WNS at least -100 ps (trial target) | no failing endpoint | trial 2 |
-| Hold at FF, placed | not negative after hold repair | -15.0 ps before repair | trial 2 |
+| Cells | about 50,000 (estimate) | 126,227 synthesized at LANES 8 (open) | trial 3 |
+| Outline | 5:1 at 52% start | 491.616 x 98.280 um, 5.002:1, 51.83% | trial 3 |
+| core_clk at SS, placed | WNS at least -50 ps (trial target) | -7.4 ps | trial 3 |
+| fe_clk at SS, placed | WNS at least -100 ps (trial target) | no failing endpoint | trial 3 |
+| Hold at FF, placed | not negative after hold repair | -15.8 ps before repair | trial 3 |
 | Setup uncertainty, derates, port budgets | as the specification | in constraints/, held by `signoff --early` | CI |
 | Signal layers | M1 to M7; M8, M9 power only | set in the flow; held by the floorplan check | CI |
-| SLVT share | at most 35% | 0% (SLVT withheld) | trial 2 |
+| SLVT share | at most 35% | 0% (SLVT withheld) | trial 3 |
 | Static IR drop | 2.5% per rail | not run | |
 | Global-route against extracted capacitance | 90% of nets over 20 um within 15% | not run | |
 | Extracted WNS against each stage's margin | within the margin | not run | |
