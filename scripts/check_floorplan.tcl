@@ -110,7 +110,7 @@ foreach entry $srams {
   if {[$inst getOrient] ne "R0"} { lappend problems "turned [$inst getOrient], pins must face west" }
   if {[$box yMin] != [$core yMin]} { lappend problems "not flush with the south core edge" }
   set start [expr {[$core xMin] / $units + [setting MACRO_ROW_START]}]
-  set pitch [expr {([$core dx] / $units - [setting MACRO_ROW_START] - [setting MACRO_ROW_EAST] - [$box dx] / $units) / 7.0}]
+  set pitch [expr {([$core dx] / $units - [setting MACRO_ROW_START] - [setting MACRO_ROW_EAST] - [$box getDX] / $units) / 7.0}]
   if {abs($x - ($start + $slice * $pitch)) > 0.5} {
     lappend problems [format "x %.3f um, %.3f um expected" $x [expr {$start + $slice * $pitch}]]
   }
