@@ -33,8 +33,12 @@ SETUP_FILES = $(SETUP_DIR)/setup.mk $(SETUP_DIR)/layer_rc.tcl $(SETUP_DIR)/setup
 SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth.tcl flow/flow.sdc constraints/func.sdc $(SETUP_FILES)
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/place_done.tcl
+CTS_INPUTS = flow/layout.mk flow/flow.sdc constraints/func.sdc flow/cts_pre.tcl flow/scan_stitch.tcl flow/cts_post.tcl flow/cts_clocks.tcl
+GRT_INPUTS = flow/layout.mk
+ROUTE_INPUTS = flow/layout.mk
+FINISH_INPUTS = flow/layout.mk
 
-.PHONY: setup synth floorplan place check-place check-floorplan check-floorplan-bad
+.PHONY: setup synth floorplan place cts grt route finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad
 
 setup:
 	@mkdir -p $(FLOW_BUILD)
@@ -53,7 +57,28 @@ floorplan: synth
 place: floorplan
 	@$(STAGE) place $(FLOW_BUILD) floorplan $(RESULTS)/3_place.odb $(PLACE_INPUTS) -- \
 	  $(ORFS) do-place
-	@$(MAKE) --no-print-directory check-place
+
+cts: place
+	@$(STAGE) cts $(FLOW_BUILD) place $(RESULTS)/4_cts.odb $(CTS_INPUTS) -- \
+	  $(ORFS) do-cts
+
+grt: cts
+	@$(STAGE) grt $(FLOW_BUILD) cts $(RESULTS)/5_1_grt.odb $(GRT_INPUTS) -- \
+	  $(ORFS) do-grt
+
+route: grt
+	@$(STAGE) route $(FLOW_BUILD) grt $(RESULTS)/5_route.odb $(ROUTE_INPUTS) -- \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish: route
+	@$(STAGE) finish $(FLOW_BUILD) route $(RESULTS)/6_final.odb $(FINISH_INPUTS) -- \
+	  $(ORFS) do-finish
+	@$(STAGE) gds $(FLOW_BUILD) finish $(RESULTS)/6_final.gds $(FINISH_INPUTS) -- \
+	  $(ORFS) do-gds
+
+# Any flow target on the current build folder, for work on one stage: make orfs-do-cts
+orfs-%:
+	$(ORFS) $*
 
 # Hold the placed design to its constraints, macro rules and supplies
 check-place:
@@ -70,7 +95,7 @@ check-place:
 CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan:
-	CHECK_DB=$(RESULTS)/3_place.odb CHECK_SYNTH_DB=$(RESULTS)/1_synth.odb CHECK_SETTINGS=flow/config.mk \
+	CHECK_STAGE=place CHECK_DB=$(RESULTS)/3_place.odb CHECK_SYNTH_DB=$(RESULTS)/1_synth.odb CHECK_SETTINGS="flow/config.mk flow/layout.mk" \
 	  $(CHECK_FLOORPLAN) 2>&1 | grep '^check-floorplan:'
 
 # Show the check refusing a placed design with one SRAM turned
@@ -78,7 +103,7 @@ check-floorplan-bad:
 	@mkdir -p $(FLOW_BUILD)/cases
 	CASE_INPUT=$(RESULTS)/3_place.odb CASE_OUTPUT=$(FLOW_BUILD)/cases/macro_turned.odb \
 	  $(OPENROAD) tests/cases/floorplan/macro_turned.tcl 2>&1 | grep '^macro_turned:'
-	CHECK_DB=$(FLOW_BUILD)/cases/macro_turned.odb CHECK_SYNTH_DB=$(RESULTS)/1_synth.odb CHECK_SETTINGS=flow/config.mk \
+	CHECK_DB=$(FLOW_BUILD)/cases/macro_turned.odb CHECK_SYNTH_DB=$(RESULTS)/1_synth.odb CHECK_SETTINGS="flow/config.mk flow/layout.mk" \
 	  $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/cases/macro_turned.log 2>&1; status=$$?; \
 	  grep '^check-floorplan:' $(FLOW_BUILD)/cases/macro_turned.log; \
 	  if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the turned SRAM passed"; exit 1; fi; \
@@ -86,11 +111,35 @@ check-floorplan-bad:
 	    || { echo "check-floorplan-bad: failed for another reason"; exit 1; }; \
 	  echo "check-floorplan-bad: refused as expected"
 
+# Hold the final layout to the floorplan, scan and flavor targets
+check-layout:
+	@CHECK_STAGE=final CHECK_DB=$(RESULTS)/6_final.odb CHECK_SYNTH_DB=$(RESULTS)/1_synth.odb \
+	  CHECK_SETTINGS="flow/config.mk flow/layout.mk" $(CHECK_FLOORPLAN) 2>&1 | grep '^check-floorplan:'
+	@CHECK_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_vt.tcl 2>&1 | grep '^check-vt:'
+
+# Show the layout checks refusing a broken scan chain and an SLVT-heavy netlist
+check-layout-bad:
+	@mkdir -p $(FLOW_BUILD)/cases
+	@CASE_INPUT=$(RESULTS)/6_final.odb CASE_OUTPUT=$(FLOW_BUILD)/cases/chain_broken.odb \
+	  $(OPENROAD) tests/cases/floorplan/chain_broken.tcl 2>&1 | grep '^chain_broken:'
+	@CHECK_DB=$(FLOW_BUILD)/cases/chain_broken.odb CHECK_SYNTH_DB=$(RESULTS)/1_synth.odb \
+	  CHECK_SETTINGS="flow/config.mk flow/layout.mk" $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/cases/chain_broken.log 2>&1; \
+	  status=$$?; grep 'FAIL' $(FLOW_BUILD)/cases/chain_broken.log; \
+	  if [ $$status -eq 0 ]; then echo "check-layout-bad: the broken chain passed"; exit 1; fi; \
+	  grep -q 'FAIL scan chain [0-9]: a link reaches 0 scan inputs' $(FLOW_BUILD)/cases/chain_broken.log \
+	    || { echo "check-layout-bad: the broken chain failed for another reason"; exit 1; }
+	@CASE_INPUT=$(RESULTS)/6_final.odb CASE_OUTPUT=$(FLOW_BUILD)/cases/slvt_swapped.odb FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) tests/cases/vt/slvt_swapped.tcl 2>&1 | grep '^slvt_swapped:'
+	@CHECK_DB=$(FLOW_BUILD)/cases/slvt_swapped.odb $(OPENROAD) scripts/check_vt.tcl > $(FLOW_BUILD)/cases/slvt_swapped.log 2>&1; \
+	  status=$$?; grep 'FAIL' $(FLOW_BUILD)/cases/slvt_swapped.log; \
+	  if [ $$status -eq 0 ]; then echo "check-layout-bad: the SLVT-heavy netlist passed"; exit 1; fi
+	@echo "check-layout-bad: both refused as expected"
+
 # ==============================================================================
 # Model, bench, sign-off and CI
 # ==============================================================================
 
-.PHONY: model cases bench mutants ci signoff
+.PHONY: model cases bench mutants coverage reset-check reset-check-bad ci signoff
 
 # Check the reference model and write the bench's cases from it
 model: cases
@@ -99,12 +148,22 @@ model: cases
 cases:
 	python3 model/gen_cases.py
 
+# Show that no control output is unknown after reset, in a four-state simulation
+reset-check:
+	scripts/reset_check.sh build/reset_check
+
+reset-check-bad:
+	scripts/reset_check.sh --bad build/reset_check
+
 # Run the bench and its mutants through the sign-off command
 bench:
 	signoff run signoff/gokyo_clic.toml --only lock,design,bench --out build/signoff_bench -j $(NUM_CORES)
 
 mutants:
 	signoff run signoff/gokyo_clic.toml --only mutants --out build/signoff_mutants -j $(NUM_CORES)
+
+coverage:
+	signoff run signoff/gokyo_clic.toml --only coverage --out build/signoff_coverage -j $(NUM_CORES)
 
 # The landing checks: model, cases, bench and mutants, placement, early sign-off, floorplan targets
 ci:

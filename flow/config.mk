@@ -40,8 +40,6 @@ export PRE_FLOORPLAN_TCL = $(GOKYO_ROOT)/flow/floorplan.tcl
 export START_UTILIZATION = 52
 export OUTLINE_ASPECT = 5
 export CORE_SPACE = 2.16
-export SCAN_CHAINS = 8
-export SCAN_STITCHED = 0
 
 # Macros
 # A row along the south core edge, pins facing west, slice 0 westmost
@@ -70,3 +68,7 @@ export TOP_SUPPLY_LAYER = M9
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(GOKYO_ROOT)/flow/place_done.tcl
+
+# Scan, clock tree, routing and finishing: kept apart so that their changes leave the stages
+# up to placement as they are
+include $(GOKYO_ROOT)/flow/layout.mk

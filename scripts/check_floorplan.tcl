@@ -15,13 +15,15 @@ proc note {message} {
 
 # Read the flow's settings
 set settings {}
-set channel [open $::env(CHECK_SETTINGS)]
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach file $::env(CHECK_SETTINGS) {
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $channel
 }
-close $channel
 proc setting {name} {
   global settings
   if {![dict exists $settings $name]} { error "check-floorplan: $name is not set in $::env(CHECK_SETTINGS)" }
@@ -234,11 +236,106 @@ foreach inst $scan_flops {
 set line "scan: [llength $scan_flops] scan flops, [llength $plain] plain flops, [llength $loose] scan enables not driven from scan_en"
 if {[llength $plain] || [llength $loose] || ![llength $scan_flops]} { fail $line } else { pass $line }
 
-# Scan chains, once stitched
-if {[setting SCAN_STITCHED]} {
-  fail "scan chains: stitched chains are not traced yet"
+# Scan chains: traced from each scan_in port through buffers and scan flops to its scan_out port
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set next [[$inst findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Scan inputs and scan_out ports reached from a net through buffers and inverters
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { lappend found [$bterm getName] }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend found $inst
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+          set out [[$inst findITerm Y] getNet]
+          if {$out ne "NULL"} { lappend next $out }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+proc sync_stage {name} {
+  set name [string map {\\ {}} $name]
+  if {[regexp {^(.*stage_q)\[([0-9]+)\](.*)$} $name -> prefix stage rest]} { return [list $prefix $stage $rest] }
+  return {}
+}
+
+set stage_names [dict create]
+foreach inst $scan_flops { dict set stage_names [string map {\\ {}} [$inst getName]] 1 }
+set first_in [$block findBTerm "scan_in\[0\]"]
+set stitched [expr {$first_in ne "NULL" && [llength [[$first_in getNet] getITerms]] > 0}]
+if {![setting SCAN_STITCHED]} {
+  note "scan chains: not stitched (SCAN_STITCHED = 0), [setting SCAN_CHAINS] planned"
+} elseif {!$stitched && [info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "place"} {
+  note "scan chains: stitched at the clock tree stage, after this database"
 } else {
-  note "scan chains: not stitched yet (SCAN_STITCHED = 0), [setting SCAN_CHAINS] planned"
+  set chained [dict create]
+  set chain_count [setting SCAN_CHAINS]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL"} { fail "scan chain $chain: no scan_in port"; continue }
+    set expected [expr {$chain == 0 ? "fe_clk" : "core_clk"}]
+    set loads [scan_loads [$port getNet]]
+    set length 0
+    set foreign 0
+    set last ""
+    set problem ""
+    while {1} {
+      if {[llength $loads] != 1} { set problem "a link reaches [llength $loads] scan inputs after $length flops"; break }
+      set load [lindex $loads 0]
+      if {[string match scan_out* $load]} {
+        if {$load ne "scan_out\[$chain\]"} { set problem "ends on $load" }
+        break
+      }
+      if {[dict exists $chained [$load getName]]} { set problem "loops back to [$load getName]"; break }
+      dict set chained [$load getName] $chain
+      incr length
+      if {[clock_port [[$load findITerm CLK] getNet]] ne $expected} { incr foreign }
+      set last [$load getName]
+      set loads [scan_loads [[$load findITerm QN] getNet]]
+    }
+    if {$problem ne ""} { fail "scan chain $chain: $problem"; continue }
+    set stage [sync_stage $last]
+    set line "scan chain $chain: $length flops on $expected, $foreign on another clock, ends on $last"
+    if {[llength $stage]} {
+      lassign $stage prefix index rest
+      set later "$prefix\[[expr {$index + 1}]\]$rest"
+      if {[dict exists $stage_names $later]} { fail "$line, a synchronizer stage other than the last"; continue }
+    }
+    if {$foreign || !$length} { fail $line } else { pass $line }
+  }
+  set unchained [expr {[llength $scan_flops] - [dict size $chained]}]
+  set line "scan chains: [dict size $chained] of [llength $scan_flops] scan flops on a chain"
+  if {$unchained} { fail $line } else { pass $line }
 }
 
 if {$failures} {

@@ -33,7 +33,7 @@ cases_current() {
 }
 
 signoff_function() {
-  signoff run signoff/gokyo_clic.toml --only lock,design,bench,mutants --out "$CI_OUT/signoff" -j "$JOBS" \
+  signoff run signoff/gokyo_clic.toml --only lock,design,bench,mutants,coverage --out "$CI_OUT/signoff" -j "$JOBS" \
     | tee "$CI_OUT/signoff.txt"
   grep -Eq '^SIGNOFF (PASS|PARTIAL)' "$CI_OUT/signoff.txt"
 }
@@ -48,7 +48,10 @@ signoff_early() {
 step model python3 model/check_model.py
 step cases cases_current
 step signoff-function signoff_function
+step reset-check make reset-check
+step reset-check-bad-input make reset-check-bad
 step place make place NUM_CORES="$JOBS"
+step check-place make check-place NUM_CORES="$JOBS"
 step signoff-early signoff_early
 step floorplan make check-floorplan
 step floorplan-bad-input make check-floorplan-bad
