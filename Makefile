@@ -3,7 +3,7 @@
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES := 4
+NUM_CORES := 8
 
 # ==============================================================================
 # Flow: technology set-up, synthesis, floorplan and placement
@@ -169,6 +169,6 @@ coverage:
 ci:
 	JOBS=8 scripts/ci.sh
 
-# The complete sign-off; the flow stops at placement so far, so the layout checks fail on missing files
-signoff: place
-	signoff run signoff/gokyo_clic.toml -j $(NUM_CORES)
+# The complete sign-off: the layout to GDS, the sign-off command and the project's own checks
+signoff: finish
+	JOBS=$(NUM_CORES) scripts/signoff.sh

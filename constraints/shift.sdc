@@ -9,6 +9,11 @@ create_clock -name fe_clk -period 10000 [get_ports fe_clk]
 set_clock_uncertainty -setup 300 [get_clocks fe_clk]
 set_clock_uncertainty -hold 8 [get_clocks fe_clk]
 
+# Clock slew
+# Hold the tree's slew to 90 ps at every corner: the slow corner's counterpart of the 60 ps that
+# the specification allows at the typical one.
+set_max_transition -clock_path 90 [all_clocks]
+
 # Mode
 # Hold the test controls high: every scan flop takes its scan input, the resets come straight
 # from their ports and the clock gates are open.

@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Complete sign-off run and the project's own layout checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+JOBS="${JOBS:-8}"
+OUT=build/signoff_full
+mkdir -p "$OUT"
+passed=0
+failed=0
+
+step() {
+  local name="$1"
+  shift
+  local log="$OUT/$name.log"
+  local start=$SECONDS
+  echo "signoff: $name: running, log in $log"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "signoff: $name: PASS in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    echo "signoff: $name: FAIL in $((SECONDS - start)) s"
+  fi
+  grep -E '^[a-z-]+: (ok|FAIL|note|PASS)|^SIGNOFF|^(PASS|FAIL|OPEN) ' "$log" | sed 's/^/  | /'
+}
+
+# Run the sign-off command on the whole block, both modes and every corner
+step signoff-run signoff run signoff/gokyo_clic.toml -j "$JOBS"
+
+# Run the project's own checks on the final layout
+step reset-check make reset-check
+step reset-check-bad-input make reset-check-bad
+step layout make check-layout
+step layout-bad-input make check-layout-bad
+
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
