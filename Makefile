@@ -34,11 +34,11 @@ SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth.tcl flow/flow.sdc constraints/fu
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/place_done.tcl
 CTS_INPUTS = flow/layout.mk flow/flow.sdc constraints/func.sdc flow/cts_pre.tcl flow/scan_stitch.tcl flow/cts_post.tcl flow/cts_clocks.tcl
-GRT_INPUTS = flow/layout.mk
+GRT_INPUTS = flow/layout.mk flow/grt_post.tcl
 ROUTE_INPUTS = flow/layout.mk
 FINISH_INPUTS = flow/layout.mk
 
-.PHONY: setup synth floorplan place cts grt route finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad
+.PHONY: setup synth floorplan place cts grt route finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-bad check-capacitance check-capacitance-bad check-margins check-margins-bad
 
 setup:
 	@mkdir -p $(FLOW_BUILD)
@@ -134,6 +134,74 @@ check-layout-bad:
 	  status=$$?; grep 'FAIL' $(FLOW_BUILD)/cases/slvt_swapped.log; \
 	  if [ $$status -eq 0 ]; then echo "check-layout-bad: the SLVT-heavy netlist passed"; exit 1; fi
 	@echo "check-layout-bad: both refused as expected"
+
+# Hold every clock-tree pin of the final layout to the SDC's clock-path slew limit, at each
+# corner in each mode
+SLEW_CASES = $(foreach corner,slow typical fast,$(foreach mode,func shift,$(corner).$(mode)))
+
+check-clock-slew:
+	@mkdir -p $(FLOW_BUILD)/clock_slew
+	@failed=0; \
+	for case in $(SLEW_CASES); do \
+	  corner=$${case%.*}; mode=$${case#*.}; log=$(FLOW_BUILD)/clock_slew/$$case.log; \
+	  CHECK_CORNER=$$corner CHECK_SDC=constraints/$$mode.sdc CHECK_DB=$(abspath $(RESULTS))/6_final.odb \
+	    CHECK_SPEF=$(abspath $(RESULTS))/6_final.spef $(ORFS) -s run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_slew.tcl \
+	    > $$log 2>&1 & \
+	done; \
+	wait; \
+	for case in $(SLEW_CASES); do \
+	  log=$(FLOW_BUILD)/clock_slew/$$case.log; \
+	  grep -E '^check-clock-slew: (ok|FAIL)' $$log || { echo "check-clock-slew: FAIL $$case did not finish"; tail -n 5 $$log; failed=1; }; \
+	  grep -q '^check-clock-slew: passed' $$log || failed=1; \
+	done; \
+	exit $$failed
+
+# Show the slew check refusing a limit that no tree meets
+check-clock-slew-bad:
+	@mkdir -p $(FLOW_BUILD)/clock_slew
+	@sed 's/^set_max_transition -clock_path .*/set_max_transition -clock_path 20 [all_clocks]/' constraints/func.sdc \
+	  > $(FLOW_BUILD)/clock_slew/tight.sdc
+	@CHECK_CORNER=slow CHECK_SDC=$(abspath $(FLOW_BUILD))/clock_slew/tight.sdc CHECK_DB=$(abspath $(RESULTS))/6_final.odb \
+	  CHECK_SPEF=$(abspath $(RESULTS))/6_final.spef $(ORFS) -s run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_slew.tcl \
+	  > $(FLOW_BUILD)/clock_slew/tight.log 2>&1; status=$$?; \
+	  grep '^check-clock-slew: FAIL' $(FLOW_BUILD)/clock_slew/tight.log; \
+	  if [ $$status -eq 0 ]; then echo "check-clock-slew-bad: the 20 ps limit passed"; exit 1; fi; \
+	  grep -q 'over the limit of 20 ps' $(FLOW_BUILD)/clock_slew/tight.log \
+	    || { echo "check-clock-slew-bad: failed for another reason"; exit 1; }; \
+	  echo "check-clock-slew-bad: refused as expected"
+
+# Compare the global-route capacitance with the extracted one on nets over 20 um
+check-capacitance:
+	@CHECK_DB=$(RESULTS)/6_final.odb CHECK_OUTPUT=$(FLOW_BUILD)/net_lengths.tsv $(OPENROAD) scripts/net_lengths.tcl \
+	  2>&1 | grep '^net-lengths:'
+	@python3 scripts/check_capacitance.py --grt $(RESULTS)/5_1_grt.spef --extracted $(RESULTS)/6_final.spef \
+	  --lengths $(FLOW_BUILD)/net_lengths.tsv
+
+# Show it refusing global-route parasitics a quarter too high
+check-capacitance-bad:
+	@mkdir -p $(FLOW_BUILD)/cases
+	@python3 tests/cases/capacitance/scale_spef.py $(RESULTS)/5_1_grt.spef $(FLOW_BUILD)/cases/grt_scaled.spef
+	@python3 scripts/check_capacitance.py --grt $(FLOW_BUILD)/cases/grt_scaled.spef --extracted $(RESULTS)/6_final.spef \
+	  --lengths $(FLOW_BUILD)/net_lengths.tsv; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "check-capacitance-bad: the scaled parasitics passed"; exit 1; fi; \
+	  echo "check-capacitance-bad: refused as expected"
+
+# Compare each stage's reported WNS with the sign-off run's extracted WNS
+MARGIN_LOGS = $(FLOW_BUILD)/logs/asap7/gokyo_clic/base
+SIGNOFF_REPORT = build/signoff/gokyo_clic/report.json
+
+check-margins:
+	@python3 scripts/check_margins.py --logs $(MARGIN_LOGS) --margins $(SETUP_DIR)/setup_margins.tsv \
+	  --report $(SIGNOFF_REPORT)
+
+# Show it refusing a stage whose report was better than the layout by more than its margin
+check-margins-bad:
+	@rm -rf $(FLOW_BUILD)/cases/margin_logs && mkdir -p $(FLOW_BUILD)/cases && cp -r $(MARGIN_LOGS) $(FLOW_BUILD)/cases/margin_logs
+	@python3 tests/cases/margins/raise_grt.py $(FLOW_BUILD)/cases/margin_logs/5_1_grt.json $(SIGNOFF_REPORT)
+	@python3 scripts/check_margins.py --logs $(FLOW_BUILD)/cases/margin_logs --margins $(SETUP_DIR)/setup_margins.tsv \
+	  --report $(SIGNOFF_REPORT); status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "check-margins-bad: the raised stage passed"; exit 1; fi; \
+	  echo "check-margins-bad: refused as expected"
 
 # ==============================================================================
 # Model, bench, sign-off and CI

@@ -179,6 +179,10 @@ proc cts_post::port_registers {pattern} {
 
 # Spread of the fast and slow arrivals at the front-end port registers
 proc cts_post::report_port_registers {} {
+  set all [registers_of fe_clk]
+  foreach side {min max} {
+    puts [format "cts: fe_clk registers: %d, %s arrival mean %.1f ps" [llength $all] $side [mean_arrival $all $side]]
+  }
   foreach {label pattern} {uplink ul_* cleaned cl_*} {
     set registers [port_registers $pattern]
     if {![llength $registers]} { error "cts: no $label port registers found" }
@@ -188,6 +192,184 @@ proc cts_post::report_port_registers {} {
       set spread [expr {max([tcl::mathfunc::max {*}$times] - $mean, $mean - [tcl::mathfunc::min {*}$times])}]
       puts [format "cts: %s port registers: %d, %s arrival mean %.1f ps, farthest %.1f ps from it" \
         $label [llength $registers] $side $mean $spread]
+    }
+  }
+}
+
+proc cts_post::arrival {pin side} {
+  return [get_property [get_pins $pin] arrival_${side}_rise]
+}
+
+proc cts_post::mean_arrival {registers side} {
+  set times [lmap register $registers { arrival $register/CLK $side }]
+  return [expr {[tcl::mathop::+ 0 {*}$times] / [llength $times]}]
+}
+
+# A group's offset from the mean of all registers, averaged over the slow and fast corners
+proc cts_post::offset {group all} {
+  set slow [expr {[mean_arrival $group max] - [mean_arrival $all max]}]
+  set fast [expr {[mean_arrival $group min] - [mean_arrival $all min]}]
+  return [list [expr {($slow + $fast) / 2.0}] $slow $fast]
+}
+
+proc cts_post::offset_text {offsets} {
+  return [format "%.1f ps from the fe_clk mean (slow %.1f, fast %.1f)" {*}$offsets]
+}
+
+# The clock port behind a pin, through clock gates, buffers and inverters
+proc cts_post::clock_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set next "NULL"
+    foreach it [$net getITerms] {
+      if {![$it isOutputSignal]} continue
+      set inst [$it getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set next [[$inst findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc cts_post::registers_of {port} {
+  variable block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[clock_port [[$inst findITerm CLK] getNet]] eq $port} { lappend found [$inst getName] }
+  }
+  return $found
+}
+
+# Move the uplink and the cleaned port registers each onto a buffer of their own, so that each
+# group reaches its registers together, and feed it so that the group lands on the mean arrival
+# of all fe_clk registers, because the port budgets count from that mean: from
+# the nearby tree net that comes closest, with delay stages added while the group is early.
+# The offset is the mean of the slow and the fast corner's, since the buffers and the tree's wires
+# scale differently between corners.
+proc cts_post::balance_port_registers {} {
+  variable block
+  variable db
+  variable units
+  set tolerance 10.0
+  set radius_um 50.0
+  set group_master [$db findMaster BUFx12_ASAP7_75t_L]
+  set stage_master [$db findMaster BUFx4_ASAP7_75t_L]
+  set fast_master [$db findMaster BUFx12_ASAP7_75t_L]
+  set drivers [tree_drivers fe_clk]
+  set all [registers_of fe_clk]
+  if {![llength $all] || ![llength $drivers]} { error "cts: no fe_clk registers or tree" }
+
+  foreach {label pattern} {uplink ul_* cleaned cl_*} {
+    set group [port_registers $pattern]
+    set offsets [offset $group $all]
+    set deviation [lindex $offsets 0]
+    set on_tree $deviation
+    puts "cts: $label port registers on the tree, [offset_text $offsets]"
+
+    # Give the group a buffer at its centre
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach register $group {
+      lassign [center [[$block findInst $register] getBBox]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set cx [expr {$sum_x / [llength $group]}]
+    set cy [expr {$sum_y / [llength $group]}]
+    set buffer [odb::dbInst_create $block $group_master "fe_clk_${label}_port_buffer"]
+    $buffer setLocation [expr {round($cx * $units)}] [expr {round($cy * $units)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "fe_clk_${label}_port_clock"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set original {}
+    foreach register $group {
+      set pin [[$block findInst $register] findITerm CLK]
+      lappend original $pin [$pin getNet]
+      $pin disconnect
+      $pin connect $net
+    }
+
+    # Feed it from the tree net within reach that lands it nearest the mean, correcting the
+    # estimate of the buffer's own delay by each measurement
+    set candidates {}
+    foreach driver $drivers {
+      lassign [center [$driver getBBox]] dx dy
+      if {abs($dx - $cx) + abs($dy - $cy) > $radius_um} continue
+      lappend candidates [list [arrival [$driver getName]/Y max] [[$driver findITerm Y] getNet]]
+    }
+    if {![llength $candidates]} { error "cts: no fe_clk tree net within $radius_um um of the $label port registers" }
+    set extra 30.0
+    set tried {}
+    for {set attempt 0} {$attempt < 3} {incr attempt} {
+      set goal [mean_arrival $all max]
+      set best ""
+      set best_cost 1e9
+      foreach candidate $candidates {
+        lassign $candidate time candidate_net
+        if {$candidate_net in $tried} continue
+        set cost [expr {abs($time + $extra - $goal)}]
+        if {$cost < $best_cost} { set best_cost $cost; set best $candidate }
+      }
+      if {$best eq ""} break
+      lassign $best time source
+      lappend tried $source
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL"} { $input disconnect }
+      $input connect $source
+      estimate_parasitics -placement
+      set offsets [offset $group $all]
+      set deviation [lindex $offsets 0]
+      puts "cts: $label port registers on their own buffer from [$source getName], [offset_text $offsets]"
+      if {$deviation <= $tolerance} break
+      set extra [expr {[mean_arrival $group max] - $time}]
+    }
+
+    # Put a late group back on the tree where its own buffer does no better
+    if {$deviation > $tolerance && $deviation > abs($on_tree)} {
+      foreach {pin original_net} $original {
+        $pin disconnect
+        $pin connect $original_net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      puts "cts: $label port registers back on the tree, [offset_text [offset $group $all]]"
+      continue
+    }
+
+    # Add delay stages ahead of the group's buffer while it is early
+    set first $buffer
+    for {set stage 1} {$stage <= 4 && $deviation < -$tolerance} {incr stage} {
+      set delay [odb::dbInst_create $block $stage_master "fe_clk_${label}_port_delay_$stage"]
+      $delay setLocation [expr {round(($cx - 2.0 * $stage) * $units)}] [expr {round($cy * $units)}]
+      $delay setPlacementStatus PLACED
+      set link [odb::dbNet_create $block "fe_clk_${label}_port_delay_$stage"]
+      $link setSigType CLOCK
+      set input [$first findITerm A]
+      $input disconnect
+      $input connect $link
+      [$delay findITerm Y] connect $link
+      [$delay findITerm A] connect $source
+      estimate_parasitics -placement
+      set offsets [offset $group $all]
+      set deviation [lindex $offsets 0]
+
+      # Take the faster stage where the slower one overshoots
+      if {$deviation > $tolerance} {
+        $delay swapMaster $fast_master
+        estimate_parasitics -placement
+        set offsets [offset $group $all]
+        set deviation [lindex $offsets 0]
+      }
+      puts "cts: $label port registers behind $stage delay stages, [offset_text $offsets]"
+      set first $delay
     }
   }
 }

@@ -5,6 +5,7 @@
 source $::env(GOKYO_ROOT)/flow/cts_clocks.tcl
 cts_post::read_constraints
 cts_post::hang_srams
+cts_post::balance_port_registers
 cts_post::read_constraints
 cts_post::report_port_registers
 report_clock_skew
@@ -14,6 +15,6 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
+puts "cts: repaired worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
+  worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 report_tns

@@ -22,3 +22,6 @@ export HOLD_SLACK_MARGIN = 15
 
 # Finishing: the kit has no layout for the SRAM abstract
 export GDS_ALLOW_EMPTY = fakeram_256x64
+
+# Global route: keep its parasitics for the capacitance check
+export POST_GLOBAL_ROUTE_TCL = $(GOKYO_ROOT)/flow/grt_post.tcl

@@ -33,6 +33,12 @@ step reset-check make reset-check
 step reset-check-bad-input make reset-check-bad
 step layout make check-layout
 step layout-bad-input make check-layout-bad
+step clock-slew make check-clock-slew
+step clock-slew-bad-input make check-clock-slew-bad
+step capacitance make check-capacitance
+step capacitance-bad-input make check-capacitance-bad
+step margins make check-margins
+step margins-bad-input make check-margins-bad
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

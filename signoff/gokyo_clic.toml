@@ -56,3 +56,40 @@ output_ns = [0.0, 0.92]
 name = ["ref_valid", "ref_data*"]
 modes = ["shift"]
 input_ns = [0.0, 0.50]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cleaned_fifo.rd_gray", "u_cleaned_fifo.wr_gray", "u_overflow_sync.src_toggle", "u_uplink_fifo.rd_gray", "u_uplink_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers and the overflow toggle, each bit through a three-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.stage_q"]
+modes = ["func"]
+reason = "asynchronous reset port, asserted asynchronously and released through a three-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fe_rst_n"]
+to = ["u_fe_reset.u_sync.stage_q"]
+modes = ["func"]
+reason = "asynchronous reset port, asserted asynchronously and released through a three-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cleaned_fifo.rd_in_reset_q", "u_core_reset.u_sync.stage_q[2]", "u_fe_reset.u_sync.stage_q[2]", "u_uplink_fifo.rd_in_reset_q"]
+reason = "each FIFO side's reset reaches the other side through a three-flop synchronizer, so both sides leave reset together"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_uplink_fifo.storage"]
+to = ["u_front.u_issue.popped_beat"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cleaned_fifo.storage"]
+to = ["cl_ant", "cl_data"]
+reason = "FIFO words, read only below the synchronized write pointer"
