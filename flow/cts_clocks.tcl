@@ -271,6 +271,7 @@ proc cts_post::balance_port_registers {} {
     set deviation [lindex $offsets 0]
     set on_tree $deviation
     puts "cts: $label port registers on the tree, [offset_text $offsets]"
+    if {abs($deviation) <= $tolerance} continue
 
     # Give the group a buffer at its centre
     set sum_x 0.0
