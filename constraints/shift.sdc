@@ -83,10 +83,10 @@ set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks core_clk]
 # Test controls
 set_input_delay {*}$core_outside 0 [get_ports {test_mode scan_en}]
 
-# Asynchronous resets
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$fe_outside 0 [get_ports fe_rst_n]
-# Bound each reset port by the same limit and drop the hold check, because the ports are
-# asynchronous to both clocks and reach the registers through the test bypass in this mode.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fe_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n fe_rst_n}]
+# Resets
+# The tester drives both resets on the shift clock, and they reach every register through the
+# test bypass, so they are timed here as inputs of their clocks.
+set_input_delay {*}$core_outside -max 2000 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$fe_outside -max 2000 [get_ports fe_rst_n]
+set_input_delay {*}$fe_outside -min 0 [get_ports fe_rst_n]

@@ -15,6 +15,7 @@ namespace eval cts_post {
 proc cts_post::read_constraints {} {
   set ::clock_tree_built 1
   source $::env(GOKYO_FLOW_SDC)
+  source $::env(GOKYO_ROOT)/flow/tree.sdc
   estimate_parasitics -placement
 }
 
