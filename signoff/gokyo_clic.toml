@@ -57,6 +57,12 @@ name = ["ref_valid", "ref_data*"]
 modes = ["shift"]
 input_ns = [0.0, 0.50]
 
+# the tester drives the resets on the shift clock, 2 ns after its edge at most
+[[timing.port]]
+name = ["core_rst_n", "fe_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
