@@ -524,14 +524,25 @@ Floorplan
 The outline is 5:1 at 52% starting utilization (cells and macros over the
 core, from the synthesized netlist with scan flops). The eight macros stand in
 one row along the south edge, flush with the core edge, in R0 orientation
-with their pins facing west, at a pitch of about 42 um from x = 30 um, antenna
-0 in the west. Each slice sits in the gap west of its macro. The north channel
+with their pins facing west, antenna 0 in the west. The row starts 30 um from
+the west core edge and spreads evenly so that the last macro ends 40 um from
+the east core edge, a pitch of about 57 um. Each slice sits in the gap west of its macro. The north channel
 holds the reference units at the west end and the correlator in the east
 half, and carries the eastbound buses. Uplink pins are on the west edge,
 cleaned pins on the east, reference and status pins on the north edge near
 the west end, clocks and resets in the middle of the north edge, and test
 pins in its east half. Signals route on M1 to M7; M8 and M9 carry power only.
 The die size is fixed at RTL freeze from the measured netlist.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit 72292f4, the last change to ``rtl/``. Its
+synthesis gives 126,220 cells, of which 19,809 are flops, and with every flop
+taken as a scan flop the cells and macros need 23,732 um2. At 52% starting
+utilization and 5:1 the die is 491.616 x 98.280 um (48,316 um2), rounded to
+whole rows and to the M5 track pitch, for a starting utilization of 51.83%. A
+change to the RTL after the freeze needs a new complete run.
 
 Sizing
 ------
