@@ -34,7 +34,7 @@ SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth.tcl flow/flow.sdc constraints/fu
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/place_done.tcl
 CTS_INPUTS = flow/layout.mk flow/flow.sdc flow/tree.sdc constraints/func.sdc flow/cts_pre.tcl flow/scan_stitch.tcl flow/cts_post.tcl flow/cts_clocks.tcl
-GRT_INPUTS = flow/layout.mk flow/grt_post.tcl
+GRT_INPUTS = flow/layout.mk flow/grt_pre.tcl flow/route.sdc flow/grt_post.tcl
 ROUTE_INPUTS = flow/layout.mk
 FINISH_INPUTS = flow/layout.mk
 
@@ -64,7 +64,7 @@ cts: place
 
 grt: cts
 	@$(STAGE) grt $(FLOW_BUILD) cts $(RESULTS)/5_1_grt.odb $(GRT_INPUTS) -- \
-	  $(ORFS) do-grt
+	  $(ORFS) do-grt PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre.tcl
 
 route: grt
 	@$(STAGE) route $(FLOW_BUILD) grt $(RESULTS)/5_route.odb $(ROUTE_INPUTS) -- \
@@ -75,6 +75,9 @@ finish: route
 	  $(ORFS) do-finish
 	@$(STAGE) gds $(FLOW_BUILD) finish $(RESULTS)/6_final.gds $(FINISH_INPUTS) -- \
 	  $(ORFS) do-gds
+
+# The global-route hook is set here rather than in flow/layout.mk, which the clock tree stage
+# reads, so that adding it left the clock tree stage as it was.
 
 # Any flow target on the current build folder, for work on one stage: make orfs-do-cts
 orfs-%:
