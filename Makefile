@@ -36,9 +36,9 @@ PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/place_done.tcl
 CTS_INPUTS = flow/layout.mk flow/flow.sdc flow/tree.sdc constraints/func.sdc flow/cts_pre.tcl flow/scan_stitch.tcl flow/cts_post.tcl flow/cts_clocks.tcl
 GRT_INPUTS = flow/layout.mk flow/grt_pre.tcl flow/route.sdc flow/grt_post.tcl
 ROUTE_INPUTS = flow/layout.mk
-FINISH_INPUTS = flow/layout.mk
+FINISH_INPUTS = flow/layout.mk flow/final_pre.tcl
 
-.PHONY: setup synth floorplan place cts grt route finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-bad check-capacitance check-capacitance-bad check-margins check-margins-bad
+.PHONY: setup synth floorplan place cts grt route finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-bad check-capacitance check-capacitance-bad check-margins check-margins-bad scan-check scan-check-bad
 
 setup:
 	@mkdir -p $(FLOW_BUILD)
@@ -72,12 +72,12 @@ route: grt
 
 finish: route
 	@$(STAGE) finish $(FLOW_BUILD) route $(RESULTS)/6_final.odb $(FINISH_INPUTS) -- \
-	  $(ORFS) do-finish
+	  $(ORFS) do-finish PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_pre.tcl
 	@$(STAGE) gds $(FLOW_BUILD) finish $(RESULTS)/6_final.gds $(FINISH_INPUTS) -- \
 	  $(ORFS) do-gds
 
-# The global-route hook is set here rather than in flow/layout.mk, which the clock tree stage
-# reads, so that adding it left the clock tree stage as it was.
+# The global-route and final-report hooks are set here rather than in flow/layout.mk, which the
+# clock tree stage reads, so that adding them left the clock tree stage as it was.
 
 # Any flow target on the current build folder, for work on one stage: make orfs-do-cts
 orfs-%:
@@ -172,6 +172,14 @@ check-clock-slew-bad:
 	  grep -q 'over the limit of 20 ps' $(FLOW_BUILD)/clock_slew/tight.log \
 	    || { echo "check-clock-slew-bad: failed for another reason"; exit 1; }; \
 	  echo "check-clock-slew-bad: refused as expected"
+
+# Shift a pattern through every scan chain of the final netlist
+scan-check:
+	NUM_CORES=$(NUM_CORES) scripts/scan_shift.sh --netlist $(RESULTS)/6_final.v
+
+# Show it refusing a netlist with one chain cut
+scan-check-bad:
+	NUM_CORES=$(NUM_CORES) scripts/scan_shift.sh --netlist $(RESULTS)/6_final.v --bad si
 
 # Compare the global-route capacitance with the extracted one on nets over 20 um
 check-capacitance:

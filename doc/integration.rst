@@ -63,8 +63,8 @@ Port timing
      - output delay up to 0.50 ns
      - north, west end
    * - ``core_rst_n``, ``fe_rst_n``, ``test_mode``
-     - asynchronous or static
-     - bounded at 1.0 ns
+     - asynchronous or static; the resets on the shift clocks in ``shift``
+     - bounded at 1.0 ns; input delay up to 2 ns in ``shift``
      - north
    * - ``scan_*``
      - shift clocks, 100 MHz
@@ -78,8 +78,31 @@ Test
 ----
 
 Set ``test_mode`` and ``scan_en`` to 1 for scan shift. In ``test_mode`` the
-resets come straight from the ports. Chain 0 is clocked by ``fe_clk`` and
-chains 1 to 7 by ``core_clk``; both clocks shift at 100 MHz.
+resets come straight from the ports, and the tester drives them on the shift
+clock, at most 2 ns after its edge. Both clocks shift at 100 MHz. Every flop is
+a scan flop, and the flow stitches the chains by location ahead of the clock
+tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Registers
+   * - 0
+     - ``fe_clk``
+     - 730
+     - the front-end side of both FIFOs and the port registers
+   * - 1 to 7
+     - ``core_clk``
+     - 2,629 to 2,642 each
+     - seven strips of the die from west to east
+
+The scan flops have only an inverted output, so a chain inverts its data once
+per flop: chains 1 to 6 deliver the pattern inverted and chains 0 and 7 as
+shifted in. The stages of each synchronizer sit together in stage order, so no
+chain ends on a synchronizer stage other than the last.
 
 Power
 -----

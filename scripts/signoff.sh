@@ -31,6 +31,8 @@ step signoff-run signoff run signoff/gokyo_clic.toml -j "$JOBS"
 # Run the project's own checks on the final layout
 step reset-check make reset-check
 step reset-check-bad-input make reset-check-bad
+step scan-shift make scan-check
+step scan-shift-bad-input make scan-check-bad
 step layout make check-layout
 step layout-bad-input make check-layout-bad
 step clock-slew make check-clock-slew
