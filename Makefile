@@ -64,7 +64,7 @@ cts: place
 
 grt: cts
 	@$(STAGE) grt $(FLOW_BUILD) cts $(RESULTS)/5_1_grt.odb $(GRT_INPUTS) -- \
-	  $(ORFS) do-grt PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre.tcl
+	  $(ORFS) do-grt PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre.tcl SKIP_INCREMENTAL_REPAIR=1
 
 route: grt
 	@$(STAGE) route $(FLOW_BUILD) grt $(RESULTS)/5_route.odb $(ROUTE_INPUTS) -- \
@@ -205,10 +205,10 @@ check-margins:
 	@python3 scripts/check_margins.py --logs $(MARGIN_LOGS) --margins $(SETUP_DIR)/setup_margins.tsv \
 	  --report $(SIGNOFF_REPORT)
 
-# Show it refusing a stage whose report was better than the layout by more than its margin
+# Show it refusing a placement report better than the layout by more than its margin
 check-margins-bad:
 	@rm -rf $(FLOW_BUILD)/cases/margin_logs && mkdir -p $(FLOW_BUILD)/cases && cp -r $(MARGIN_LOGS) $(FLOW_BUILD)/cases/margin_logs
-	@python3 tests/cases/margins/raise_grt.py $(FLOW_BUILD)/cases/margin_logs/5_1_grt.json $(SIGNOFF_REPORT)
+	@python3 tests/cases/margins/raise_place.py $(FLOW_BUILD)/cases/margin_logs/3_5_place_dp.json $(SIGNOFF_REPORT)
 	@python3 scripts/check_margins.py --logs $(FLOW_BUILD)/cases/margin_logs --margins $(SETUP_DIR)/setup_margins.tsv \
 	  --report $(SIGNOFF_REPORT); status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "check-margins-bad: the raised stage passed"; exit 1; fi; \

@@ -1,4 +1,21 @@
 # After global routing
 
-# Write the global-route parasitics, for the comparison with the extracted ones
+# Repair on the global-route parasitics here rather than in the stock stage, so that hold repair
+# has an iteration limit: at this stage it spent its last 500 iterations adding buffers to scan
+# links that a clock gate's branch reaches 76 ps early at the fast corner, without gain
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+repair_timing_helper -hold -max_iterations 1000
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# Report the repaired slack and keep the parasitics for the capacitance check
 estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_1_grt.spef
+puts "grt: repaired worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
+  worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"

@@ -13,7 +13,7 @@ STAGES = {
     "floorplan": ("2_1_floorplan.json", "floorplan__timing__setup__ws"),
     "place": ("3_5_place_dp.json", "detailedplace__timing__setup__ws"),
     "cts": ("4_1_cts.log", r"^cts: repaired worst setup slack (\S+) ps"),
-    "grt": ("5_1_grt.json", "globalroute__timing__setup__ws"),
+    "grt": ("5_1_grt.log", r"^grt: repaired worst setup slack (\S+) ps"),
     "route": ("6_report.json", "finish__timing__setup__ws"),
 }
 
