@@ -1,8 +1,10 @@
 # After global routing
 
 # Repair on the global-route parasitics here rather than in the stock stage, so that hold repair
-# has an iteration limit: at this stage it spent its last 500 iterations adding buffers to scan
-# links that a clock gate's branch reaches 76 ps early at the fast corner, without gain
+# has a buffer limit: at this stage it spent its last 500 iterations adding buffers to scan links
+# that a clock gate's branch reaches 76 ps early at the fast corner, without gain, and an
+# iteration limit did not stop it. The limit of 3% of the instances lies at that plateau (about
+# 4,700 buffers).
 repair_design_helper
 global_route -start_incremental
 detailed_placement
@@ -10,7 +12,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 repair_timing_helper -setup
-repair_timing_helper -hold -max_iterations 1000
+repair_timing_helper -hold -max_buffer_percent 3
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

@@ -9,36 +9,21 @@ and an overlap-add reconstruction into one 256x64 SRAM per antenna. It is
 one flat ASAP7 block at 1.0 GHz (core) and 491.52 MHz (front end), built with
 OpenROAD-flow-scripts.
 
-![Placement density of trial 3](runs/trial3_place.png)
+![Final layout of full run 1](runs/full1_layout.png)
 
-*Trial 3, placed (commit 72292f4): 492 x 98 um, placement density, the SRAM
-row along the south edge.*
+*Full run 1, routed (commit @@COMMIT@@): 491.6 x 98.3 um, the SRAM row along
+the south edge.*
 
-**Status: not signed off.** The RTL is complete and passes its bench bit for
-bit; the flow reaches detailed placement, where `func` timing at SS is within
-5% of the period. Clock trees, scan stitching, routing, GDS and the complete
-sign-off run are not built yet. The cell count is about 2.5 times the
-estimate of 50,000 (see doc/design_review.rst, N6).
+**Status: not signed off.** @@STATUS@@
+
+**RTL freeze.** The RTL is frozen as of commit 72292f4, the last change to
+`rtl/`. The die computed from its netlist, with every flop as a scan flop, at
+52% starting utilization and 5:1 is 491.616 x 98.280 um (48,316 um2). A change
+to the RTL after the freeze needs a new complete run.
 
 ## Targets and results
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Cleaned-sample rate | at least 983 Msps, no beat dropped | 983.04 Msps, none dropped | bench `test=workload`, commit 5b02717 |
-| Bench, bit-exact against the model | every run | 12 of 12 runs pass | `make bench`, commit 72292f4 |
-| Mutants | 85% of 30, 70% of 20 in control | see runs/mutants.rst | `make mutants` |
-| Cells | about 50,000 (estimate) | 126,227 synthesized at LANES 8 (open) | trial 3 |
-| Outline | 5:1 at 52% start | 491.616 x 98.280 um, 5.002:1, 51.83% | trial 3 |
-| core_clk at SS, placed | WNS at least -50 ps (trial target) | -7.4 ps | trial 3 |
-| fe_clk at SS, placed | WNS at least -100 ps (trial target) | no failing endpoint | trial 3 |
-| Hold at FF, placed | not negative after hold repair | -15.8 ps before repair | trial 3 |
-| Setup uncertainty, derates, port budgets | as the specification | in constraints/, held by `signoff --early` | CI |
-| Signal layers | M1 to M7; M8, M9 power only | set in the flow; held by the floorplan check | CI |
-| SLVT share | at most 35% | 0% (SLVT withheld) | trial 3 |
-| Static IR drop | 2.5% per rail | not run | |
-| Global-route against extracted capacitance | 90% of nets over 20 um within 15% | not run | |
-| Extracted WNS against each stage's margin | within the margin | not run | |
-| Sign-off | SIGNOFF PASS | not run | |
+@@TABLE@@
 
 ## Using the repository
 
@@ -46,28 +31,40 @@ You need the tools of the build machine: `signoff`, OpenROAD with
 OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), Yosys with
 `read_slang`, Verilator, Icarus Verilog and Python 3. The project's sign-off
 is the installed `signoff` command; only its SIGNOFF PASS counts as signed
-off.
+off. What it does not measure, the project's own checks below measure, each
+with a bad-input case that must fail.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model check, cases current, bench and mutants, the flow to placement, `signoff --early` on the placed design, and the floorplan checks. `.ci/run` calls it. |
+| `make ci` | The test command: model check, cases current, bench, mutants and coverage through `signoff`, the four-state reset check, the flow to placement with its checks, `signoff --early` on the placed design, and the floorplan checks. `.ci/run` calls it. |
+| `make signoff` | The complete run: the layout to GDS, `signoff run` on both modes at every corner, and the project's own checks on the final layout (scripts/signoff.sh). Misses stand in signoff/pending. |
 | `make model` | Writes the bench's cases from the reference model and checks the model. |
-| `make bench` | Runs the bench through `signoff`. |
+| `make bench`, `make mutants`, `make coverage` | The bench, its mutants and its line and branch coverage, through `signoff`. |
 | `make setup` | Regenerates the technology set-up in flow/tech/generated/ from the kit. |
-| `make synth`, `make floorplan`, `make place` | The flow stages, each saved as a database in build/flow/ and redone only when its inputs change. |
-| `make signoff` | The complete sign-off run; fails today, since the layout stops at placement. |
+| `make synth` ... `make finish` | The flow stages (synth, floorplan, place, cts, grt, route, finish), each saved as a database in build/flow/ and redone only when the content of its inputs changes. |
+
+The project's own checks:
+
+| Command | Measures | Bad input |
+|---|---|---|
+| `make reset-check` | no control output unknown after reset, four-state (Icarus) | `make reset-check-bad`: a register reset removed |
+| `make scan-check` | every scan chain shifts a pattern with its traced length and polarity (Verilator, final netlist) | `make scan-check-bad`: one chain cut |
+| `make check-floorplan`, `make check-layout` | outline, utilization, macro row, pins, layers, scan flops and chains, SLVT share (at most 35%), on the placed and final layouts | `make check-floorplan-bad`, `make check-layout-bad`: an SRAM turned, a chain cut, an SLVT-heavy copy |
+| `make check-clock-slew` | slew at every clock-tree pin against the SDC's clock-path limit, each corner and mode | `make check-clock-slew-bad`: a 20 ps limit |
+| `make check-capacitance` | global-route against extracted capacitance, nets over 20 um, 90% within 15% | `make check-capacitance-bad`: global-route parasitics 25% high |
+| `make check-margins` | each stage's reported WNS against the sign-off run's extracted WNS, within the stage's margin | `make check-margins-bad`: a stage 100 ps better than the layout |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; top `gokyo_clic` |
-| tb/ | the self-checking bench and the bench models of the kit's ICG and SRAM |
+| tb/ | the self-checking bench, the reset-check and scan-shift benches, and the bench models of the kit's ICG and SRAM |
 | model/ | the bit-exact reference model, its check, and the case generator |
-| tests/cases/ | generated bench cases and the floorplan check's bad-input case |
+| tests/cases/ | generated bench cases and the bad-input cases of the own checks |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | ORFS configuration, hooks, and the technology set-up with its generator |
-| scripts/ | the project's own checks and the CI steps |
-| signoff/ | sign-off configuration and the locked limits |
+| flow/ | ORFS configuration, hooks, flow-only constraints, and the technology set-up with its generator |
+| scripts/ | the project's own checks, the CI steps and the sign-off run |
+| signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table and run records |
