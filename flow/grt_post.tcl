@@ -4,7 +4,8 @@
 # has a buffer limit: at this stage it spent its last 500 iterations adding buffers to scan links
 # that a clock gate's branch reaches 76 ps early at the fast corner, without gain, and an
 # iteration limit did not stop it. The limit of 3% of the instances lies at that plateau (about
-# 4,700 buffers).
+# 4,700 buffers). Reaching it is an error (RSZ-0060) that would end the stage, so it is caught
+# and the stage goes on with the buffers placed so far.
 repair_design_helper
 global_route -start_incremental
 detailed_placement
@@ -12,7 +13,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 repair_timing_helper -setup
-repair_timing_helper -hold -max_buffer_percent 3
+if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
+  puts "grt: hold repair stopped: $message"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
