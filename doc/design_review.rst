@@ -107,7 +107,10 @@ First review
        FF.
      - medium
      - The macro clocks lead their registers by at least 30 ps at FF.
-     - not built yet: hold at FF on the macro pins after the clock tree
+     - the clock tree stage hangs each SRAM back on the tree 42.9 to 67.8 ps
+       ahead of its slice's registers at FF (full run 1, placement
+       estimate); hold on the macro pins at FF in the sign-off run, not yet
+       reached
    * - R13
      - ``set_max_delay -datapath_only`` is not an OpenSTA option.
      - medium
@@ -213,5 +216,6 @@ Findings from the specification
      - ``LANES`` takes its smallest value, 8. The slice was reworked to 8,700
        cells (one FIR accumulator in carry-save form, held bus payload in
        place of queues). The estimate of about 50,000 is not reached and
-       stays open with its figure.
-     - run records trial 1 and trial 2
+       stays open with its figure: 126,220 cells at the RTL freeze, within
+       the sign-off ceiling of 150,000.
+     - run records trial 1, trial 2 and full run 1; ``signoff --only size``

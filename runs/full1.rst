@@ -1,0 +1,107 @@
+Full run 1: scan, clock trees and global route
+==============================================
+
+Run with ``make signoff NUM_CORES=8`` on a clean clone, restarted by content key
+after each fix below (commits 0e9371c to 9002826). The stages up to placement
+are those of trial 3 with the clock-slew limit added to the SDC. Detailed
+routing, the final report, GDS and the sign-off run were not reached in this
+session, so there is no complete sign-off report yet.
+
+Scan and clock trees
+--------------------
+
+The chains are stitched ahead of the tree. The SRAM clock pins leave the clock
+net for the tree builder and come back on their own buffers, each fed from
+the tree net that gives a lead of 40 to 80 ps over its slice's registers at
+the fast corner (placement estimate).
+
+.. code-block:: text
+
+   scan stitch: 19160 scan flops, 25 synchronizers kept whole, 8 chains
+   scan stitch: chain 0: 730 flops            (fe_clk)
+   scan stitch: chain 1: 2637 flops ... chain 7: 2642 flops
+   cts: g_slice\[0\]...u_macro from clknet_1_0_1_core_clk (125 um away), lead 60.9 ps
+   cts: g_slice\[7\]...u_macro from clknet_1_1_1_core_clk (126 um away), lead 67.8 ps
+   cts: cleaned port registers on the tree, -46.7 ps from the fe_clk mean (slow -50.7, fast -42.7)
+   cts: cleaned port registers behind 1 delay stages, 4.0 ps from the fe_clk mean (slow 18.2, fast -10.2)
+   cts: repaired worst setup slack -81.4 ps, worst hold slack -47.5 ps
+   [INFO RSZ-0032] Inserted 13803 hold buffers.
+
+.. image:: full1_cts.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (placement parasitics, after the tree)
+     - Value
+   * - SRAM clock lead over the slice's registers, fast corner
+     - 42.9 to 67.8 ps (slices 0 to 7: 60.9, 46.8, 42.9, 47.1, 44.4, 53.5, 50.6, 67.8)
+   * - uplink port registers against the fe_clk mean, slow and fast
+     - +1.6 and +3.5 ps, each register within 16.8 ps of the group
+   * - cleaned port registers against the fe_clk mean, slow and fast
+     - +18.2 and -10.2 ps, each register within 2.7 ps of the group
+   * - core_clk latency at a register, slow corner
+     - 245 ps at a clock gate, up to 454 ps at a register
+   * - worst functional setup slack, slow corner
+     - +21.7 ps (interpolator row sums, SRAM write data)
+   * - worst setup slack in the flow's constraints
+     - -81.4 ps, at a scan input (SI) in slice 0, a scan path that the functional mode does not time
+   * - hold buffers after the tree
+     - 13,803 (+4.2% area), worst hold -47.5 ps with the flow's 15 ps margin
+
+Faults found and fixed
+----------------------
+
+* After the tree the port budgets count from the registers' mean arrival
+  (about 440 ps), so the 1 ns bound from the reset ports and test controls
+  left the reset bypass at -287 ps and 18,254 scan-enable endpoints failing in
+  the flow's repair. The shift mode now times the resets as inputs of the shift
+  clocks, and the flow bounds resets and test controls by two periods once the
+  tree is built. Sign-off's modes hold the test controls by case analysis.
+* The flow timed SI at one core period, which blocked hold repair on the chain
+  links. From global route on, SI has ten periods for setup (the shift period),
+  with the hold check on its own edge.
+* The fe_clk balancing named a delay buffer and its net alike, which Verilog
+  forbids (the scan shift simulation refused the netlist). The final report now
+  renames such nets.
+* Hold repair at global route reached a plateau at TNS -1,460 ps near 4,700
+  buffers and kept adding buffers without gain, an iteration limit did not stop
+  it, and the buffer limit ends the stage with RSZ-0060. The limit is now
+  caught. Three global-route attempts ended on this, about 2.5 hours.
+
+What limits hold on the chains
+------------------------------
+
+The tree builder puts the 156 clock gates on a tree of their own, and a gated
+branch reaches its registers up to 76 ps before the ungated registers beside
+them at the fast corner. Chain links from a gated register to an ungated one
+need that much delay, and the worst (``u_front/u_issue/ul_bus[61]``,
+``g_slice[2].u_slice/u_fir/operand_valid``) stayed short by 26 to 48 ps
+through every repair. Ordering the chains so that links stay inside one gated
+branch, or balancing the gated branches against the free ones, is the next
+step.
+
+Global route
+------------
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1069098        378077           35.36%             0 /  0 /  0
+   M3             1467626        399938           27.25%             0 /  0 /  0
+   M4             1134063        189957           16.75%             0 /  0 /  0
+   Total          6392945       1082852           16.94%             0 /  0 /  0
+   [INFO RSZ-0094] Found 189 endpoints with setup violations.
+   final |  0 | 84 | 32 | 2 | 5 | +0.0% | 20.320 | 0.0 | 0.0 | 0 | .../row_sum\[8\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 6058 endpoints with hold violations.
+
+Global route has no overflow, and setup repair reaches +20.3 ps, the stage's
+margin. @@GRT4@@
+
+Not run
+-------
+
+Detailed routing, fill, GDS, the complete sign-off run and the own checks on
+the final layout (scan shift, layout, clock slew, capacitance, margins). The
+scan shift simulation passed on the netlist after the tree (all eight chains,
+traced length and polarity). Each unmet check stands in signoff/pending.

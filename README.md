@@ -9,12 +9,20 @@ and an overlap-add reconstruction into one 256x64 SRAM per antenna. It is
 one flat ASAP7 block at 1.0 GHz (core) and 491.52 MHz (front end), built with
 OpenROAD-flow-scripts.
 
-![Final layout of full run 1](runs/full1_layout.png)
+![Placement density after the clock tree, full run 1](runs/full1_cts.png)
 
-*Full run 1, routed (commit @@COMMIT@@): 491.6 x 98.3 um, the SRAM row along
-the south edge.*
+*Full run 1 after the clock tree (commit 9002826, runs/full1.rst): 491.6 x
+98.3 um, placement density, the SRAM row along the south edge.*
 
-**Status: not signed off.** @@STATUS@@
+**Status: not signed off.** The RTL is frozen and passes its bench bit for
+bit, with 100% line and 99.3% branch coverage. The first full run (runs/full1.rst)
+has stitched the scan chains, built both clock trees with the SRAM clocks
+leading their registers, repaired setup and hold after the tree, and global
+routing runs with no overflow. Detailed routing, GDS and the complete sign-off
+run have not been reached; every check that needs them stands in
+signoff/pending. The cell count is about 2.5 times the estimate of 50,000
+(see the design review, N6), within the sign-off ceiling of 1.5 times the
+planned 100,000.
 
 **RTL freeze.** The RTL is frozen as of commit 72292f4, the last change to
 `rtl/`. The die computed from its netlist, with every flop as a scan flop, at
@@ -23,7 +31,25 @@ to the RTL after the freeze needs a new complete run.
 
 ## Targets and results
 
-@@TABLE@@
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Cleaned-sample rate | at least 983 Msps, no beat dropped | 983.04 Msps, none dropped | bench `test=workload` |
+| Bench, bit-exact against the model | every run | 12 of 12 runs pass | `make bench`, CI |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches (4-state reset check passes as well) | `make coverage`, CI |
+| Mutants | 85% of 30, 70% of 20 in control | see runs/mutants.rst | `make mutants`, CI |
+| Cells | about 50,000 (estimate); at most 150,000 synthesized | 126,220 synthesized at LANES 8 | full run 1, `signoff --only size` |
+| Outline | 5:1 at 52% start | 491.616 x 98.280 um, 5.002:1, 51.83% | full run 1 |
+| Scan | full scan, chains by clock, none ending on a synchronizer stage | 19,160 scan flops, 8 chains (730 on fe_clk, 2,629 to 2,642 on core_clk), shift simulation passes | full run 1, after the tree |
+| SRAM clock lead at FF | at least 30 ps (review item R12) | 42.9 to 67.8 ps, placement estimate | full run 1, after the tree |
+| fe_clk port registers | within 30 ps of the mean arrival | within 21 ps at SS and FF, placement estimate | full run 1, after the tree |
+| core_clk at SS | no negative slack | +21.7 ps after the tree; +20.3 ps after global-route repair | full run 1 |
+| Hold at FF | no negative slack | scan links short by up to 26 ps (flow margin of 15 ps included) after global-route repair | full run 1 |
+| Global route | no overflow | none, 16.9% of the resources | full run 1 |
+| SLVT share | at most 35% | 0% (SLVT withheld) | full run 1, placed |
+| Static IR drop | 2.5% per rail | not run | |
+| Global-route against extracted capacitance | 90% of nets over 20 um within 15% | not run (needs the final layout) | |
+| Extracted WNS against each stage's margin | within the margin | not run (needs the sign-off run) | |
+| Sign-off | SIGNOFF PASS | not run; the layout stops after global route | |
 
 ## Using the repository
 
