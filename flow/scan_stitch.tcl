@@ -2,8 +2,10 @@
 #
 # Sourced ahead of the clock tree. Chain 0 takes the fe_clk flops and chains 1 to 7 the core_clk
 # flops, each chain in one clock domain so that no chain needs a lockup latch. The core flops are
-# cut into seven strips by x, and each chain runs through its strip in bands of rows, turning at
-# the end of each band. A synchronizer's stages stay together in stage order, so that each stage
+# cut into seven strips by x. Within a strip the flops behind each clock gate stay together, and
+# each such group is run through in bands of rows, turning at the end of each band: a gate's
+# branch reaches its registers up to 76 ps before the free registers beside them at the fast
+# corner, so a link between branches needs hold buffers, and grouping keeps those links few. A synchronizer's stages stay together in stage order, so that each stage
 # but the last feeds only the next stage (its data and its scan input share one net) and no chain
 # ends on a stage other than a synchronizer's last. Each scan port gets a buffer of its own.
 
@@ -38,6 +40,42 @@ proc scan_stitch::clock_port {iterm} {
     }
   }
   return ""
+}
+
+# The clock gate whose branch clocks a flop, or root for the free tree
+proc scan_stitch::clock_branch {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} { set driver $it; break }
+    }
+    if {$driver eq ""} { return root }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return [$inst getName] }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return root }
+    set net [[$inst findITerm A] getNet]
+  }
+  return root
+}
+
+# Order items, each {x y members branch}, branch by branch from west to east, each branch in bands
+proc scan_stitch::grouped {items} {
+  set branches [dict create]
+  foreach item $items {
+    dict lappend branches [lindex $item 3] $item
+  }
+  set groups {}
+  dict for {branch members} $branches {
+    set x [expr {[tcl::mathop::+ 0.0 {*}[lmap member $members { lindex $member 0 }]] / [llength $members]}]
+    lappend groups [list $x $members]
+  }
+  set order {}
+  foreach group [lsort -real -index 0 $groups] {
+    lappend order {*}[serpentine [lindex $group 1]]
+  }
+  return $order
 }
 
 proc scan_stitch::location {inst} {
@@ -122,7 +160,7 @@ proc scan_stitch::run {} {
     set members [lmap member [lsort -integer -index 0 $members] { lindex $member 1 }]
     if {[string match sync:* $key]} { incr sync_groups }
     lassign [location [lindex $members 0]] x y
-    set item [list $x $y $members]
+    set item [list $x $y $members [clock_branch [[lindex $members 0] findITerm CLK]]]
     if {[dict get $domain $key] eq "fe_clk"} {
       lappend fe_items $item
     } else {
@@ -134,13 +172,13 @@ proc scan_stitch::run {} {
   }
 
   # Chain 0: every fe_clk element. Chains 1 to 7: strips of core_clk elements of equal count by x.
-  set chains [list [serpentine $fe_items]]
+  set chains [list [grouped $fe_items]]
   set core_items [lsort -real -index 0 $core_items]
   set total [llength $core_items]
   for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * $total / $core_chains}]
     set last [expr {($chain + 1) * $total / $core_chains - 1}]
-    lappend chains [serpentine [lrange $core_items $first $last]]
+    lappend chains [grouped [lrange $core_items $first $last]]
   }
 
   # Stitch each chain from its scan_in port buffer to its scan_out port buffer
@@ -159,7 +197,11 @@ proc scan_stitch::run {} {
     [$in_buffer findITerm Y] connect $net
 
     set length 0
+    set crossings 0
+    set previous_branch ""
     foreach item [lindex $chains $chain] {
+      if {$previous_branch ne "" && [lindex $item 3] ne $previous_branch} { incr crossings }
+      set previous_branch [lindex $item 3]
       foreach flop [lindex $item 2] {
         set si [$flop findITerm SI]
         $si disconnect
@@ -187,7 +229,7 @@ proc scan_stitch::run {} {
     set out_buffer [new_buffer "scan_out_buffer_$chain" $x [expr {$y - 4.0}]]
     [$out_buffer findITerm A] connect $net
     [$out_buffer findITerm Y] connect $out_net
-    lappend report "chain $chain: $length flops"
+    lappend report "chain $chain: $length flops, $crossings links between clock branches"
   }
   puts "scan stitch: $count scan flops, $sync_groups synchronizers kept whole, [llength $chains] chains"
   foreach line $report { puts "scan stitch: $line" }

@@ -77,9 +77,13 @@ branch reaches its registers up to 76 ps before the ungated registers beside
 them at the fast corner. Chain links from a gated register to an ungated one
 need that much delay, and the worst (``u_front/u_issue/ul_bus[61]``,
 ``g_slice[2].u_slice/u_fir/operand_valid``) stayed short by 26 to 48 ps
-through every repair. Ordering the chains so that links stay inside one gated
-branch, or balancing the gated branches against the free ones, is the next
-step.
+through every repair.
+
+After this run the stitching keeps the registers of each clock gate together
+within a strip. On the placed design of this run that cuts the links between
+clock branches from 8,173 to 233 (stitch log against a trace of the chains
+stitched before). It has not been through the clock tree stage yet, so its
+effect on the hold buffers is for the next run to show.
 
 Global route
 ------------
