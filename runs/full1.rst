@@ -82,8 +82,34 @@ through every repair.
 After this run the stitching keeps the registers of each clock gate together
 within a strip. On the placed design of this run that cuts the links between
 clock branches from 8,173 to 233 (stitch log against a trace of the chains
-stitched before). It has not been through the clock tree stage yet, so its
-effect on the hold buffers is for the next run to show.
+stitched before). The clock tree stage was run once more with it, on this
+run's placement (commit 06e073d, four threads, a build folder of its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the clock tree
+     - Chains by location
+     - Chains by clock branch
+   * - links between clock branches
+     - 8,173
+     - 233
+   * - endpoints failing hold (15 ps flow margin)
+     - 13,794
+     - 8,158
+   * - hold buffers inserted
+     - 13,803 (+4.2% area)
+     - 10,419 (+3.1% area)
+   * - worst hold slack after repair
+     - -47.5 ps
+     - +14.3 ps
+   * - worst setup slack after repair (flow constraints)
+     - -81.4 ps, one scan input
+     - -96.4 ps, one scan input
+
+Hold repair now converges at the tree, so the global-route stage should no
+longer reach its buffer limit. The complete run with this chain order is the
+next run.
 
 Global route
 ------------
