@@ -185,13 +185,13 @@ scan-check-bad:
 check-capacitance:
 	@CHECK_DB=$(RESULTS)/6_final.odb CHECK_OUTPUT=$(FLOW_BUILD)/net_lengths.tsv $(OPENROAD) scripts/net_lengths.tcl \
 	  2>&1 | grep '^net-lengths:'
-	@python3 scripts/check_capacitance.py --grt $(RESULTS)/5_1_grt.spef --extracted $(RESULTS)/6_final.spef \
+	@python3 scripts/check_capacitance.py --grt $(RESULTS)/5_1_grt_slow.spef --extracted $(RESULTS)/6_final.spef \
 	  --lengths $(FLOW_BUILD)/net_lengths.tsv
 
 # Show it refusing global-route parasitics a quarter too high
 check-capacitance-bad:
 	@mkdir -p $(FLOW_BUILD)/cases
-	@python3 tests/cases/capacitance/scale_spef.py $(RESULTS)/5_1_grt.spef $(FLOW_BUILD)/cases/grt_scaled.spef
+	@python3 tests/cases/capacitance/scale_spef.py $(RESULTS)/5_1_grt_slow.spef $(FLOW_BUILD)/cases/grt_scaled.spef
 	@python3 scripts/check_capacitance.py --grt $(FLOW_BUILD)/cases/grt_scaled.spef --extracted $(RESULTS)/6_final.spef \
 	  --lengths $(FLOW_BUILD)/net_lengths.tsv; status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "check-capacitance-bad: the scaled parasitics passed"; exit 1; fi; \

@@ -2,3 +2,5 @@ run,commit,stage,lanes,cells,core_wns_ps,core_tns_ns,hold_ps,overflow,drc,area_u
 trial1,5b02717,place,8,155043,-758.2,-662.3,1.4,n/a,n/a,22936,525.312x105.030,front-end input and reset paths; macro pitch too short
 trial2,503259f,place,8,123561,-704.1,-643.6,-15.0,n/a,n/a,18454,487.728x97.470,slice reworked; front-end input and reset paths remain
 trial3,72292f4,place,8,126227,-7.4,-0.012,-15.8,n/a,n/a,18744,491.616x98.280,front-end port registered; within 5% of the period
+full1-cts,9002826,cts,8,126220,-81.4,n/a,-47.5,n/a,n/a,24197,491.616x98.280,chains by location; 13803 hold buffers; hold stuck on links between clock branches
+full1-grt,3c68a99,grt,8,126220,20.3,0,14.5,0,n/a,n/a,491.616x98.280,chains by clock branch; 10419+1672 hold buffers; setup and hold within the flow margins
