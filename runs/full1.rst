@@ -148,6 +148,43 @@ Setup and hold both meet the flow's margins (20 and 15 ps) on global-route
 parasitics, with no overflow. That database is where the next run's detailed
 routing starts.
 
+Own checks
+----------
+
+Each was run on this run's databases where they exist, and seen to fail on
+its bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run on
+     - Bad input, refused
+   * - reset check (Icarus, four-state)
+     - the RTL: 3,432 core edges, no unknown output
+     - a register reset removed
+   * - scan shift (Verilator)
+     - the netlist after the tree: 8 chains, traced length and polarity
+     - one chain cut (on the trial netlist)
+   * - floorplan and chains
+     - the placed design and a stitched copy: outline, utilization, macros,
+       pins, layers, 19,160 of 19,160 flops on a chain
+     - an SRAM turned; a chain cut
+   * - SLVT share
+     - the placed design: 0%
+     - 71% SLVT
+   * - capacitance
+     - the global-route SPEF against itself only (100% within 15%), since
+       nothing is extracted yet
+     - the same SPEF 25% high: 0% within 15%
+   * - stage margins
+     - this run's stage figures against stand-in extracted figures (no
+       sign-off run yet)
+     - placement raised to 200 ps above the extracted WNS
+   * - clock slew
+     - not run: it reads the final layout's extracted parasitics
+     - not run
+
 Not run
 -------
 
