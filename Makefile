@@ -4,6 +4,8 @@ SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 8
+# Detailed routing is the one stage that scales with threads; give it more where the machine is free
+ROUTE_CORES := $(NUM_CORES)
 
 # ==============================================================================
 # Flow: technology set-up, synthesis, floorplan and placement
@@ -68,7 +70,7 @@ grt: cts
 
 route: grt
 	@$(STAGE) route $(FLOW_BUILD) grt $(RESULTS)/5_route.odb $(ROUTE_INPUTS) -- \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish: route
 	@$(STAGE) finish $(FLOW_BUILD) route $(RESULTS)/6_final.odb $(FINISH_INPUTS) -- \

@@ -11,3 +11,9 @@ foreach net [$block getNets] {
   incr renamed
 }
 puts "final: $renamed nets renamed apart from instances"
+
+# The platform gives M8 and M9 no resistance, which stops the final report's supply drop
+# analysis (PSM-0021); use the sheet values of the sign-off extraction rules for the straps there
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+puts "final: M8 and M9 resistance set for the supply drop analysis"
