@@ -87,11 +87,18 @@ orfs-%:
 
 # Hold the placed design to its constraints, macro rules and supplies
 check-place:
-	@failed=0; \
+	@pids=""; \
 	for sdc in flow/flow.sdc constraints/func.sdc constraints/shift.sdc; do \
 	  log=$(FLOW_BUILD)/check_place.$$(basename $$sdc .sdc).log; \
-	  CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$$sdc \
-	    $(ORFS) -s run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl > $$log 2>&1 || failed=1; \
+	  { CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$$sdc \
+	      $(ORFS) -s run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl > $$log 2>&1; echo $$? > $$log.status; } & \
+	  pids="$$pids $$!"; \
+	done; \
+	wait $$pids; \
+	failed=0; \
+	for sdc in flow/flow.sdc constraints/func.sdc constraints/shift.sdc; do \
+	  log=$(FLOW_BUILD)/check_place.$$(basename $$sdc .sdc).log; \
+	  [ "$$(cat $$log.status 2>/dev/null)" = 0 ] || failed=1; \
 	  grep '^check-place:' $$log || { tail -n 20 $$log; failed=1; }; \
 	done; \
 	exit $$failed

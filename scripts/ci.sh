@@ -33,7 +33,7 @@ cases_current() {
 }
 
 signoff_function() {
-  signoff run signoff/gokyo_clic.toml --only lock,design,bench,mutants,coverage --out "$CI_OUT/signoff" -j "$JOBS" \
+  signoff run signoff/gokyo_clic.toml --only lock,design,bench,mutants,coverage --out "$CI_OUT/signoff" -j "$FUNCTION_JOBS" \
     | tee "$CI_OUT/signoff.txt"
   grep -Eq '^SIGNOFF (PASS|PARTIAL)' "$CI_OUT/signoff.txt"
 }
@@ -45,12 +45,27 @@ signoff_early() {
   grep -Eq '^SIGNOFF (PASS|PARTIAL)' "$CI_OUT/early.txt"
 }
 
+# The flow to placement runs beside the function steps, which leave it most of the cores
+PLACE_LOG="$CI_OUT/place.log"
+place_start=$SECONDS
+echo "ci: place: started beside the function steps, log in $PLACE_LOG"
+make place NUM_CORES="$JOBS" > "$PLACE_LOG" 2>&1 &
+place_pid=$!
+
 step model python3 model/check_model.py
 step cases cases_current
+FUNCTION_JOBS=$(( JOBS / 2 > 0 ? JOBS / 2 : 1 ))
 step signoff-function signoff_function
 step reset-check make reset-check
 step reset-check-bad-input make reset-check-bad
-step place make place NUM_CORES="$JOBS"
+wait_place() {
+  wait "$place_pid"
+  local status=$?
+  cat "$PLACE_LOG"
+  echo "place finished $((SECONDS - place_start)) s after it started"
+  return $status
+}
+step place wait_place
 step check-place make check-place NUM_CORES="$JOBS"
 step signoff-early signoff_early
 step floorplan make check-floorplan
