@@ -46,7 +46,7 @@ signoff_early() {
 }
 
 # The flow to placement runs beside the function steps, which leave it most of the cores
-PLACE_LOG="$CI_OUT/place.log"
+PLACE_LOG="$CI_OUT/place-flow.log"
 place_start=$SECONDS
 echo "ci: place: started beside the function steps, log in $PLACE_LOG"
 make place NUM_CORES="$JOBS" > "$PLACE_LOG" 2>&1 &
