@@ -38,9 +38,10 @@ PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/place_done.tcl
 CTS_INPUTS = flow/layout.mk flow/flow.sdc flow/tree.sdc constraints/func.sdc flow/cts_pre.tcl flow/scan_stitch.tcl flow/cts_post.tcl flow/cts_clocks.tcl
 GRT_INPUTS = flow/layout.mk flow/grt_pre.tcl flow/route.sdc flow/grt_post.tcl
 ROUTE_INPUTS = flow/layout.mk
+ECO_INPUTS = flow/layout.mk flow/eco.sh flow/eco.tcl constraints/func.sdc
 FINISH_INPUTS = flow/layout.mk flow/final_pre.tcl
 
-.PHONY: setup synth floorplan place cts grt route finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-bad check-capacitance check-capacitance-bad check-margins check-margins-bad scan-check scan-check-bad
+.PHONY: setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-bad check-capacitance check-capacitance-bad check-margins check-margins-bad scan-check scan-check-bad
 
 setup:
 	@mkdir -p $(FLOW_BUILD)
@@ -72,8 +73,14 @@ route: grt
 	@$(STAGE) route $(FLOW_BUILD) grt $(RESULTS)/5_route.odb $(ROUTE_INPUTS) -- \
 	  $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-finish: route
-	@$(STAGE) finish $(FLOW_BUILD) route $(RESULTS)/6_final.odb $(FINISH_INPUTS) -- \
+# The ECO on the routed database (flow/eco.tcl) mends what only the extracted layout shows
+eco: route
+	@$(STAGE) eco $(FLOW_BUILD) route $(RESULTS)/5_route.odb $(ECO_INPUTS) -- \
+	  flow/eco.sh $(RESULTS) $(FLOW_BUILD)/stamps/route.key \
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+
+finish: eco
+	@$(STAGE) finish $(FLOW_BUILD) eco $(RESULTS)/6_final.odb $(FINISH_INPUTS) -- \
 	  $(ORFS) do-finish PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_pre.tcl
 	@$(STAGE) gds $(FLOW_BUILD) finish $(RESULTS)/6_final.gds $(FINISH_INPUTS) -- \
 	  $(ORFS) do-gds
@@ -192,7 +199,7 @@ scan-check-bad:
 
 # Compare the global-route capacitance with the extracted one on nets over 20 um
 check-capacitance:
-	@CHECK_DB=$(RESULTS)/6_final.odb CHECK_OUTPUT=$(FLOW_BUILD)/net_lengths.tsv $(OPENROAD) scripts/net_lengths.tcl \
+	@CHECK_DB=$(RESULTS)/6_final.odb CHECK_OUTPUT=$(FLOW_BUILD)/net_lengths.tsv openroad -python -exit -no_init scripts/net_lengths.py \
 	  2>&1 | grep '^net-lengths:'
 	@python3 scripts/check_capacitance.py --grt $(RESULTS)/5_1_grt_slow.spef --extracted $(RESULTS)/6_final.spef \
 	  --lengths $(FLOW_BUILD)/net_lengths.tsv
@@ -202,8 +209,11 @@ check-capacitance-bad:
 	@mkdir -p $(FLOW_BUILD)/cases
 	@python3 tests/cases/capacitance/scale_spef.py $(RESULTS)/5_1_grt_slow.spef $(FLOW_BUILD)/cases/grt_scaled.spef
 	@python3 scripts/check_capacitance.py --grt $(FLOW_BUILD)/cases/grt_scaled.spef --extracted $(RESULTS)/6_final.spef \
-	  --lengths $(FLOW_BUILD)/net_lengths.tsv; status=$$?; \
+	  --lengths $(FLOW_BUILD)/net_lengths.tsv > $(FLOW_BUILD)/cases/grt_scaled.log 2>&1; status=$$?; \
+	  cat $(FLOW_BUILD)/cases/grt_scaled.log; \
 	  if [ $$status -eq 0 ]; then echo "check-capacitance-bad: the scaled parasitics passed"; exit 1; fi; \
+	  grep -Eq '^check-capacitance: FAIL [0-9]+ of [1-9][0-9]* \(.*within 15%' $(FLOW_BUILD)/cases/grt_scaled.log \
+	    || { echo "check-capacitance-bad: failed for another reason"; exit 1; }; \
 	  echo "check-capacitance-bad: refused as expected"
 
 # Compare each stage's reported WNS with the sign-off run's extracted WNS

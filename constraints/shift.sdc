@@ -79,6 +79,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fe_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fe_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks core_clk]
+# Each reset port is an input of its own shift clock here, 2 ns after its edge at most, and reaches
+# the other clock's side only at the first stage of a three-flop reset synchronizer (the FIFO side
+# resets). One core period from a port that already spends 2 ns outside cannot hold; the tester
+# keeps the resets still for many shift periods, so bound these two crossings by one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks fe_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports fe_rst_n] -to [get_clocks core_clk]
 
 # Test controls
 set_input_delay {*}$core_outside 0 [get_ports {test_mode scan_en}]

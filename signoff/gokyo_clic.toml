@@ -63,6 +63,29 @@ name = ["core_rst_n", "fe_rst_n"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 
+# scan ports: in the functional mode the scan inputs and outputs keep the 0.5 ns budget of the
+# other core ports, though scan_en holds every scan flop on its functional input
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.50]
+
+# in scan shift the tester drives and strobes the chains 2 ns after the shift clock's edge at most
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
