@@ -109,8 +109,8 @@ First review
      - The macro clocks lead their registers by at least 30 ps at FF.
      - the clock tree stage hangs each SRAM back on the tree 42.9 to 67.8 ps
        ahead of its slice's registers at FF (full run 1, placement
-       estimate); hold on the macro pins at FF in the sign-off run, not yet
-       reached
+       estimate); in the sign-off run of full run 2, functional hold at FF is
+       +5.5 ps over all endpoints, the macro pins included
    * - R13
      - ``set_max_delay -datapath_only`` is not an OpenSTA option.
      - medium

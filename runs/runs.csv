@@ -4,3 +4,4 @@ trial2,503259f,place,8,123561,-704.1,-643.6,-15.0,n/a,n/a,18454,487.728x97.470,s
 trial3,72292f4,place,8,126227,-7.4,-0.012,-15.8,n/a,n/a,18744,491.616x98.280,front-end port registered; within 5% of the period
 full1-cts,9002826,cts,8,126220,-81.4,n/a,-47.5,n/a,n/a,24197,491.616x98.280,chains by location; 13803 hold buffers; hold stuck on links between clock branches
 full1-grt,3c68a99,grt,8,126220,20.3,0,14.5,0,n/a,n/a,491.616x98.280,chains by clock branch; 10419+1672 hold buffers; setup and hold within the flow margins
+full2,978b359,signoff,8,126220,-7.9,-0.008,-27.2,0,0,19312,491.616x98.280,complete run; func SS -7.9 ps; shift reset crossing -1793 ps; 86 slew pins (fe_clk trunks); IR 1.60%

@@ -9,21 +9,26 @@ and an overlap-add reconstruction into one 256x64 SRAM per antenna. It is
 one flat ASAP7 block at 1.0 GHz (core) and 491.52 MHz (front end), built with
 OpenROAD-flow-scripts.
 
-![Placement density after the clock tree, full run 1](runs/full1_cts.png)
+![Final layout, full run 2](runs/full2_final.png)
 
-*Full run 1 after the clock tree (commit 9002826, runs/full1.rst): 491.6 x
-98.3 um, placement density, the SRAM row along the south edge.*
+*Full run 2, the final layout (commit 978b359, runs/full2.rst): 491.6 x 98.3
+um, routing on M1 to M7, the SRAM row along the south edge.*
 
-**Status: not signed off.** The RTL is frozen and passes its bench bit for
-bit, with 100% line and 99.3% branch coverage. The first full run (runs/full1.rst)
-has stitched the scan chains, built both clock trees with the SRAM clocks
-leading their registers, and repaired setup and hold after the tree and after
-global routing, which has no overflow; setup and hold meet the flow's margins
-on global-route parasitics. Detailed routing, GDS and the complete sign-off
-run have not been reached; every check that needs them stands in
-signoff/pending. The cell count is about 2.5 times the estimate of 50,000
-(see the design review, N6), within the sign-off ceiling of 1.5 times the
-planned 100,000.
+**Status: not signed off.** The first complete run (runs/full2.rst) went from
+a clean checkout through synthesis, scan, both clock trees, routing with no
+DRC violation, GDS and the complete sign-off run, which ended SIGNOFF FAIL.
+Placement, routing, antennas, the grid, IR drop (1.60%), DRC, LVS, the
+gate-level bench, equivalence, crossings, exceptions and the parasitics'
+corners pass. Open are: slew on three 150 um fe_clk trunk wires (484.5 ps
+against 320 ps), functional setup at SS (-7.9 ps on one scan input), shift-mode
+hold on the core reset synchronizer (-27.2 ps at FF), clock slew at TT at one
+group of port registers (62.3 ps against 60), the RTL-to-netlist comparison,
+and the global-route capacitance estimate (63.6% of long nets within 15%,
+90% needed). A scripted ECO stage on the routed database (flow/eco.tcl)
+addresses the layout misses; it has not yet been through a complete run.
+Every miss stands in signoff/pending with its figure. The cell count is about
+2.5 times the estimate of 50,000 (see the design review, N6), within the
+sign-off ceiling of 1.5 times the planned 100,000.
 
 **RTL freeze.** The RTL is frozen as of commit 72292f4, the last change to
 `rtl/`. The die computed from its netlist, with every flop as a scan flop, at
@@ -38,19 +43,23 @@ to the RTL after the freeze needs a new complete run.
 | Bench, bit-exact against the model | every run | 12 of 12 runs pass | `make bench`, CI |
 | Coverage | 90% of lines and branches | 100% lines, 99.3% branches (4-state reset check passes as well) | `make coverage`, CI |
 | Mutants | 85% of 30, 70% of 20 in control | see runs/mutants.rst | `make mutants`, CI |
-| Cells | about 50,000 (estimate); at most 150,000 synthesized | 126,220 synthesized at LANES 8 | full run 1, `signoff --only size` |
-| Outline | 5:1 at 52% start | 491.616 x 98.280 um, 5.002:1, 51.83% | full run 1 |
-| Scan | full scan, chains by clock, none ending on a synchronizer stage | 19,160 scan flops, 8 chains (730 on fe_clk, 2,629 to 2,642 on core_clk), shift simulation passes | full run 1, after the tree |
-| SRAM clock lead at FF | at least 30 ps (review item R12) | 42.9 to 67.8 ps, placement estimate | full run 1, after the tree |
-| fe_clk port registers | within 30 ps of the mean arrival | within 21 ps at SS and FF, placement estimate | full run 1, after the tree |
-| core_clk at SS | no negative slack | +20.3 ps after global-route repair (flow margin 20 ps met) | full run 1, commit 3c68a99 |
-| Hold at FF | no negative slack | +14.5 ps after global-route repair (flow margin 15 ps) | full run 1, commit 3c68a99 |
-| Global route | no overflow | none, 17.0% of the resources | full run 1, commit 3c68a99 |
-| SLVT share | at most 35% | 0% (SLVT withheld) | full run 1, placed |
-| Static IR drop | 2.5% per rail | not run | |
-| Global-route against extracted capacitance | 90% of nets over 20 um within 15% | not run (needs the final layout) | |
-| Extracted WNS against each stage's margin | within the margin | not run (needs the sign-off run) | |
-| Sign-off | SIGNOFF PASS | not run; the layout stops after global route | |
+| Cells | about 50,000 (estimate); at most 150,000 synthesized | 126,219 synthesized at LANES 8; 133,399 placed | full run 2 |
+| Outline | 5:1 at 52% start | 491.616 x 98.280 um, 5.002:1, 51.83% start, 54.82% final | full run 2 |
+| Scan | full scan, chains by clock, none ending on a synchronizer stage | 19,160 scan flops, 8 chains (730 on fe_clk, 2,629 to 2,642 on core_clk), shift simulation passes on the final netlist | full run 2 |
+| SRAM clock lead at FF | at least 30 ps (review item R12) | 42.9 to 67.8 ps after the tree (placement estimate); hold at FF, SRAM pins included, +5.5 ps in sign-off | full runs 1 and 2 |
+| fe_clk port registers | uplink and cleaned groups within 30 ps of their mean arrival | within 21 ps at SS and FF after the tree (placement estimate); not yet measured on the routed tree. Sign-off's port-skew check passes: the farthest of 138 fe_clk port registers is 58.5 / 63.6 / 71.4 ps from the mean at SS / TT / FF (its limit 101.7 ps), the last register of scan chain 0 | full runs 1 and 2 |
+| Clock slew at the registers | 60 ps at TT | 62.3 ps at 8 of the 69 cleaned port registers | full run 2, sign-off |
+| core_clk at SS | no negative slack | -7.9 ps, one scan input (func); TT +67.3, FF +117.4 ps | full run 2, sign-off |
+| Hold at FF | no negative slack | func +5.5 ps; shift -27.2 ps, core reset synchronizer | full run 2, sign-off |
+| Global route | no overflow | none, 17.0% of the resources | full run 2 |
+| Detailed route | no DRC violation | 0 after 7 iterations; sign-off DRC 0 | full run 2 |
+| Slew | Liberty and SDC limits | 86 pins over at SS, worst 484.5 ps on fe_clk trunks (limit 320) | full run 2, sign-off |
+| SLVT share | at most 35% | 0% (SLVT withheld) | full run 2, final |
+| Static IR drop | 2.5% per rail | 1.60% (11.2 mV) at 101.1 mW, workload at TT | full run 2, sign-off |
+| Global-route against extracted capacitance | 90% of nets over 20 um within 15% | 63.6% of 7,703 | full run 2, `make check-capacitance` |
+| Extracted WNS against each stage's margin | within the margin | failed against the shift-mode reset crossing (-1.793 ns), since rebounded; route stage 2.9 ps against func -7.9 ps | full run 2 |
+| Clock slew | 90 ps in the SDC at every clock pin | 30 pins over at SS, worst 484.5 ps | full run 2, `make check-clock-slew` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: sdc (since fixed), and open slack, clocks, electrical, rtl, record | full run 2 |
 
 ## Using the repository
 
@@ -68,7 +77,11 @@ with a bad-input case that must fail.
 | `make model` | Writes the bench's cases from the reference model and checks the model. |
 | `make bench`, `make mutants`, `make coverage` | The bench, its mutants and its line and branch coverage, through `signoff`. |
 | `make setup` | Regenerates the technology set-up in flow/tech/generated/ from the kit. |
-| `make synth` ... `make finish` | The flow stages (synth, floorplan, place, cts, grt, route, finish), each saved as a database in build/flow/ and redone only when the content of its inputs changes. |
+| `make synth` ... `make finish` | The flow stages (synth, floorplan, place, cts, grt, route, eco, finish), each saved as a database in build/flow/ and redone only when the content of its inputs changes. `eco` is the scripted ECO on the routed database (flow/eco.tcl). |
+
+Detailed routing takes about 75 minutes at `ROUTE_CORES=12` and peaks near
+45 GB of memory (full run 2); on a 48 GB machine run nothing else beside it,
+or give the machine swap.
 
 The project's own checks:
 
