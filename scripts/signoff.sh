@@ -26,7 +26,8 @@ step() {
 }
 
 # Run the sign-off command on the whole block, both modes and every corner
-step signoff-run signoff run signoff/gokyo_clic.toml -j "$JOBS"
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, to be committed
+step signoff-run signoff run signoff/gokyo_clic.toml -j "$JOBS" ${SIGNOFF_ARGS:-}
 
 # Run the project's own checks on the final layout
 step reset-check make reset-check
