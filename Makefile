@@ -38,7 +38,7 @@ PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/place_done.tcl
 CTS_INPUTS = flow/layout.mk flow/flow.sdc flow/tree.sdc constraints/func.sdc flow/cts_pre.tcl flow/scan_stitch.tcl flow/cts_post.tcl flow/cts_clocks.tcl
 GRT_INPUTS = flow/layout.mk flow/grt_pre.tcl flow/route.sdc flow/grt_post.tcl
 ROUTE_INPUTS = flow/layout.mk
-ECO_INPUTS = flow/layout.mk flow/eco.sh flow/eco.tcl constraints/func.sdc
+ECO_INPUTS = flow/layout.mk flow/eco.tcl constraints/func.sdc
 FINISH_INPUTS = flow/layout.mk flow/final_pre.tcl
 
 .PHONY: setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-bad check-capacitance check-capacitance-bad check-margins check-margins-bad scan-check scan-check-bad
@@ -73,14 +73,14 @@ route: grt
 	@$(STAGE) route $(FLOW_BUILD) grt $(RESULTS)/5_route.odb $(ROUTE_INPUTS) -- \
 	  $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The ECO on the routed database (flow/eco.tcl) mends what only the extracted layout shows
+# The ECO on the routed database (flow/eco.tcl), a trial outside the chain to the final stage:
+# its first run ended with the detailed router reporting 1.34 million violations (runs/eco1.rst)
 eco: route
-	@$(STAGE) eco $(FLOW_BUILD) route $(RESULTS)/5_route.odb $(ECO_INPUTS) -- \
-	  flow/eco.sh $(RESULTS) $(FLOW_BUILD)/stamps/route.key \
+	@$(STAGE) eco $(FLOW_BUILD) route $(RESULTS)/5_4_eco.odb $(ECO_INPUTS) -- \
 	  $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
-finish: eco
-	@$(STAGE) finish $(FLOW_BUILD) eco $(RESULTS)/6_final.odb $(FINISH_INPUTS) -- \
+finish: route
+	@$(STAGE) finish $(FLOW_BUILD) route $(RESULTS)/6_final.odb $(FINISH_INPUTS) -- \
 	  $(ORFS) do-finish PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_pre.tcl
 	@$(STAGE) gds $(FLOW_BUILD) finish $(RESULTS)/6_final.gds $(FINISH_INPUTS) -- \
 	  $(ORFS) do-gds

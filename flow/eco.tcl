@@ -1,6 +1,6 @@
 # ECO on the routed database: the electrical and timing misses that only the extracted layout shows
 #
-# Reads 5_routed.odb (the detailed router's result, kept by the eco stage), times it on its own
+# Reads 5_route.odb (the detailed router's result), times it on its own
 # extracted parasitics with the sign-off constraints of the functional mode at the slow and fast
 # corners, and mends:
 #   - clock nets whose routed wire leaves a load pin over the clock-path slew limit: repeaters
@@ -12,11 +12,13 @@
 #     four delay buffers ahead of the first stage of each port's reset synchronizer.
 # New and changed cells are legalized with the rest locked, the wires of every touched net are
 # removed, and those nets are routed again globally and in detail. Fill and supplies follow, and
-# the result is written as 5_route.odb for the final stage.
+# the result is written as 5_4_eco.odb. The stage is a trial outside the chain to the final stage:
+# its first run ended with the detailed router reporting 1.34 million violations in the first
+# quarter of its first pass (runs/eco1.rst).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_routed.odb
+read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(LAYER_PARASITICS_FILE)
 
 namespace eval eco {
@@ -288,8 +290,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 
-write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_routed.sdc $::env(RESULTS_DIR)/5_route.sdc
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
 # The final stage extracts and times the result again with the flow's constraints; this summary is
 # for the ECO's own log
