@@ -199,11 +199,13 @@ proc eco::delay_reset_inputs {} {
   variable block
   set pins {}
   foreach inst [$block getInsts] {
-    if {[string match {u_*_reset/u_sync/stage_q\[0\]*} [$inst getName]]} {
+    # The database keeps the brackets of bus registers escaped
+    if {[regexp {^u_[a-z]+_reset/u_sync/stage_q\\?\[0\\?\]} [$inst getName]]} {
       set d [$inst findITerm D]
       if {$d ne "NULL" && [$d getNet] ne "NULL"} { lappend pins [iterm_name $d] }
     }
   }
+  if {![llength $pins]} { error "eco: no reset synchronizer's first stage found" }
   foreach pin $pins {
     for {set stage 1} {$stage <= 4} {incr stage} {
       set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
