@@ -75,8 +75,9 @@ Their rows are removed. What failed or stayed open:
    * - electrical
      - 86 pins over Liberty's 320 ps slew limit at SS, 72 at TT and FF;
        worst 484.5 ps at ``clkbuf_leaf_0_fe_clk/A``
-     - three fe_clk trunk wires of about 150 um, routed on M2 to M4, each
-       feeding a group of leaf buffers (19, 3 and 6); one 63-load signal net
+     - three fe_clk trunk nets of 191 to 231 um of wire, mostly on M4 at
+       minimum width, each reaching a group of leaf buffers (19, 3 and 6)
+       about 150 um from its driver; one 63-load signal net
        in ``u_front`` at 430 ps; ten signal pins within 37 ps of the limit
    * - slack
      - func setup -7.9 ps at SS; shift setup -1.793 ns; shift hold -27.2 ps
@@ -169,12 +170,17 @@ Own checks
 ECO
 ---
 
-The misses of the final layout are mended on the routed database by a
-scripted stage, ``eco`` (flow/eco.tcl), between detailed routing and the
-final report: repeaters on clock wires whose loads see more than the 90 ps
-clock-path limit, a larger buffer where register clock pins are slow,
+A scripted stage, ``eco`` (flow/eco.tcl), was written to mend these misses on
+the routed database: repeaters on clock wires whose loads see more than the
+90 ps clock-path limit, a larger buffer where register clock pins are slow,
 repair_design and setup repair on extracted parasitics with the sign-off
 constraints, delay buffers ahead of the port reset synchronizers' first
 stages, legalization with the rest locked, and global and detailed routing
-of the nets touched. Its run on this routed database is recorded in
-runs/eco1.rst.
+of the nets touched. Its first trial on this run's routed database did not
+complete (runs/eco1.rst), so the stage stands outside the chain to the final
+stage.
+
+After this run the shift constraints bound the reset ports' crossings by one
+shift period and the sign-off configuration gives the scan ports their
+budgets; the sign-off run was repeated on this run's layout with them
+(runs/full2b.rst).

@@ -24,8 +24,9 @@ against 320 ps), functional setup at SS (-7.9 ps on one scan input), shift-mode
 hold on the core reset synchronizer (-27.2 ps at FF), clock slew at TT at one
 group of port registers (62.3 ps against 60), the RTL-to-netlist comparison,
 and the global-route capacitance estimate (63.6% of long nets within 15%,
-90% needed). A scripted ECO stage on the routed database (flow/eco.tcl)
-addresses the layout misses; it has not yet been through a complete run.
+90% needed). A scripted ECO on the routed database (flow/eco.tcl) was written for
+the layout misses; its first trial stopped in detailed routing (runs/eco1.rst),
+so it stands outside the flow for now.
 Every miss stands in signoff/pending with its figure. The cell count is about
 2.5 times the estimate of 50,000 (see the design review, N6), within the
 sign-off ceiling of 1.5 times the planned 100,000.
