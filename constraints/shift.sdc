@@ -79,20 +79,14 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fe_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fe_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks core_clk]
-# Each reset port is an input of its own shift clock here, 2 ns after its edge at most, and reaches
-# the other clock's side only at the first stage of a three-flop reset synchronizer (the FIFO side
-# resets). One core period from a port that already spends 2 ns outside cannot hold; the tester
-# keeps the resets still for many shift periods, so bound these two crossings by one shift period.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks fe_clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports fe_rst_n] -to [get_clocks core_clk]
-
 # Test controls
 set_input_delay {*}$core_outside 0 [get_ports {test_mode scan_en}]
 
 # Resets
 # The tester drives both resets on the shift clock, and they reach every register through the
-# test bypass, so they are timed here as inputs of their clocks.
-set_input_delay {*}$core_outside -max 2000 [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$fe_outside -max 2000 [get_ports fe_rst_n]
-set_input_delay {*}$fe_outside -min 0 [get_ports fe_rst_n]
+# test bypass, so they are timed here as inputs of their clocks. Each also reaches the other
+# clock's side at the first stage of a three-flop reset synchronizer, a crossing that the 1 ns
+# bound above holds: the tester changes them at the shift clock's edge, as in the functional
+# mode, with no time outside the block.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$fe_outside 0 [get_ports fe_rst_n]
