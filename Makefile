@@ -41,7 +41,7 @@ ROUTE_INPUTS = flow/layout.mk
 ECO_INPUTS = flow/layout.mk flow/eco.tcl constraints/func.sdc
 FINISH_INPUTS = flow/layout.mk flow/final_pre.tcl
 
-.PHONY: setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-bad check-capacitance check-capacitance-bad check-margins check-margins-bad scan-check scan-check-bad
+.PHONY: setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad check-margins check-margins-bad scan-check scan-check-bad
 
 setup:
 	@mkdir -p $(FLOW_BUILD)
@@ -176,6 +176,16 @@ check-clock-slew:
 	exit $$failed
 
 # Show the slew check refusing a limit that no tree meets
+# The same on the global-route database and its slow-corner parasitics, to judge the tree before
+# detailed routing (full run 2: 471.3 ps there against 484.5 ps extracted, at the same pin)
+check-clock-slew-grt:
+	@mkdir -p $(FLOW_BUILD)/clock_slew
+	@CHECK_CORNER=slow CHECK_SDC=constraints/func.sdc CHECK_DB=$(abspath $(RESULTS))/5_1_grt.odb \
+	  CHECK_SPEF=$(abspath $(RESULTS))/5_1_grt_slow.spef $(ORFS) -s run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_slew.tcl \
+	  > $(FLOW_BUILD)/clock_slew/grt.log 2>&1; status=$$?; \
+	  grep -E '^check-clock-slew: (ok|FAIL)' $(FLOW_BUILD)/clock_slew/grt.log || tail -n 5 $(FLOW_BUILD)/clock_slew/grt.log; \
+	  exit $$status
+
 check-clock-slew-bad:
 	@mkdir -p $(FLOW_BUILD)/clock_slew
 	@sed 's/^set_max_transition -clock_path .*/set_max_transition -clock_path 20 [all_clocks]/' constraints/func.sdc \

@@ -57,12 +57,12 @@ name = ["ref_valid", "ref_data*"]
 modes = ["shift"]
 input_ns = [0.0, 0.50]
 
-# the tester changes the resets at the shift clock's edge; each also crosses to the other clock's
-# reset synchronizer within the 1 ns crossing bound, which leaves no time outside the block
+# the tester changes the resets within 0.1 ns of the shift clock's edge: each also crosses to the
+# other clock's reset synchronizer within the 1 ns crossing bound
 [[timing.port]]
 name = ["core_rst_n", "fe_rst_n"]
 modes = ["shift"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
 
 # scan ports: in the functional mode the scan inputs and outputs keep the 0.5 ns budget of the
 # other core ports, though scan_en holds every scan flop on its functional input
