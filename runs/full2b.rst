@@ -25,7 +25,7 @@ reset synchronizer holds (0.42 ns to the ports' reference register and 0.34 ns
 of path at SS). A budget of zero was refused too ("max above 0").
 
 With that, ``signoff run --only sdc,slack,exceptions,constrained --record`` on
-the same layout (commit 28ba1a1 with the resets at 0.1 ns in the shift constraints) gave:
+the same layout (commit ef6ac55, with the resets at 0.1 ns in the shift constraints) gave:
 
 .. code-block:: text
 
