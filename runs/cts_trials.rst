@@ -25,7 +25,7 @@ that the tree already had it:
 
 So a tree can be judged at the tree or at global route; ``make
 check-clock-slew-grt`` now runs the clock-slew check on the global-route
-database, and the tree stage prints the worst clock slew.
+database.
 
 Trial 1: a buffer distance for the tree builder
 -----------------------------------------------
@@ -58,6 +58,51 @@ the placement estimate (one session each):
    -max_wire_length 35: [INFO RSZ-0048] Inserted 235 buffers in 128 nets.
    trial: fe_clk leaf inputs worst 49.4 ps at clkbuf_leaf_0_fe_clk/A, 0 over 90 ps
 
-The tree stage now runs ``repair_clock_nets -max_wire_length 35`` first in
-its post-tree script, ahead of the SRAM clocks, the port register balancing
-and timing repair, which then see the final tree.
+Trial 3: the repeaters in the tree stage
+----------------------------------------
+
+``repair_clock_nets -max_wire_length 35`` first in the post-tree script, ahead
+of the SRAM clocks, the port register balancing and timing repair, with the
+worst clock slew printed after each step (commit 4bd26c7), full run 2's
+placement, eight threads, build folder of its own:
+
+.. code-block:: text
+
+   cts: clock slew after the tree: worst 509.9 ps at clkbuf_leaf_0_fe_clk/A, 36 clock pins over 90 ps
+   [INFO RSZ-0048] Inserted 224 buffers in 125 nets.
+   cts: clock slew after repeaters on the long clock wires: worst 52.5 ps at clkbuf_4_13_0_g_slice\[5\].u_slice\/u_fir\/pipe_clk/A, 0 clock pins over 90 ps
+   cts: uplink port registers behind 1 delay stages, 3.6 ps from the fe_clk mean (slow 5.1, fast 2.2)
+   cts: cleaned port registers on the tree, 5.2 ps from the fe_clk mean (slow 9.2, fast 1.2)
+   cts: clock slew after the SRAM and port clocks: worst 79.0 ps at g_slice\[0\].u_slice/u_sram/u_macro_clock_buffer/A, 0 clock pins over 90 ps
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 11637 hold buffers.
+   cts: repaired worst setup slack -77.3 ps, worst hold slack -105.9 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree
+     - Full run 2
+     - Trial 3
+   * - worst clock slew, placement estimate
+     - 509.9 ps, 36 pins over 90 ps
+     - 79.0 ps, none over
+   * - fe_clk register mean arrival, SS
+     - 398.1 ps
+     - 468.3 ps
+   * - SRAM clock lead at FF, last pick of each slice
+     - 42.9 to 67.8 ps
+     - 42.0 to 65.0 ps
+   * - hold buffers; worst hold (flow margin 15 ps)
+     - 10,419; +14.3 ps
+     - 11,637; -105.9 ps, TNS -4.25 ns
+   * - worst setup (flow constraints)
+     - -96.4 ps, one scan input
+     - -77.3 ps
+
+The repeaters cure the clock slew, but hold repair no longer converges: it
+stays at -106.4 ps on ``u_uplink_fifo/g_rd_pointer_sync[2].u_sync/stage_q[0]``'s
+scan input, a chain link into a synchronizer's first stage, through 11,637
+buffers. Not taken: the tree stage is as in full run 2. Why that link cannot
+be repaired, and whether the 224 repeaters moved the chain links between clock
+branches, is the next question; global route was not run on this trial.

@@ -5,3 +5,5 @@ trial3,72292f4,place,8,126227,-7.4,-0.012,-15.8,n/a,n/a,18744,491.616x98.280,fro
 full1-cts,9002826,cts,8,126220,-81.4,n/a,-47.5,n/a,n/a,24197,491.616x98.280,chains by location; 13803 hold buffers; hold stuck on links between clock branches
 full1-grt,3c68a99,grt,8,126220,20.3,0,14.5,0,n/a,n/a,491.616x98.280,chains by clock branch; 10419+1672 hold buffers; setup and hold within the flow margins
 full2,978b359,signoff,8,126220,-7.9,-0.008,-27.2,0,0,19312,491.616x98.280,complete run; func SS -7.9 ps; shift reset crossing -1793 ps; 86 slew pins (fe_clk trunks); IR 1.60%
+cts-trial1,d932505,cts+grt,8,126220,20.0,n/a,14.8,0,n/a,n/a,491.616x98.280,CTS_BUF_DISTANCE=60 on the command line, full run 2 placement; clock slew at grt 389.7 ps, 62 pins over 90; not taken
+cts-trial3,4bd26c7,cts,8,126220,-77.3,n/a,-105.9,n/a,n/a,n/a,491.616x98.280,repeaters on clock wires over 35 um; clock slew 79.0 ps; hold repair stuck at a scan link into a synchronizer; not taken

@@ -29,7 +29,11 @@ and the global-route capacitance estimate (63.6% of long nets within 15%,
 90% needed). A scripted ECO on the routed database (flow/eco.tcl) was written for
 the layout misses; its first trial stopped in detailed routing (runs/eco1.rst),
 so it stands outside the flow for now.
-Every miss stands in signoff/pending with its figure. The cell count is about
+Repeaters on clock wires over 35 um after the tree took the worst clock slew
+there from 509.9 to 79.0 ps on full run 2's placement, but hold repair then
+stopped at -105.9 ps on a scan link into a synchronizer (runs/cts_trials.rst),
+so the tree stage is still that of full run 2. Every miss stands in
+signoff/pending with its figure. The cell count is about
 2.5 times the estimate of 50,000 (see the design review, N6), within the
 sign-off ceiling of 1.5 times the planned 100,000.
 
