@@ -19,7 +19,7 @@ a clean checkout through synthesis, scan, both clock trees, routing with no
 DRC violation, GDS and the complete sign-off run, which ended SIGNOFF FAIL;
 the sign-off run was repeated on that layout with amended constraints
 (runs/full2b.rst).
-Placement, routing, antennas, the grid, IR drop (1.60%), DRC, LVS, the
+Placement, routing, the grid, IR drop (1.60%), DRC, LVS, the
 gate-level bench, equivalence, crossings, exceptions and the parasitics'
 corners pass. Open are: slew on three 150 um fe_clk trunk wires (484.5 ps
 against 320 ps), functional setup at SS (-7.9 ps on one scan input), shift-mode
@@ -84,7 +84,7 @@ with a bad-input case that must fail.
 | `make model` | Writes the bench's cases from the reference model and checks the model. |
 | `make bench`, `make mutants`, `make coverage` | The bench, its mutants and its line and branch coverage, through `signoff`. |
 | `make setup` | Regenerates the technology set-up in flow/tech/generated/ from the kit. |
-| `make synth` ... `make finish` | The flow stages (synth, floorplan, place, cts, grt, route, eco, finish), each saved as a database in build/flow/ and redone only when the content of its inputs changes. `eco` is the scripted ECO on the routed database (flow/eco.tcl). |
+| `make synth` ... `make finish` | The flow stages (synth, floorplan, place, cts, grt, route, finish), each saved as a database in build/flow/ and redone only when the content of its inputs changes. `make eco` runs the scripted ECO on the routed database (flow/eco.tcl) into 5_4_eco.odb, a trial outside the chain to the final stage (runs/eco1.rst). |
 
 Detailed routing takes about 75 minutes at `ROUTE_CORES=12` and peaks near
 45 GB of memory (full run 2); on a 48 GB machine run nothing else beside it,
@@ -98,6 +98,7 @@ The project's own checks:
 | `make scan-check` | every scan chain shifts a pattern with its traced length and polarity (Verilator, final netlist) | `make scan-check-bad`: one chain cut |
 | `make check-floorplan`, `make check-layout` | outline, utilization, macro row, pins, layers, scan flops and chains, SLVT share (at most 35%), on the placed and final layouts | `make check-floorplan-bad`, `make check-layout-bad`: an SRAM turned, a chain cut, an SLVT-heavy copy |
 | `make check-clock-slew` | slew at every clock-tree pin against the SDC's clock-path limit, each corner and mode | `make check-clock-slew-bad`: a 20 ps limit |
+| `make check-clock-slew-grt` | the same on the global-route database and its slow-corner parasitics, to judge a tree before detailed routing | as above |
 | `make check-capacitance` | global-route against extracted capacitance, nets over 20 um, 90% within 15% | `make check-capacitance-bad`: global-route parasitics 25% high |
 | `make check-margins` | each stage's reported WNS against the sign-off run's extracted WNS, within the stage's margin | `make check-margins-bad`: a stage 100 ps better than the layout |
 
