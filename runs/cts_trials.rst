@@ -103,6 +103,24 @@ placement, eight threads, build folder of its own:
 The repeaters cure the clock slew, but hold repair no longer converges: it
 stays at -106.4 ps on ``u_uplink_fifo/g_rd_pointer_sync[2].u_sync/stage_q[0]``'s
 scan input, a chain link into a synchronizer's first stage, through 11,637
-buffers. Not taken: the tree stage is as in full run 2. Why that link cannot
-be repaired, and whether the 224 repeaters moved the chain links between clock
-branches, is the next question; global route was not run on this trial.
+buffers. Not taken: the tree stage is as in full run 2.
+
+The worst setup and hold endpoints after the tree are both scan inputs, which
+the flow times at one core period until global route, where they get ten
+(the shift period), so hold buffers on scan links could not be placed there
+without breaking setup. Global route was then started on this trial's tree
+database (eight threads, the same build folder) and stopped after 32 minutes,
+in hold repair, when the session's window closed:
+
+.. code-block:: text
+
+   Total          6392943       1092098           17.08%             0 /  0 /  0
+   [INFO RSZ-0094] Found 315 endpoints with setup violations.
+   [INFO RSZ-0046] Found 1754 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -103.567 | -4122.273 | u_uplink_fifo/g_rd_pointer_sync[2].u_sync/stage_q[0]$_DFF_P_/SI
+        1760 |       0 |    1936 |            0 |    +0.6% | -25.277 | -442.031 | u_front/u_interp/early_step1[44]$_DFFE_PP_/SI
+
+No overflow, and hold at global route was converging (from -103.6 to -25.3 ps
+in 1,936 buffers, against 1,672 buffers in all in full run 2) when it was
+stopped. The clock slew at global route was not measured. Running this trial
+through global route, with the clock-slew check there, is the next step.
