@@ -36,12 +36,13 @@ SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth.tcl flow/flow.sdc constraints/fu
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/place_done.tcl
 CTS_INPUTS = flow/layout.mk flow/flow.sdc flow/tree.sdc constraints/func.sdc flow/cts_pre.tcl flow/scan_stitch.tcl flow/cts_post.tcl flow/cts_clocks.tcl
-GRT_INPUTS = flow/layout.mk flow/grt_pre.tcl flow/route.sdc flow/grt_post.tcl
+GRT_INPUTS = flow/layout.mk flow/grt_post.tcl
 ROUTE_INPUTS = flow/layout.mk
 ECO_INPUTS = flow/layout.mk flow/eco.tcl constraints/func.sdc
 FINISH_INPUTS = flow/layout.mk flow/final_pre.tcl
 
-.PHONY: setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad check-margins check-margins-bad scan-check scan-check-bad
+
+.PHONY: setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad calibrate-rc check-margins check-margins-bad scan-check scan-check-bad
 
 setup:
 	@mkdir -p $(FLOW_BUILD)
@@ -67,7 +68,7 @@ cts: place
 
 grt: cts
 	@$(STAGE) grt $(FLOW_BUILD) cts $(RESULTS)/5_1_grt.odb $(GRT_INPUTS) -- \
-	  $(ORFS) do-grt PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre.tcl SKIP_INCREMENTAL_REPAIR=1
+	  $(ORFS) do-grt SKIP_INCREMENTAL_REPAIR=1
 
 route: grt
 	@$(STAGE) route $(FLOW_BUILD) grt $(RESULTS)/5_route.odb $(ROUTE_INPUTS) -- \
@@ -213,6 +214,26 @@ check-capacitance:
 	  2>&1 | grep '^net-lengths:'
 	@python3 scripts/check_capacitance.py --grt $(RESULTS)/5_1_grt_slow.spef --extracted $(RESULTS)/6_final.spef \
 	  --lengths $(FLOW_BUILD)/net_lengths.tsv
+
+# Fit the layer table's near-neighbour weight: the global-route estimate on the routed run's own
+# global-route database with tables at weights 0 and 1, against its extraction
+CALIBRATE = $(FLOW_BUILD)/calibrate
+CALIBRATE_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+calibrate-rc:
+	@mkdir -p $(CALIBRATE)
+	@for weight in 0 1; do \
+	  SETUP_DIR=$(CALIBRATE)/table_$$weight NEAR_WEIGHT=$$weight openroad -exit -no_init -threads 1 flow/tech/make_setup.tcl \
+	    > $(CALIBRATE)/table_$$weight.log 2>&1 || { tail -n 20 $(CALIBRATE)/table_$$weight.log; exit 1; }; \
+	  CALIBRATE_LIBS="$(CALIBRATE_LIBS)" CALIBRATE_DB=$(RESULTS)/5_1_grt.odb CALIBRATE_TABLE=$(CALIBRATE)/table_$$weight/layer_rc.tcl \
+	    CALIBRATE_SPEF=$(CALIBRATE)/grt_$$weight.spef openroad -exit -no_init -threads 1 flow/tech/estimate_grt.tcl \
+	    > $(CALIBRATE)/grt_$$weight.log 2>&1 || { tail -n 20 $(CALIBRATE)/grt_$$weight.log; exit 1; }; \
+	  grep '^calibrate:' $(CALIBRATE)/grt_$$weight.log; \
+	done
+	@CHECK_DB=$(RESULTS)/6_final.odb CHECK_OUTPUT=$(CALIBRATE)/net_lengths.tsv openroad -python -exit -no_init scripts/net_lengths.py \
+	  2>&1 | grep '^net-lengths:'
+	@python3 scripts/calibrate_rc_weight.py --sparse $(CALIBRATE)/grt_0.spef --dense $(CALIBRATE)/grt_1.spef \
+	  --extracted $(RESULTS)/6_final.spef --lengths $(CALIBRATE)/net_lengths.tsv
 
 # Show it refusing global-route parasitics a quarter too high
 check-capacitance-bad:

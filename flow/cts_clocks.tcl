@@ -259,7 +259,7 @@ proc cts_post::balance_port_registers {} {
   variable units
   set tolerance 10.0
   set radius_um 50.0
-  set group_master [$db findMaster BUFx12_ASAP7_75t_L]
+  set group_master [$db findMaster BUFx24_ASAP7_75t_L]
   set stage_master [$db findMaster BUFx4_ASAP7_75t_L]
   set fast_master [$db findMaster BUFx12_ASAP7_75t_L]
   set drivers [tree_drivers fe_clk]
@@ -374,4 +374,38 @@ proc cts_post::balance_port_registers {} {
       set first $delay
     }
   }
+}
+
+# Worst slew at the input pins of the clock trees, against the SDC's 90 ps clock-path limit
+proc cts_post::report_clock_slew {label} {
+  variable block
+  set limit 90.0
+  set nets {}
+  foreach port {core_clk fe_clk} { lappend nets [[$block findBTerm $port] getNet] }
+  set seen [dict create]
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set pin [get_pins $name]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $limit} { incr over }
+        if {$slew > $worst} { set worst $slew; set worst_pin $name }
+        if {![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  puts [format "cts: clock slew %s: worst %.1f ps at %s, %d clock pins over %.0f ps" $label $worst $worst_pin $over $limit]
 }

@@ -6,6 +6,9 @@
 # iteration limit did not stop it. The limit of 3% of the instances lies at that plateau (about
 # 4,700 buffers). Reaching it is an error (RSZ-0060) that would end the stage, so it is caught
 # and the stage goes on with the buffers placed so far.
+# Leave a quarter of Liberty's slew limit for the detailed routes: full run 2 met the limit here
+# and then missed it by 110 ps on a 63-load net in u_front once extracted
+set ::env(SLEW_MARGIN) 25
 repair_design_helper
 global_route -start_incremental
 detailed_placement

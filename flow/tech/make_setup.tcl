@@ -195,7 +195,13 @@ proc cap_at {table spacing} {
 }
 
 # Estimate each layer: between the layers below and above, neighbours at minimum spacing and one track further,
-# and the mean of the two cases. The rules give ohm/nm, the same figure as kohm/um, and fF/nm, scaled here to fF/um.
+# weighted by how often the near track is taken. The rules give ohm/nm, the same figure as kohm/um, and fF/nm,
+# scaled here to fF/um.
+# The weight 0.56 puts the median of global-route over extracted capacitance on nets over 20 um at 1.00 on the
+# full-size layout (0.953 with the plain mean). It raises every layer by about 4%, so the estimate only tightens.
+# NEAR_WEIGHT overrides it for 'make calibrate-rc', which writes the bounding tables at 0 and 1.
+set near_weight 0.56
+if {[info exists ::env(NEAR_WEIGHT)]} { set near_weight $::env(NEAR_WEIGHT) }
 set layer_rc {}
 foreach index {1 2 3 4 5 6 7 8 9} {
   lassign [layer_geometry M$index] pitch width spacing
@@ -207,9 +213,9 @@ foreach index {1 2 3 4 5 6 7 8 9} {
     set table [dict get $rules $index pattern "OVER $below UNDER $above"]
   }
   set total 0.0
-  foreach gap [list $spacing [expr {$spacing + $pitch}]] {
+  foreach gap [list $spacing [expr {$spacing + $pitch}]] weight [list $near_weight [expr {1.0 - $near_weight}]] {
     lassign [cap_at $table $gap] coupling fringe
-    set total [expr {$total + 1000.0 * ($fringe + 2.0 * $coupling) / 2.0}]
+    set total [expr {$total + 1000.0 * ($fringe + 2.0 * $coupling) * $weight}]
   }
   dict set layer_rc M$index [list [dict get $rules $index resistance] $total]
 }
@@ -235,7 +241,7 @@ puts $channel "#"
 puts $channel "# Source: the kit's extraction rules (rcx_patterns.rules) and track pitches (technology LEF)."
 puts $channel "# Resistance is the rules' RESOVER figure for a minimum-width wire. Capacitance is fringe plus"
 puts $channel "# coupling to both neighbours, for a minimum-width wire between the layers below and above it,"
-puts $channel "# averaged over neighbours at minimum spacing and one track further out. Units are kohm/um and fF/um."
+puts $channel "# with neighbours at minimum spacing (weight $near_weight) or one track further out. Units are kohm/um and fF/um."
 puts $channel "# M8 and M9 carry only the power grid. They are listed because the drop analysis needs their resistance."
 puts $channel "# Vias are as the platform's own setRC.tcl gives them."
 puts $channel ""

@@ -4,20 +4,20 @@
 # Source: the kit's extraction rules (rcx_patterns.rules) and track pitches (technology LEF).
 # Resistance is the rules' RESOVER figure for a minimum-width wire. Capacitance is fringe plus
 # coupling to both neighbours, for a minimum-width wire between the layers below and above it,
-# averaged over neighbours at minimum spacing and one track further out. Units are kohm/um and fF/um.
+# with neighbours at minimum spacing (weight 0.56) or one track further out. Units are kohm/um and fF/um.
 # M8 and M9 carry only the power grid. They are listed because the drop analysis needs their resistance.
 # Vias are as the platform's own setRC.tcl gives them.
 
 # Routing layers
-set_layer_rc -layer M1 -resistance 3.12870E-02 -capacitance 1.53287E-01
-set_layer_rc -layer M2 -resistance 2.97125E-02 -capacitance 1.34898E-01
-set_layer_rc -layer M3 -resistance 3.12870E-02 -capacitance 1.40998E-01
-set_layer_rc -layer M4 -resistance 1.80365E-02 -capacitance 1.65796E-01
-set_layer_rc -layer M5 -resistance 1.89934E-02 -capacitance 1.66956E-01
-set_layer_rc -layer M6 -resistance 1.18795E-02 -capacitance 1.56101E-01
-set_layer_rc -layer M7 -resistance 1.25095E-02 -capacitance 1.72205E-01
-set_layer_rc -layer M8 -resistance 8.44656E-03 -capacitance 1.64739E-01
-set_layer_rc -layer M9 -resistance 8.89465E-03 -capacitance 1.65386E-01
+set_layer_rc -layer M1 -resistance 3.12870E-02 -capacitance 1.59949E-01
+set_layer_rc -layer M2 -resistance 2.97125E-02 -capacitance 1.42194E-01
+set_layer_rc -layer M3 -resistance 3.12870E-02 -capacitance 1.48290E-01
+set_layer_rc -layer M4 -resistance 1.80365E-02 -capacitance 1.72816E-01
+set_layer_rc -layer M5 -resistance 1.89934E-02 -capacitance 1.74123E-01
+set_layer_rc -layer M6 -resistance 1.18795E-02 -capacitance 1.63352E-01
+set_layer_rc -layer M7 -resistance 1.25095E-02 -capacitance 1.80139E-01
+set_layer_rc -layer M8 -resistance 8.44656E-03 -capacitance 1.71656E-01
+set_layer_rc -layer M9 -resistance 8.89465E-03 -capacitance 1.72570E-01
 
 # Vias
 set_layer_rc -via V1 -resistance 1.72E-02
@@ -30,5 +30,5 @@ set_layer_rc -via V7 -resistance 8.20E-03
 set_layer_rc -via V8 -resistance 6.30E-03
 
 # Placement estimates: signals as the mean of M2 to M7, clocks as the mean of M4 and M5
-set_wire_rc -signal -resistance 2.04031E-02 -capacitance 1.56159E-01
-set_wire_rc -clock -resistance 1.85150E-02 -capacitance 1.66376E-01
+set_wire_rc -signal -resistance 2.04031E-02 -capacitance 1.63486E-01
+set_wire_rc -clock -resistance 1.85150E-02 -capacitance 1.73469E-01
