@@ -42,7 +42,7 @@ ECO_INPUTS = flow/layout.mk flow/eco.tcl constraints/func.sdc
 FINISH_INPUTS = flow/layout.mk flow/final_pre.tcl
 
 
-.PHONY: setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad calibrate-rc check-margins check-margins-bad scan-check scan-check-bad
+.PHONY: setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad calibrate-rc check-port-balance check-port-balance-bad check-margins check-margins-bad scan-check scan-check-bad
 
 setup:
 	@mkdir -p $(FLOW_BUILD)
@@ -200,6 +200,34 @@ check-clock-slew-bad:
 	    || { echo "check-clock-slew-bad: failed for another reason"; exit 1; }; \
 	  echo "check-clock-slew-bad: refused as expected"
 
+# Hold the uplink and cleaned port registers within 30 ps of each group's mean clock arrival on
+# the final layout, at the slow and the fast corner
+check-port-balance:
+	@mkdir -p $(FLOW_BUILD)/port_balance
+	@failed=0; \
+	for corner in slow fast; do \
+	  CHECK_CORNER=$$corner CHECK_DB=$(abspath $(RESULTS))/6_final.odb CHECK_SPEF=$(abspath $(RESULTS))/6_final.spef \
+	    $(ORFS) -s run RUN_SCRIPT=$(CURDIR)/scripts/check_port_balance.tcl > $(FLOW_BUILD)/port_balance/$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	for corner in slow fast; do \
+	  log=$(FLOW_BUILD)/port_balance/$$corner.log; \
+	  grep -E '^check-port-balance: (ok|FAIL)' $$log || { echo "check-port-balance: FAIL $$corner did not finish"; tail -n 5 $$log; failed=1; }; \
+	  grep -q '^check-port-balance: passed' $$log || failed=1; \
+	done; \
+	exit $$failed
+
+# Show it refusing a 1 ps limit
+check-port-balance-bad:
+	@mkdir -p $(FLOW_BUILD)/port_balance
+	@CHECK_CORNER=slow CHECK_LIMIT=1 CHECK_DB=$(abspath $(RESULTS))/6_final.odb CHECK_SPEF=$(abspath $(RESULTS))/6_final.spef \
+	  $(ORFS) -s run RUN_SCRIPT=$(CURDIR)/scripts/check_port_balance.tcl > $(FLOW_BUILD)/port_balance/tight.log 2>&1; status=$$?; \
+	  grep '^check-port-balance: FAIL' $(FLOW_BUILD)/port_balance/tight.log; \
+	  if [ $$status -eq 0 ]; then echo "check-port-balance-bad: the 1 ps limit passed"; exit 1; fi; \
+	  grep -q 'limit 1 ps' $(FLOW_BUILD)/port_balance/tight.log \
+	    || { echo "check-port-balance-bad: failed for another reason"; exit 1; }; \
+	  echo "check-port-balance-bad: refused as expected"
+
 # Shift a pattern through every scan chain of the final netlist
 scan-check:
 	NUM_CORES=$(NUM_CORES) scripts/scan_shift.sh --netlist $(RESULTS)/6_final.v
@@ -223,6 +251,7 @@ CALIBRATE_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_
 calibrate-rc:
 	@mkdir -p $(CALIBRATE)
 	@for weight in 0 1; do \
+	  mkdir -p $(CALIBRATE)/table_$$weight; \
 	  SETUP_DIR=$(CALIBRATE)/table_$$weight NEAR_WEIGHT=$$weight openroad -exit -no_init -threads 1 flow/tech/make_setup.tcl \
 	    > $(CALIBRATE)/table_$$weight.log 2>&1 || { tail -n 20 $(CALIBRATE)/table_$$weight.log; exit 1; }; \
 	  CALIBRATE_LIBS="$(CALIBRATE_LIBS)" CALIBRATE_DB=$(RESULTS)/5_1_grt.odb CALIBRATE_TABLE=$(CALIBRATE)/table_$$weight/layer_rc.tcl \

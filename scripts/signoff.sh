@@ -38,6 +38,8 @@ step layout make check-layout
 step layout-bad-input make check-layout-bad
 step clock-slew make check-clock-slew
 step clock-slew-bad-input make check-clock-slew-bad
+step port-balance make check-port-balance
+step port-balance-bad-input make check-port-balance-bad
 step capacitance make check-capacitance
 step capacitance-bad-input make check-capacitance-bad
 step margins make check-margins
