@@ -219,3 +219,13 @@ Findings from the specification
        stays open with its figure: 126,220 cells at the RTL freeze, within
        the sign-off ceiling of 150,000.
      - run records trial 1, trial 2 and full run 1; ``signoff --only size``
+   * - N7
+     - A needed sample still missing when its window closes is late, and
+       ``ref_ready`` must stay high until it arrives. Two cycles after the
+       close the pacer's look-ahead no longer counted it as late, so
+       ``ref_ready`` fell for one cycle (cycle 11 of a window whose sample
+       came 40 cycles late). Found by the bench after the RTL freeze.
+     - low
+     - The take condition counts both cycles in which the late flags lag a
+       new limit, as the classification of the sample at the port does.
+     - bench check on ``ref_ready`` in every run; ``test=deadline``

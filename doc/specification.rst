@@ -544,6 +544,14 @@ utilization and 5:1 the die is 491.616 x 98.280 um (48,316 um2), rounded to
 whole rows and to the M5 track pitch, for a starting utilization of 51.83%. A
 change to the RTL after the freeze needs a new complete run.
 
+One fix followed the freeze: the pacer's look-ahead for ``ref_ready``, which
+a sharper bench check caught (design review N7), three lines of
+``clic_pacer.sv``. Synthesis now also keeps every state register in its
+written encoding and every register copy that the RTL marks to be kept, so
+that the netlist's registers pair with the RTL's. With both, synthesis gives
+126,293 cells, of which 19,781 are flops. The die stays as fixed at the
+freeze.
+
 Sizing
 ------
 

@@ -19,9 +19,11 @@ The result is a dict whose keys can also be read as attributes: ``cleaned``
 BLOCKS), ``flags``, ``d_offset``, ``mu``, ``best_lag`` (None without a
 search), ``state``, ``taps`` (working taps h per antenna, as (I, Q) pairs),
 and the diagnostics ``words`` (one entry per released word), ``accumulations``,
-``sample_windows`` ({sample index: (word, order)}) and ``stream`` (the fate
+``sample_windows`` ({sample index: (word, order)}), ``stream`` (the fate
 of every reference word that transferred, with its round and its cycle in
-that round's window as seen with rounds of 16 cycles).
+that round's window as seen with rounds of 16 cycles) and ``saturated`` (the
+second updates of a word whose sum saturated, as (word, antenna, component,
+sign)).
 
 Inputs that the specification leaves open raise ``NotCovered``. Some of them
 are found by timing: the stream is run twice, against rounds of 16 and of 17
@@ -551,6 +553,7 @@ def run_enabled(lanes, regs, rounds, ref_words, delays=None):
     taps_re = [[0] * 4 for _ in range(8)]
     taps_im = [[0] * 4 for _ in range(8)]
     buffers = [dict() for _ in range(8)]
+    saturated = []
     cleaned = []
     words = []
     accumulations = []
@@ -589,7 +592,7 @@ def run_enabled(lanes, regs, rounds, ref_words, delays=None):
 
         # Slices: reconstruction with the tap copy of round `round_index - 1`
         if track_start is not None and word >= track_start:
-            reconstruct(word, empty, serial_of, parity_of, y_re, y_im, taps_re, taps_im, buffers)
+            reconstruct(word, empty, serial_of, parity_of, y_re, y_im, taps_re, taps_im, buffers, saturated)
 
         # Slices: subtraction
         beats = rounds[round_index]
@@ -704,12 +707,13 @@ def run_enabled(lanes, regs, rounds, ref_words, delays=None):
         accumulations=accumulations,
         sample_windows=dict(first.sample_windows),
         stream=first.stream,
+        saturated=saturated,
     )
 
 
 # Slices: FIR, overlap-add and LMS
 
-def reconstruct(word, empty, serial_of, parity_of, y_re, y_im, taps_re, taps_im, buffers):
+def reconstruct(word, empty, serial_of, parity_of, y_re, y_im, taps_re, taps_im, buffers, saturated):
     first = 2 * word - 3
     members = [p for p in range(max(first, 0), 2 * word + 2) if not empty[p]]
     if not members:
@@ -740,6 +744,11 @@ def reconstruct(word, empty, serial_of, parity_of, y_re, y_im, taps_re, taps_im,
                     s_im += c_re * y_im[q] + c_im * y_re[q]
                 sums[2 * j] = sat16((s_re + 8192) >> 14)
                 sums[2 * j + 1] = sat16((s_im + 8192) >> 14)
+            # note the second updates that saturate
+            if group != groups[0]:
+                for component, (old, update) in enumerate(zip(values, sums)):
+                    if sat16(old + update) != old + update:
+                        saturated.append((word, a, component, sign(old + update)))
             values = [sat16(old + update) for old, update in zip(values, sums)]
         buffers[a][word] = tuple(values)
 

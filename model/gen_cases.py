@@ -10,7 +10,7 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model.clic_model import run_enabled  # noqa: E402
+from model.clic_model import pack_beat, run_enabled, sat16  # noqa: E402
 from model.packets import (REGISTERS, block_header, block_words, packet, register_write,  # noqa: E402
                            sample_word)
 from model.signals import Waveform, make_uplink, ramp, random_channels, residual_db  # noqa: E402
@@ -305,7 +305,59 @@ def case_search(lanes):
         f"SKIPPED {result.counters['SKIPPED']}")
     run_phase(script, "search", regs, uplink.beats, words)
     disable(script)
+    decoy_search(script, lanes)
     script.save()
+
+
+def decoy_search(script, lanes):
+    """A search between the reference and a decoy whose odd positions have I negated."""
+    nominal = 1000
+    lag = 250
+    decoy_lag = -300
+    lead = 8
+    length = 128
+    first_anchor = lead - (nominal + 512 - lanes)
+    steps = -(-1024 // lanes)
+    rounds = steps * (length // 2 - 4) + 150
+    regs = enable(script, dict(LEAD=lead, MU_SHIFT=8, TRK_SHIFT=9, MU_INIT=0), nominal, search=1, antenna=5)
+
+    # The decoy matches the prompt signs only if the sign register held the I sign of every odd
+    # position inverted. Its samples at an odd position (m + D_NOM odd, since the search keeps
+    # the parity of D) have I negated. Nearly white samples and long blocks keep every other lag
+    # well below the lag that matches.
+    wave = Waveform(first=first_anchor - 60, last=2 * rounds + 2200, seed=13, bandwidth=0.45)
+    samples = {}
+
+    def sample(m):
+        if m not in samples:
+            samples[m] = wave.sample(m)
+        return samples[m]
+
+    def uplink_sample(p):
+        i, q = sample(p - nominal - lag)
+        m = p - nominal - decoy_lag
+        decoy_i, decoy_q = sample(m)
+        if (m + nominal) % 2:
+            decoy_i = -decoy_i
+        return sat16(round(0.7 * (i + decoy_i))), sat16(round(0.7 * (q + decoy_q)))
+
+    beats = []
+    for r in range(rounds):
+        beats.append([pack_beat(*uplink_sample(2 * r), *uplink_sample(2 * r + 1))] * 8)
+    segments, _ = contiguous(wave, first_anchor + 8, 2 * rounds + 1100, [length])
+    words, _, result = fit_stream(lanes, regs, beats, segments)
+    searches = [a for a in result.accumulations if a["kind"] == "search"]
+    magnitude_at = {}
+    for entry in searches:
+        for lane, magnitude in enumerate(entry["magnitudes"]):
+            magnitude_at[entry["D"] + lane - nominal] = magnitude
+    if result.best_lag != lag or len(searches) != steps:
+        raise SystemExit(f"decoy search: lag {result.best_lag} after {len(searches)} steps")
+    others = sorted(v for k, v in magnitude_at.items() if abs(k - lag) > 1 and abs(k - decoy_lag) > 1)
+    say(f"  decoy search: magnitude {magnitude_at[lag]} at lag {lag}, {magnitude_at[decoy_lag]} at the decoy's "
+        f"lag {decoy_lag}, at most {others[-1]} elsewhere")
+    run_phase(script, "decoy_search", regs, beats, words)
+    disable(script)
 
 
 def wrap_counts(result):
@@ -393,6 +445,10 @@ def case_packets(lanes):
 
     # a header below the end of the previous block, and its samples
     segments.append(block_header(m0 - 20, 16) + [sample_word(*wave.sample(m)) for m in range(m0 - 20, m0 - 4)])
+
+    # headers 3,000 samples behind and 2**31 ahead, which is behind as a signed difference
+    segments.append(block_header(m0 - 3000, 8) + [sample_word(200 + n, n) for n in range(8)])
+    segments.append(block_header(m0 + 2**31, 8) + [sample_word(-200 - n, n) for n in range(8)])
 
     # a block cut short by the next packet
     truncated = block_segment(wave, m0 + 30, 120)
@@ -511,15 +567,29 @@ def case_timing_lost(lanes):
     script.add("power_up 40")
     script.add("wait_clear_pulse")
 
-    for event, seed in (("drop", 71), ("swap", 75)):
-        rounds = 160
-        event_round = rounds - 30
-        regs = enable(script, dict(LEAD=12, MU_SHIFT=8, TRK_SHIFT=10, MU_INIT=205), 120, antenna=7)
+    # The third event drops the tag 0 of round 255, after every slice has read word 255. Each
+    # buffer clear then starts on the last address while words 256 and on still hold updates, so
+    # a clear that stops early shows in the next period.
+    events = (
+        ("drop", 71, 160, 130, 12, 40, [0, 1, 2, 4, 5, 6, 7]),
+        ("swap", 75, 160, 130, 12, 40, [0, 1, 3, 2, 4, 5, 6, 7]),
+        ("drop_255", 77, 295, 255, 32, 22, [1, 2, 3, 4, 5, 6, 7]),
+    )
+    for event, seed, rounds, event_round, lead, tail, event_order in events:
+        regs = enable(script, dict(LEAD=lead, MU_SHIFT=8, TRK_SHIFT=10, MU_INIT=205), 120, antenna=7)
         regs = dict(regs)
         _, uplink, words, _ = short_phase(script, f"before_{event}", regs, seed, rounds, 120.2, event,
-                                          event_round)
+                                          event_round, tail)
         cut_rounds = uplink.beats[:event_round + 1]
         result = run_enabled(lanes, regs, cut_rounds, words)
+        first_bad = next(position for position, tag in enumerate(event_order) if position != tag)
+
+        # check that words past 255 are filled and that no update is due near the event
+        if event_round == 255:
+            filled = [entry for entry in result.words if not all(entry["empty"])]
+            if filled[-1]["word"] <= 256 or filled[-1]["round"] > event_round - 6:
+                raise SystemExit(f"timing_lost: last filled word {filled[-1]['word']} in round {filled[-1]['round']}")
+            say(f"  {event}: words 256 to {filled[-1]['word']} filled when the clear starts")
         script.add("clear_mark")
         script.add("ref_hold")
         script.words(words)
@@ -527,10 +597,7 @@ def case_timing_lost(lanes):
 
         # beats up to the event are cleaned, the rest pass unchanged
         for round_index, beats in enumerate(uplink.beats):
-            order = list(range(8))
-            if round_index == event_round:
-                order = [0, 1, 2, 4, 5, 6, 7] if event == "drop" else [0, 1, 3, 2, 4, 5, 6, 7]
-            first_bad = 3 if event == "drop" else 2
+            order = event_order if round_index == event_round else list(range(8))
             for position, tag in enumerate(order):
                 data = beats[tag]
                 if round_index < event_round or (round_index == event_round and position < first_bad):
@@ -579,6 +646,25 @@ def case_timing_lost(lanes):
     script.add("traffic 10")
     script.add("drain")
     script.flags(ALL_FLAGS, TIMING_LOST)
+
+    # An overflow alone: nine beats in 2.25 ns reach the empty FIFO long before the core can pop
+    # one, so only the ninth beat (a tag 0) is lost. The kept beats stay in tag order and no beat
+    # follows the gap, so only the overflow can set st_timing_lost. Whether a loss of timing
+    # while disabled clears the buffers is left open, so st_clearing is not checked.
+    script.write("CLEAR", 1)
+    script.flags(ALL_FLAGS, 0)
+    script.add("traffic 2")
+    script.add("drain")
+    script.add("mark")
+    script.add("fe_period_ps 250")
+    script.add("beats 9")
+    script.add("wait_beat 9")
+    script.add("fe_period_ps 0")
+    script.add("drain")
+    script.flags(ALL_FLAGS & ~CLEARING, TIMING_LOST)
+    script.add("traffic 4")
+    script.add("drain")
+    script.flags(ALL_FLAGS & ~CLEARING, TIMING_LOST)
     script.save()
 
 
@@ -598,7 +684,42 @@ def case_boundaries(lanes):
     run_phase(script, "boundaries", regs, uplink.beats, words)
     say(f"  depth over the last 100 rounds: {depth_summary(uplink, result, rounds - 100, rounds)} dB")
     disable(script)
+    saturation_phase(script)
     script.save()
+
+
+def saturation_phase(script):
+    """Block boundaries whose two overlap-add updates saturate, upward and downward."""
+    nominal = 60
+    regs = enable(script, dict(LEAD=8, MU_SHIFT=4, TRK_SHIFT=24, MU_INIT=512), nominal, antenna=1)
+
+    # A constant reference and uplink train every antenna's taps to a gain of one half. Full-scale
+    # samples on both sides of a boundary then give two updates whose sum lies beyond 16 bits.
+    training = 12000
+    full = 32000
+    uplink_value = 24000
+    starts = list(range(regs["LEAD"] - nominal + 20, 332, 64)) + [332, 396, 460, 524, 588]
+    signs = {332: 1, 396: -1, 460: 1, 524: -1}
+
+    def value(m):
+        for start, polarity in signs.items():
+            if start - 4 <= m < start + 4:
+                return polarity * full, 0
+        return training, 0
+
+    segments = [block_words(m0, [value(m) for m in range(m0, m1)]) for m0, m1 in zip(starts, starts[1:])]
+    rounds = (starts[-1] + nominal) // 2 + 20
+    beat = pack_beat(uplink_value, uplink_value, uplink_value, uplink_value)
+    beats = [[beat] * 8 for _ in range(rounds)]
+    words, _, result = fit_stream(script.lanes, regs, beats, segments)
+
+    # check that every component of every antenna saturates both ways
+    kinds = {(a, component, polarity) for _, a, component, polarity in result.saturated}
+    if len(kinds) != 8 * 4 * 2:
+        raise SystemExit(f"saturation: {len(kinds)} of 64 antenna, component and sign cases saturate")
+    say(f"  {len(result.saturated)} saturated second updates; counters {result.counters}")
+    run_phase(script, "saturation", regs, beats, words)
+    disable(script)
 
 
 # Resets

@@ -600,7 +600,8 @@ module clic_pacer (
       timeout_a = window_open_next && (a == 0 || counted_next) && counted_cycles_next == 4'd7;
       missing_a = timeout_a && remain_after_next[a];
       late_a = late_flags_next[a] ||
-               ((late_just_next[1] || missing_a) && (high_at_end_next || current_flags_next[a].up_to_two));
+               ((late_just_next[1] || late_just_next[2] || missing_a) &&
+                (high_at_end_next || current_flags_next[a].up_to_two));
       if (window_start_next) begin
         skip_a = next_flags_next[a].below;
         need_a = pending_nonempty_next[a] && !next_flags_next[a].below &&

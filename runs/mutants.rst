@@ -25,16 +25,15 @@ modules and 20 more in control logic. Runs at commit 503259f and after:
 
 The search case now plants a lag on the last lane with bit 4 of the lag
 clear, which caught a lane that never adds and a stuck bit of the search
-result. Survivors of the last run, each a weakness of the bench that stays
-listed:
+result. Survivors of the last run:
 
-- ``clic_decoder``: bit 11 of the block-order difference inverted. No case
-  puts a block header 2,048 or more samples behind the previous block's end.
-- ``clic_slice_saturating_adder``: the negative-overflow term of one
-  overlap-add adder stuck. No case drives the buffer sum into negative
-  saturation on antenna 1.
-- ``clic_correlator``: one bit of the held aligned value inverted, which the
-  correlator does not use (it uses the signs and marks).
+- ``clic_decoder``: bit 11 of the block-order difference inverted. The
+  order check reads only the sign of the difference.
+- ``clic_slice_saturating_adder``: the low bits of one overlap-add adder's
+  saturated value stuck at 0 on antenna 1, so that upward saturation gives
+  0. No case saturates the second update of a word.
+- ``clic_correlator``: the I sign of the odd position in the held aligned
+  pair inverted. The planted lag of the search case wins even so.
 - ``pulse_sync``: the overflow toggle stuck. The overflow case also breaks
   the tag order, which sets the same flag, so the overflow path alone is not
   seen.
@@ -43,3 +42,117 @@ listed:
   two conditions of the slice port's clear sequence. The last three only
   change behaviour within the 268-cycle clear or the first rounds after it,
   where the bench checks no exact cycle.
+
+Tests for the survivors
+-----------------------
+
+Each survivor above was applied by hand to a copy of ``rtl/`` outside the
+repository, only in the drawn instance where the mutant names one (slice 1,
+adder of component 2; slice 2; slice 3; slice 5). The bench was built from
+the copy with the Verilator options of the sign-off bench run, and all 12
+runs were run on it. Five survivors now fail a run. The other five change
+nothing that the ports show, for the reasons in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What the ports show
+     - Test
+     - Hand-mutated copy
+   * - ``clic_slice_saturating_adder``, slice 1, component 2
+     - Upward saturation of a second update gives 0 instead of 32767.
+       Downward saturation is unchanged.
+     - boundaries: a second period with full-scale samples around four
+       block boundaries saturates both updates of a word, both ways, in
+       every component of every antenna (192 saturated updates in the model)
+     - both boundaries runs fail, first at round 196 of antenna 1, odd I
+       of 24000 - 0 where 24000 - 32767 is expected
+   * - ``clic_correlator``, ``aligned_odd[4]``
+     - The search correlates every odd position with its I sign negated,
+       which lowers the true lag and raises a lag whose odd positions carry
+       I negated.
+     - search: a second search against the reference at lag 250 and a
+       decoy at lag -300 with I negated at odd positions (magnitudes 40,610
+       and 25,640 in the model, at most 26,056 elsewhere)
+     - search fails: best lag and D - D_NOM read -300 (fed4) instead of 250
+   * - ``pulse_sync``, overflow toggle stuck
+     - An overflow whose kept beats stay in tag order does not set
+       ``st_timing_lost``.
+     - timing_lost: nine beats at a 250 ps ``fe_clk`` into the empty FIFO,
+       so only the ninth, a tag 0, is lost and no beat follows it
+     - timing_lost fails twice, ``st_timing_lost`` 0 where 1 is expected
+   * - ``clic_slice_port`` ``clear_last``, slice 3
+     - A clear that starts with the port on address 255 ends at once, so the
+       words that still hold updates are not cleared.
+     - timing_lost: a third period drops the tag 0 of round 255, after every
+       slice has read word 255, while words 256 to 261 hold updates
+     - timing_lost fails in rounds 1 to 5 of the next period on antenna 3
+   * - ``clic_pacer`` take condition
+     - ``ref_ready`` is low in cycles 9 to 11 of a window whose needed sample
+       is still missing, where the specification keeps it high while the
+       stream is behind (Pacing).
+     - every run: a held-back reference word sees ``ref_ready`` high from the
+       first cycle of its window until it transfers
+     - deadline fails in cycles 9, 10 and 11 of the window of the sample
+       presented in cycle 9, which the RTL passes
+   * - ``clic_decoder``, bit 11 of the block-order difference
+     - Nothing. The order check reads only bit 31 of the difference, so the
+       mutant is equivalent. A Yosys ``sat -prove`` of the two compares
+       passes, and fails as it should with bit 31 inverted.
+     - packets: headers 3,000 samples behind and 2^31 ahead are dropped (a
+       check of the rule, which the mutant passes)
+     - all runs pass
+   * - ``clic_interp`` ``meta_fir`` load condition
+     - Nothing. The mutant loads the FIR flag in the cycle before the
+       release instead of at phase 1, and the pacer holds the flag from one
+       window close to the next, which are further apart. A probe on a copy
+       compared both loads at all 19,900 releases of the 12 runs and found a
+       difference only at 0.5 and 2.5 ns, in reset from a random start
+       state.
+     - none
+     - all runs pass
+   * - ``clic_ring`` ``early_rounds`` bit 4
+     - Nothing. The count starts at ``LEAD``/2 - 1, at most 15, so bit 4 of a
+       decrement is always 0.
+     - none
+     - all runs pass
+   * - ``clic_slice`` ``own_stage`` reset value, slice 2
+     - Nothing. The false own beat in the first cycle after a core reset asks
+       for a read that the following buffer clear cancels or overwrites, and
+       its captured word is replaced by the read of round 0 before any
+       subtraction.
+     - none
+     - all runs pass
+   * - ``clic_slice_port`` ``cleared`` in the access choice, slice 5
+     - Nothing. After the 256 clearing writes the port writes zeros from
+       address 0 again until the 268-cycle clear ends, and every request is
+       held off during the clear.
+     - none
+     - all runs pass
+
+The new check on ``ref_ready`` failed on the frozen RTL. In the deadline
+run, ``ref_ready`` was low for one cycle, cycle 11 of the window whose sample
+is presented 40 cycles late, although the stream is behind:
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 25 s
+           fail run/test=deadline,fe_phase_ps=1700: BENCH FAIL: 1 errors in deadline, after:
+           [5822.500 ns] ERROR ref_ready low in cycle 11 of a window whose sample da45e315 is outstanding
+
+The pacer's look-ahead for ``ref_ready`` counted a missing sample as late
+only in the first cycle after the window closed, while its classification of
+the sample at the port counts the second cycle as well (the late flags lag a
+new limit by two cycles). The take condition now covers both cycles (design
+review N7), and the bench passes 16 of 16 items:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 21 s
+
+The new cases raise the bench's simulation time (``rtl_simulation_s``) from
+2.9 s to 5.3 s, most of it the second search (7,830 rounds), and the search
+case file grows from 1.4 MB to 4.3 MB. The survivor counts in the table at
+the top are those of the last run before these tests; the mutants check on
+the new bench is recorded in the run table of full run 3.

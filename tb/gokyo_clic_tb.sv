@@ -414,6 +414,14 @@ module gokyo_clic_tb;
       end
     end
 
+    // Check ready for a held-back word. It is needed from the first cycle of its window and late
+    // after the window, so ref_ready stays high until it transfers.
+    if (monitor_on && !transfer && ref_count > 0 && ref_queue.size() > 0 && ref_queue[0].delay > 1
+        && ref_ready !== 1'b1) begin
+      report_error($sformatf("ref_ready low in cycle %0d of a window whose sample %08h is outstanding", ref_count + 1,
+                             ref_queue[0].word));
+    end
+
     // Count the cycles of a delayed word from the first cycle in which ref_ready is high for it.
     if (!transfer && ref_queue.size() > 0 && ref_queue[0].delay > 1) begin
       if (ref_count > 0) begin
@@ -561,9 +569,9 @@ module gokyo_clic_tb;
     end
   endtask
 
-  // Pass-through rounds with a unique word in every beat
-  function automatic void push_traffic(int rounds);
-    for (int index = 0; index < rounds * 8; index++) begin
+  // Pass-through beats with a unique word in each, tags from 0 in order
+  function automatic void push_traffic(int count);
+    for (int index = 0; index < count; index++) begin
       beat_t beat;
       serial++;
       beat.data = {serial[31:0], next_random()};
@@ -764,6 +772,11 @@ module gokyo_clic_tb;
         $display("[%0t] phase %s", $realtime, name);
       end
       else if (command == "traffic") begin
+        void'($sscanf(line, "%s %d", text, number_a));
+        current_phase = -1;
+        push_traffic(number_a * 8);
+      end
+      else if (command == "beats") begin
         void'($sscanf(line, "%s %d", text, number_a));
         current_phase = -1;
         push_traffic(number_a);

@@ -37,10 +37,11 @@ signoff/pending with its figure. The cell count is about
 2.5 times the estimate of 50,000 (see the design review, N6), within the
 sign-off ceiling of 1.5 times the planned 100,000.
 
-**RTL freeze.** The RTL is frozen as of commit 72292f4, the last change to
-`rtl/`. The die computed from its netlist, with every flop as a scan flop, at
-52% starting utilization and 5:1 is 491.616 x 98.280 um (48,316 um2). A change
-to the RTL after the freeze needs a new complete run.
+**RTL freeze.** The RTL was frozen at commit 72292f4. The die computed from
+its netlist, with every flop as a scan flop, at 52% starting utilization and
+5:1 is 491.616 x 98.280 um (48,316 um2). One fix followed, to the pacer's
+look-ahead for `ref_ready` (design review N7); it is in full run 3, and the
+die is unchanged. A change to the RTL needs a new complete run.
 
 ## Targets and results
 
