@@ -22,6 +22,9 @@ modules and 20 more in control logic. Runs at commit 503259f and after:
    * - front-end port register and reset copies
      - pass (26 of 30, 14 of 20)
      - 4 / 6
+   * - commit 89ffb53 (cases for the survivors, pacer fix N7), CI run
+     - pass (29 of 30, 15 of 20)
+     - 1 / 5
 
 The search case now plants a lag on the last lane with bit 4 of the lag
 clear, which caught a lane that never adds and a stuck bit of the search
@@ -153,6 +156,12 @@ review N7), and the bench passes 16 of 16 items:
 
 The new cases raise the bench's simulation time (``rtl_simulation_s``) from
 2.9 s to 5.3 s, most of it the second search (7,830 rounds), and the search
-case file grows from 1.4 MB to 4.3 MB. The survivor counts in the table at
-the top are those of the last run before these tests; the mutants check on
-the new bench is recorded in the run table of full run 3.
+case file grows from 1.4 MB to 4.3 MB. The check on the new bench (the CI run of commit 89ffb53 in the table at the
+top) caught four of the five survivors that the hand-mutated copies showed
+caught. The fifth, ``clear_last`` of slice 3, still survives as drawn: the
+drawn mutant sticks the comparison at 0 only in the logic of ``clear_last``,
+and the third period of the timing_lost run does not reach a clear that
+starts on address 255 in that form. It stays listed as a weakness of the
+bench, with the five survivors that the ports cannot show (decoder bit 11,
+``meta_fir``, ``early_rounds`` bit 4, ``own_stage``, and ``cleared`` in the
+access choice).
