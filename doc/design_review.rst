@@ -107,10 +107,10 @@ First review
        FF.
      - medium
      - The macro clocks lead their registers by at least 30 ps at FF.
-     - the clock tree stage hangs each SRAM back on the tree 42.9 to 67.8 ps
-       ahead of its slice's registers at FF (full run 1, placement
-       estimate); in the sign-off run of full run 2, functional hold at FF is
-       +5.5 ps over all endpoints, the macro pins included
+     - the clock tree stage hangs each SRAM back on the tree 41.8 to 54.2 ps
+       ahead of its slice's registers at FF (full run 3, placement
+       estimate); in the sign-off run of full run 3, hold at FF is +6.0 ps
+       over all endpoints in both modes, the macro pins included
    * - R13
      - ``set_max_delay -datapath_only`` is not an OpenSTA option.
      - medium

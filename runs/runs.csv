@@ -7,3 +7,4 @@ full1-grt,3c68a99,grt,8,126220,20.3,0,14.5,0,n/a,n/a,491.616x98.280,chains by cl
 full2,978b359,signoff,8,126220,-7.9,-0.008,-27.2,0,0,19312,491.616x98.280,complete run; func SS -7.9 ps; shift reset crossing -1793 ps; 86 slew pins (fe_clk trunks); IR 1.60%
 cts-trial1,d932505,cts+grt,8,126220,20.0,n/a,14.8,0,n/a,n/a,491.616x98.280,CTS_BUF_DISTANCE=60 on the command line, full run 2 placement; clock slew at grt 389.7 ps, 62 pins over 90; not taken
 cts-trial3,4bd26c7,cts,8,126220,-77.3,n/a,-105.9,n/a,n/a,n/a,491.616x98.280,repeaters on clock wires over 35 um; clock slew 79.0 ps; hold repair stuck at a scan link into a synchronizer; not taken
+full3,89ffb53,signoff,8,126293,-46.8,-0.387,6.0,0,0,19451,491.616x98.280,complete run; func SS -46.8 ps behind clock repeaters; shift reset crossing -117.3 ps; core port skew 61.8 ps; slew and rtl pass; IR 1.60%

@@ -9,33 +9,25 @@ and an overlap-add reconstruction into one 256x64 SRAM per antenna. It is
 one flat ASAP7 block at 1.0 GHz (core) and 491.52 MHz (front end), built with
 OpenROAD-flow-scripts.
 
-![Final layout, full run 2](runs/full2_final.png)
+![Final layout, full run 3](runs/full3_final.png)
 
-*Full run 2, the final layout (commit 978b359, runs/full2.rst): 491.6 x 98.3
+*Full run 3, the final layout (commit 89ffb53, runs/full3.rst): 491.6 x 98.3
 um, routing on M1 to M7, the SRAM row along the south edge.*
 
-**Status: not signed off.** The first complete run (runs/full2.rst) went from
-a clean checkout through synthesis, scan, both clock trees, routing with no
-DRC violation, GDS and the complete sign-off run, which ended SIGNOFF FAIL;
-the sign-off run was repeated on that layout with amended constraints
-(runs/full2b.rst).
-Placement, routing, the grid, IR drop (1.60%), DRC, LVS, the
-gate-level bench, equivalence, crossings, exceptions and the parasitics'
-corners pass. Open are: slew on three 150 um fe_clk trunk wires (484.5 ps
-against 320 ps), functional setup at SS (-7.9 ps on one scan input), shift-mode
-hold on the core reset synchronizer (-27.2 ps at FF), clock slew at TT at one
-group of port registers (62.3 ps against 60), the RTL-to-netlist comparison,
-and the global-route capacitance estimate (63.6% of long nets within 15%,
-90% needed). A scripted ECO on the routed database (flow/eco.tcl) was written for
-the layout misses; its first trial stopped in detailed routing (runs/eco1.rst),
-so it stands outside the flow for now.
-Repeaters on clock wires over 35 um after the tree took the worst clock slew
-there from 509.9 to 79.0 ps on full run 2's placement, but hold repair then
-stopped at -105.9 ps on a scan link into a synchronizer (runs/cts_trials.rst),
-so the tree stage is still that of full run 2. Every miss stands in
-signoff/pending with its figure. The cell count is about
-2.5 times the estimate of 50,000 (see the design review, N6), within the
-sign-off ceiling of 1.5 times the planned 100,000.
+**Status: not signed off.** The latest complete run (runs/full3.rst) went from
+an empty build folder through synthesis, scan, both clock trees, routing with
+no DRC violation, GDS, the sign-off run and the project's own checks. Sign-off
+leaves two checks open, both listed in signoff/pending: functional setup at SS
+(-46.8 ps on 22 endpoints in the pacer) and the shift-mode reset crossing
+(-117.3 ps), and the core_clk port register skew at SS (61.8 ps against
+50 ps). The setup miss and the skew come from the repeaters that the tree
+stage puts on long clock wires after the tree is built. The slew, clock slew,
+RTL comparison, placement, routing, the grid, IR drop (1.60%), DRC, LVS, the
+gate-level bench, equivalence, crossings and exceptions pass. Of the own
+checks, the global-route capacitance estimate (69.1% of long nets within 15%,
+90% needed) and the stage margins fail. The cell count is about 2.5 times the
+estimate of 50,000 (see the design review, N6), within the sign-off ceiling of
+1.5 times the planned 100,000.
 
 **RTL freeze.** The RTL was frozen at commit 72292f4. The die computed from
 its netlist, with every flop as a scan flop, at 52% starting utilization and
@@ -48,26 +40,28 @@ die is unchanged. A change to the RTL needs a new complete run.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Cleaned-sample rate | at least 983 Msps, no beat dropped | 983.04 Msps, none dropped | bench `test=workload` |
-| Bench, bit-exact against the model | every run | 12 of 12 runs pass | `make bench`, CI |
+| Bench, bit-exact against the model | every run | 12 of 12 runs pass (16 of 16 items) | `make bench`, CI |
 | Coverage | 90% of lines and branches | 100% lines, 99.3% branches (4-state reset check passes as well) | `make coverage`, CI |
-| Mutants | 85% of 30, 70% of 20 in control | see runs/mutants.rst | `make mutants`, CI |
-| Cells | about 50,000 (estimate); at most 150,000 synthesized | 126,219 synthesized at LANES 8; 133,399 placed | full run 2 |
-| Outline | 5:1 at 52% start | 491.616 x 98.280 um, 5.002:1, 51.83% start, 54.82% final | full run 2 |
-| Scan | full scan, chains by clock, none ending on a synchronizer stage | 19,160 scan flops, 8 chains (730 on fe_clk, 2,629 to 2,642 on core_clk), shift simulation passes on the final netlist | full run 2 |
-| SRAM clock lead at FF | at least 30 ps (review item R12) | 42.9 to 67.8 ps after the tree (placement estimate); hold at FF, SRAM pins included, +5.5 ps in sign-off | full runs 1 and 2 |
-| fe_clk port registers | uplink and cleaned groups within 30 ps of their mean arrival | within 21 ps at SS and FF after the tree (placement estimate); not yet measured on the routed tree. Sign-off's port-skew check passes: the farthest of 138 fe_clk port registers is 58.5 / 63.6 / 71.4 ps from the mean at SS / TT / FF (its limit 101.7 ps), the last register of scan chain 0 | full runs 1 and 2 |
-| Clock slew at the registers | 60 ps at TT | 62.3 ps at 8 of the 69 cleaned port registers | full run 2, sign-off |
-| core_clk at SS | no negative slack | -7.9 ps, one scan input (func); TT +67.3, FF +117.4 ps | full run 2, sign-off |
-| Hold at FF | no negative slack | func +5.5 ps; shift -27.2 ps, core reset synchronizer | full run 2, sign-off |
-| Global route | no overflow | none, 17.0% of the resources | full run 2 |
-| Detailed route | no DRC violation | 0 after 7 iterations; sign-off DRC 0 | full run 2 |
-| Slew | Liberty and SDC limits | 86 pins over at SS, worst 484.5 ps on fe_clk trunks (limit 320) | full run 2, sign-off |
-| SLVT share | at most 35% | 0% (SLVT withheld) | full run 2, final |
-| Static IR drop | 2.5% per rail | 1.60% (11.2 mV) at 101.1 mW, workload at TT | full run 2, sign-off |
-| Global-route against extracted capacitance | 90% of nets over 20 um within 15% | 63.6% of 7,703 | full run 2, `make check-capacitance` |
-| Extracted WNS against each stage's margin | within the margin | met: route 2.9 ps reported against -7.9 ps extracted (loss 10.8, margin 25), global route 20.3 ps (loss 28.2, margin 40) | full run 2, sign-off repeated (runs/full2b.rst) |
-| Clock slew | 90 ps in the SDC at every clock pin | 30 pins over at SS, worst 484.5 ps | full run 2, `make check-clock-slew` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; open slack, clocks, electrical, rtl; sdc failed on a 10 ns crossing bound since taken out (runs/full2b.rst) | full run 2 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (runs/mutants.rst) | full run 3, CI |
+| Cells | about 50,000 (estimate); at most 150,000 synthesized | 126,293 synthesized at LANES 8; 135,194 placed | full run 3 |
+| Outline | 5:1 at 52% start | 491.616 x 98.280 um, 5.002:1, 51.79% start, 55.12% after placement | full run 3 |
+| Scan | full scan, chains by clock, none ending on a synchronizer stage | 19,132 scan flops, 8 chains (730 on fe_clk, 2,625 to 2,638 on core_clk), shift simulation passes on the final netlist | full run 3 |
+| SRAM clock lead at FF | at least 30 ps (review item R12) | 41.8 to 54.2 ps after the tree (placement estimate); hold at FF, SRAM pins included, passes in sign-off | full run 3 |
+| fe_clk port registers | uplink and cleaned groups within 30 ps of their mean arrival | within 7.5 ps at SS and FF on the final layout | full run 3, `make check-port-balance` |
+| Clock slew at the registers | 60 ps at TT | 56.3 ps | full run 3, sign-off |
+| core_clk at SS | no negative slack | -46.8 ps on 22 endpoints (func); shift -117.3 ps at a reset crossing; TT +100.1, FF +143.5 ps | full run 3, sign-off |
+| Hold at FF | no negative slack | +6.0 ps in both modes | full run 3, sign-off |
+| Port register skew | sign-off limits | core_clk 61.8 ps at SS against 50 (44.6 TT, 34.9 FF); fe_clk 56.7 ps against 101.7 | full run 3, sign-off |
+| Global route | no overflow | none, 17.17% of the resources | full run 3 |
+| Detailed route | no DRC violation | 0 after 7 iterations; sign-off DRC 0 | full run 3 |
+| Slew | Liberty and SDC limits | none over (worst 306.3 ps against 320 at SS) | full run 3, sign-off |
+| Clock slew | 90 ps in the SDC at every clock pin | 85.7 ps at SS, 64.2 at TT, 65.9 at FF | full run 3, `make check-clock-slew` |
+| SLVT share | at most 35% | 0% (SLVT withheld) | full run 3, final |
+| Static IR drop | 2.5% per rail | 1.60% (11.2 mV) on VSS, 1.41% on VDD, at 101.7 mW, workload at TT | full run 3, sign-off |
+| Global-route against extracted capacitance | 90% of nets over 20 um within 15% | 69.1% of 7,792 | full run 3, `make check-capacitance` |
+| Extracted WNS against each stage's margin | within the margin | missed: global route +14.9 ps reported against -117.3 ps extracted (-46.8 ps in the functional mode), margin 40 ps | full run 3, `make check-margins` |
+| RTL against the final netlist | proved equal | 19,222 of 19,224 registers proved, 2 by 20,000 random cycles | full run 3, sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack and clocks open (runs/full3.rst) | full run 3 |
 
 ## Using the repository
 
@@ -84,11 +78,11 @@ with a bad-input case that must fail.
 | `make signoff` | The complete run: the layout to GDS, `signoff run` on both modes at every corner, and the project's own checks on the final layout (scripts/signoff.sh). Misses stand in signoff/pending. |
 | `make model` | Writes the bench's cases from the reference model and checks the model. |
 | `make bench`, `make mutants`, `make coverage` | The bench, its mutants and its line and branch coverage, through `signoff`. |
-| `make setup` | Regenerates the technology set-up in flow/tech/generated/ from the kit. |
+| `make setup` | Regenerates the technology set-up in flow/tech/generated/ from the kit. `make calibrate-rc` fits the layer table's near-neighbour weight (0.56 in the generator) on a routed run's global-route database against its extraction. |
 | `make synth` ... `make finish` | The flow stages (synth, floorplan, place, cts, grt, route, finish), each saved as a database in build/flow/ and redone only when the content of its inputs changes. `make eco` runs the scripted ECO on the routed database (flow/eco.tcl) into 5_4_eco.odb, a trial outside the chain to the final stage (runs/eco1.rst). |
 
-Detailed routing takes about 75 minutes at `ROUTE_CORES=12` and peaks near
-45 GB of memory (full run 2); on a 48 GB machine run nothing else beside it,
+Detailed routing takes about 70 minutes at `ROUTE_CORES=12` and peaks near
+45 GB of memory (full run 3); on a 48 GB machine run nothing else beside it,
 or give the machine swap.
 
 The project's own checks:
@@ -100,6 +94,7 @@ The project's own checks:
 | `make check-floorplan`, `make check-layout` | outline, utilization, macro row, pins, layers, scan flops and chains, SLVT share (at most 35%), on the placed and final layouts | `make check-floorplan-bad`, `make check-layout-bad`: an SRAM turned, a chain cut, an SLVT-heavy copy |
 | `make check-clock-slew` | slew at every clock-tree pin against the SDC's clock-path limit, each corner and mode | `make check-clock-slew-bad`: a 20 ps limit |
 | `make check-clock-slew-grt` | the same on the global-route database and its slow-corner parasitics, to judge a tree before detailed routing | as above |
+| `make check-port-balance` | each front-end port register group's clock arrivals within 30 ps of the group's mean, slow and fast corners | `make check-port-balance-bad`: a 1 ps limit |
 | `make check-capacitance` | global-route against extracted capacitance, nets over 20 um, 90% within 15% | `make check-capacitance-bad`: global-route parasitics 25% high |
 | `make check-margins` | each stage's reported WNS against the sign-off run's extracted WNS, within the stage's margin | `make check-margins-bad`: a stage 100 ps better than the layout |
 
