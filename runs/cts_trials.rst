@@ -124,3 +124,31 @@ No overflow, and hold at global route was converging (from -103.6 to -25.3 ps
 in 1,936 buffers, against 1,672 buffers in all in full run 2) when it was
 stopped. The clock slew at global route was not measured. Running this trial
 through global route, with the clock-slew check there, is the next step.
+
+Trial 4: repeaters on the fe_clk tree alone
+-------------------------------------------
+
+Full run 3 (runs/full3.rst) took the repeaters into the tree stage and cured
+the slew, but the core_clk branches lost their balance: a setup miss of
+-46.8 ps behind three repeaters and a core_clk port skew of 61.8 ps. Full run
+2, without repeaters, had no core_clk clock pin over the limit once
+extracted. This trial, on full run 3's placement (eight threads, a build
+folder of its own), printed each tree's worst slew and tried to keep the
+repeaters off the core_clk tree:
+
+.. code-block:: text
+
+   cts: clock slew after the tree, core_clk: worst 146.9 ps at clkbuf_0_core_clk/A, 18 clock pins over 90 ps
+   cts: clock slew after the tree, fe_clk: worst 244.5 ps at clkbuf_leaf_1_fe_clk/A, 28 clock pins over 90 ps
+
+- core_clk tree nets marked dont_touch around ``repair_clock_nets``: it stops
+  at the first of them (``RSZ-3006 Failed to insert buffer before loads for
+  net delaynet_28_core_clk``) instead of passing over it.
+- core_clk deleted as a clock ahead of ``repair_clock_nets``: 46 buffers in
+  17 fe_clk nets, then OpenROAD ended with ``ORD-2018 Pin is not ITerm or
+  BTerm or modITerm`` (an uncaught exception).
+
+Neither is taken; the tree stage stays that of full run 3. The next attempt
+is to place repeaters on the long fe_clk nets with ``insert_buffer`` by
+script, as flow/eco.tcl does on the routed database, and to leave the
+core_clk tree as the builder balanced it.
