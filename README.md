@@ -17,10 +17,10 @@ um, routing on M1 to M7, the SRAM row along the south edge.*
 **Status: not signed off.** The latest complete run (runs/full3.rst) went from
 an empty build folder through synthesis, scan, both clock trees, routing with
 no DRC violation, GDS, the sign-off run and the project's own checks. Sign-off
-leaves two checks open, both listed in signoff/pending: functional setup at SS
-(-46.8 ps on 22 endpoints in the pacer) and the shift-mode reset crossing
-(-117.3 ps), and the core_clk port register skew at SS (61.8 ps against
-50 ps). The setup miss and the skew come from the repeaters that the tree
+leaves two checks open, both listed in signoff/pending: slack (functional
+setup at SS, -46.8 ps on 22 endpoints in the pacer, and the shift-mode reset
+crossing, -117.3 ps) and clocks (the core_clk port register skew at SS,
+61.8 ps against 50 ps). The setup miss and the skew come from the repeaters that the tree
 stage puts on long clock wires after the tree is built. The slew, clock slew,
 RTL comparison, placement, routing, the grid, IR drop (1.60%), DRC, LVS, the
 gate-level bench, equivalence, crossings and exceptions pass. Of the own
