@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size ceiling, twice the estimate of about 50,000 cells
+# planned size: the estimate of about 50,000 cells, with synthesis allowed 1.5 times this setting;
+# the count measured at trial synthesis is about 126,000 at the smallest lane count
 cells = 100000
 
 [limits]
@@ -66,6 +67,13 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 4.95
 max = 5.05
+
+# outline fixed at RTL freeze: 491.616 x 98.280 um from the frozen netlist with scan flops at 52%
+# starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 48310.0
+max = 48322.0
 
 # sustained cleaned-sample rate against the 983 Msps load
 [[goal]]
