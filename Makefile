@@ -94,11 +94,13 @@ orfs-%:
 	$(ORFS) $*
 
 # Hold the placed design to its constraints, macro rules and supplies
+PLACED_DB = $(RESULTS)/3_place.odb
+
 check-place:
 	@pids=""; \
 	for sdc in flow/flow.sdc constraints/func.sdc constraints/shift.sdc; do \
 	  log=$(FLOW_BUILD)/check_place.$$(basename $$sdc .sdc).log; \
-	  { CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$$sdc \
+	  { CHECK_DB=$(PLACED_DB) CHECK_SDC=$$sdc \
 	      $(ORFS) -s run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl > $$log 2>&1; echo $$? > $$log.status; } & \
 	  pids="$$pids $$!"; \
 	done; \
@@ -115,13 +117,13 @@ check-place:
 CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan:
-	CHECK_STAGE=place CHECK_DB=$(RESULTS)/3_place.odb CHECK_SYNTH_DB=$(RESULTS)/1_synth.odb CHECK_SETTINGS="flow/config.mk flow/layout.mk" \
+	CHECK_STAGE=place CHECK_DB=$(PLACED_DB) CHECK_SYNTH_DB=$(RESULTS)/1_synth.odb CHECK_SETTINGS="flow/config.mk flow/layout.mk" \
 	  $(CHECK_FLOORPLAN) 2>&1 | grep '^check-floorplan:'
 
 # Show the check refusing a placed design with one SRAM turned
 check-floorplan-bad:
 	@mkdir -p $(FLOW_BUILD)/cases
-	CASE_INPUT=$(RESULTS)/3_place.odb CASE_OUTPUT=$(FLOW_BUILD)/cases/macro_turned.odb \
+	CASE_INPUT=$(PLACED_DB) CASE_OUTPUT=$(FLOW_BUILD)/cases/macro_turned.odb \
 	  $(OPENROAD) tests/cases/floorplan/macro_turned.tcl 2>&1 | grep '^macro_turned:'
 	CHECK_DB=$(FLOW_BUILD)/cases/macro_turned.odb CHECK_SYNTH_DB=$(RESULTS)/1_synth.odb CHECK_SETTINGS="flow/config.mk flow/layout.mk" \
 	  $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/cases/macro_turned.log 2>&1; status=$$?; \
@@ -297,7 +299,7 @@ check-margins-bad:
 # Model, bench, sign-off and CI
 # ==============================================================================
 
-.PHONY: model cases bench mutants coverage reset-check reset-check-bad ci signoff
+.PHONY: model cases bench mutants coverage reset-check reset-check-bad ci ci-place signoff
 
 # Check the reference model and write the bench's cases from it
 model: cases
@@ -323,9 +325,27 @@ mutants:
 coverage:
 	signoff run signoff/gokyo_clic.toml --only coverage --out build/signoff_coverage -j $(NUM_CORES)
 
-# The landing checks: model, cases, bench and mutants, placement, early sign-off, floorplan targets
+# CI's flow: global placement, then a plain legalization of it, since check-place's placement,
+# macro halo and rail checks need cells on rows. The legalization skips the timing repair of the
+# full run's placement stage, and reads the global placement under that stage's file name. Both
+# run in a variant folder of their own, so that the full run's placement files and logs stay as
+# they are.
+CI_RESULTS = $(FLOW_BUILD)/results/asap7/gokyo_clic/ci
+CI_ORFS = $(ORFS) FLOW_VARIANT=ci
+
+ci-place: floorplan
+	@mkdir -p $(CI_RESULTS)
+	@cp $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CI_RESULTS)/
+	@$(STAGE) ci_place_gp $(FLOW_BUILD) floorplan $(CI_RESULTS)/3_3_place_gp.odb $(PLACE_INPUTS) -- \
+	  $(CI_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@cp $(CI_RESULTS)/3_3_place_gp.odb $(CI_RESULTS)/3_4_place_resized.odb
+	@$(STAGE) ci_legalize $(FLOW_BUILD) ci_place_gp $(CI_RESULTS)/3_place.odb $(PLACE_INPUTS) -- \
+	  $(CI_ORFS) ENABLE_DPO=0 SKIP_REPORT_METRICS=1 do-3_5_place_dp do-3_place
+
+# The landing checks: model, cases, bench, mutants and coverage, the flow to global placement,
+# early sign-off, placement and floorplan targets. Six threads in all.
 ci:
-	JOBS=8 scripts/ci.sh
+	JOBS=6 scripts/ci.sh
 
 # The complete sign-off: the layout to GDS, the sign-off command and the project's own checks
 signoff: finish

@@ -3,29 +3,47 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-JOBS="${JOBS:-8}"
+JOBS="${JOBS:-6}"
 CI_OUT=build/ci
-PLACED=build/flow/results/asap7/gokyo_clic/base/3_place.odb
+PLACED=build/flow/results/asap7/gokyo_clic/ci/3_place.odb
 mkdir -p "$CI_OUT"
 passed=0
 failed=0
 
-step() {
+# Share the threads between two steps at a time
+HALF_JOBS=$(( JOBS / 2 > 0 ? JOBS / 2 : 1 ))
+
+declare -A step_pid step_start
+
+# Start a step in the background, logging to its own file
+begin() {
   local name="$1"
   shift
-  local log="$CI_OUT/$name.log"
-  local start=$SECONDS
-  echo "ci: $name: running, log in $log"
-  if "$@" > "$log" 2>&1; then
+  echo "ci: $name: running, log in $CI_OUT/$name.log"
+  step_start[$name]=$SECONDS
+  "$@" > "$CI_OUT/$name.log" 2>&1 &
+  step_pid[$name]=$!
+}
+
+# Wait for a step and report it
+finish() {
+  local name="$1"
+  local status=0
+  wait "${step_pid[$name]}" || status=$?
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "ci: $name: PASS in $((SECONDS - start)) s"
+    echo "ci: $name: PASS in $((SECONDS - step_start[$name])) s"
   else
     failed=$((failed + 1))
-    echo "ci: $name: FAIL in $((SECONDS - start)) s"
-    tail -n 30 "$log" | sed 's/^/  | /'
+    echo "ci: $name: FAIL in $((SECONDS - step_start[$name])) s"
+    tail -n 30 "$CI_OUT/$name.log" | sed 's/^/  | /'
   fi
 }
 
+step() {
+  begin "$@"
+  finish "$1"
+}
 
 cases_current() {
   python3 model/gen_cases.py || return 1
@@ -33,43 +51,37 @@ cases_current() {
 }
 
 signoff_function() {
-  signoff run signoff/gokyo_clic.toml --only lock,design,bench,mutants,coverage --out "$CI_OUT/signoff" -j "$FUNCTION_JOBS" \
+  signoff run signoff/gokyo_clic.toml --only lock,design,bench,mutants,coverage --out "$CI_OUT/signoff" -j "$HALF_JOBS" \
     | tee "$CI_OUT/signoff.txt"
   grep -Eq '^SIGNOFF (PASS|PARTIAL)' "$CI_OUT/signoff.txt"
 }
 
 signoff_early() {
   [ -f "$PLACED" ] || { echo "no placed database $PLACED"; return 1; }
-  signoff run signoff/gokyo_clic.toml --early "$PLACED" --out "$CI_OUT/early" -j "$JOBS" \
+  signoff run signoff/gokyo_clic.toml --early "$PLACED" --out "$CI_OUT/early" -j "$HALF_JOBS" \
     | tee "$CI_OUT/early.txt"
   grep -Eq '^SIGNOFF (PASS|PARTIAL)' "$CI_OUT/early.txt"
 }
 
-# The flow to placement runs beside the function steps, which leave it most of the cores
-PLACE_LOG="$CI_OUT/place-flow.log"
-place_start=$SECONDS
-echo "ci: place: started beside the function steps, log in $PLACE_LOG"
-make place NUM_CORES="$JOBS" > "$PLACE_LOG" 2>&1 &
-place_pid=$!
+# Run the flow to global placement beside the function steps
+begin flow make ci-place NUM_CORES="$HALF_JOBS"
 
 step model python3 model/check_model.py
 step cases cases_current
-FUNCTION_JOBS=$(( JOBS / 2 > 0 ? JOBS / 2 : 1 ))
 step signoff-function signoff_function
 step reset-check make reset-check
 step reset-check-bad-input make reset-check-bad
-wait_place() {
-  wait "$place_pid"
-  local status=$?
-  cat "$PLACE_LOG"
-  echo "place finished $((SECONDS - place_start)) s after it started"
-  return $status
-}
-step place wait_place
-step check-place make check-place NUM_CORES="$JOBS"
+
+finish flow
+grep -E '^[a-z_]+: (done in|up to date|FAILED)' "$CI_OUT/flow.log" | sed 's/^/  | /'
+
+# Check the placed design, with the early sign-off beside the placement checks, which run one
+# OpenROAD a constraint file at one thread each
+begin check-place make check-place PLACED_DB="$PLACED" NUM_CORES=1
 step signoff-early signoff_early
-step floorplan make check-floorplan
-step floorplan-bad-input make check-floorplan-bad
+step floorplan make check-floorplan PLACED_DB="$PLACED" NUM_CORES=1
+step floorplan-bad-input make check-floorplan-bad PLACED_DB="$PLACED" NUM_CORES=1
+finish check-place
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
