@@ -352,7 +352,7 @@ proc cts_post::balance_port_registers {} {
       set delay [odb::dbInst_create $block $stage_master "fe_clk_${label}_port_delay_$stage"]
       $delay setLocation [expr {round(($cx - 2.0 * $stage) * $units)}] [expr {round($cy * $units)}]
       $delay setPlacementStatus PLACED
-      set link [odb::dbNet_create $block "fe_clk_${label}_port_delay_$stage"]
+      set link [odb::dbNet_create $block "fe_clk_${label}_port_delay_${stage}_clock"]
       $link setSigType CLOCK
       set input [$first findITerm A]
       $input disconnect
@@ -376,29 +376,21 @@ proc cts_post::balance_port_registers {} {
   }
 }
 
-# Worst slew at the input pins of the clock trees, against the SDC's 90 ps clock-path limit
-proc cts_post::report_clock_slew {label} {
+# The nets of one clock's tree, from its port through buffers, inverters and clock gates
+proc cts_post::tree_nets {port} {
   variable block
-  set limit 90.0
-  set nets {}
-  foreach port {core_clk fe_clk} { lappend nets [[$block findBTerm $port] getNet] }
+  set nets [list [[$block findBTerm $port] getNet]]
   set seen [dict create]
-  set worst 0.0
-  set worst_pin ""
-  set over 0
+  set found {}
   while {[llength $nets]} {
     set next {}
     foreach net $nets {
       if {[dict exists $seen [$net getId]]} continue
       dict set seen [$net getId] 1
+      lappend found $net
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        set name "[$inst getName]/[[$iterm getMTerm] getName]"
-        set pin [get_pins $name]
-        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-        if {$slew > $limit} { incr over }
-        if {$slew > $worst} { set worst $slew; set worst_pin $name }
         if {![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} continue
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
@@ -407,5 +399,26 @@ proc cts_post::report_clock_slew {label} {
     }
     set nets $next
   }
-  puts [format "cts: clock slew %s: worst %.1f ps at %s, %d clock pins over %.0f ps" $label $worst $worst_pin $over $limit]
+  return $found
+}
+
+# Worst slew at the input pins of each clock tree, against the SDC's 90 ps clock-path limit
+proc cts_post::report_clock_slew {label} {
+  set limit 90.0
+  foreach port {core_clk fe_clk} {
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach net [tree_nets $port] {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $limit} { incr over }
+        if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
+      }
+    }
+    puts [format "cts: clock slew %s, %s: worst %.1f ps at %s, %d clock pins over %.0f ps" \
+      $label $port $worst $worst_pin $over $limit]
+  }
 }

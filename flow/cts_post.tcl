@@ -4,14 +4,11 @@
 # registers, and read them again, since the port budgets count from the registers' arrivals
 source $::env(GOKYO_ROOT)/flow/cts_clocks.tcl
 
-# Break the tree's long wires: the builder left leaf buffers up to 150 um from their driver on
-# minimum-width wire, 510 ps of slew at their inputs (full run 2, placement estimate); 35 um
-# spans bring the worst to 49 ps there, under the SDC's 90 ps clock-path limit
+# Check the tree as built: the trunks carry their own repeaters, so no clock wire is buffered
+# after balancing
+trunk::apply_rule
 cts_post::read_constraints
 cts_post::report_clock_slew "after the tree"
-repair_clock_nets -max_wire_length 35
-cts_post::read_constraints
-cts_post::report_clock_slew "after repeaters on the long clock wires"
 cts_post::hang_srams
 cts_post::balance_port_registers
 cts_post::read_constraints
@@ -19,8 +16,17 @@ cts_post::report_port_registers
 cts_post::report_clock_slew "after the SRAM and port clocks"
 report_clock_skew
 
-# Repair against the built tree, then legalize
-repair_timing_helper
+# Repair against the built tree, then legalize. The scan chains were stitched after the
+# placement's repair, so their long links get their slew repaired here first. Setup is repaired
+# to this stage's margin; hold repair keeps the flow's smaller setup margin, since the stage
+# margin would bar hold buffers from every path with less setup slack than that.
+source $::env(GOKYO_ROOT)/flow/margins.tcl
+set hold_setup_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) [gokyo_stage_margin cts]
+repair_design_helper
+repair_timing_helper -setup
+set ::env(SETUP_SLACK_MARGIN) $hold_setup_margin
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -15,3 +15,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "cts: [expr {[llength $::gokyo_sram_clocks] / 2}] SRAM clock pins taken off the tree"
+
+# Build the trunks of both clocks from the strip, then let the tree builder work only below their
+# taps: it passes through the trunk nets without buffering them again and still balances the
+# latency of every branch, gated or not, from the port
+source $::env(GOKYO_ROOT)/flow/clock_trunks.tcl
+trunk::size_clock_gates
+trunk::build_core
+trunk::build_front
+set_cts_config -skip_nets [join [lmap net $trunk::nets { $net getName }] " "]
+puts "cts: [llength $trunk::nets] trunk nets passed to the builder as built, [llength $trunk::taps] taps"
