@@ -28,3 +28,12 @@ set_multicycle_path 9 -hold -to [get_pins -hierarchical */SI]
 # full run 2 missed it by 7.9 ps (scan_in[1]) with the ports under the ten-period check.
 set_multicycle_path 1 -setup -from [get_ports {scan_in[*]}] -to [get_pins -hierarchical */SI]
 set_multicycle_path 0 -hold -from [get_ports {scan_in[*]}] -to [get_pins -hierarchical */SI]
+
+# Bound each reset port to the first stage of every reset synchronizer by the shift mode's 1 ns
+# crossing bound, with that mode's 100 ps input delay. The 2 ns bound above stays for the reset
+# bypass, which only the shift mode uses and times at its 10 ns period; with it alone, full run 3
+# met the flow and missed sign-off by 117.3 ps at the cleaned FIFO's write reset synchronizer.
+set_input_delay {*}$core_outside -max 100 [get_ports core_rst_n]
+set_input_delay {*}$fe_outside -max 100 [get_ports fe_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fe_rst_n}] \
+  -to [get_pins -hierarchical {*reset*/stage_q[0]*/D}]
