@@ -4,8 +4,9 @@ SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 8
-# Detailed routing is the one stage that scales with threads; give it more where the machine is free
-ROUTE_CORES := $(NUM_CORES)
+# Detailed routing keeps a batch of workers in memory, one per thread: twelve threads peaked at
+# 44.9 GB (full run 3) and seven at about 27 GB, so eight keep it under 38 GB on a 48 GB machine
+ROUTE_CORES := 8
 
 # ==============================================================================
 # Flow: technology set-up, synthesis, floorplan and placement
@@ -35,14 +36,14 @@ SETUP_FILES = $(SETUP_DIR)/setup.mk $(SETUP_DIR)/layer_rc.tcl $(SETUP_DIR)/setup
 SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth.tcl flow/flow.sdc constraints/func.sdc $(SETUP_FILES)
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/place_done.tcl
-CTS_INPUTS = flow/layout.mk flow/flow.sdc flow/tree.sdc constraints/func.sdc flow/cts_pre.tcl flow/scan_stitch.tcl flow/cts_post.tcl flow/cts_clocks.tcl
-GRT_INPUTS = flow/layout.mk flow/grt_post.tcl
+CTS_INPUTS = flow/layout.mk flow/flow.sdc flow/tree.sdc constraints/func.sdc flow/cts_pre.tcl flow/scan_stitch.tcl flow/clock_trunks.tcl flow/cts_post.tcl flow/cts_clocks.tcl flow/margins.tcl
+GRT_INPUTS = flow/layout.mk flow/grt_post.tcl flow/margins.tcl
 ROUTE_INPUTS = flow/layout.mk
 ECO_INPUTS = flow/layout.mk flow/eco.tcl constraints/func.sdc
 FINISH_INPUTS = flow/layout.mk flow/final_pre.tcl
 
 
-.PHONY: setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad calibrate-rc check-port-balance check-port-balance-bad check-margins check-margins-bad scan-check scan-check-bad
+.PHONY: setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad cap-breakdown calibrate-rc check-port-balance check-port-balance-bad check-margins check-margins-bad scan-check scan-check-bad
 
 setup:
 	@mkdir -p $(FLOW_BUILD)
@@ -65,10 +66,14 @@ place: floorplan
 cts: place
 	@$(STAGE) cts $(FLOW_BUILD) place $(RESULTS)/4_cts.odb $(CTS_INPUTS) -- \
 	  $(ORFS) do-cts
+	-@$(STAGE) cts_modes $(FLOW_BUILD) cts $(MARGIN_LOGS)/cts_modes.json flow/mode_report.sh flow/mode_report.tcl constraints/func.sdc constraints/shift.sdc -- \
+	  flow/mode_report.sh cts $(RESULTS)/4_cts.odb placement placement $(FLOW_BUILD)/cts.log $(MARGIN_LOGS) -- $(ORFS)
 
 grt: cts
 	@$(STAGE) grt $(FLOW_BUILD) cts $(RESULTS)/5_1_grt.odb $(GRT_INPUTS) -- \
 	  $(ORFS) do-grt SKIP_INCREMENTAL_REPAIR=1
+	-@$(STAGE) grt_modes $(FLOW_BUILD) grt $(MARGIN_LOGS)/grt_modes.json flow/mode_report.sh flow/mode_report.tcl constraints/func.sdc constraints/shift.sdc -- \
+	  flow/mode_report.sh grt $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_slow.spef $(RESULTS)/5_1_grt_fast.spef $(FLOW_BUILD)/grt.log $(MARGIN_LOGS) -- $(ORFS)
 
 route: grt
 	@$(STAGE) route $(FLOW_BUILD) grt $(RESULTS)/5_route.odb $(ROUTE_INPUTS) -- \
@@ -85,6 +90,8 @@ finish: route
 	  $(ORFS) do-finish PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_pre.tcl
 	@$(STAGE) gds $(FLOW_BUILD) finish $(RESULTS)/6_final.gds $(FINISH_INPUTS) -- \
 	  $(ORFS) do-gds
+	-@$(STAGE) route_modes $(FLOW_BUILD) finish $(MARGIN_LOGS)/route_modes.json flow/mode_report.sh flow/mode_report.tcl constraints/func.sdc constraints/shift.sdc -- \
+	  flow/mode_report.sh route $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.spef $(FLOW_BUILD)/finish.log $(MARGIN_LOGS) -- $(ORFS)
 
 # The global-route and final-report hooks are set here rather than in flow/layout.mk, which the
 # clock tree stage reads, so that adding them left the clock tree stage as it was.
@@ -278,6 +285,28 @@ check-capacitance-bad:
 	    || { echo "check-capacitance-bad: failed for another reason"; exit 1; }; \
 	  echo "check-capacitance-bad: refused as expected"
 
+# Split each long net's capacitance error into its causes on the routed run (runs/cap_breakdown.rst)
+CAP_BREAKDOWN ?= $(FLOW_BUILD)/cap_breakdown
+cap-breakdown:
+	@mkdir -p $(CAP_BREAKDOWN)
+	@for weight in 0 1; do \
+	  mkdir -p $(CAP_BREAKDOWN)/table_$$weight; \
+	  SETUP_DIR=$(CAP_BREAKDOWN)/table_$$weight NEAR_WEIGHT=$$weight openroad -exit -no_init -threads 1 flow/tech/make_setup.tcl \
+	    > $(CAP_BREAKDOWN)/table_$$weight.log 2>&1 || { tail -n 20 $(CAP_BREAKDOWN)/table_$$weight.log; exit 1; }; \
+	done
+	@BREAKDOWN_LIBS="$(CALIBRATE_LIBS)" BREAKDOWN_DB=$(RESULTS)/5_1_grt.odb BREAKDOWN_TABLE=$(SETUP_DIR)/layer_rc.tcl \
+	  BREAKDOWN_UNIT_SPEF=$(CAP_BREAKDOWN)/grt_unit.spef BREAKDOWN_INDEX_SPEF=$(CAP_BREAKDOWN)/grt_index.spef \
+	  BREAKDOWN_VIA_SPEF=$(CAP_BREAKDOWN)/grt_via.spef openroad -exit -no_init -threads 2 scripts/cap_breakdown.tcl \
+	  > $(CAP_BREAKDOWN)/estimate.log 2>&1 || { tail -n 20 $(CAP_BREAKDOWN)/estimate.log; exit 1; }
+	@grep '^cap-breakdown:' $(CAP_BREAKDOWN)/estimate.log
+	@openroad -python -exit -no_init -threads 2 scripts/cap_breakdown.py routes --db $(RESULTS)/6_final.odb \
+	  --output $(CAP_BREAKDOWN) 2>&1 | grep '^cap-breakdown:'
+	@openroad -python -exit -no_init -threads 2 scripts/cap_breakdown.py guides --db $(RESULTS)/5_1_grt.odb \
+	  --lengths $(CAP_BREAKDOWN)/routed_nets.tsv --output $(CAP_BREAKDOWN) 2>&1 | grep '^cap-breakdown:'
+	@python3 scripts/cap_breakdown.py analyse --work $(CAP_BREAKDOWN) --table $(SETUP_DIR)/layer_rc.tcl \
+	  --sparse-table $(CAP_BREAKDOWN)/table_0/layer_rc.tcl --dense-table $(CAP_BREAKDOWN)/table_1/layer_rc.tcl \
+	  --flow-grt $(RESULTS)/5_1_grt_slow.spef --extracted $(RESULTS)/6_final.spef | tee $(CAP_BREAKDOWN)/analyse.log
+
 # Compare each stage's reported WNS with the sign-off run's extracted WNS
 MARGIN_LOGS = $(FLOW_BUILD)/logs/asap7/gokyo_clic/base
 SIGNOFF_REPORT = build/signoff/gokyo_clic/report.json
@@ -290,9 +319,15 @@ check-margins:
 check-margins-bad:
 	@rm -rf $(FLOW_BUILD)/cases/margin_logs && mkdir -p $(FLOW_BUILD)/cases && cp -r $(MARGIN_LOGS) $(FLOW_BUILD)/cases/margin_logs
 	@python3 tests/cases/margins/raise_place.py $(FLOW_BUILD)/cases/margin_logs/3_5_place_dp.json $(SIGNOFF_REPORT)
+	@python3 tests/cases/margins/drop_mode.py $(FLOW_BUILD)/cases/margin_logs/cts_modes.json shift
 	@python3 scripts/check_margins.py --logs $(FLOW_BUILD)/cases/margin_logs --margins $(SETUP_DIR)/setup_margins.tsv \
-	  --report $(SIGNOFF_REPORT); status=$$?; \
+	  --report $(SIGNOFF_REPORT) > $(FLOW_BUILD)/cases/margins.log 2>&1; status=$$?; \
+	  grep 'FAIL' $(FLOW_BUILD)/cases/margins.log; \
 	  if [ $$status -eq 0 ]; then echo "check-margins-bad: the raised stage passed"; exit 1; fi; \
+	  grep -q '^check-margins: FAIL place ' $(FLOW_BUILD)/cases/margins.log \
+	    || { echo "check-margins-bad: the raised placement passed"; exit 1; }; \
+	  grep -q "^check-margins: FAIL cts: .*KeyError('shift')" $(FLOW_BUILD)/cases/margins.log \
+	    || { echo "check-margins-bad: the tree report without its shift figures passed"; exit 1; }; \
 	  echo "check-margins-bad: refused as expected"
 
 # ==============================================================================

@@ -14,8 +14,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# Repair setup to this stage's margin
 estimate_parasitics -global_routing
+source $::env(GOKYO_ROOT)/flow/margins.tcl
+set hold_setup_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) [gokyo_stage_margin grt]
 repair_timing_helper -setup
+set ::env(SETUP_SLACK_MARGIN) $hold_setup_margin
 if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
   puts "grt: hold repair stopped: $message"
 }

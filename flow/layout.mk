@@ -15,8 +15,9 @@ export PRE_CTS_TCL = $(GOKYO_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(GOKYO_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Repair margins in ps: setup within the routing stage's margin, hold with room for the
-# difference between the flow's and the extracted parasitics at the fast corner
+# Repair margins in ps. The tree and global-route stages repair setup to their own margins from
+# the set-up table (flow/margins.tcl); this setup margin guards setup during hold repair. Hold keeps
+# room for the difference between the flow's and the extracted parasitics at the fast corner.
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 

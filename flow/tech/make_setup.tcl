@@ -267,8 +267,8 @@ close $channel
 set margins {
   floorplan 200 "No wires and ideal clocks. Long nets along the strip and the real tree are still unseen, and repair recovers most of it later."
   place 100 "Steiner wires from this table and ideal clocks. Routing detours and skew beyond the 30 ps uncertainty are still unseen."
-  cts 60 "Propagated clocks on placement wires. Detours and coupling on long nets remain."
-  grt 40 "Global-route wires with this table. The table may miss extracted capacitance by up to 15% on long nets."
+  cts 60 "Propagated clocks on placement wires. Detours and coupling on long nets remain. Full run 3 lost 48.4 ps from here in the functional mode."
+  grt 75 "Global-route wires with this table. Full run 3 lost 68.3 ps from here to extraction in the functional mode, on a buffer tree of 84 loads whose far-sink wire delay the estimate under-counts."
   route 25 "Extracted by the flow with the kit's rules. Sign-off extracts again from the same rules and reads each corner on its own."
 }
 set channel [open $out_dir/setup_margins.tsv w]
