@@ -330,6 +330,9 @@ check-margins-bad:
 	    || { echo "check-margins-bad: the tree report without its shift figures passed"; exit 1; }; \
 	  echo "check-margins-bad: refused as expected"
 
+# Hand-off views of the signed-off layout
+include flow/handoff.mk
+
 # ==============================================================================
 # Model, bench, sign-off and CI
 # ==============================================================================

@@ -29,6 +29,9 @@ step() {
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, to be committed
 step signoff-run signoff run signoff/gokyo_clic.toml -j "$JOBS" ${SIGNOFF_ARGS:-}
 
+# Write the hand-off views from the layout and extraction that the sign-off run read
+step handoff make handoff
+
 # Run the project's own checks on the final layout
 step reset-check make reset-check
 step reset-check-bad-input make reset-check-bad
