@@ -1,112 +1,713 @@
 Integration notes
 =================
 
-These notes are for the SoC team that places the eight instances of
-``gokyo_clic``. Port behaviour is in the Gokyo-CLIC interface description and
-the algorithm in the specification.
+``gokyo_clic`` is one flat hard block, 491.616 x 98.280 um, of which the SoC
+places eight instances, one for each group of eight receive antennas. The
+strip lies between the downlink block to the north and the uplink channel
+block to the south. Uplink beats enter on the west edge, cleaned beats leave
+on the east edge, and the reference link, status, clocks, resets and test
+pins are on the north edge. Port behaviour is in the Gokyo-CLIC interface
+description and the algorithm in the Gokyo-CLIC specification.
 
-Clocks and resets
------------------
+The run-specific figures below come from full run 3 (the content of commit
+89ffb53) and its sign-off run in build/signoff_run3b, whose verdict is OPEN.
+The block is therefore not signed off. Each such figure stands in a table
+whose title names the run. Everything else follows from the RTL, the
+constraints and the flow scripts.
 
-Drive ``core_clk`` at 1.0 GHz and ``fe_clk`` at 491.52 MHz from unrelated
-sources; the block synchronizes everything that crosses. Both clock pins sit
-in the middle of the north edge. Each reset is asynchronous and active low,
-and must be held for at least 32 ns with both clocks running, because both
-assertion and release are synchronized. Release the resets in any order.
+Clocks
+------
 
-After a reset the block is disabled. ``ref_ready`` stays low for about 260
-core cycles while the buffers are cleared, then goes high, and the block
-decodes packets and discards samples until it is enabled.
+Drive ``core_clk`` and ``fe_clk`` from unrelated sources. The block
+synchronizes everything that crosses between them, so the top needs no
+relation between the two.
+
+.. list-table:: Clocks (``constraints/func.sdc``, ``constraints/shift.sdc``)
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Registers
+   * - ``core_clk``
+     - 1.0 GHz (1.000 ns), 30 ps setup and 8 ps hold uncertainty
+     - 100 MHz, 300 ps setup and 8 ps hold uncertainty
+     - everything except the front-end ends of the two FIFOs
+   * - ``fe_clk``
+     - 491.52 MHz (2.0345 ns), 61.1 ps setup and 8 ps hold uncertainty
+     - 100 MHz, 300 ps setup and 8 ps hold uncertainty
+     - uplink input registers and FIFO storage, cleaned FIFO read side and
+       output registers
+
+The block's timing takes each input, the clock pins included, as driven by a
+``BUFx2_ASAP7_75t_R`` at the pin. A weaker driver or a long wire at the top
+adds latency that the tables below do not hold. Inside the block the clock
+slew is limited to 90 ps at every corner.
+
+.. list-table:: Clock arrival at the registers, ps after the edge at the clock pin (full run 3, sign-off build/signoff_run3b, functional mode)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Mean
+     - Latest
+     - Spread
+     - Port registers, farthest from the mean (limit)
+   * - ``core_clk``
+     - SS
+     - 384.2
+     - 479.1
+     - 627.3
+     - 243.1
+     - 61.8 (50, missed)
+   * - ``core_clk``
+     - TT
+     - 283.7
+     - 355.3
+     - 462.3
+     - 178.6
+     - 44.6 (50)
+   * - ``core_clk``
+     - FF
+     - 226.3
+     - 285.0
+     - 368.6
+     - 142.3
+     - 34.9 (50)
+   * - ``fe_clk``
+     - SS
+     - 356.9
+     - 417.0
+     - 659.9
+     - 303.1
+     - 56.7 (101.7)
+   * - ``fe_clk``
+     - TT
+     - 262.4
+     - 310.0
+     - 484.3
+     - 221.9
+     - 45.4 (101.7)
+   * - ``fe_clk``
+     - FF
+     - 209.0
+     - 249.5
+     - 384.2
+     - 175.3
+     - 39.2 (101.7)
+
+Each arrival lies midway between the early and the late latency, and the
+means are taken over every register of the clock, the SRAMs left out. The
+shift mode has the same trees and the same arrivals. In full run 3 the
+registers that set the last column are scan chain ends (the first flop of
+chain 6 and the last of chain 0), and the uplink and cleaned port registers
+lie within 7.5 ps of their group's mean at SS and FF (``make
+check-port-balance``).
+
+**What the top balances against.** The port budgets count from the mean
+arrival in this table (see Port budgets). Balance the top's tree so that the
+registers that face the block get their clock as late as the block's mean
+register does, that is, treat each clock pin of the block as a sink whose
+insertion delay is the mean. A top register that launches into the block and
+is clocked later than the mean takes the difference out of the input budget,
+and one clocked earlier takes it out of the hold margin. For a top register
+that captures from the block it is the other way round. The mean changes with
+the corner, so balance at one corner and check the others against the table.
+The two clocks need no balance against each other.
+
+Resets
+------
+
+Each domain has an active-low reset, ``core_rst_n`` and ``fe_rst_n``,
+asynchronous to both clocks. Each enters its domain through a three-flop
+synchronizer, so both assertion and release need the clocks to run.
+
+.. list-table:: Resets (Gokyo-CLIC specification, Resets)
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - ``core_rst_n``
+     - 32 ns with both clocks running
+     - core registers to their reset values, both FIFOs emptied,
+       ``st_cfg_lost`` set, then the buffer clear
+   * - ``fe_rst_n``
+     - 32 ns with both clocks running
+     - front-end registers to their reset values, both FIFOs emptied, and a
+       loss of uplink timing in the core (block disabled, ``st_timing_lost``
+       set, ``CTRL.ENABLE`` cleared, the other registers kept)
+
+The 32 ns cover the longest chain that a reset must clear, 16.2 ns from
+``fe_rst_n`` through its own synchronizer into the core side of each FIFO
+and back into the front-end side of the other, with margin for the phase
+between the clocks. The testbench applies each reset at this length.
+
+You can release the resets in any order. Each FIFO side stays in reset until
+both domains are out, the block drops uplink beats until the first tag 0
+after that, and an enable waits for both domains and for the buffer clear.
+``ref_ready`` is low during reset. After either reset the block is disabled,
+and ``ref_ready`` stays low while ``st_clearing`` is high. After
+``core_rst_n`` that lasts about 270 core cycles from the release (the
+synchronizer, then a clear of 256 words and 12 pipeline cycles).
+``ref_ready`` then goes high, and the block decodes packets and discards
+samples until it is enabled.
+
+In ``test_mode`` each domain's reset comes straight from its port. The peer
+synchronizers inside the FIFOs keep their three flops. See Test for the
+timing of the resets in shift.
 
 Bringing the block up
 ---------------------
 
-1. Send register writes for ``LEAD``, ``MU_SHIFT``, ``TRK_SHIFT``,
-   ``MU_INIT`` as needed, then ``D_NOM``.
-2. Send a ``CTRL`` write with ``ENABLE`` = 1, ``SEARCH`` = 1 and the antenna
+1. After a reset of both domains ``st_cfg_lost`` and ``st_timing_lost`` are
+   set. Clear them with a ``CLEAR`` write (bit 0) so that a later rise of
+   ``st_timing_lost`` means a real loss.
+2. Send register writes for ``LEAD``, ``MU_SHIFT``, ``TRK_SHIFT``,
+   ``MU_INIT`` as needed, then ``D_NOM``. An enable is ignored unless
+   ``D_NOM`` was written since the last reset or loss of timing.
+3. Send a ``CTRL`` write with ``ENABLE`` = 1, ``SEARCH`` = 1 and the antenna
    for the search in ``ANT_SEL``. The enable takes effect at the next uplink
-   beat with tag 0; ``st_enabled`` and ``st_search`` then rise.
-3. Send block headers and samples as the neighbor's downlink provides them,
-   in index order. Queue the words ahead of ``ref_ready``; the block takes
+   beat with tag 0, and ``st_enabled`` and ``st_search`` then rise.
+4. Send block headers and samples as the neighbor's downlink provides them,
+   in index order. Queue the words ahead of ``ref_ready``. The block takes
    each sample in the round in which it is needed.
-4. After ceil(1024 / ``LANES``) blocks the search ends, ``st_track`` rises and
-   cancellation starts.
+5. After ceil(1024 / ``LANES``) blocks (128 at the built ``LANES`` of 8) the
+   search ends, ``st_track`` rises and cancellation starts.
 
 Watch ``st_timing_lost``. When it rises the uplink timing was lost (a
-front-end reset, a FIFO overflow, or a beat out of tag order); the block has
-disabled itself, and you must write a fresh ``D_NOM`` and enable again.
+front-end reset, a FIFO overflow, or a beat out of tag order). The block has
+then disabled itself, and you must write a fresh ``D_NOM`` and enable again.
 
-Port timing
------------
+Pins
+----
 
-.. list-table::
+Pins are placed by ``flow/pins.tcl``, which gives each interface its own
+stretch of edge, and ``PLACE_PINS_ARGS`` keeps them off the south edge. The
+placement inputs are the same in later runs, so the positions below should
+hold until the floorplan changes. Coordinates count from the die's lower left
+corner. Each signal pin is a 0.024 by 0.084 um shape on the die edge, its
+long side across the edge, and neighbouring pins stand at least 0.096 um
+apart. The hand-off LEF gives every pin's shape.
+
+.. list-table:: Signal pins (full run 3, 6_final.odb)
    :header-rows: 1
 
    * - Interface
-     - Clock
-     - Budget inside the block
+     - Ports
+     - Count
      - Edge
-   * - ``ul_*``
-     - ``fe_clk``
-     - input delay up to 0.81 ns
+     - Layer
+     - Pin centres along the edge (um)
+   * - Uplink in
+     - ``ul_valid``, ``ul_data[63:0]``, ``ul_ant[2:0]``
+     - 68
      - west
-   * - ``cl_*``
-     - ``fe_clk``
-     - output delay up to 0.92 ns
+     - M4
+     - y = 45.036 to 71.052
+   * - Cleaned out
+     - ``cl_valid``, ``cl_data[63:0]``, ``cl_ant[2:0]``
+     - 68
      - east
-   * - ``ref_valid``, ``ref_data``
-     - ``core_clk``
-     - input delay up to 0.50 ns
-     - north, west end
-   * - ``ref_ready``, ``st_*``
-     - ``core_clk``
-     - output delay up to 0.50 ns
-     - north, west end
-   * - ``core_rst_n``, ``fe_rst_n``, ``test_mode``
-     - asynchronous or static; the resets on the shift clocks in ``shift``
-     - bounded at 1.0 ns; input delay up to 2 ns in ``shift``
+     - M4
+     - y = 36.876 to 68.268
+   * - Reference and status
+     - ``ref_valid``, ``ref_data[31:0]``, ``ref_ready``, ``st_*``
+     - 58
      - north
-   * - ``scan_*``
-     - shift clocks, 100 MHz
-     - from the scan constraints
-     - north, east half
+     - M5
+     - x = 117.420 to 122.892
+   * - Resets
+     - ``fe_rst_n``, ``core_rst_n``
+     - 2
+     - north
+     - M5
+     - x = 226.188, 226.284
+   * - Clocks
+     - ``fe_clk``, ``core_clk``
+     - 2
+     - north
+     - M5
+     - x = 265.356, 265.452
+   * - Scan out and test mode
+     - ``scan_out[7:1]``, ``test_mode``, ``scan_out[0]``
+     - 9
+     - north
+     - M5
+     - x = 295.020 to 295.788
+   * - Scan in and scan enable
+     - ``scan_in[7:0]``, ``scan_en``
+     - 9
+     - north
+     - M5
+     - x = 466.188 to 466.956
 
-The budgets count from the mean clock arrival at the port registers. Inputs
-are timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 5 fF load.
+Note that the two clock pins, and likewise the two resets, are neighbours.
+Route the two clocks apart as soon as they leave the pins.
+
+The supplies are ``VDD`` and ``VSS``. The power grid (``flow/pdn.tcl``) puts
+the block's supply pins on M9, and the hand-off LEF adds the M8 straps as
+pins as well.
+
+.. list-table:: Supply pins (full run 3, 6_final.odb and the hand-off LEF)
+   :header-rows: 1
+
+   * - Layer
+     - Shapes per rail
+     - Size (um)
+     - Position (um)
+   * - M9
+     - 23 vertical straps
+     - 1.6 wide, y = 2.151 to 96.129
+     - ``VSS`` at x = 4.36 + 21.6 k, ``VDD`` at x = 7.96 + 21.6 k
+       (left edges, k = 0 to 22)
+   * - M8 (LEF only)
+     - 5 horizontal straps
+     - 1.6 wide, x = 3.888 to 481.160 (``VSS``), 4.912 to 484.760 (``VDD``)
+     - ``VSS`` at y = 4.36 + 21.6 k, ``VDD`` at y = 7.96 + 21.6 k
+       (lower edges, k = 0 to 4)
+
+Routing over the strip
+----------------------
+
+The block routes its signals on M2 to M7 (``flow/config.mk``), with M1 for
+the cells' pins. Its grid uses M1 and M2 rails, M5, M6 and M7 straps, and
+M8 and M9 straps that carry nothing but power. The LEF abstract that ``make
+handoff`` writes blocks M1 to M7 over the whole footprint and leaves M8 and
+M9 open apart from the supply pins.
+
+.. list-table:: Layers over the strip (LEF abstract and signal wire of full run 3)
+   :header-rows: 1
+
+   * - Layer
+     - In the block
+     - Signal wire (um)
+     - LEF abstract
+     - For the neighbours
+   * - M1
+     - rails, cell pins
+     - 0
+     - blocked
+     - nothing
+   * - M2
+     - signals, rails
+     - 187,415
+     - blocked
+     - nothing
+   * - M3
+     - signals
+     - 251,194
+     - blocked
+     - nothing
+   * - M4
+     - signals, SRAM pins
+     - 142,688
+     - blocked
+     - nothing
+   * - M5
+     - signals, straps
+     - 14,052
+     - blocked
+     - nothing
+   * - M6
+     - signals, straps
+     - 40,942
+     - blocked
+     - nothing
+   * - M7
+     - straps, a few signals
+     - 170
+     - blocked
+     - nothing
+   * - M8
+     - supply straps
+     - 0
+     - open, supply pins
+     - the top's supply grid only
+   * - M9
+     - supply straps and pins
+     - 0
+     - open, supply pins
+     - the top's supply grid only
+
+The specification keeps M8 and M9 for power, so no signal of the north or
+south neighbour may cross the strip. Signals between the downlink block and
+the uplink channel block must go round the ends of the strip. A top supply
+grid over the strip must land on the block's straps net for net. The south
+edge has no pins. The north neighbour must leave the top room to reach the
+80 north pins from outside the block.
+
+Port budgets
+------------
+
+Each budget is the delay that the SDC gives the outside of the block, the
+top's wire and logic included. The block takes the rest of the period.
+
+.. list-table:: Port budgets (``constraints/func.sdc``, ``constraints/shift.sdc``)
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Functional mode
+     - Shift mode
+   * - Uplink in
+     - ``ul_*``
+     - ``fe_clk``
+     - input delay 0 to 0.81 ns
+     - the same
+   * - Cleaned out
+     - ``cl_*``
+     - ``fe_clk``
+     - output delay 0 to 0.92 ns
+     - the same
+   * - Reference in
+     - ``ref_valid``, ``ref_data``
+     - ``core_clk``
+     - input delay 0 to 0.50 ns
+     - the same
+   * - Reference ready out
+     - ``ref_ready``
+     - ``core_clk``
+     - output delay 0 to 0.50 ns
+     - the same
+   * - Status out
+     - ``st_*``
+     - ``core_clk``
+     - output delay 0 to 0.50 ns
+     - the same
+   * - Scan
+     - ``scan_in``, ``scan_out``
+     - ``fe_clk`` for chain 0, ``core_clk`` for chains 1 to 7
+     - input and output delay 0 to 0.50 ns
+     - input and output delay 0 to 2.0 ns
+   * - Resets
+     - ``core_rst_n``, ``fe_rst_n``
+     - asynchronous (in shift, the clock of the reset's domain)
+     - at most 1.0 ns of data delay from the port, no hold check
+     - input delay 0 to 0.1 ns
+   * - Test controls
+     - ``test_mode``, ``scan_en``
+     - static
+     - held at 0
+     - held at 1
+
+Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs
+with a 5 fF load.
+
+The budgets count from the clock as it arrives at the block's registers, not
+from the clock pin. The SDC sources ``/opt/signoff/sdc.tcl``, the sign-off
+command's SDC procedures, whose ``at_mean_arrival`` picks the register whose
+clock arrival lies nearest the mean over every register of that clock (the
+SRAMs left out) and names it as ``-reference_pin`` of each input and output
+delay. Count each edge at that register, that is, the edge at the clock pin
+plus the mean of the clock table. An input budget of 0.81 ns then means that
+the data must reach the pin at most 0.81 ns after an edge and must not change
+before the next one. An output budget of 0.92 ns means that the block's data
+is valid 0.92 ns before the next edge and holds until that edge. Sign-off
+holds the port registers within 5% of the period of that mean (50 ps on
+``core_clk``, 101.7 ps on ``fe_clk``). The reference register differs by
+corner, and a change to the clock tree moves the mean, so the budgets follow
+the layout.
+
+.. list-table:: Worst port slack, ps (full run 3, sign-off build/signoff_run3b)
+   :header-rows: 1
+
+   * - Interface
+     - Mode
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - Uplink in
+     - functional
+     - 862.3
+     - 81.2
+     - 1,011.4
+     - 20.3
+   * - Cleaned out
+     - functional
+     - 837.7
+     - 118.6
+     - 949.6
+     - 58.2
+   * - Reference in
+     - functional
+     - 30.8
+     - 78.9
+     - 253.9
+     - 20.2
+   * - Reference ready out
+     - functional
+     - 277.2
+     - 147.7
+     - 370.2
+     - 78.0
+   * - Status out
+     - functional
+     - 266.3
+     - 102.9
+     - 364.9
+     - 52.5
+   * - Scan in
+     - functional
+     - 31.1
+     - 16.3
+     - 143.5
+     - 11.3
+   * - Scan out
+     - functional
+     - 162.0
+     - 96.0
+     - 315.6
+     - 43.6
+   * - Resets
+     - functional
+     - 299.5
+     - not checked
+     - 605.0
+     - not checked
+   * - Scan in
+     - shift
+     - 7,260.1
+     - 16.3
+     - 7,373.5
+     - 11.3
+   * - Scan out
+     - shift
+     - 7,392.0
+     - 96.0
+     - 7,545.6
+     - 43.6
+   * - Resets
+     - shift
+     - -117.3 (open)
+     - 55.0
+     - 336.2
+     - 25.2
+
+The slack is read from the sign-off timing reports, one worst path for each
+endpoint. For outputs it is the worst at the group's ports. For inputs it is
+the worst over the endpoints whose worst path starts at one of the group's
+ports, so a port path that lies behind a worse path from inside the block is
+not counted. All port groups meet their budgets in the functional mode at
+both corners. The reference inputs have the least setup margin, so the top
+must keep within their budget.
+
+Power and IR drop
+-----------------
+
+.. list-table:: Power on the workload at TT, functional mode (full run 3, sign-off build/signoff_run3b)
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - total
+     - 101.7
+   * - clock network
+     - 17.1
+   * - registers
+     - 15.9
+   * - other logic
+     - 22.0
+   * - macros (the eight SRAMs)
+     - 46.7
+   * - leakage, within the above
+     - 1.1
+   * - sum of the per-instance table
+     - 77.7
+   * - SRAMs in that sum
+     - 22.7 (2.84 each)
+   * - each SRAM in the IR drop analysis
+     - 5.84
+
+The workload is the bench's sustained run (``test=workload``, 24.4 us at the
+full load of 983 Msps), with activity from a simulation without cell delays,
+so glitch power is left out. The SRAM's Liberty view carries no power, and
+the specification takes each SRAM at 3 mW. The total exceeds the sum of the
+per-instance table by eight times 3 mW, although that table already holds
+the SRAMs at nearly 3 mW each. The SRAM estimate therefore enters the total,
+and the drop below, about twice. Plan the supply with the total until a run
+shows otherwise.
+
+The specification limits static IR drop to 2.5% of the supply per rail
+(``ir_drop_pct`` in ``signoff/gokyo_clic.limits.toml``). Because the drops
+of the levels add, these notes take that 2.5% (17.5 mV at 0.7 V) as the
+budget of the whole chip, from the bumps to any cell, and give the block the
+share that it measured. The rest is left for the top grid and the package.
+
+.. list-table:: Static IR drop at TT, 0.7 V, against a chip budget of 2.5% per rail (full run 3, sign-off build/signoff_run3b)
+   :header-rows: 1
+
+   * - Rail
+     - Drop in the block
+     - Worst point
+     - Share of the chip budget
+     - Left for the levels above
+   * - ``VDD``
+     - 1.41% (9.9 mV)
+     - slice 6's SRAM, (383.768, 23.328)
+     - 57%
+     - 1.09% (7.6 mV)
+   * - ``VSS``
+     - 1.60% (11.2 mV)
+     - slice 6's SRAM, (383.768, 22.944)
+     - 64%
+     - 0.90% (6.3 mV)
+
+The drop was computed with ideal supplies on all 23 M9 pin shapes of each
+rail and with the total power of the power table. Feed all M9 straps
+from the top grid. A rail fed from fewer points drops more inside the block
+than the table shows.
 
 Test
 ----
 
-Set ``test_mode`` and ``scan_en`` to 1 for scan shift. In ``test_mode`` the
-resets come straight from the ports, and the tester drives them on the shift
-clock, at most 2 ns after its edge. Both clocks shift at 100 MHz. Every flop is
-a scan flop, and the flow stitches the chains by location ahead of the clock
-tree.
+Every flop is a scan flop, and the flow stitches the chains by location
+ahead of the clock tree (``flow/scan_stitch.tcl``). Chain 0 holds every
+``fe_clk`` flop and chains 1 to 7 the ``core_clk`` flops, cut into seven
+strips of the die from west to east, so no chain crosses between clocks and
+none needs a lockup latch. The stages of each synchronizer sit together in
+stage order, so no chain ends on a synchronizer stage other than the last.
+There is no capture mode, so only shifting is timed.
 
-.. list-table::
+To shift, set ``test_mode`` and ``scan_en`` to 1 and run both clocks at
+100 MHz. No mode times a change of ``test_mode`` or ``scan_en``, so change them
+while the clocks are stopped. Change ``scan_in`` between the rising edge of
+the chain's clock and 2 ns after it, and strobe ``scan_out`` in the last 2 ns
+before the next rising edge, both counted at the mean arrival as in Port
+budgets. The scan shift simulation holds both resets high, and you should do
+the same. If the tester must move a reset in shift, it may do so only within
+0.1 ns after the edge of that reset's clock, because each reset also reaches
+the first stage of a synchronizer on the other clock within the 1 ns crossing
+bound. Full run 3 misses this at SS (see the slack table). After shifting, the
+registers hold arbitrary values, so reset both domains before functional use.
+In the functional mode ``scan_out`` follows the last flop of each chain and
+toggles with the logic.
+
+The scan flops have only an inverted output, so a chain inverts its data once
+per flop. A chain of odd length delivers the pattern inverted.
+
+.. list-table:: Scan chains (full run 3, 6_final.v, ``make scan-check``)
    :header-rows: 1
 
    * - Chain
      - Clock
+     - Ports
      - Flops
-     - Registers
+     - Output
    * - 0
      - ``fe_clk``
+     - ``scan_in[0]``, ``scan_out[0]``
      - 730
-     - the front-end side of both FIFOs and the port registers
-   * - 1 to 7
+     - as shifted in
+   * - 1
      - ``core_clk``
-     - 2,629 to 2,642 each
-     - seven strips of the die from west to east
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 2,633
+     - inverted
+   * - 2
+     - ``core_clk``
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 2,629
+     - inverted
+   * - 3
+     - ``core_clk``
+     - ``scan_in[3]``, ``scan_out[3]``
+     - 2,627
+     - inverted
+   * - 4
+     - ``core_clk``
+     - ``scan_in[4]``, ``scan_out[4]``
+     - 2,625
+     - inverted
+   * - 5
+     - ``core_clk``
+     - ``scan_in[5]``, ``scan_out[5]``
+     - 2,625
+     - inverted
+   * - 6
+     - ``core_clk``
+     - ``scan_in[6]``, ``scan_out[6]``
+     - 2,625
+     - inverted
+   * - 7
+     - ``core_clk``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 2,638
+     - as shifted in
+   * - all
+     -
+     -
+     - 19,132
+     -
 
-The scan flops have only an inverted output, so a chain inverts its data once
-per flop: chains 1 to 6 deliver the pattern inverted and chains 0 and 7 as
-shifted in. The stages of each synchronizer sit together in stage order, so no
-chain ends on a synchronizer stage other than the last.
+A full load takes as many shift cycles as the longest chain on each clock.
+The scan shift simulation of the final netlist shifts all chains at 100 MHz
+and finds each length and polarity as listed.
 
-Power
------
+Hand-off views
+--------------
 
-The supplies are ``VDD`` and ``VSS`` on M9 straps. Static IR drop is signed
-off within 2.5% of the supply per rail with each SRAM taken at 3 mW, and that
-limit is shared with the levels above the block.
+``make handoff`` writes the views from the final database that a sign-off run
+read, and refuses a database, GDS or constraints file that the run did not
+read. ``make signoff`` runs it right after the sign-off run. The views of
+full run 3 were written with ``make handoff
+HANDOFF_DIR=build/dev/handoff/out HANDOFF_SIGNOFF=build/signoff_run3b``, as
+the run record Hand-off views of full run 3 describes.
+
+.. list-table:: Hand-off views (full run 3, sign-off build/signoff_run3b)
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``gokyo_clic.gds``
+     - the GDS that the sign-off run read
+   * - ``gokyo_clic.lef``
+     - abstract with the signal pins, supply pins on M8 and M9, and
+       obstructions on M1 to M7
+   * - ``gokyo_clic.v``
+     - netlist without fill, decap and tap cells
+   * - ``gokyo_clic_physical.v``
+     - netlist with every cell and its supply connections
+   * - ``gokyo_clic_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - functional-mode timing models, one session a corner
+   * - ``gokyo_clic_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the sign-off run's parasitics (equal, since the kit has one set of
+       extraction rules)
+   * - ``gokyo_clic_func.sdc``, ``_shift.sdc``
+     - copies of the block's constraints, the first line naming the commit
+
+Read these caveats before you use them:
+
+- The timing models leave out the 5% derates of the block's constraints,
+  because ``write_timing_model`` ignores ``set_timing_derate``. In full
+  run 3 they are 15 to 39 ps optimistic in setup and 34 to 40 ps short in
+  clock-to-output at SS against the block's timing. Derate the block's
+  arcs at the top (``set_timing_derate -cell_check`` and ``-cell_delay``).
+- The models were written without the driving cell on the inputs. Their
+  hold arcs and the TT and FF models were not compared with the block's
+  timing, and the shift mode has no model.
+- The SDC copies source ``/opt/signoff/sdc.tcl`` and give their delays
+  against register clock pins inside the block, so a top cannot read them as
+  they are. Write the top's constraints from the Port budgets above.
+- The LEF carries no antenna values, and it has not yet been read by a
+  router or placed in a top floorplan. The GDS labels the supplies on M9 only.
+- The kit's SRAM has no layout, so its eight cells in the GDS are empty.
+  Sign-off DRC and LVS took it as its LEF pins.
+
+Estimates
+---------
+
+These figures rest on models that are not sign-off quality:
+
+- Every path through an SRAM, because the macro has only a typical view. It
+  is timed at every corner with a 10% derate. The port paths do not pass
+  through it.
+- Power and static IR drop, because the SRAM view carries no power. Both take
+  the specification's 3 mW for each SRAM, and in full run 3 they appear to
+  count it twice (see Power and IR drop).
+- Glitch power, which the zero-delay workload simulation leaves out.
+- The static drop, which assumes ideal supplies at the M9 pin shapes.
+- The timing models, which leave out the derates.
