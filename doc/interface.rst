@@ -387,7 +387,8 @@ follows.
    * - Reference word in the first ``core_clk`` cycle after ``core_rst_n``
        rises
      - Not taken: ``ref_ready`` is low until the buffer clear ends (about
-       260 cycles); then taken and, the block being disabled, discarded or
+       270 cycles: the synchronizer, then 256 words and 12 pipeline cycles);
+       then taken and, the block being disabled, discarded or
        decoded.
    * - Reference word in the first ``core_clk`` cycle after ``fe_rst_n``
        rises

@@ -515,7 +515,8 @@ derating (about 65 ps at SS).
 
 Crossings between the clocks are bounded by ``set_max_delay 1.0
 -ignore_clock_latency`` with ``set_false_path -hold``. Port budgets count from
-the mean clock arrival at the port registers, and every port is registered
+the mean clock arrival over all registers of the clock, the SRAMs left out,
+and every port is registered
 within a few microns of its pin.
 
 Floorplan
