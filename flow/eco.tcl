@@ -1,39 +1,23 @@
-# ECO on the routed database: the electrical and timing misses that only the extracted layout shows
-#
-# Reads 5_route.odb (the detailed router's result), times it on its own
-# extracted parasitics with the sign-off constraints of the functional mode at the slow and fast
-# corners, and mends:
-#   - clock nets whose routed wire leaves a load pin over the clock-path slew limit: repeaters
-#     along the wire and a buffer at the far loads;
-#   - clock buffers whose register pins are over the typical corner's clock slew: a larger size;
-#   - signal slew and capacitance: repair_design;
-#   - setup in the functional mode: repair_timing;
-#   - hold of the reset synchronizers in scan shift, where each reset port is a shift-clock input:
-#     four delay buffers ahead of the first stage of each port's reset synchronizer.
-# New and changed cells are legalized with the rest locked, the wires of every touched net are
-# removed, and those nets are routed again globally and in detail. Fill and supplies follow, and
-# the result is written as 5_4_eco.odb. The stage is a trial outside the chain to the final stage:
-# its first run ended with the detailed router reporting 1.34 million violations in the first
-# quarter of its first pass (runs/eco1.rst).
+# ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+
+# The router's filled database, which the flow also copies to 5_route.odb
+set input $::env(RESULTS_DIR)/5_3_fillcell.odb
+set output $::env(RESULTS_DIR)/5_4_eco.odb
+read_db $input
 source $::env(LAYER_PARASITICS_FILE)
 
 namespace eval eco {
   variable block [ord::get_db_block]
-  variable db [ord::get_db]
   variable units [[ord::get_db_tech] getDbUnitsPerMicron]
-  # Clock-path slew limit of the sign-off constraints at the slow corner, in ps
+  # Clock-path slew limit of the sign-off constraints, in ps
   variable clock_slew_limit 90.0
   # Longest clock wire between repeaters, in um
   variable repeater_span 45.0
   variable repeater_master BUFx24_ASAP7_75t_L
-  # Typical-corner clock slew limit at the registers is 60 ps; clock buffers whose registers see
-  # more than this at the slow corner are made larger
-  variable register_slew_limit 70.0
-  variable spef $::env(RESULTS_DIR)/5_eco.spef
+  variable spef $::env(RESULTS_DIR)/5_4_eco.spef
   variable count 0
 }
 
@@ -48,13 +32,13 @@ proc eco::extract {} {
   }
 }
 
+proc eco::worst {kind} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
+}
+
 proc eco::summary {label} {
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set slews [sta::max_slew_violation_count]
-  set caps [sta::max_capacitance_violation_count]
   puts [format "eco: %s: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations" \
-    $label $setup $hold $slews $caps]
+    $label [worst max] [worst min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 proc eco::location {iterm} {
@@ -110,9 +94,23 @@ proc eco::clock_nets {} {
   return $found
 }
 
+# Clock loads over the slew limit, by net
+proc eco::slow_clock_loads {} {
+  variable clock_slew_limit
+  set found [dict create]
+  foreach net [clock_nets] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name [iterm_name $iterm]
+      if {[pin_slew $name] > $clock_slew_limit} { dict lappend found [$net getName] $iterm }
+    }
+  }
+  return $found
+}
+
 # Split a clock net whose far loads are over the slew limit: a buffer at the far loads' centre,
 # and repeaters every span along the way from the driver
-proc eco::split_clock_net {net} {
+proc eco::split_clock_net {net far} {
   variable clock_slew_limit
   variable repeater_span
   variable repeater_master
@@ -124,31 +122,31 @@ proc eco::split_clock_net {net} {
   }
   if {$driver eq ""} return
   set origin [location $driver]
-  set far {}
   set sum_x 0
   set sum_y 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set name [iterm_name $iterm]
-    if {[pin_slew $name] <= $clock_slew_limit} continue
-    lappend far $name
+  set loads {}
+  foreach iterm $far {
+    lappend loads [iterm_name $iterm]
     lassign [location $iterm] x y
     incr sum_x $x
     incr sum_y $y
   }
-  if {![llength $far]} return
   set target [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
-  # A short net is slow for its load, not its wire: the clock buffers' sizes are dealt with apart
-  if {[distance $origin $target] <= $repeater_span} return
+  # A short net is slow for its load, not its wire, and is left to the tree's sizing
+  if {[distance $origin $target] <= $repeater_span} {
+    puts [format "eco: WARNING %s: %d loads over %.0f ps on a short wire, left as they are" \
+      [$net getName] [llength $far] $clock_slew_limit]
+    return
+  }
   set name "eco_clock_[incr count]"
-  insert_buffer -buffer_cell $repeater_master -net [$net getName] -load_pins $far \
+  insert_buffer -buffer_cell $repeater_master -net [$net getName] -load_pins $loads \
     -location [list [expr {[lindex $target 0] / double($units)}] [expr {[lindex $target 1] / double($units)}]] \
     -buffer_name $name -net_name ${name}_net
-  set name [driver_of [lindex $far 0]]
+  set name [driver_of [lindex $loads 0]]
   puts [format "eco: %s: %d loads over %.0f ps, buffer %s at (%.1f, %.1f) um, %.1f um from the driver" \
     [$net getName] [llength $far] $clock_slew_limit $name \
     [expr {[lindex $target 0] / double($units)}] [expr {[lindex $target 1] / double($units)}] [distance $origin $target]]
-  # Repeaters from the driver towards the far buffer
+  # Add repeaters from the driver towards the far buffer
   set load "$name/A"
   set length [distance $origin $target]
   set steps [expr {int(ceil($length / $repeater_span)) - 1}]
@@ -166,54 +164,76 @@ proc eco::split_clock_net {net} {
   }
 }
 
-# Make a clock buffer larger where its register pins see too slow an edge
-proc eco::upsize_clock_drivers {} {
-  variable register_slew_limit
-  variable db
-  set sizes {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-  foreach net [clock_nets] {
-    set worst 0.0
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
-      if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
-      set worst [expr {max($worst, [pin_slew [iterm_name $iterm]])}]
-    }
-    if {$driver eq "" || $worst <= $register_slew_limit} continue
-    set master [[$driver getMaster] getName]
-    set index [lsearch $sizes $master]
-    if {$index < 0 || $index == [llength $sizes] - 1} {
-      puts [format "eco: WARNING %s (%s) leaves %.1f ps at its registers and has no larger size here" \
-        [$driver getName] $master $worst]
-      continue
-    }
-    set larger [lindex $sizes end]
-    replace_cell [$driver getName] $larger
-    puts [format "eco: %s: %s to %s, %.1f ps at its registers before" [$driver getName] $master $larger $worst]
+# Pins of each signal net, and the master, place and orientation of each instance
+proc eco::snapshot {} {
+  variable block
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [iterm_name $iterm] }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    dict set nets [$net getName] [lsort $pins]
   }
+  set insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return [list $nets $insts]
 }
 
-# Delay the first stage of each reset synchronizer in scan shift, where the reset port is a
-# shift-clock input with no minimum delay and the stage's clock comes late on the tree
-proc eco::delay_reset_inputs {} {
+# Two masters whose outline and pin shapes are the same, such as one cell in two flavors
+proc eco::same_footprint {first second} {
+  set first [[ord::get_db] findMaster $first]
+  set second [[ord::get_db] findMaster $second]
+  if {[$first getWidth] != [$second getWidth] || [$first getHeight] != [$second getHeight]} { return 0 }
+  foreach mterm [$first getMTerms] {
+    set other [$second findMTerm [$mterm getName]]
+    if {$other eq "NULL"} { return 0 }
+    set shapes {}
+    foreach pin [$mterm getMPins] {
+      foreach box [$pin getGeometry] { lappend shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
+    }
+    set other_shapes {}
+    foreach pin [$other getMPins] {
+      foreach box [$pin getGeometry] { lappend other_shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
+    }
+    if {$shapes ne $other_shapes} { return 0 }
+  }
+  return 1
+}
+
+# The signal nets whose pins changed, or that reach an instance that was added, moved or given
+# another footprint
+proc eco::touched_nets {before} {
   variable block
-  set pins {}
+  lassign $before nets insts
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $nets $name]} { dict set touched $name $net; continue }
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [iterm_name $iterm] }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    if {[lsort $pins] ne [dict get $nets $name]} { dict set touched $name $net }
+  }
   foreach inst [$block getInsts] {
-    # The database keeps the brackets of bus registers escaped
-    if {[regexp {^u_[a-z]+_reset/u_sync/stage_q\\?\[0\\?\]} [$inst getName]]} {
-      set d [$inst findITerm D]
-      if {$d ne "NULL" && [$d getNet] ne "NULL"} { lappend pins [iterm_name $d] }
+    if {[[$inst getMaster] isFiller]} continue
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $insts $name]} {
+      lassign [dict get $insts $name] old_master location orient
+      if {$location eq [$inst getLocation] && $orient eq [$inst getOrient]
+          && ($old_master eq $master || [same_footprint $old_master $master])} continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
     }
   }
-  if {![llength $pins]} { error "eco: no reset synchronizer's first stage found" }
-  foreach pin $pins {
-    for {set stage 1} {$stage <= 4} {incr stage} {
-      set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
-      set name "eco_reset_delay_[incr eco::count]"
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -load_pins [list $pin] -buffer_name $name -net_name ${name}_net
-    }
-    puts "eco: $pin: four delay buffers ahead of it"
-  }
+  return $touched
 }
 
 # Verilog keeps nets and instances in one name space, and so does SPEF: rename each net that
@@ -222,8 +242,9 @@ foreach net [$eco::block getNets] {
   if {[$eco::block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_net" }
 }
 
+# Time the routed database on its own extraction
 # The constraints come after the parasitics, since the port budgets count from the clock's
-# mean arrival at the port registers on the routed tree
+# mean arrival at the port registers on the routed tree.
 eco::extract
 set ::clock_tree_built 1
 read_sdc $::env(GOKYO_ROOT)/constraints/func.sdc
@@ -231,13 +252,19 @@ eco::summary "routed, extracted"
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end
 
-# Record every instance as it was, so that the nets of anything added, resized or moved are rerouted
-set before [dict create]
-foreach inst [$eco::block getInsts] {
-  dict set before [$inst getName] "[$inst getLocation] [[$inst getMaster] getName]"
+# Leave a clean database as it is
+set slow_clocks [eco::slow_clock_loads]
+set misses [expr {[eco::worst max] < 0 || [eco::worst min] < 0 || [sta::max_slew_violation_count] > 0
+                  || [sta::max_capacitance_violation_count] > 0 || [dict size $slow_clocks] > 0}]
+if {!$misses} {
+  puts "eco: nothing to fix, [file tail $output] is a copy of [file tail $input]"
+  file copy -force $input $output
+  exit
 }
 
-# The flow's routing layers, adjustments, padding and barred cells
+set before [eco::snapshot]
+
+# Set up routing, padding and barred cells as the flow does
 source $::env(FASTROUTE_TCL)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -245,57 +272,204 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
 
-foreach net [eco::clock_nets] { eco::split_clock_net $net }
-eco::upsize_clock_drivers
-repair_design
-repair_timing -setup -setup_margin 5 -skip_gate_cloning
-eco::delay_reset_inputs
-repair_timing -hold -hold_margin 5
+# Repair clock slew, signal slew and capacitance
+dict for {net far} $slow_clocks { eco::split_clock_net [$eco::block findNet $net] $far }
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} { repair_design }
+
+# Repair setup by threshold voltage first, which leaves every wire as it is, and then with other
+# sizes and buffers where it is still missed
+if {[eco::worst max] < 0} { repair_timing -setup -setup_margin 5 -sequence vt_swap }
+if {[eco::worst max] < 0} { repair_timing -setup -setup_margin 5 -skip_gate_cloning }
+
+if {[eco::worst min] < 0} { repair_timing -hold -hold_margin 5 }
 eco::summary "after the repairs, routed parasitics outside the touched nets"
 
-# Legalize what is new or changed with the rest locked
-set fixed {}
+# Legalize what is new or resized with the rest locked
+set locked {}
 foreach inst [$eco::block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq "[$inst getLocation] [[$inst getMaster] getName]"
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
-  }
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists [lindex $before 1] $name]} continue
+  lassign [dict get [lindex $before 1] $name] master
+  if {$master ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
 detailed_placement
-foreach inst $fixed { $inst setPlacementStatus PLACED }
+foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# Remove the wires of every net on a new, resized or moved instance
-set touched [dict create]
+# Leave the database as it is when the repairs changed no cell
+set changed 0
 foreach inst [$eco::block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq "[$inst getLocation] [[$inst getMaster] getName]"} continue
   if {[[$inst getMaster] isFiller]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getId] $net
+  set name [$inst getName]
+  if {![dict exists [lindex $before 1] $name]
+      || [dict get [lindex $before 1] $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    incr changed
   }
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+dict for {name state} [lindex $before 1] {
+  if {[$eco::block findInst $name] eq "NULL" && ![[[ord::get_db] findMaster [lindex $state 0]] isFiller]} { incr changed }
 }
-puts "eco: [dict size $touched] nets to route again"
+if {!$changed} {
+  puts "eco: the repairs changed no cell, [file tail $output] is a copy of [file tail $input]"
+  file copy -force $input $output
+  exit
+}
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
-if {![design_is_routed]} { error "eco: nets left unrouted" }
+set touched [eco::touched_nets $before]
+puts "eco: $changed cells new, removed, moved or changed, [dict size $touched] nets touched"
 
+# Copy back the wires that the repairs dropped from untouched nets
+# The resizer removes the wires of every net on a cell that it swaps, even between flavors of one
+# layout (24 nets on 7 cells in full run 3). Those nets keep their pins where they were, so their
+# wires are taken from the input database, where a net renamed above still has its old name.
+set original [odb::dbDatabase_create]
+odb::read_db $original $input
+set original_block [[$original getChip] getBlock]
+set restored 0
+foreach net [$eco::block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $touched [$net getName]]} continue
+  set source [$original_block findNet [$net getName]]
+  if {$source eq "NULL" && [string match *_net [$net getName]]} {
+    set source [$original_block findNet [string range [$net getName] 0 end-4]]
+  }
+  if {$source eq "NULL" || [$source getWire] eq "NULL"} continue
+  [odb::dbWire_create $net] append [$source getWire]
+  incr restored
+}
+odb::dbDatabase_destroy $original
+puts "eco: wires of $restored untouched nets copied back from [file tail $input]"
+dict for {name net} $touched {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins {*}[eco::location $iterm] }
+  if {![llength $pins]} continue
+  set xs [lmap {x y} $pins {set x}]
+  set ys [lmap {x y} $pins {set y}]
+  puts [format "eco:   %s, pins within (%.2f, %.2f) to (%.2f, %.2f) um" $name \
+    [expr {[tcl::mathfunc::min {*}$xs] / double($eco::units)}] [expr {[tcl::mathfunc::min {*}$ys] / double($eco::units)}] \
+    [expr {[tcl::mathfunc::max {*}$xs] / double($eco::units)}] [expr {[tcl::mathfunc::max {*}$ys] / double($eco::units)}]]
+}
+
+if {[dict size $touched]} {
+  # Remove the wires of every touched net and route them again globally
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+
+  # Clear the guides of every other net
+  # The database keeps the global-route stage's guides on every net, and the detailed router
+  # routes every net that has guides from scratch, over its existing wires: the first trial
+  # took the whole die again and reported 1.34 million violations in its first pass.
+  set cleared 0
+  foreach net [$eco::block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    $net clearGuides
+    incr cleared
+  }
+  puts "eco: [dict size $touched] nets to route again, guides cleared on $cleared others"
+
+  # Cut the die and the gcell grid down to a window around the touched nets' guides
+  # The router's first pass visits every gcell of the die and holds a batch of about a quarter of
+  # them in memory, over 14 GB within three minutes here however few nets it routes. The last
+  # gcell on each axis reaches to the die's edge, so the die is cut to the window as well. Both
+  # are put back before the database is written.
+  set die [$eco::block getDieArea]
+  set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set grid [$eco::block getGCellGrid]
+  lassign [$grid getGridPatternX 0] x_origin x_count step
+  lassign [$grid getGridPatternY 0] y_origin y_count
+  if {[$grid getNumGridPatternsX] != 1 || [$grid getNumGridPatternsY] != 1 || $x_origin || $y_origin} {
+    error "eco: expected one gcell pattern from the origin on each axis"
+  }
+  set x_min $x_count
+  set y_min $y_count
+  set x_max 0
+  set y_max 0
+  dict for {name net} $touched {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set x_min [expr {min($x_min, [$box xMin] / $step)}]
+      set y_min [expr {min($y_min, [$box yMin] / $step)}]
+      set x_max [expr {max($x_max, ([$box xMax] + $step - 1) / $step)}]
+      set y_max [expr {max($y_max, ([$box yMax] + $step - 1) / $step)}]
+    }
+  }
+  # Keep two workers of seven gcells around the guides
+  set x_min [expr {max(0, $x_min - 14)}]
+  set y_min [expr {max(0, $y_min - 14)}]
+  set x_max [expr {min($x_count - 1, $x_max + 14)}]
+  set y_max [expr {min($y_count - 1, $y_max + 14)}]
+  # Take in every macro that the window reaches into, whose blockages the router otherwise cuts
+  foreach inst [$eco::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= $x_min * $step || [$box xMin] >= $x_max * $step
+        || [$box yMax] <= $y_min * $step || [$box yMin] >= $y_max * $step} continue
+    set x_min [expr {max(0, min($x_min, [$box xMin] / $step - 2))}]
+    set y_min [expr {max(0, min($y_min, [$box yMin] / $step - 2))}]
+    set x_max [expr {min($x_count - 1, max($x_max, ([$box xMax] + $step - 1) / $step + 2))}]
+    set y_max [expr {min($y_count - 1, max($y_max, ([$box yMax] + $step - 1) / $step + 2))}]
+    puts "eco: window widened to take in [$inst getName]"
+  }
+  set share [expr {100.0 * ($x_max - $x_min) * ($y_max - $y_min) / (($x_count - 1) * ($y_count - 1))}]
+  puts [format "eco: routing window (%.2f, %.2f) to (%.2f, %.2f) um, %.1f%% of the die" \
+    [expr {$x_min * $step / double($eco::units)}] [expr {$y_min * $step / double($eco::units)}] \
+    [expr {$x_max * $step / double($eco::units)}] [expr {$y_max * $step / double($eco::units)}] $share]
+  if {$share > 25} { error "eco: the touched nets spread over more than a quarter of the die" }
+  $grid resetGrid
+  $grid addGridPatternX [expr {$x_min * $step}] [expr {$x_max - $x_min + 1}] $step
+  $grid addGridPatternY [expr {$y_min * $step}] [expr {$y_max - $y_min + 1}] $step
+  set x_high [expr {$x_max == $x_count - 1 ? [lindex $die_box 2] : $x_max * $step}]
+  set y_high [expr {$y_max == $y_count - 1 ? [lindex $die_box 3] : $y_max * $step}]
+  $eco::block setDieArea [odb::new_Rect [expr {$x_min * $step}] [expr {$y_min * $step}] $x_high $y_high]
+
+  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  # Step the router by hand, so that a first pass that breaks the window stops the stage early
+  # The first pass rips up and routes again every net in the window, not only the touched ones,
+  # and breaks the wires that cross its edge (20,613 violations in a third of the pass beside
+  # slice 6's SRAM, runs/eco2.rst).
+  detailed_route -output_drc $drc_report -verbose 1 -single_step_dr
+  drt::step_dr 7 0 3 8 0 8 0.95 1 1
+  puts "eco: first pass, [detailed_route_num_drvs] violations"
+  if {[detailed_route_num_drvs] > 1000} {
+    error "eco: the first routing pass left [detailed_route_num_drvs] violations in the window"
+  }
+  set pass 0
+  foreach offset {-2 -5 0 -1 -3 -4 -6 -2 -5 0 -1 -3 -4 -6} {
+    if {![detailed_route_num_drvs]} break
+    drt::step_dr 7 $offset 8 8 32 8 0.95 0 1
+    puts "eco: repair pass [incr pass], [detailed_route_num_drvs] violations"
+  }
+  set violations [detailed_route_num_drvs]
+  drt::step_end
+
+  $eco::block setDieArea [odb::new_Rect {*}$die_box]
+  $grid resetGrid
+  $grid addGridPatternX $x_origin $x_count $step
+  $grid addGridPatternY $y_origin $y_count $step
+
+  if {![design_is_routed]} { error "eco: nets left unrouted" }
+  if {$violations} {
+    write_db $::env(RESULTS_DIR)/5_4_eco_drc.odb
+    error "eco: $violations routing violations left, see $drc_report and 5_4_eco_drc.odb"
+  }
+} else {
+  puts "eco: no net changed, nothing to route"
+}
+
+# Fill and join the supplies again
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} { error "eco: nets left without wires" }
 
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $output
 
-# The final stage extracts and times the result again with the flow's constraints; this summary is
-# for the ECO's own log
-if {[catch {eco::extract; eco::summary "after the ECO, extracted"} message]} {
-  puts "eco: WARNING no summary after the ECO: $message"
-}
+# Time the result on its own extraction; the final stage times it again with the flow's constraints
+eco::extract
+eco::summary "after the ECO, extracted"
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 5 -format end
