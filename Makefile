@@ -4,8 +4,9 @@ SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 8
-# Detailed routing keeps a batch of workers in memory, one per thread: twelve threads peaked at
-# 44.9 GB (full run 3) and seven at about 27 GB, so eight keep it under 38 GB on a 48 GB machine
+# Detailed routing peaked at 44.9 GB at twelve threads (full run 3) and 42.3 GB at eight (full
+# run 4): its memory follows the routed design more than the threads. Eight leave a little more
+# room on a 48 GB machine, for 42 more minutes of routing.
 ROUTE_CORES := 8
 
 # ==============================================================================

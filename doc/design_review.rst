@@ -229,3 +229,151 @@ Findings from the specification
      - The take condition counts both cycles in which the late flags lag a
        new limit, as the classification of the sample at the port does.
      - bench check on ``ref_ready`` in every run; ``test=deadline``
+
+Clock tree review
+-----------------
+
+The clock trunks (doc/flow.rst, clock tree stage) changed the clock structure
+after the RTL freeze, so their plan was reviewed the same way before their
+first complete run: the reviewer had the requirements, the plan of the trees
+and the tree trials on full run 3's placement, and worked cases through them.
+Full run 4 (runs/full4.rst) is the first complete run of the trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The shift mode's 1 ns bound from ``core_rst_n`` to the cleaned FIFO's
+       write reset synchronizer counts the reference register's latency (about
+       490 ps at SS), which leaves about 410 ps for a 290 um path. Full run 3
+       missed it by 117.3 ps.
+     - high
+     - The flow now holds the path to the same bound with the shift mode's
+       100 ps input delay, from the tree stage on. Placing the cross-domain
+       reset synchronizers beside the reset ports would remove the wire from
+       the bound; it is not done.
+     - shift setup at SS per stage (``make check-margins``), full run 4
+   * - T2
+     - The SRAM lead is measured early against early, against the slice's
+       register mean, and accepted at the first value over 40 ps. Six slices
+       sit at 40.5 to 43.9 ps at FF, which derating and routing may take
+       under the 30 ps of R12.
+     - high
+     - None yet. Hold at every SRAM input at FF is timed by sign-off, which
+       is what the lead protects. Measuring the lead as R12 defines it
+       (fan-in register early against macro late, with CRPR) is open.
+     - hold at FF in sign-off, full run 4
+   * - T3
+     - The taps carry unequal loads (287 to 1,406 direct sinks), so the heavy
+       west taps come late and the balancer pads the others with 79 delay
+       buffers, some four in series.
+     - medium
+     - None yet. Taps at sink-count quantiles or split heavy taps would
+       reduce the padding.
+     - tree-stage log of full run 4 (CTS-0036)
+   * - T4
+     - The balancer inserts delay buffers on trunk nets, so the trunk is no
+       longer six equal stages and the new nets get no non-default rule.
+     - low
+     - Accepted: the balancer's padding is what equalises the branches. The
+       rule covers the trunk nets as built.
+     - tree-stage log of full run 4
+   * - T5
+     - Derates act on the non-common part of the trunk: about 39 ps of setup
+       at SS and 24 ps of hold at FF between registers on either side of the
+       root.
+     - medium
+     - None in the tree. Setup and hold repair see the derates from the tree
+       stage on.
+     - sign-off setup and hold, full run 4
+   * - T6
+     - The hold-buffer count depends on the tree: full run 3 spent 9,816.
+     - medium
+     - The census (runs/hold_census.rst) counts them by branch. Buffers on
+       paths whose capture clock is 20 ps or more late fell from 3,158 to 14
+       on the tree trial; about 5,500 serve near-zero-skew scan links in
+       either tree.
+     - ``scripts/hold_census.tcl``, tree trial and full run 4's logs
+   * - T7
+     - Scan chains are stitched before the taps exist, so a chain crosses tap
+       boundaries and the two ends of fe_clk.
+     - medium
+     - None yet. Stitching after the trunks, keyed by tap and gate, is open.
+     - hold census (scan links by branch)
+   * - T8
+     - Nothing balances the core port registers; full run 3 missed the 50 ps
+       port skew limit at 61.8 ps.
+     - medium
+     - The trunks keep every core register within about 30 ps of the mean on
+       the tree trial; no step targets the port registers alone.
+     - sign-off clocks check, full run 4
+   * - T9
+     - The port budgets' reference register is picked again at each reading,
+       after the tree and at sign-off, so port paths move between the flow
+       and sign-off.
+     - medium
+     - None. The per-mode stage reports show the port paths at each stage.
+     - ``make check-margins``, full run 4
+   * - T10
+     - Sign-off holds register clock pins to 60 ps at TT, while the tree is
+       built against 90 ps at SS.
+     - medium
+     - ``make check-clock-slew`` reads every corner on the final layout.
+     - ``make check-clock-slew``, full run 4
+   * - T11
+     - The trunk's routing layers are not held, and a 61 um span costs about
+       12 ps on M2 and M3 against 5 ps on M6 and M7, so whole halves can
+       move after routing.
+     - medium
+     - The platform routes clock nets on M4 to M7, and the trunk nets take
+       the tree's non-default rule. Tap arrivals after routing are measured.
+     - sign-off clocks and slack, full run 4
+   * - T12
+     - A side tap of fe_clk with a single register gets no tree and its
+       register sits at an extreme of fe_clk.
+     - low
+     - Accepted for the fe_clk reset synchronizer's stage; the front-end
+       port groups are held by their own check.
+     - ``make check-port-balance``, full run 4
+   * - T13
+     - The latency balancer sees neither derates nor corners nor the edits
+       after the tree (SRAM buffers, port groups).
+     - medium
+     - Every stage after the tree is measured per mode and corner.
+     - per-mode stage reports, full run 4
+   * - T14
+     - A larger SRAM lead costs write-data setup at SS (about 1.8 times the
+       FF lead).
+     - medium
+     - The lead stays at 40 to 80 ps at FF.
+     - sign-off setup at SS into the SRAM pins, full run 4
+   * - T15
+     - The front-end port groups must stay within 30 ps of their means.
+     - low
+     - Met on the tree trial within 3.7 ps.
+     - ``make check-port-balance``, full run 4
+   * - T16
+     - An ECO's detailed route moves trunk and tree wires.
+     - low
+     - The ECO stage is not in the chain to the final stage; when it is, the
+       lead, port and slew checks run after it.
+     - open with the ECO stage
+   * - T17
+     - A chain head far from its ``scan_in`` port missed setup by 23.2 ps at
+       the tree stage.
+     - low
+     - The tree stage now repairs the scan links' slew after stitching.
+     - tree-stage log of full run 4
+   * - T18
+     - The slack and clocks rows were taken off the pending list before a
+       routed run of the trees.
+     - low
+     - Accepted for the closing run: a miss then reads FAIL and goes back on
+       the list with its figure.
+     - sign-off verdict of full run 4
