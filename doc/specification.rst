@@ -404,7 +404,7 @@ first word w >= E that carries a last mark. For every position p in it:
    La   += u'(p) * conj(sl(p))      if y(p) is non-empty                            (tracking)
 
 with 28-bit signed accumulators (a block of at most 8191 samples cannot
-overflow them). The magnitude of an accumulator is |Re| + |Im|. Let w_end be
+overflow them). The magnitude of an accumulator is ``|Re| + |Im|``. Let w_end be
 the word that ends the accumulation. Every result of it takes effect at word
 E' = w_end + 4 + ``LEAD``/2, which is released at the tick of round
 w_end + 4, and the next accumulation starts at E'. The four rounds cover the
@@ -518,6 +518,51 @@ Crossings between the clocks are bounded by ``set_max_delay 1.0
 the mean clock arrival over all registers of the clock, the SRAMs left out,
 and every port is registered
 within a few microns of its pin.
+
+Clock trees
+-----------
+
+Both clocks enter in the middle of the north edge and are carried along the
+strip by trunks that the flow builds before the tree builder runs
+(flow/clock_trunks.tcl). Each trunk is a line of BUFx24 buffers placed by
+script, with no wire longer than 62 um between two buffers, and the builder
+builds and balances the trees below its taps and below each clock gate.
+
+- ``core_clk`` has a buffer at the port and a binary tree along the strip: a
+  root at the middle, then halves, quarters and eighths, to eight taps of equal
+  wire length and depth, each serving a 61 um band of the strip. Every load of
+  the port (6,674 registers and 156 clock gates) hangs on the tap of its band.
+  The clock gates are ICGx4, so that each drives its own subtree's root without
+  the slew of the smallest gate.
+- ``fe_clk`` has a buffer at the port, a root midway between the ends, and two
+  lines of equal length to taps 20 um inside the west and east core edges,
+  which carry the uplink and cleaned port groups. The few registers between the
+  ends hang on side taps beside the nearest trunk buffer.
+- Each SRAM clock pin is taken off the tree before the builder runs and hung
+  back on the core tree net that gives it a lead of 40 to 80 ps over its
+  slice's register mean at FF.
+
+Measured on full run 4's final layout by the sign-off run (mean arrival over
+the registers, and the largest distance of a port register from it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival SS, TT, FF (ps)
+     - Port register skew SS, TT, FF (ps)
+     - Limit (ps)
+   * - ``core_clk``
+     - 456.0, 355.2, 297.7
+     - 20.6, 20.2, 19.7
+     - 50
+   * - ``fe_clk``
+     - 332.7, 260.6, 219.4
+     - 18.1, 7.5, 7.9
+     - 101.7
+
+The worst clock slew is 85.5 ps at SS against the SDC's 90 ps, and one
+register pin reaches 69.9 ps at TT against the 60 ps at the registers.
 
 Floorplan
 ---------
