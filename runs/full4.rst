@@ -80,7 +80,8 @@ Sign-off
 
 The pending list of this run's commit had no row for clocks, since full run 3's
 port skew row was taken out for the new trees, so the one miss reads FAIL. It
-is now listed (``gokyo_clic:clocks:slew/*/TT``). One register clock pin of
+is now listed (``gokyo_clic:clocks:slew/*/TT``), and ``signoff run --only
+clocks`` on the same layout with that row reads the check as open. One register clock pin of
 19,132 is over the typical corner's 60 ps. The tree is built and checked
 against the SDC's 90 ps at SS, which is the only limit the flow sees; no stage
 holds the register pins to the typical limit.
@@ -144,6 +145,9 @@ Failed or not checked
   follows the routed design, not the thread count, and the 8 threads cost 42
   minutes. The aim of about 38 GB is not met.
 - The hand-off views were not part of this commit's ``make signoff``.
+- Own checks: reset, scan shift (8 chains), layout, clock slew (85.5 ps at SS),
+  front-end port balance (6.9 ps) and margins pass, each bad input refused;
+  capacitance fails at 67.9%.
 - The power figure counts each SRAM twice: the Liberty's pin power (about
   2.8 mW each) and the specification's 3 mW estimate, which the sign-off
   command adds per instance.
