@@ -9,11 +9,12 @@ on the east edge, and the reference link, status, clocks, resets and test
 pins are on the north edge. Port behaviour is in the Gokyo-CLIC interface
 description and the algorithm in the Gokyo-CLIC specification.
 
-The run-specific figures below come from full run 3 (the content of commit
-89ffb53) and its sign-off run in build/signoff_run3b, whose verdict is OPEN.
-The block is therefore not signed off. Each such figure stands in a table
-whose title names the run. Everything else follows from the RTL, the
-constraints and the flow scripts.
+The run-specific figures below come from full run 4 (the content of commit
+5583eb3) and its sign-off run, whose verdict is FAIL because one register
+clock pin is over the slew limit at TT (see Clocks). The block is therefore
+not signed off. Each such figure stands in a table whose title names the run,
+and the hand-off views are still those of full run 3. Everything else follows
+from the RTL, the constraints and the flow scripts.
 
 Clocks
 ------
@@ -41,10 +42,13 @@ relation between the two.
 
 The block's timing takes each input, the clock pins included, as driven by a
 ``BUFx2_ASAP7_75t_R`` at the pin. A weaker driver or a long wire at the top
-adds latency that the tables below do not hold. Inside the block the clock
-slew is limited to 90 ps at every corner.
+adds latency that the tables below do not hold. The constraints limit the
+clock slew inside the block to 90 ps at every corner, and sign-off holds the
+register clock pins to 60 ps at TT. In full run 4 one pin of 19,132
+(``g_slice[2].u_slice/u_fir/update_word[5]``) has 69.9 ps at TT, which is
+the open item of that run.
 
-.. list-table:: Clock arrival at the registers, ps after the edge at the clock pin (full run 3, sign-off build/signoff_run3b, functional mode)
+.. list-table:: Clock arrival at the registers, ps after the edge at the clock pin (full run 4, sign-off run of commit 5583eb3, functional mode)
    :header-rows: 1
 
    * - Clock
@@ -56,54 +60,54 @@ slew is limited to 90 ps at every corner.
      - Port registers, farthest from the mean (limit)
    * - ``core_clk``
      - SS
-     - 384.2
-     - 479.1
-     - 627.3
-     - 243.1
-     - 61.8 (50, missed)
+     - 426.1
+     - 456.0
+     - 479.9
+     - 53.8
+     - 20.6 (50)
    * - ``core_clk``
      - TT
-     - 283.7
-     - 355.3
-     - 462.3
-     - 178.6
-     - 44.6 (50)
+     - 330.6
+     - 355.2
+     - 376.3
+     - 45.7
+     - 20.2 (50)
    * - ``core_clk``
      - FF
-     - 226.3
-     - 285.0
-     - 368.6
-     - 142.3
-     - 34.9 (50)
+     - 276.1
+     - 297.7
+     - 318.2
+     - 42.1
+     - 19.7 (50)
    * - ``fe_clk``
      - SS
-     - 356.9
-     - 417.0
-     - 659.9
-     - 303.1
-     - 56.7 (101.7)
+     - 325.5
+     - 332.7
+     - 351.0
+     - 25.4
+     - 18.1 (101.7)
    * - ``fe_clk``
      - TT
-     - 262.4
-     - 310.0
-     - 484.3
-     - 221.9
-     - 45.4 (101.7)
+     - 251.8
+     - 260.6
+     - 268.1
+     - 16.4
+     - 7.5 (101.7)
    * - ``fe_clk``
      - FF
-     - 209.0
-     - 249.5
-     - 384.2
-     - 175.3
-     - 39.2 (101.7)
+     - 209.7
+     - 219.4
+     - 227.3
+     - 17.6
+     - 7.9 (101.7)
 
 Each arrival lies midway between the early and the late latency, and the
 means are taken over every register of the clock, the SRAMs left out. The
-shift mode has the same trees and the same arrivals. In full run 3 the
-registers that set the last column are scan chain ends (the first flop of
-chain 6 and the last of chain 0), and the uplink and cleaned port registers
-lie within 7.5 ps of their group's mean at SS and FF (``make
-check-port-balance``).
+shift mode has the same trees and the same arrivals. In full run 4 the
+register that sets the last column is ``u_front/u_decoder/ref_word[23]`` on
+``core_clk`` at every corner, and on ``fe_clk`` it is the last flop of chain 0
+at SS and ``cl_data[20]`` at TT and FF. The uplink and cleaned port registers
+lie within 6.9 ps of their group's mean (``make check-port-balance``).
 
 **What the top balances against.** The port budgets count from the mean
 arrival in this table (see Port budgets). Balance the top's tree so that the
@@ -186,7 +190,9 @@ Pins
 Pins are placed by ``flow/pins.tcl``, which gives each interface its own
 stretch of edge, and ``PLACE_PINS_ARGS`` keeps them off the south edge. The
 placement inputs are the same in later runs, so the positions below should
-hold until the floorplan changes. Coordinates count from the die's lower left
+hold until the floorplan changes. In full run 4 the clock, reset,
+``scan_en``, ``test_mode``, ``ul_valid`` and ``cl_valid`` pins were read
+back at the same centres. Coordinates count from the die's lower left
 corner. Each signal pin is a 0.024 by 0.084 um shape on the die edge, its
 long side across the edge, and neighbouring pins stand at least 0.096 um
 apart. The hand-off LEF gives every pin's shape.
@@ -277,7 +283,7 @@ M8 and M9 straps that carry nothing but power. The LEF abstract that ``make
 handoff`` writes blocks M1 to M7 over the whole footprint and leaves M8 and
 M9 open apart from the supply pins.
 
-.. list-table:: Layers over the strip (LEF abstract and signal wire of full run 3)
+.. list-table:: Layers over the strip (LEF abstract of full run 3, signal wire of full run 4)
    :header-rows: 1
 
    * - Layer
@@ -292,27 +298,27 @@ M9 open apart from the supply pins.
      - nothing
    * - M2
      - signals, rails
-     - 187,415
+     - 186,544
      - blocked
      - nothing
    * - M3
      - signals
-     - 251,194
+     - 249,362
      - blocked
      - nothing
    * - M4
      - signals, SRAM pins
-     - 142,688
+     - 135,213
      - blocked
      - nothing
    * - M5
      - signals, straps
-     - 14,052
+     - 16,239
      - blocked
      - nothing
    * - M6
      - signals, straps
-     - 40,942
+     - 38,811
      - blocked
      - nothing
    * - M7
@@ -411,7 +417,7 @@ holds the port registers within 5% of the period of that mean (50 ps on
 corner, and a change to the clock tree moves the mean, so the budgets follow
 the layout.
 
-.. list-table:: Worst port slack, ps (full run 3, sign-off build/signoff_run3b)
+.. list-table:: Worst port slack, ps (full run 4, sign-off run of commit 5583eb3)
    :header-rows: 1
 
    * - Interface
@@ -422,101 +428,101 @@ the layout.
      - Hold at FF
    * - Uplink in
      - functional
-     - 862.3
-     - 81.2
-     - 1,011.4
-     - 20.3
+     - 918.0
+     - 64.5
+     - 1,032.6
+     - 13.9
    * - Cleaned out
      - functional
-     - 837.7
-     - 118.6
-     - 949.6
-     - 58.2
+     - 867.7
+     - 102.9
+     - 964.5
+     - 49.0
    * - Reference in
      - functional
-     - 30.8
-     - 78.9
-     - 253.9
-     - 20.2
+     - 22.9
+     - 79.2
+     - 233.9
+     - 20.6
    * - Reference ready out
      - functional
-     - 277.2
-     - 147.7
-     - 370.2
-     - 78.0
+     - 296.5
+     - 133.4
+     - 382.8
+     - 66.5
    * - Status out
      - functional
-     - 266.3
-     - 102.9
-     - 364.9
+     - 286.2
+     - 114.7
+     - 373.3
+     - 56.8
+   * - Scan in
+     - functional
+     - 118.1
+     - 31.2
+     - 213.0
+     - 23.7
+   * - Scan out
+     - functional
+     - 136.8
+     - 124.1
+     - 296.8
+     - 55.3
+   * - Resets
+     - functional
+     - 315.3
+     - not checked
+     - 584.4
+     - not checked
+   * - Scan in
+     - shift
+     - 7,264.4
+     - 31.2
+     - 7,403.6
+     - 23.7
+   * - Scan out
+     - shift
+     - 7,366.8
+     - 124.1
+     - 7,526.8
+     - 55.3
+   * - Resets
+     - shift
+     - 75.1
      - 52.5
-   * - Scan in
-     - functional
-     - 31.1
-     - 16.3
-     - 143.5
-     - 11.3
-   * - Scan out
-     - functional
-     - 162.0
-     - 96.0
-     - 315.6
-     - 43.6
-   * - Resets
-     - functional
-     - 299.5
-     - not checked
-     - 605.0
-     - not checked
-   * - Scan in
-     - shift
-     - 7,260.1
-     - 16.3
-     - 7,373.5
-     - 11.3
-   * - Scan out
-     - shift
-     - 7,392.0
-     - 96.0
-     - 7,545.6
-     - 43.6
-   * - Resets
-     - shift
-     - -117.3 (open)
-     - 55.0
-     - 336.2
-     - 25.2
+     - 372.6
+     - 17.2
 
 The slack is read from the sign-off timing reports, one worst path for each
 endpoint. For outputs it is the worst at the group's ports. For inputs it is
 the worst over the endpoints whose worst path starts at one of the group's
 ports, so a port path that lies behind a worse path from inside the block is
-not counted. All port groups meet their budgets in the functional mode at
-both corners. The reference inputs have the least setup margin, so the top
-must keep within their budget.
+not counted. In full run 4 every port group meets its budget in both modes
+at both corners. The reference inputs have the least setup margin, 22.9 ps at
+SS, so the top must keep within their budget.
 
 Power and IR drop
 -----------------
 
-.. list-table:: Power on the workload at TT, functional mode (full run 3, sign-off build/signoff_run3b)
+.. list-table:: Power on the workload at TT, functional mode (full run 4, sign-off run of commit 5583eb3)
    :header-rows: 1
 
    * - Part
      - mW
    * - total
-     - 101.7
+     - 103.5
    * - clock network
-     - 17.1
+     - 19.3
    * - registers
      - 15.9
    * - other logic
-     - 22.0
+     - 21.5
    * - macros (the eight SRAMs)
      - 46.7
    * - leakage, within the above
      - 1.1
    * - sum of the per-instance table
-     - 77.7
+     - 79.5
    * - SRAMs in that sum
      - 22.7 (2.84 each)
    * - each SRAM in the IR drop analysis
@@ -537,7 +543,7 @@ of the levels add, these notes take that 2.5% (17.5 mV at 0.7 V) as the
 budget of the whole chip, from the bumps to any cell, and give the block the
 share that it measured. The rest is left for the top grid and the package.
 
-.. list-table:: Static IR drop at TT, 0.7 V, against a chip budget of 2.5% per rail (full run 3, sign-off build/signoff_run3b)
+.. list-table:: Static IR drop at TT, 0.7 V, against a chip budget of 2.5% per rail (full run 4, sign-off run of commit 5583eb3)
    :header-rows: 1
 
    * - Rail
@@ -546,10 +552,10 @@ share that it measured. The rest is left for the top grid and the package.
      - Share of the chip budget
      - Left for the levels above
    * - ``VDD``
-     - 1.41% (9.9 mV)
+     - 1.42% (9.9 mV)
      - slice 6's SRAM, (383.768, 23.328)
      - 57%
-     - 1.09% (7.6 mV)
+     - 1.08% (7.6 mV)
    * - ``VSS``
      - 1.60% (11.2 mV)
      - slice 6's SRAM, (383.768, 22.944)
@@ -577,11 +583,11 @@ To shift, set ``test_mode`` and ``scan_en`` to 1 and run both clocks at
 while the clocks are stopped. Change ``scan_in`` between the rising edge of
 the chain's clock and 2 ns after it, and strobe ``scan_out`` in the last 2 ns
 before the next rising edge, both counted at the mean arrival as in Port
-budgets. The scan shift simulation holds both resets high, and you should do
-the same. If the tester must move a reset in shift, it may do so only within
-0.1 ns after the edge of that reset's clock, because each reset also reaches
-the first stage of a synchronizer on the other clock within the 1 ns crossing
-bound. Full run 3 misses this at SS (see the slack table). After shifting, the
+budgets. The scan shift simulation holds both resets high. A tester that
+moves a reset in shift must do so within 0.1 ns after the edge of that
+reset's clock, because each reset also reaches the first stage of a
+synchronizer on the other clock within the 1 ns crossing bound. Full run 4
+meets this with 75.1 ps to spare at SS (see the slack table). After shifting, the
 registers hold arbitrary values, so reset both domains before functional use.
 In the functional mode ``scan_out`` follows the last flop of each chain and
 toggles with the logic.
@@ -589,7 +595,7 @@ toggles with the logic.
 The scan flops have only an inverted output, so a chain inverts its data once
 per flop. A chain of odd length delivers the pattern inverted.
 
-.. list-table:: Scan chains (full run 3, 6_final.v, ``make scan-check``)
+.. list-table:: Scan chains (full run 4, the layout check's scan chain lines)
    :header-rows: 1
 
    * - Chain
@@ -644,18 +650,19 @@ per flop. A chain of odd length delivers the pattern inverted.
      -
 
 A full load takes as many shift cycles as the longest chain on each clock.
-The scan shift simulation of the final netlist shifts all chains at 100 MHz
-and finds each length and polarity as listed.
+The scan shift simulation of full run 4's final netlist shifts all chains at
+100 MHz and passes.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views from the final database that a sign-off run
 read, and refuses a database, GDS or constraints file that the run did not
-read. ``make signoff`` runs it right after the sign-off run. The views of
-full run 3 were written with ``make handoff
-HANDOFF_DIR=build/dev/handoff/out HANDOFF_SIGNOFF=build/signoff_run3b``, as
-the run record Hand-off views of full run 3 describes.
+read. ``make signoff`` runs it right after the sign-off run. Full run 4 wrote
+no views, so this section still describes those of full run 3. They were
+written with ``make handoff HANDOFF_DIR=build/dev/handoff/out
+HANDOFF_SIGNOFF=build/signoff_run3b``, as the run record Hand-off views of
+full run 3 describes.
 
 .. list-table:: Hand-off views (full run 3, sign-off build/signoff_run3b)
    :header-rows: 1
@@ -706,8 +713,8 @@ These figures rest on models that are not sign-off quality:
   is timed at every corner with a 10% derate. The port paths do not pass
   through it.
 - Power and static IR drop, because the SRAM view carries no power. Both take
-  the specification's 3 mW for each SRAM, and in full run 3 they appear to
-  count it twice (see Power and IR drop).
+  the specification's 3 mW for each SRAM, and in full run 4 they count it
+  twice (see Power and IR drop).
 - Glitch power, which the zero-delay workload simulation leaves out.
 - The static drop, which assumes ideal supplies at the M9 pin shapes.
 - The timing models, which leave out the derates.
