@@ -37,7 +37,7 @@ SETUP_FILES = $(SETUP_DIR)/setup.mk $(SETUP_DIR)/layer_rc.tcl $(SETUP_DIR)/setup
 SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth.tcl flow/flow.sdc constraints/func.sdc $(SETUP_FILES)
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/place_done.tcl
-CTS_INPUTS = flow/layout.mk flow/flow.sdc flow/tree.sdc constraints/func.sdc flow/cts_pre.tcl flow/scan_stitch.tcl flow/clock_trunks.tcl flow/cts_post.tcl flow/cts_clocks.tcl flow/margins.tcl
+CTS_INPUTS = flow/layout.mk flow/flow.sdc flow/tree.sdc constraints/func.sdc flow/cts_pre.tcl flow/scan_stitch.tcl flow/clock_trunks.tcl flow/clock_leaves.tcl flow/cts_post.tcl flow/cts_clocks.tcl flow/margins.tcl
 GRT_INPUTS = flow/layout.mk flow/grt_post.tcl flow/margins.tcl
 ROUTE_INPUTS = flow/layout.mk
 ECO_INPUTS = flow/layout.mk flow/eco.tcl constraints/func.sdc
@@ -80,14 +80,17 @@ route: grt
 	@$(STAGE) route $(FLOW_BUILD) grt $(RESULTS)/5_route.odb $(ROUTE_INPUTS) -- \
 	  $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The ECO on the routed database (flow/eco.tcl), a trial outside the chain to the final stage:
-# its first run ended with the detailed router reporting 1.34 million violations (runs/eco1.rst)
+# The ECO on the routed database (flow/eco.tcl), between routing and the final stage. In this
+# chain it repairs setup by threshold-voltage swaps only, which keep every wire, and names any miss
+# that needs new wires, since its routing of new wires has not come out clean (runs/eco2.rst). It
+# reads the router's filled database and leaves its result where the final stage reads it; with
+# nothing to fix, the result is a copy of its input.
 eco: route
 	@$(STAGE) eco $(FLOW_BUILD) route $(RESULTS)/5_4_eco.odb $(ECO_INPUTS) -- \
-	  $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+	  sh -c 'GOKYO_ECO_ROUTE=0 $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
 
-finish: route
-	@$(STAGE) finish $(FLOW_BUILD) route $(RESULTS)/6_final.odb $(FINISH_INPUTS) -- \
+finish: eco
+	@$(STAGE) finish $(FLOW_BUILD) eco $(RESULTS)/6_final.odb $(FINISH_INPUTS) -- \
 	  $(ORFS) do-finish PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_pre.tcl
 	@$(STAGE) gds $(FLOW_BUILD) finish $(RESULTS)/6_final.gds $(FINISH_INPUTS) -- \
 	  $(ORFS) do-gds

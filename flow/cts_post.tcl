@@ -7,8 +7,14 @@ source $::env(GOKYO_ROOT)/flow/cts_clocks.tcl
 # Check the tree as built: the trunks carry their own repeaters, so no clock wire is buffered
 # after balancing
 trunk::apply_rule
+
+# Keep every register near its leaf buffer, so that the leaf wires hold the typical corner's
+# register clock-pin slew (flow/clock_leaves.tcl)
+source $::env(GOKYO_ROOT)/flow/clock_leaves.tcl
+leaves::repair
 cts_post::read_constraints
 cts_post::report_clock_slew "after the tree"
+leaves::report_slew "after the tree, slow corner estimate"
 cts_post::hang_srams
 cts_post::balance_port_registers
 cts_post::read_constraints

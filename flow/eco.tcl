@@ -272,17 +272,33 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
 
+# Repairs that need new wires: in the chain of make signoff (GOKYO_ECO_ROUTE = 0) the stage only
+# swaps threshold voltages, since its routing of new wires has not come out clean
+# (runs/eco2.rst), and it names each miss that only such a repair could fix
+set route_new [expr {![info exists ::env(GOKYO_ECO_ROUTE)] || $::env(GOKYO_ECO_ROUTE)}]
+
 # Repair clock slew, signal slew and capacitance
-dict for {net far} $slow_clocks { eco::split_clock_net [$eco::block findNet $net] $far }
-if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} { repair_design }
+if {$route_new} {
+  dict for {net far} $slow_clocks { eco::split_clock_net [$eco::block findNet $net] $far }
+  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} { repair_design }
+}
 
 # Repair setup by threshold voltage first, which leaves every wire as it is, and then with other
 # sizes and buffers where it is still missed
 if {[eco::worst max] < 0} { repair_timing -setup -setup_margin 5 -sequence vt_swap }
-if {[eco::worst max] < 0} { repair_timing -setup -setup_margin 5 -skip_gate_cloning }
+if {$route_new && [eco::worst max] < 0} { repair_timing -setup -setup_margin 5 -skip_gate_cloning }
 
-if {[eco::worst min] < 0} { repair_timing -hold -hold_margin 5 }
+if {$route_new && [eco::worst min] < 0} { repair_timing -hold -hold_margin 5 }
 eco::summary "after the repairs, routed parasitics outside the touched nets"
+if {!$route_new} {
+  set left {}
+  if {[eco::worst max] < 0} { lappend left "setup [format %.1f [eco::worst max]] ps" }
+  if {[eco::worst min] < 0} { lappend left "hold [format %.1f [eco::worst min]] ps" }
+  if {[sta::max_slew_violation_count]} { lappend left "[sta::max_slew_violation_count] slew violations" }
+  if {[sta::max_capacitance_violation_count]} { lappend left "[sta::max_capacitance_violation_count] capacitance violations" }
+  if {[dict size $slow_clocks]} { lappend left "[dict size $slow_clocks] clock nets over $eco::clock_slew_limit ps" }
+  foreach miss $left { puts "eco: WARNING left for sign-off, a repair with new wires would be needed: $miss" }
+}
 
 # Legalize what is new or resized with the rest locked
 set locked {}
@@ -351,6 +367,7 @@ dict for {name net} $touched {
     [expr {[tcl::mathfunc::max {*}$xs] / double($eco::units)}] [expr {[tcl::mathfunc::max {*}$ys] / double($eco::units)}]]
 }
 
+if {!$route_new && [dict size $touched]} { error "eco: [dict size $touched] nets touched with the routing of new wires off" }
 if {[dict size $touched]} {
   # Remove the wires of every touched net and route them again globally
   dict for {name net} $touched {
