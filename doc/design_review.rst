@@ -324,8 +324,10 @@ Full run 4 (runs/full4.rst) is the first complete run of the trees.
      - Sign-off holds register clock pins to 60 ps at TT, while the tree is
        built against 90 ps at SS.
      - medium
-     - ``make check-clock-slew`` reads every corner on the final layout.
-     - ``make check-clock-slew``, full run 4
+     - ``make check-clock-slew`` reads every corner on the final layout. Full
+       run 4 then missed the 60 ps at one register (69.9 ps, see T19), and the
+       tree stage now holds the leaf wires (T19).
+     - ``make check-clock-slew``, sign-off clocks check, full runs 4 and 5
    * - T11
      - The trunk's routing layers are not held, and a 61 um span costs about
        12 ps on M2 and M3 against 5 ps on M6 and M7, so whole halves can
@@ -361,9 +363,10 @@ Full run 4 (runs/full4.rst) is the first complete run of the trees.
    * - T16
      - An ECO's detailed route moves trunk and tree wires.
      - low
-     - The ECO stage is not in the chain to the final stage; when it is, the
-       lead, port and slew checks run after it.
-     - open with the ECO stage
+     - The ECO stage in the chain only swaps threshold voltages, which keep
+       every wire; its routing path stays out of the chain. The slew, port
+       and sign-off checks run after it.
+     - full run 5 (ECO stage log)
    * - T17
      - A chain head far from its ``scan_in`` port missed setup by 23.2 ps at
        the tree stage.
@@ -377,3 +380,18 @@ Full run 4 (runs/full4.rst) is the first complete run of the trees.
      - Accepted for the closing run: a miss then reads FAIL and goes back on
        the list with its figure.
      - sign-off verdict of full run 4
+   * - T19
+     - Found on full run 4, after the review: a register placed far from the
+       rest of its clock gate's group sat 83 um from its leaf buffer, and the
+       leaf wire gave it 69.9 ps of clock slew at TT against 60. The builder
+       also left leaf buffers up to 50 um from the median of their registers.
+       A leaf wire's slew barely changes with the corner, so the SDC's 90 ps at
+       SS does not hold it to 60 ps at TT.
+     - high
+     - ``flow/clock_leaves.tcl`` moves such leaf buffers to their registers,
+       moves far registers to a nearer leaf of the same branch, and copies a
+       leaf buffer for registers that no leaf reaches, so that every register
+       is within 30 um of its leaf buffer. On full run 4's placement the worst
+       register clock-pin slew of the slow-corner estimate went from 72.3 to
+       45.4 ps.
+     - sign-off clocks check, full run 5

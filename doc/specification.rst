@@ -541,6 +541,12 @@ builds and balances the trees below its taps and below each clock gate.
 - Each SRAM clock pin is taken off the tree before the builder runs and hung
   back on the core tree net that gives it a lead of 40 to 80 ps over its
   slice's register mean at FF.
+- Below the taps, every register is held within 30 um (x plus y) of its leaf
+  buffer (flow/clock_leaves.tcl): a leaf buffer moves to the median of its
+  registers, a far register moves to a nearer leaf of the same branch (same
+  clock gate, depth and polarity), and registers that no leaf reaches get a
+  copy of their leaf buffer. The leaf wire sets the registers' clock slew at
+  every corner alike.
 
 Measured on full run 4's final layout by the sign-off run (mean arrival over
 the registers, and the largest distance of a port register from it):
