@@ -44,7 +44,7 @@ ECO_INPUTS = flow/layout.mk flow/eco.tcl constraints/func.sdc
 FINISH_INPUTS = flow/layout.mk flow/final_pre.tcl
 
 
-.PHONY: setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad cap-breakdown calibrate-rc check-port-balance check-port-balance-bad check-margins check-margins-bad scan-check scan-check-bad
+.PHONY: report-sram-lead setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad cap-breakdown calibrate-rc check-port-balance check-port-balance-bad check-margins check-margins-bad scan-check scan-check-bad
 
 setup:
 	@mkdir -p $(FLOW_BUILD)
@@ -288,6 +288,17 @@ check-capacitance-bad:
 	  grep -Eq '^check-capacitance: FAIL [0-9]+ of [1-9][0-9]* \(.*within 15%' $(FLOW_BUILD)/cases/grt_scaled.log \
 	    || { echo "check-capacitance-bad: failed for another reason"; exit 1; }; \
 	  echo "check-capacitance-bad: refused as expected"
+
+# The SRAM clock lead of review item R12 on the final layout at the fast corner: for each SRAM, the
+# launch register's early clock arrival less the SRAM clock's late arrival, reconvergence credited,
+# over the hold paths into its pins. A report; it exits non-zero while any path leads by less than
+# 30 ps (scripts/sram_lead.py).
+report-sram-lead:
+	@mkdir -p $(FLOW_BUILD)/sram_lead
+	@LEAD_DB=$(abspath $(RESULTS))/6_final.odb LEAD_SPEF=$(abspath $(RESULTS))/6_final.spef LEAD_SDC=$(CURDIR)/constraints/func.sdc \
+	  LEAD_REPORT=$(abspath $(FLOW_BUILD))/sram_lead/hold_paths.rpt $(ORFS) -s run RUN_SCRIPT=$(CURDIR)/scripts/sram_lead.tcl \
+	  > $(FLOW_BUILD)/sram_lead/sram_lead.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/sram_lead/sram_lead.log; exit 1; }
+	@scripts/sram_lead.py $(FLOW_BUILD)/sram_lead/hold_paths.rpt
 
 # Split each long net's capacitance error into its causes on the routed run (runs/cap_breakdown.rst)
 CAP_BREAKDOWN ?= $(FLOW_BUILD)/cap_breakdown

@@ -265,10 +265,15 @@ Full run 4 (runs/full4.rst) is the first complete run of the trees.
        sit at 40.5 to 43.9 ps at FF, which derating and routing may take
        under the 30 ps of R12.
      - high
-     - None yet. Hold at every SRAM input at FF is timed by sign-off, which
-       is what the lead protects. Measuring the lead as R12 defines it
-       (fan-in register early against macro late, with CRPR) is open.
-     - hold at FF in sign-off, full run 4
+     - The lead is now measured as R12 defines it (``make
+       report-sram-lead``: launch register early against SRAM clock late,
+       reconvergence credited, over the hold paths into each SRAM). On full
+       run 4's final layout it is under 30 ps on six SRAMs, down to 19.9 ps
+       (slice 6), while hold into every SRAM pin keeps at least 30.5 ps, so the
+       hold that R12 protects is met and R12's own figure is not. Hanging the
+       SRAMs against their earliest fan-in register rather than the slice
+       mean is not done.
+     - ``make report-sram-lead``; hold at FF in sign-off, full runs 4 and 5
    * - T3
      - The taps carry unequal loads (287 to 1,406 direct sinks), so the heavy
        west taps come late and the balancer pads the others with 79 delay
