@@ -1,26 +1,12 @@
-# Clock leaves: keep every register's clock pin near its leaf driver
-#
-# Full run 4 broke the typical corner's 60 ps clock-pin slew at one register (69.9 ps). Its leaf
-# net, one of four behind slice 2's FIR window gate, ran 97 um: the leaf buffer stood 45 um from
-# the cluster of its 13 registers, and one register of the gate's group sat 83 um away from it.
-# The slew there is the wire's (the buffer's output switched in 16 ps), so it barely changes with
-# the corner, and the SDC's 90 ps at the slow corner does not hold it to 60 ps at the typical one.
-#
-# After the tree is built, and before any timing repair:
-#   1. a leaf buffer far from the median of its registers moves to that median;
-#   2. a register still farther than the reach from its leaf buffer moves to the nearest leaf net
-#      of the same branch: behind the same clock gate (or port), at the same depth and polarity,
-#      so that it keeps its gating and about its arrival;
-#   3. the registers that no such leaf reaches get a copy of their leaf buffer beside them, fed
-#      from the same parent net, so that they keep their depth.
-# Only builder leaves are touched: trunk nets, the port groups' buffers and the SRAM clocks come
-# later or are left alone.
+# Clock leaves
 
 namespace eval leaves {
   variable block [ord::get_db_block]
   variable units [[ord::get_db_tech] getDbUnitsPerMicron]
-  # Longest distance, in um (x plus y), from a leaf buffer to a register that it clocks. On full
-  # run 4, registers 42 to 55 um from their leaf buffer read 52 to 55 ps at the typical corner.
+  # Longest distance, in um (x plus y), from a leaf buffer to a register that it clocks. A leaf
+  # wire's slew barely changes with the corner, so the SDC's 90 ps at SS does not hold it to the
+  # 60 ps that registers get at TT: on full run 4, registers 42 to 55 um from their leaf buffer
+  # read 52 to 55 ps at TT, and one 83 um away read 69.9 ps.
   variable reach 30.0
   # A leaf buffer moves once the median of its registers is farther than this, in um
   variable recentre 10.0
@@ -119,6 +105,9 @@ proc leaves::worst_distance {nets} {
   return [list $worst $where]
 }
 
+# Move leaf buffers to their registers, far registers to a nearer leaf of the same branch (same
+# clock gate or port, depth and polarity, so that gating and arrival hold), and give registers that
+# no such leaf reaches a copy of their leaf buffer fed from the same parent net
 proc leaves::repair {} {
   variable block
   variable units

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""SRAM clock lead per review item R12, from scripts/sram_lead.tcl's report.
-
-For each SRAM: the number of hold paths read, the smallest lead over them, the lead of the path with
-the worst hold slack, and that slack. The lead of a path is the launch register's early clock
-arrival at its clock pin, less the SRAM clock pin's late arrival, plus the clock reconvergence
-pessimism credit. A block whose paths cannot all be read fails, and so does a report without
-SRAMs. Exit status 0 only when every SRAM has a lead of at least --min ps on every path read.
-"""
+"""SRAM clock lead per the design review's item R12"""
 import argparse
 import re
 import sys
