@@ -1,15 +1,20 @@
-Hand-off views of full run 3
+Hand-off views of full run 5
 ============================
 
 ``make handoff`` writes the block's views for chip integration from the final
-database of the signed-off run. This record covers its run on full run 3's
-database (the content of commit 89ffb53) with that run's sign-off in
-build/signoff_run3b (verdict OPEN), and what a second reader showed for each
-view.
+database of the signed-off run. This record covers its run on full run 5, a
+fresh clone of commit 1b0b911, whose sign-off in build/signoff/gokyo_clic gave
+SIGNOFF PASS, and what a second reader showed for each view. The sign-off ran
+without ``--release`` (report.json reads ``"release": false``), so the release
+bars were not applied.
+
+``make signoff`` ran the target as its hand-off step with the default
+folders (views in build/handoff, sign-off run in build/signoff/gokyo_clic) and
+wrote its log to build/signoff_full/handoff.log.
 
 .. code-block:: text
 
-   make handoff HANDOFF_DIR=build/dev/handoff/out HANDOFF_SIGNOFF=build/signoff_run3b
+   make handoff
 
 The target refuses a database, GDS or constraints file that the sign-off run
 did not read (it compares their SHA-256 with the run's report.json), and stops
@@ -59,19 +64,21 @@ otherwise count the driving cell into every arc. Each session first requires
 every net with a load to carry parasitics. The three SPEF files are equal,
 because the kit has one set of extraction rules.
 
+The folder holds the 12 views that handoff.log lists, each with the byte
+count the log gives. The GDS equals 6_final.gds byte for byte, each SPEF
+equals the sign-off run's parasitics/CORNER.spef, and both SDC files name
+commit 1b0b911 in their first line and equal constraints/func.sdc and
+shift.sdc of the clone below it.
+
 Run time and memory
 -------------------
 
-Two earlier attempts were slower. The first stopped after 30 min in the
-abstract's read-back, a Tcl regular expression with a back-reference over the
-whole file; the read-back now goes line by line, and every session has a
-time-out (HANDOFF_TIMEOUT, 1800 s). In the second, each timing-model session
-took 280 s, 196 s of it in the parasitics check's ``get_pins -of_objects``
-with a filter; it now walks each net's pins.
+Every session runs on one thread under a time-out (HANDOFF_TIMEOUT, 1800 s),
+two sessions at a time. The abstract is read back line by line, and the
+parasitics check walks each net's pins.
 
-The run took 174 s on a machine shared with a layout run (load average 8 on
-15 cores), two single-thread openroad sessions at a time. A first run at load
-average 13 took 187 s.
+The run took 165 s. The times and peak memory below are the ones handoff.log
+gives for each session.
 
 .. list-table::
    :header-rows: 1
@@ -81,16 +88,16 @@ average 13 took 187 s.
      - Peak memory
    * - netlists
      - 5 s
-     - 0.67 GB
+     - 0.65 GB
    * - abstract
      - 11 s
-     - 0.97 GB
+     - 0.96 GB
    * - timing model SS, TT, FF
-     - 79, 81 and 81 s
-     - 1.94, 1.95 and 1.96 GB
+     - 75, 75 and 77 s
+     - 1.88, 1.91 and 1.94 GB
 
-The two timing-model sessions together peaked at 3.9 GB (resident memory of
-the whole run sampled every 2 s). The folder holds 854 MB.
+The SS and TT sessions ran together, so the run needed at most 3.8 GB, the
+sum of their own peaks. The folder holds 876 MB.
 
 GDS and LEF in KLayout
 ----------------------
@@ -104,7 +111,7 @@ GDS and LEF in KLayout
      - Pins
      - Layers
    * - gokyo_clic.gds
-     - gokyo_clic (190 cells)
+     - gokyo_clic (187 cells)
      - 0, 0 to 491.616, 98.280
      - 218 labels: 136 on M4 (40/2), 80 on M5 (50/2), VDD and VSS on M9 (90/2)
      - pin shapes 136 on 40/251, 80 on 50/251, 46 on 90/251; 41 layers in all
@@ -116,21 +123,23 @@ GDS and LEF in KLayout
 
 The target's own reading of the LEF puts the 68 uplink pins on the west edge
 and the 68 cleaned pins on the east edge, both on M4, and the other 80 signal
-pins on the north edge on M5.
+pins on the north edge on M5. It gave VDD and VSS 5 M8 straps and 23 M9
+shapes each.
 
 Netlists and SPEF in OpenSTA
 ----------------------------
 
-gokyo_clic.v linked with the SS libraries: 135,202 instances, 134,510 nets and
+gokyo_clic.v linked with the SS libraries: 129,655 instances, 128,835 nets and
 216 ports. It equals the flow's own 6_final.v byte for byte. With
-gokyo_clic_SS.spef, ``report_parasitic_annotation`` found 1,313 drivers
-without a wire (1,311 clock-tree dummy loads, clkbuf_leaf_24_fe_clk and
-max_length10594, none with a load) and none partly annotated. The netlist
-leaves out 164,680 fill and decap cells (FILLER, FILLERxp5 and DECAPx1 to
-DECAPx10, in both flavors) and 5,781 TAPCELL_ASAP7_75t_L, and keeps the 135
-TIELOx1 cells. gokyo_clic_physical.v linked with all 305,663 instances, the
-15 physical-only masters as black boxes and the SRAM's supply pins unknown to
-its Liberty view.
+gokyo_clic_SS.spef, ``report_parasitic_annotation`` found 1,439 drivers
+without a wire and none partly annotated. All 1,439 are the clock tree's
+dummy loads (clkload0 to clkload1438), whose outputs the netlist leaves
+unconnected. The netlist leaves out 164,835 fill and decap cells (FILLER,
+FILLERxp5 and DECAPx1 to DECAPx10, in both flavors) and 5,781
+TAPCELL_ASAP7_75t_L, and keeps the 135 TIELOx1 cells.
+gokyo_clic_physical.v linked with all 300,271 instances, 128,837 nets and 218
+ports, the 15 physical-only masters as black boxes and the supply pins of the
+8 SRAM macros unknown to their Liberty view.
 
 Timing models against the block's timing
 ----------------------------------------
@@ -155,72 +164,76 @@ latest arrival at the port after the clock edge at the clock port.
      - STA, no driving cell or derate
    * - ul_data
      - setup
-     - -163.0
-     - -146.4
-     - -135.1
-     - -163.0
+     - -132.7
+     - -112.8
+     - -109.3
+     - -132.7
    * - ul_valid, ul_ant
      - setup
-     - -168.4
-     - -153.4
-     - -141.1
-     - -168.4
+     - -140.2
+     - -121.0
+     - -116.8
+     - -140.2
    * - ref_data
      - setup
-     - -114.1
-     - -75.0
-     - -72.6
-     - -114.1
+     - -79.5
+     - -43.0
+     - -40.4
+     - -79.5
    * - ref_valid
      - setup
-     - -184.7
-     - -152.0
-     - -147.0
-     - -184.7
+     - -193.1
+     - -161.5
+     - -159.9
+     - -193.1
    * - cl_data
      - clock-to-output
-     - 594.2
-     - 631.2
-     - 606.3
-     - 577.4
+     - 509.1
+     - 533.3
+     - 516.1
+     - 491.5
    * - cl_valid, cl_ant
      - clock-to-output
-     - 622.9
-     - 663.3
-     - 638.3
-     - 607.9
+     - 521.3
+     - 548.8
+     - 531.6
+     - 506.3
    * - ref_ready
      - clock-to-output
-     - 672.9
-     - 707.0
-     - 688.9
-     - 656.1
+     - 628.9
+     - 660.1
+     - 642.6
+     - 612.0
 
-The worst ports are the same in every column (ul_data[25], ul_ant[2],
-ref_data[1], cl_data[59], cl_ant[0]). For ul_data[25] under func.sdc, sta
-gives 206.0 ps of data delay, 373.7 ps of clock latency and 21.2 ps of setup.
+The worst ports are ul_data[59], ul_valid, ref_data[12], cl_data[59] and
+cl_ant[0] in every column but one. Under func.sdc the worst uplink and
+reference data ports are ul_data[33] and ref_data[3]. For ul_data[33] under
+func.sdc, sta gives 175.4 ps of data delay, 312.3 ps of clock latency and
+24.1 ps of setup.
 
 The setup arcs equal the block's timing to 0.1 ps once the SDC's derates are
 left out as well, so write_timing_model ignores set_timing_derate. Leaving out
-the derates moves setup by 27 to 42 ps and clock-to-output by 29 to 33 ps. The
-driving cell on the inputs adds 18 to 25 ps to the block's clock-to-output and
-takes 2 to 12 ps off its setup requirement. Against the block as signed off
-(func.sdc), the models are therefore 15 to 39 ps optimistic in setup and 34 to
-40 ps short in clock-to-output. A top that reads these models must derate the
+the derates moves setup by 23 to 39 ps and clock-to-output by 25 to 31 ps. The
+driving cell on the inputs adds 17 to 18 ps to the block's clock-to-output and
+takes 2 to 4 ps off its setup requirement. Against the block as signed off
+(func.sdc), the models are therefore 19 to 37 ps optimistic in setup and 24 to
+31 ps short in clock-to-output. A top that reads these models must derate the
 block's arcs itself (set_timing_derate -cell_check and -cell_delay). The
-clock-to-output arcs lie 15 to 17 ps above the un-derated timing, which was
+clock-to-output arcs lie 15 to 18 ps above the un-derated timing, which was
 not traced further.
 
 The models keep the corners apart. Their worst clock-to-output at cl_data is
-594.2 ps at SS, 432.6 ps at TT and 340.0 ps at FF, and their maximum clock
-tree latency on fe_clk 647.2, 477.1 and 380.0 ps. The setup requirement at
-ul_data is -142.9 ps at TT and -127.4 ps at FF. Every model holds 111 setup,
-109 hold and 101 clock-to-output arcs.
+509.1 ps at SS, 380.6 ps at TT and 307.9 ps at FF, and their maximum clock
+tree latency on fe_clk (rising) 341.1, 262.8 and 224.0 ps. The setup
+requirement at ul_data is -124.7 ps at TT and -118.7 ps at FF. Every model
+holds 111 setup, 109 hold and 101 clock-to-output arcs.
 
 Refused inputs
 --------------
 
-Each of these stopped the target or its session with ``handoff: FAIL``:
+These inputs were given with the scripts of commit 1b0b911 and full run 5's
+files, the abstract without the M8 step to its own session and the others to
+the target. Each stopped with ``handoff: FAIL``:
 
 .. list-table::
    :header-rows: 1
@@ -228,25 +241,33 @@ Each of these stopped the target or its session with ``handoff: FAIL``:
    * - Input
      - Message
    * - a database that does not exist
-     - database build/dev/handoff/missing.odb is missing or empty
+     - database build/dev/handoff5/missing.odb is missing or empty
    * - 5_route.odb in place of 6_final.odb
-     - the sign-off run in build/signoff_run3b did not read .../5_route.odb
+     - the sign-off run in .../signoff/gokyo_clic did not read .../5_route.odb
    * - HANDOFF_TIMEOUT=3
      - netlist timed out after 3 s
    * - the abstract without the M8 step (a copy of handoff_lef.tcl)
-     - lef VDD has no pin shape on M8
-   * - the global-route SPEF of the same run for SS
-     - liberty SS the parasitics do not cover the netlist (fe_clk_cleaned_port_delay_1/Y)
+     - lef VSS has no pin shape on M8, and the same for VDD
+
+The global-route SPEF of full run 5 (5_1_grt_slow.spef) given for SS was not
+refused. It names every net of the final netlist, so the SS session found the
+same 1,439 unloaded drivers without a wire and wrote a model. The check proves
+that the parasitics cover the netlist, not where they came from. The target
+takes its SPEF only from the sign-off run's parasitics folder.
 
 Not checked
 -----------
 
+- The run's whole memory was not sampled while it ran, so its peak is known
+  only as the sum of the two largest sessions that ran together.
 - Hold arcs and the TT and FF models were not compared with the block's
   timing. The models carry one clock-to-output table per output, which a top
   uses for hold as well; whether it follows the early or the late path was
   not checked.
 - The models use the platform's sequential libraries, where the sign-off run
   reads copies with the clock gates' ``when`` conditions removed.
+- Nothing in the views proves that the SPEF came from the sign-off run,
+  because the session's check accepts any SPEF that covers the netlist.
 - The LEF carries no antenna values and was not read by a router or placed in
   a top floorplan. The GDS labels the supplies on M9 only.
 - The boundary SDC files source /opt/signoff/sdc.tcl and give input and
