@@ -269,8 +269,9 @@ Full run 4 (runs/full4.rst) is the first complete run of the trees.
        report-sram-lead``: launch register early against SRAM clock late,
        reconvergence credited, over the hold paths into each SRAM). On full
        run 4's final layout it is under 30 ps on six SRAMs, down to 19.9 ps
-       (slice 6), while hold into every SRAM pin keeps at least 30.5 ps, so the
-       hold that R12 protects is met and R12's own figure is not. Hanging the
+       (slice 6), and on full run 5's down to 22.2 ps (slice 6), while hold
+       into every SRAM pin keeps at least 30.5 ps on both, so the hold that R12
+       protects is met and R12's own figure is not. Hanging the
        SRAMs against their earliest fan-in register rather than the slice
        mean is not done.
      - ``make report-sram-lead``; hold at FF in sign-off, full runs 4 and 5
@@ -398,5 +399,5 @@ Full run 4 (runs/full4.rst) is the first complete run of the trees.
        leaf buffer for registers that no leaf reaches, so that every register
        is within 30 um of its leaf buffer. On full run 4's placement the worst
        register clock-pin slew of the slow-corner estimate went from 72.3 to
-       45.4 ps.
-     - sign-off clocks check, full run 5
+       45.4 ps. Full run 5's sign-off read 29.7 ps at TT at most.
+     - sign-off clocks check, full run 5 (passes)

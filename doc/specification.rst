@@ -548,8 +548,9 @@ builds and balances the trees below its taps and below each clock gate.
   copy of their leaf buffer. The leaf wire sets the registers' clock slew at
   every corner alike.
 
-Measured on full run 4's final layout by the sign-off run (mean arrival over
-the registers, and the largest distance of a port register from it):
+Measured on full run 5's final layout (release 1.0, commit 1b0b911) by the
+sign-off run (mean arrival over the registers, and the largest distance of a
+port register from it):
 
 .. list-table::
    :header-rows: 1
@@ -559,16 +560,17 @@ the registers, and the largest distance of a port register from it):
      - Port register skew SS, TT, FF (ps)
      - Limit (ps)
    * - ``core_clk``
-     - 456.0, 355.2, 297.7
-     - 20.6, 20.2, 19.7
+     - 456.8, 356.0, 298.4
+     - 15.5, 15.2, 14.8
      - 50
    * - ``fe_clk``
-     - 332.7, 260.6, 219.4
-     - 18.1, 7.5, 7.9
+     - 334.4, 262.1, 220.8
+     - 18.1, 6.0, 5.9
      - 101.7
 
-The worst clock slew is 85.5 ps at SS against the SDC's 90 ps, and one
-register pin reaches 69.9 ps at TT against the 60 ps at the registers.
+The worst clock slew is 86.3 ps at SS against the SDC's 90 ps, at an SRAM
+clock buffer's output. At the registers the worst is 29.7 ps at TT against
+60 ps.
 
 Floorplan
 ---------

@@ -9,3 +9,4 @@ cts-trial1,d932505,cts+grt,8,126220,20.0,n/a,14.8,0,n/a,n/a,491.616x98.280,CTS_B
 cts-trial3,4bd26c7,cts,8,126220,-77.3,n/a,-105.9,n/a,n/a,n/a,491.616x98.280,repeaters on clock wires over 35 um; clock slew 79.0 ps; hold repair stuck at a scan link into a synchronizer; not taken
 full3,89ffb53,signoff,8,126293,-46.8,-0.387,6.0,0,0,19451,491.616x98.280,complete run; func SS -46.8 ps behind clock repeaters; shift reset crossing -117.3 ps; core port skew 61.8 ps; slew and rtl pass; IR 1.60%
 full4,5583eb3,signoff,8,126285,22.9,0,6.0,0,0,19135,491.616x98.280,complete run with clock trunks; slack passes in both modes (shift +75.1 ps); core port skew 20.6 ps; one register clock pin at 69.9 ps at TT (limit 60) fails clocks; IR 1.60%; route 42.3 GB at 8 threads
+full5,1b0b911,signoff,8,126285,24.1,0,9.9,0,0,19130,491.616x98.280,release 1.0; SIGNOFF PASS; leaves held within 30 um; register clock slew 29.7 ps at TT; core port skew 15.5 ps; own capacitance check 67.6% fails; IR 1.60%; route 42.2 GB at 8 threads
