@@ -9,12 +9,13 @@ on the east edge, and the reference link, status, clocks, resets and test
 pins are on the north edge. Port behaviour is in the Gokyo-CLIC interface
 description and the algorithm in the Gokyo-CLIC specification.
 
-The run-specific figures below come from full run 4 (the content of commit
-5583eb3) and its sign-off run, whose verdict is FAIL because one register
-clock pin is over the slew limit at TT (see Clocks). The block is therefore
-not signed off. Each such figure stands in a table whose title names the run,
-and the hand-off views are still those of full run 3. Everything else follows
-from the RTL, the constraints and the flow scripts.
+The run-specific figures below come from full run 5, the release run of
+release 1.0 (the content of commit 1b0b911), its sign-off run, whose verdict
+is SIGNOFF PASS with 28 checks, and the hand-off views that the same ``make
+signoff`` wrote. Note that the sign-off run was made without ``--release``,
+so the release bars were not applied. Each such figure stands in a table
+whose title names the run. Everything else follows from the RTL, the
+constraints and the flow scripts.
 
 Clocks
 ------
@@ -44,11 +45,10 @@ The block's timing takes each input, the clock pins included, as driven by a
 ``BUFx2_ASAP7_75t_R`` at the pin. A weaker driver or a long wire at the top
 adds latency that the tables below do not hold. The constraints limit the
 clock slew inside the block to 90 ps at every corner, and sign-off holds the
-register clock pins to 60 ps at TT. In full run 4 one pin of 19,132
-(``g_slice[2].u_slice/u_fir/update_word[5]``) has 69.9 ps at TT, which is
-the open item of that run.
+register clock pins to 60 ps at TT. In full run 5 the worst of the 19,132
+register clock pins has 29.7 ps at TT (``g_slice[1].u_slice/ul_out[47]``).
 
-.. list-table:: Clock arrival at the registers, ps after the edge at the clock pin (full run 4, sign-off run of commit 5583eb3, functional mode)
+.. list-table:: Clock arrival at the registers, ps after the edge at the clock pin (full run 5, sign-off run of commit 1b0b911, functional mode)
    :header-rows: 1
 
    * - Clock
@@ -60,54 +60,55 @@ the open item of that run.
      - Port registers, farthest from the mean (limit)
    * - ``core_clk``
      - SS
-     - 426.1
-     - 456.0
-     - 479.9
-     - 53.8
-     - 20.6 (50)
+     - 428.0
+     - 456.8
+     - 480.0
+     - 52.0
+     - 15.5 (50)
    * - ``core_clk``
      - TT
-     - 330.6
-     - 355.2
-     - 376.3
-     - 45.7
-     - 20.2 (50)
+     - 332.7
+     - 356.0
+     - 375.8
+     - 43.0
+     - 15.2 (50)
    * - ``core_clk``
      - FF
-     - 276.1
-     - 297.7
-     - 318.2
-     - 42.1
-     - 19.7 (50)
+     - 278.3
+     - 298.4
+     - 317.7
+     - 39.4
+     - 14.8 (50)
    * - ``fe_clk``
      - SS
-     - 325.5
-     - 332.7
-     - 351.0
+     - 327.3
+     - 334.4
+     - 352.7
      - 25.4
      - 18.1 (101.7)
    * - ``fe_clk``
      - TT
-     - 251.8
-     - 260.6
-     - 268.1
-     - 16.4
-     - 7.5 (101.7)
+     - 253.5
+     - 262.1
+     - 268.4
+     - 14.9
+     - 6.0 (101.7)
    * - ``fe_clk``
      - FF
-     - 209.7
-     - 219.4
-     - 227.3
-     - 17.6
-     - 7.9 (101.7)
+     - 211.3
+     - 220.8
+     - 226.8
+     - 15.4
+     - 5.9 (101.7)
 
 Each arrival lies midway between the early and the late latency, and the
 means are taken over every register of the clock, the SRAMs left out. The
-shift mode has the same trees and the same arrivals. In full run 4 the
+shift mode has the same trees and the same arrivals. In full run 5 the
 register that sets the last column is ``u_front/u_decoder/ref_word[23]`` on
 ``core_clk`` at every corner, and on ``fe_clk`` it is the last flop of chain 0
-at SS and ``cl_data[20]`` at TT and FF. The uplink and cleaned port registers
-lie within 6.9 ps of their group's mean (``make check-port-balance``).
+(``u_fe_reset/u_sync/stage_q[2]``) at SS and TT and ``cl_data[20]`` at FF.
+The uplink and cleaned port registers lie within 3.9 ps of their group's mean
+(``make check-port-balance``).
 
 **What the top balances against.** The port budgets count from the mean
 arrival in this table (see Port budgets). Balance the top's tree so that the
@@ -189,15 +190,16 @@ Pins
 
 Pins are placed by ``flow/pins.tcl``, which gives each interface its own
 stretch of edge, and ``PLACE_PINS_ARGS`` keeps them off the south edge. The
-placement inputs are the same in later runs, so the positions below should
-hold until the floorplan changes. In full run 4 the clock, reset,
-``scan_en``, ``test_mode``, ``ul_valid`` and ``cl_valid`` pins were read
-back at the same centres. Coordinates count from the die's lower left
-corner. Each signal pin is a 0.024 by 0.084 um shape on the die edge, its
-long side across the edge, and neighbouring pins stand at least 0.096 um
-apart. The hand-off LEF gives every pin's shape.
+placement inputs are the same in later runs, so the positions below hold
+until the floorplan changes. The tables were first read from full run 3's
+6_final.odb and have been checked against the hand-off LEF of full run 5,
+which has every signal pin and supply shape below at the same place.
+Coordinates count from the die's lower left corner. Each signal pin is a
+0.024 by 0.084 um shape on the die edge, its long side across the edge, and
+neighbouring pins stand at least 0.096 um apart. The hand-off LEF gives every
+pin's shape.
 
-.. list-table:: Signal pins (full run 3, 6_final.odb)
+.. list-table:: Signal pins (full run 5, hand-off LEF of commit 1b0b911, as in full run 3)
    :header-rows: 1
 
    * - Interface
@@ -256,7 +258,7 @@ The supplies are ``VDD`` and ``VSS``. The power grid (``flow/pdn.tcl``) puts
 the block's supply pins on M9, and the hand-off LEF adds the M8 straps as
 pins as well.
 
-.. list-table:: Supply pins (full run 3, 6_final.odb and the hand-off LEF)
+.. list-table:: Supply pins (full run 5, hand-off LEF of commit 1b0b911, as in full run 3)
    :header-rows: 1
 
    * - Layer
@@ -283,7 +285,7 @@ M8 and M9 straps that carry nothing but power. The LEF abstract that ``make
 handoff`` writes blocks M1 to M7 over the whole footprint and leaves M8 and
 M9 open apart from the supply pins.
 
-.. list-table:: Layers over the strip (LEF abstract of full run 3, signal wire of full run 4)
+.. list-table:: Layers over the strip (full run 5, LEF abstract and sign-off wire of commit 1b0b911)
    :header-rows: 1
 
    * - Layer
@@ -298,32 +300,32 @@ M9 open apart from the supply pins.
      - nothing
    * - M2
      - signals, rails
-     - 186,544
+     - 186,582
      - blocked
      - nothing
    * - M3
      - signals
-     - 249,362
+     - 248,863
      - blocked
      - nothing
    * - M4
      - signals, SRAM pins
-     - 135,213
+     - 134,299
      - blocked
      - nothing
    * - M5
      - signals, straps
-     - 16,239
+     - 16,503
      - blocked
      - nothing
    * - M6
      - signals, straps
-     - 38,811
+     - 39,698
      - blocked
      - nothing
    * - M7
      - straps, a few signals
-     - 170
+     - 154
      - blocked
      - nothing
    * - M8
@@ -417,7 +419,7 @@ holds the port registers within 5% of the period of that mean (50 ps on
 corner, and a change to the clock tree moves the mean, so the budgets follow
 the layout.
 
-.. list-table:: Worst port slack, ps (full run 4, sign-off run of commit 5583eb3)
+.. list-table:: Worst port slack, ps (full run 5, sign-off run of commit 1b0b911)
    :header-rows: 1
 
    * - Interface
@@ -428,83 +430,83 @@ the layout.
      - Hold at FF
    * - Uplink in
      - functional
-     - 918.0
-     - 64.5
-     - 1,032.6
-     - 13.9
+     - 917.4
+     - 63.8
+     - 1,032.2
+     - 13.1
    * - Cleaned out
      - functional
-     - 867.7
-     - 102.9
-     - 964.5
-     - 49.0
+     - 863.4
+     - 101.2
+     - 962.6
+     - 47.1
    * - Reference in
      - functional
-     - 22.9
-     - 79.2
-     - 233.9
-     - 20.6
+     - 24.1
+     - 75.2
+     - 234.9
+     - 15.3
    * - Reference ready out
      - functional
-     - 296.5
-     - 133.4
-     - 382.8
-     - 66.5
+     - 298.8
+     - 130.0
+     - 385.5
+     - 64.6
    * - Status out
      - functional
-     - 286.2
-     - 114.7
-     - 373.3
-     - 56.8
+     - 297.7
+     - 111.7
+     - 380.4
+     - 57.1
    * - Scan in
      - functional
-     - 118.1
-     - 31.2
-     - 213.0
-     - 23.7
+     - 112.3
+     - 29.9
+     - 207.4
+     - 21.1
    * - Scan out
      - functional
-     - 136.8
-     - 124.1
-     - 296.8
-     - 55.3
+     - 133.8
+     - 118.8
+     - 296.4
+     - 53.9
    * - Resets
      - functional
-     - 315.3
+     - 298.0
      - not checked
-     - 584.4
+     - 575.2
      - not checked
    * - Scan in
      - shift
-     - 7,264.4
-     - 31.2
-     - 7,403.6
-     - 23.7
+     - 7,265.8
+     - 29.9
+     - 7,405.1
+     - 21.1
    * - Scan out
      - shift
-     - 7,366.8
-     - 124.1
-     - 7,526.8
-     - 55.3
+     - 7,363.8
+     - 118.8
+     - 7,526.4
+     - 53.9
    * - Resets
      - shift
-     - 75.1
-     - 52.5
-     - 372.6
-     - 17.2
+     - 79.9
+     - 51.5
+     - 385.3
+     - 18.4
 
 The slack is read from the sign-off timing reports, one worst path for each
 endpoint. For outputs it is the worst at the group's ports. For inputs it is
 the worst over the endpoints whose worst path starts at one of the group's
 ports, so a port path that lies behind a worse path from inside the block is
-not counted. In full run 4 every port group meets its budget in both modes
-at both corners. The reference inputs have the least setup margin, 22.9 ps at
+not counted. In full run 5 every port group meets its budget in both modes
+at both corners. The reference inputs have the least setup margin, 24.1 ps at
 SS, so the top must keep within their budget.
 
 Power and IR drop
 -----------------
 
-.. list-table:: Power on the workload at TT, functional mode (full run 4, sign-off run of commit 5583eb3)
+.. list-table:: Power on the workload at TT, functional mode (full run 5, sign-off run of commit 1b0b911)
    :header-rows: 1
 
    * - Part
@@ -530,8 +532,9 @@ Power and IR drop
 
 The workload is the bench's sustained run (``test=workload``, 24.4 us at the
 full load of 983 Msps), with activity from a simulation without cell delays,
-so glitch power is left out. The SRAM's Liberty view carries no power, and
-the specification takes each SRAM at 3 mW. The total exceeds the sum of the
+so glitch power is left out. The SRAM's Liberty view gives only the pin
+power in the per-instance table, and the sign-off limits add the
+specification's 3 mW for each SRAM. The total exceeds the sum of the
 per-instance table by eight times 3 mW, although that table already holds
 the SRAMs at nearly 3 mW each. The SRAM estimate therefore enters the total,
 and the drop below, about twice. Plan the supply with the total until a run
@@ -543,7 +546,7 @@ of the levels add, these notes take that 2.5% (17.5 mV at 0.7 V) as the
 budget of the whole chip, from the bumps to any cell, and give the block the
 share that it measured. The rest is left for the top grid and the package.
 
-.. list-table:: Static IR drop at TT, 0.7 V, against a chip budget of 2.5% per rail (full run 4, sign-off run of commit 5583eb3)
+.. list-table:: Static IR drop at TT, 0.7 V, against a chip budget of 2.5% per rail (full run 5, sign-off run of commit 1b0b911)
    :header-rows: 1
 
    * - Rail
@@ -552,7 +555,7 @@ share that it measured. The rest is left for the top grid and the package.
      - Share of the chip budget
      - Left for the levels above
    * - ``VDD``
-     - 1.42% (9.9 mV)
+     - 1.42% (9.92 mV)
      - slice 6's SRAM, (383.768, 23.328)
      - 57%
      - 1.08% (7.6 mV)
@@ -586,16 +589,16 @@ before the next rising edge, both counted at the mean arrival as in Port
 budgets. The scan shift simulation holds both resets high. A tester that
 moves a reset in shift must do so within 0.1 ns after the edge of that
 reset's clock, because each reset also reaches the first stage of a
-synchronizer on the other clock within the 1 ns crossing bound. Full run 4
-meets this with 75.1 ps to spare at SS (see the slack table). After shifting, the
-registers hold arbitrary values, so reset both domains before functional use.
-In the functional mode ``scan_out`` follows the last flop of each chain and
-toggles with the logic.
+synchronizer on the other clock within the 1 ns crossing bound. Full run 5
+meets this with 79.9 ps to spare at SS (see the slack table). After shifting,
+the registers hold arbitrary values, so reset both domains before functional
+use. In the functional mode ``scan_out`` follows the last flop of each chain
+and toggles with the logic.
 
 The scan flops have only an inverted output, so a chain inverts its data once
 per flop. A chain of odd length delivers the pattern inverted.
 
-.. list-table:: Scan chains (full run 4, the layout check's scan chain lines)
+.. list-table:: Scan chains (full run 5, the layout check's scan chain lines)
    :header-rows: 1
 
    * - Chain
@@ -650,21 +653,23 @@ per flop. A chain of odd length delivers the pattern inverted.
      -
 
 A full load takes as many shift cycles as the longest chain on each clock.
-The scan shift simulation of full run 4's final netlist shifts all chains at
-100 MHz and passes.
+The scan shift simulation of full run 5's final netlist shifts all chains at
+100 MHz and passes, with the polarity of the table on every chain.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views from the final database that a sign-off run
 read, and refuses a database, GDS or constraints file that the run did not
-read. ``make signoff`` runs it right after the sign-off run. Full run 4 wrote
-no views, so this section still describes those of full run 3. They were
-written with ``make handoff HANDOFF_DIR=build/dev/handoff/out
-HANDOFF_SIGNOFF=build/signoff_run3b``, as the run record Hand-off views of
-full run 3 describes.
+read. ``make signoff`` runs it right after the sign-off run. In full run 5
+it wrote the views below into build/handoff in 165 s, no session above
+1.94 GB, as the run record Hand-off views of full run 5 describes. The LEF
+abstract is 491.616 by 98.280 um, with the 216 signal pins on M4 and M5.
+The netlist ``gokyo_clic.v`` holds 129,655 instances, and the sign-off SPEF
+covers all of them except the 1,439 dummy loads of the clock tree, which
+drive nothing.
 
-.. list-table:: Hand-off views (full run 3, sign-off build/signoff_run3b)
+.. list-table:: Hand-off views (full run 5, commit 1b0b911, sign-off build/signoff/gokyo_clic)
    :header-rows: 1
 
    * - File
@@ -690,9 +695,10 @@ Read these caveats before you use them:
 
 - The timing models leave out the 5% derates of the block's constraints,
   because ``write_timing_model`` ignores ``set_timing_derate``. In full
-  run 3 they are 15 to 39 ps optimistic in setup and 34 to 40 ps short in
-  clock-to-output at SS against the block's timing. Derate the block's
-  arcs at the top (``set_timing_derate -cell_check`` and ``-cell_delay``).
+  run 5 they are 19 to 37 ps optimistic in setup and 24 to 31 ps short in
+  clock-to-output at SS against the signed-off timing. You must derate the
+  block's arcs at the top (``set_timing_derate -cell_check`` and
+  ``-cell_delay``).
 - The models were written without the driving cell on the inputs. Their
   hold arcs and the TT and FF models were not compared with the block's
   timing, and the shift mode has no model.
@@ -712,9 +718,9 @@ These figures rest on models that are not sign-off quality:
 - Every path through an SRAM, because the macro has only a typical view. It
   is timed at every corner with a 10% derate. The port paths do not pass
   through it.
-- Power and static IR drop, because the SRAM view carries no power. Both take
-  the specification's 3 mW for each SRAM, and in full run 4 they count it
-  twice (see Power and IR drop).
+- Power and static IR drop, because the SRAM view has only pin power. Both
+  add the specification's 3 mW for each SRAM, and in full run 5 they count
+  the SRAM twice (see Power and IR drop).
 - Glitch power, which the zero-delay workload simulation leaves out.
 - The static drop, which assumes ideal supplies at the M9 pin shapes.
 - The timing models, which leave out the derates.
