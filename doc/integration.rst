@@ -12,8 +12,9 @@ description and the algorithm in the Gokyo-CLIC specification.
 The run-specific figures below come from full run 5, the release run of
 release 1.0 (the content of commit 1b0b911), its sign-off run, whose verdict
 is SIGNOFF PASS with 28 checks, and the hand-off views that the same ``make
-signoff`` wrote. Note that the sign-off run was made without ``--release``,
-so the release bars were not applied. Each such figure stands in a table
+signoff`` wrote. The sign-off run inside ``make signoff`` was made
+without ``--release``. ``signoff run --release`` on the same build also
+gave SIGNOFF PASS, with 29 checks. Each such figure stands in a table
 whose title names the run. Everything else follows from the RTL, the
 constraints and the flow scripts.
 

@@ -132,6 +132,17 @@ worst functional path at SS is still a reference input into the decoder
      - 6,719 s (6,500 s), 42.3 GB
      - 7,113 s (6,894 s), 42.2 GB
 
+The sign-off run inside ``make signoff`` was made without ``--release``.
+``signoff run signoff/gokyo_clic.toml -j 8 --release --out
+build/signoff_release`` on the same build and clone afterwards took 1,509 s and
+gave the same verdict with one more check, the record against the
+runs/signoff.csv that the run had written:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS gokyo_clic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Own checks
 ----------
 
@@ -166,8 +177,6 @@ Failed or not checked
   FF keeps at least 30.5 ps.
 - Detailed route peaked at 42.2 GB at 8 threads. The aim of about 38 GB is
   not met.
-- The sign-off run was made without ``--release`` (report.json: ``"release":
-  false``).
 - The ECO had nothing to fix, so its swap path was not exercised on this run
   (see runs/eco3.rst).
 - The power figure counts each SRAM twice, as on full run 4.

@@ -4,9 +4,9 @@ Hand-off views of full run 5
 ``make handoff`` writes the block's views for chip integration from the final
 database of the signed-off run. This record covers its run on full run 5, a
 fresh clone of commit 1b0b911, whose sign-off in build/signoff/gokyo_clic gave
-SIGNOFF PASS, and what a second reader showed for each view. The sign-off ran
-without ``--release`` (report.json reads ``"release": false``), so the release
-bars were not applied.
+SIGNOFF PASS, and what a second reader showed for each view. That sign-off ran
+without ``--release`` (report.json reads ``"release": false``). ``signoff run
+--release`` on the same build afterwards also gave SIGNOFF PASS.
 
 ``make signoff`` ran the target as its hand-off step with the default
 folders (views in build/handoff, sign-off run in build/signoff/gokyo_clic) and

@@ -25,7 +25,9 @@ on 67.6% of the nets over 20 um, and 90% is needed. Neighbour density and the
 estimate's pin stubs put most nets outside the band (runs/cap_breakdown.rst).
 Three table attempts moved the figure by under 6 points, and the best estimate
 tried offline reaches 82.1%. The item stays in signoff/pending. The sign-off
-run was made without `--release`.
+run inside `make signoff` was made without `--release`. `signoff run
+--release` on the same build afterwards also gave SIGNOFF PASS, with 29 checks,
+the record of runs/signoff.csv among them.
 
 Closed on this run: slack in both modes at every corner (functional setup
 +24.1 ps at SS, the shift-mode reset crossing +79.9 ps, hold +9.9 ps), the
