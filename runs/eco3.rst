@@ -53,17 +53,21 @@ the window cut replaced by one ``detailed_route``, not committed):
    [INFO DRT-0184] Done with 217 vertical wires in 18 frboxes and 157 horizontal wires in 4 frboxes.
        Completing 10% with 0 violations.
 
-Pin access took 11 min 12 s. The first routing pass had no violation at 10%,
-but the process held 25.4 GB there, as much as a full detailed route at that
-point. It was stopped at 10%, because the sign-off run of full run 5 was
-starting on the same machine. The routing path therefore stays out of the
+Pin access took 11 min 12 s at four threads. The first routing pass had no
+violation at 10%, but the process held 25.4 GB there. It was stopped at 10%,
+because the sign-off run of full run 5 was starting on the same machine. Run
+again alone at eight threads once full run 5 had ended, it still had no
+violation at 20% of the first pass, and the process held 48.4 GB, the
+machine's whole memory, so it was stopped there. Full run 5's detailed route of
+the whole design peaked at 42.2 GB. The routing path therefore stays out of the
 chain: its window form leaves violations at the window's edges, and its
 whole-die form costs the memory and most of the time of a full detailed route.
 
 Not run or not checked
 ----------------------
 
-- The whole-die route to its end, its violation count and its slack.
+- The whole-die route to its end, its violation count and its slack: it ran
+  out of memory before the end of its first pass.
 - A repair of hold or slew with new wires inside the chain. None was needed
   on full run 5.
 - The ECO times the functional mode only.
