@@ -232,8 +232,8 @@ Refused inputs
 --------------
 
 These inputs were given with the scripts of commit 1b0b911 and full run 5's
-files, the abstract without the M8 step to its own session and the others to
-the target. Each stopped with ``handoff: FAIL``:
+files, the abstract without the M8 step and the cut SPEF to their own
+sessions and the others to the target. Each stopped with ``handoff: FAIL``:
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +248,10 @@ the target. Each stopped with ``handoff: FAIL``:
      - netlist timed out after 3 s
    * - the abstract without the M8 step (a copy of handoff_lef.tcl)
      - lef VSS has no pin shape on M8, and the same for VDD
+   * - full run 5's SS SPEF without its 100th net (the output of
+       ``cl_data[56]``), given to the SS session alone
+     - liberty SS the parasitics do not cover the netlist (1 of 1,440
+       drivers without a wire is loaded)
 
 The global-route SPEF of full run 5 (5_1_grt_slow.spef) given for SS was not
 refused. It names every net of the final netlist, so the SS session found the
