@@ -9,6 +9,13 @@ NUM_CORES := 8
 # room on a 48 GB machine, for 42 more minutes of routing.
 ROUTE_CORES := 8
 
+# Route and ECO with jemalloc (package libjemalloc2)
+# The router holds a quarter of the die's workers at a time and frees them together. The C
+# library's allocator kept that memory in its per-thread arenas, 37 GB between batches; jemalloc
+# gives it back, so batches no longer stack on what the last one left (runs/route_memory.rst).
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_ENV = env LD_PRELOAD=$(JEMALLOC)
+
 # ==============================================================================
 # Flow: technology set-up, synthesis, floorplan and placement
 # ==============================================================================
@@ -77,8 +84,9 @@ grt: cts
 	  flow/mode_report.sh grt $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_slow.spef $(RESULTS)/5_1_grt_fast.spef $(FLOW_BUILD)/grt.log $(MARGIN_LOGS) -- $(ORFS)
 
 route: grt
+	@test -r $(JEMALLOC) || { echo "route: FAIL $(JEMALLOC) is missing, install libjemalloc2"; exit 1; }
 	@$(STAGE) route $(FLOW_BUILD) grt $(RESULTS)/5_route.odb $(ROUTE_INPUTS) -- \
-	  $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(ROUTE_ENV) $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The ECO on the routed database (flow/eco.tcl), between routing and the final stage. In this
 # chain it repairs setup by threshold-voltage swaps only, which keep every wire, and names any miss
@@ -87,7 +95,7 @@ route: grt
 # nothing to fix, the result is a copy of its input.
 eco: route
 	@$(STAGE) eco $(FLOW_BUILD) route $(RESULTS)/5_4_eco.odb $(ECO_INPUTS) -- \
-	  sh -c 'GOKYO_ECO_ROUTE=0 $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
+	  $(ROUTE_ENV) sh -c 'GOKYO_ECO_ROUTE=0 $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
 
 finish: eco
 	@$(STAGE) finish $(FLOW_BUILD) eco $(RESULTS)/6_final.odb $(FINISH_INPUTS) -- \
