@@ -88,14 +88,14 @@ route: grt
 	@$(STAGE) route $(FLOW_BUILD) grt $(RESULTS)/5_route.odb $(ROUTE_INPUTS) -- \
 	  $(ROUTE_ENV) $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The ECO on the routed database (flow/eco.tcl), between routing and the final stage. In this
-# chain it repairs setup by threshold-voltage swaps only, which keep every wire, and names any miss
-# that needs new wires, since its routing of new wires has not come out clean (runs/eco2.rst). It
-# reads the router's filled database and leaves its result where the final stage reads it; with
-# nothing to fix, the result is a copy of its input.
+# The ECO on the routed database (flow/eco.tcl), between routing and the final stage. It repairs
+# what the routed database still misses, by threshold-voltage swaps first and then by sizing and
+# buffering, and routes the new and changed nets with every other net held as it is
+# (runs/eco4.rst). It reads the router's filled database and leaves its result where the final
+# stage reads it; with nothing to fix, the result is a copy of its input.
 eco: route
 	@$(STAGE) eco $(FLOW_BUILD) route $(RESULTS)/5_4_eco.odb $(ECO_INPUTS) -- \
-	  $(ROUTE_ENV) sh -c 'GOKYO_ECO_ROUTE=0 $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
+	  $(ROUTE_ENV) sh -c '$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
 
 finish: eco
 	@$(STAGE) finish $(FLOW_BUILD) eco $(RESULTS)/6_final.odb $(FINISH_INPUTS) -- \

@@ -236,6 +236,81 @@ proc eco::touched_nets {before} {
   return $touched
 }
 
+# Hold a net's wires as special wiring, which the detailed router routes around and keeps
+proc eco::hold_net {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set width 0
+  set last {}
+  set last_ext -1
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch -- $opcode \
+      $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set last {}
+        set last_ext -1
+      } $odb::dbWireDecoder_RULE {
+        set width [[$decoder getRule] getWidth]
+      } $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
+        # A segment runs from the last point, each end extended by half the width unless given
+        if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+          lassign [$decoder getPoint_ext] x y ext
+        } else {
+          lassign [$decoder getPoint] x y
+          set ext -1
+        }
+        if {[llength $last] && $last ne [list $x $y]} {
+          lassign $last x0 y0
+          set half [expr {$width / 2}]
+          set e0 [expr {$last_ext >= 0 ? $last_ext : $half}]
+          set e1 [expr {$ext >= 0 ? $ext : $half}]
+          if {$y0 == $y} {
+            set box [expr {$x0 < $x ? [list [expr {$x0 - $e0}] [expr {$y - $half}] [expr {$x + $e1}] [expr {$y + $half}]]
+                                    : [list [expr {$x - $e1}] [expr {$y - $half}] [expr {$x0 + $e0}] [expr {$y + $half}]]}]
+          } else {
+            set box [expr {$y0 < $y ? [list [expr {$x - $half}] [expr {$y0 - $e0}] [expr {$x + $half}] [expr {$y + $e1}]]
+                                    : [list [expr {$x - $half}] [expr {$y - $e1}] [expr {$x + $half}] [expr {$y0 + $e0}]]}]
+          }
+          odb::dbSBox_create $swire $layer {*}$box NONE
+        }
+        set last [list $x $y]
+        set last_ext $ext
+      } $odb::dbWireDecoder_VIA - $odb::dbWireDecoder_TECH_VIA {
+        set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+        odb::dbSBox_create $swire $via {*}$last NONE
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set last_ext -1
+      } $odb::dbWireDecoder_RECT {
+        set shape [$wire getShape [$decoder getJunctionId]]
+        odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+  }
+  # Keep the wire aside and the pins apart while the net is held
+  # The router stops in its last step (setAccessPoint, DRT-0300) on a special net's pins.
+  variable held_wires
+  variable held_pins
+  $wire detach
+  set held_wires([$net getId]) $wire
+  set held_pins([$net getId]) [$net getITerms]
+  foreach iterm $held_pins([$net getId]) { $iterm disconnect }
+  $net setSpecial
+}
+
+# Give a held net its pins and wire back
+proc eco::release_net {net} {
+  variable held_wires
+  variable held_pins
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+  foreach iterm $held_pins([$net getId]) { $iterm connect $net }
+  $held_wires([$net getId]) attach $net
+}
+
 # Verilog keeps nets and instances in one name space, and so does SPEF: rename each net that
 # shares its name with an instance, as the final report does
 foreach net [$eco::block getNets] {
@@ -253,8 +328,11 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end
 
 # Leave a clean database as it is
+# GOKYO_ECO_HOLD_MARGIN asks for more hold slack than sign-off does, which makes hold buffers to
+# route on a clean database when the stage itself is tested.
+set hold_goal [expr {[info exists ::env(GOKYO_ECO_HOLD_MARGIN)] ? $::env(GOKYO_ECO_HOLD_MARGIN) : 0}]
 set slow_clocks [eco::slow_clock_loads]
-set misses [expr {[eco::worst max] < 0 || [eco::worst min] < 0 || [sta::max_slew_violation_count] > 0
+set misses [expr {[eco::worst max] < 0 || [eco::worst min] < $hold_goal || [sta::max_slew_violation_count] > 0
                   || [sta::max_capacitance_violation_count] > 0 || [dict size $slow_clocks] > 0}]
 if {!$misses} {
   puts "eco: nothing to fix, [file tail $output] is a copy of [file tail $input]"
@@ -272,9 +350,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
 
-# Repairs that need new wires: in the chain of make signoff (GOKYO_ECO_ROUTE = 0) the stage only
-# swaps threshold voltages, since its routing of new wires has not come out clean
-# (runs/eco2.rst), and it names each miss that only such a repair could fix
+# Repairs that need new wires, unless GOKYO_ECO_ROUTE is 0, when the stage only swaps threshold
+# voltages and names each miss that only such a repair could fix
 set route_new [expr {![info exists ::env(GOKYO_ECO_ROUTE)] || $::env(GOKYO_ECO_ROUTE)}]
 
 # Repair clock slew, signal slew and capacitance
@@ -288,7 +365,7 @@ if {$route_new} {
 if {[eco::worst max] < 0} { repair_timing -setup -setup_margin 5 -sequence vt_swap }
 if {$route_new && [eco::worst max] < 0} { repair_timing -setup -setup_margin 5 -skip_gate_cloning }
 
-if {$route_new && [eco::worst min] < 0} { repair_timing -hold -hold_margin 5 }
+if {$route_new && [eco::worst min] < $hold_goal} { repair_timing -hold -hold_margin [expr {max(5, $hold_goal)}] }
 eco::summary "after the repairs, routed parasitics outside the touched nets"
 if {!$route_new} {
   set left {}
@@ -351,7 +428,9 @@ foreach net [$eco::block getNets] {
     set source [$original_block findNet [string range [$net getName] 0 end-4]]
   }
   if {$source eq "NULL" || [$source getWire] eq "NULL"} continue
-  [odb::dbWire_create $net] append [$source getWire]
+  set wire [odb::dbWire_create $net]
+  $wire append [$source getWire]
+  if {[$wire length] != [[$source getWire] length]} { error "eco: the wire of [$net getName] did not copy back" }
   incr restored
 }
 odb::dbDatabase_destroy $original
@@ -388,85 +467,25 @@ if {[dict size $touched]} {
   }
   puts "eco: [dict size $touched] nets to route again, guides cleared on $cleared others"
 
-  # Cut the die and the gcell grid down to a window around the touched nets' guides
-  # The router's first pass visits every gcell of the die and holds a batch of about a quarter of
-  # them in memory, over 14 GB within three minutes here however few nets it routes. The last
-  # gcell on each axis reaches to the die's edge, so the die is cut to the window as well. Both
-  # are put back before the database is written.
-  set die [$eco::block getDieArea]
-  set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-  set grid [$eco::block getGCellGrid]
-  lassign [$grid getGridPatternX 0] x_origin x_count step
-  lassign [$grid getGridPatternY 0] y_origin y_count
-  if {[$grid getNumGridPatternsX] != 1 || [$grid getNumGridPatternsY] != 1 || $x_origin || $y_origin} {
-    error "eco: expected one gcell pattern from the origin on each axis"
+  # Hold every other net's wires as special wiring
+  # Otherwise the router's first pass rips up and routes again every net in reach, and holds a
+  # quarter of the die at a time, over 46 GB here (runs/eco2.rst, runs/eco4.rst).
+  set held {}
+  foreach net [$eco::block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+    eco::hold_net $net
+    lappend held $net
   }
-  set x_min $x_count
-  set y_min $y_count
-  set x_max 0
-  set y_max 0
-  dict for {name net} $touched {
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set x_min [expr {min($x_min, [$box xMin] / $step)}]
-      set y_min [expr {min($y_min, [$box yMin] / $step)}]
-      set x_max [expr {max($x_max, ([$box xMax] + $step - 1) / $step)}]
-      set y_max [expr {max($y_max, ([$box yMax] + $step - 1) / $step)}]
-    }
-  }
-  # Keep two workers of seven gcells around the guides
-  set x_min [expr {max(0, $x_min - 14)}]
-  set y_min [expr {max(0, $y_min - 14)}]
-  set x_max [expr {min($x_count - 1, $x_max + 14)}]
-  set y_max [expr {min($y_count - 1, $y_max + 14)}]
-  # Take in every macro that the window reaches into, whose blockages the router otherwise cuts
-  foreach inst [$eco::block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[$box xMax] <= $x_min * $step || [$box xMin] >= $x_max * $step
-        || [$box yMax] <= $y_min * $step || [$box yMin] >= $y_max * $step} continue
-    set x_min [expr {max(0, min($x_min, [$box xMin] / $step - 2))}]
-    set y_min [expr {max(0, min($y_min, [$box yMin] / $step - 2))}]
-    set x_max [expr {min($x_count - 1, max($x_max, ([$box xMax] + $step - 1) / $step + 2))}]
-    set y_max [expr {min($y_count - 1, max($y_max, ([$box yMax] + $step - 1) / $step + 2))}]
-    puts "eco: window widened to take in [$inst getName]"
-  }
-  set share [expr {100.0 * ($x_max - $x_min) * ($y_max - $y_min) / (($x_count - 1) * ($y_count - 1))}]
-  puts [format "eco: routing window (%.2f, %.2f) to (%.2f, %.2f) um, %.1f%% of the die" \
-    [expr {$x_min * $step / double($eco::units)}] [expr {$y_min * $step / double($eco::units)}] \
-    [expr {$x_max * $step / double($eco::units)}] [expr {$y_max * $step / double($eco::units)}] $share]
-  if {$share > 25} { error "eco: the touched nets spread over more than a quarter of the die" }
-  $grid resetGrid
-  $grid addGridPatternX [expr {$x_min * $step}] [expr {$x_max - $x_min + 1}] $step
-  $grid addGridPatternY [expr {$y_min * $step}] [expr {$y_max - $y_min + 1}] $step
-  set x_high [expr {$x_max == $x_count - 1 ? [lindex $die_box 2] : $x_max * $step}]
-  set y_high [expr {$y_max == $y_count - 1 ? [lindex $die_box 3] : $y_max * $step}]
-  $eco::block setDieArea [odb::new_Rect [expr {$x_min * $step}] [expr {$y_min * $step}] $x_high $y_high]
+  puts "eco: wires of [llength $held] other nets held as special wiring"
 
   set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-  # Step the router by hand, so that a first pass that breaks the window stops the stage early
-  # The first pass rips up and routes again every net in the window, not only the touched ones,
-  # and breaks the wires that cross its edge (20,613 violations in a third of the pass beside
-  # slice 6's SRAM, runs/eco2.rst).
-  detailed_route -output_drc $drc_report -verbose 1 -single_step_dr
-  drt::step_dr 7 0 3 8 0 8 0.95 1 1
-  puts "eco: first pass, [detailed_route_num_drvs] violations"
-  if {[detailed_route_num_drvs] > 1000} {
-    error "eco: the first routing pass left [detailed_route_num_drvs] violations in the window"
-  }
-  set pass 0
-  foreach offset {-2 -5 0 -1 -3 -4 -6 -2 -5 0 -1 -3 -4 -6} {
-    if {![detailed_route_num_drvs]} break
-    drt::step_dr 7 $offset 8 8 32 8 0.95 0 1
-    puts "eco: repair pass [incr pass], [detailed_route_num_drvs] violations"
-  }
+  detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 64
   set violations [detailed_route_num_drvs]
-  drt::step_end
+  puts "eco: detailed route left $violations violations"
 
-  $eco::block setDieArea [odb::new_Rect {*}$die_box]
-  $grid resetGrid
-  $grid addGridPatternX $x_origin $x_count $step
-  $grid addGridPatternY $y_origin $y_count $step
+  # Give the held nets their pins and wires back
+  foreach net $held { eco::release_net $net }
+  puts "eco: pins and wires of [llength $held] held nets given back"
 
   if {![design_is_routed]} { error "eco: nets left unrouted" }
   if {$violations} {

@@ -1,0 +1,93 @@
+ECO trial 4: routing new wires with every other net held
+========================================================
+
+The ECO stage (flow/eco.tcl) now repairs with sizing and buffering as well as
+threshold-voltage swaps, and routes the new and changed nets inside ``make
+signoff``. Until this trial the chain ran it with ``GOKYO_ECO_ROUTE=0``,
+because no form of its routing had come out clean (runs/eco2.rst,
+runs/eco3.rst).
+
+Cause
+-----
+
+The router's first pass rips up and routes again every net that lies in a
+worker, whether it has guides or not, and keeps a quarter of the die's workers
+in memory until that quarter ends. Cut down to a window, the die broke the
+wires that cross the window's edge. Over the whole die, the routed design made
+every worker heavier than in the route stage, where the nets have no wires
+yet. Clearing the other nets' guides and the rip-up mode changed neither.
+
+Every trial below ran on full run 5's 5_3_fillcell.odb with hold repair asked
+for 12 ps (``GOKYO_ECO_HOLD_MARGIN=12``) to make work, with jemalloc
+(runs/route_memory.rst), in build/dev/eco4, eco5 and eco6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Result
+   * - whole die, other nets' guides cleared, 8 threads
+     - no violation at 20% of the first pass, but 39.3 GB there after 5 min
+       37 s; stopped by a memory guard at 46.7 GB
+   * - whole die, first pass stepped in rip-up mode 3, 8 threads
+     - 22.5 GB at 10% after 2 min 8 s, as above; stopped at 28.6 GB
+   * - window around the touched nets, rip-up mode 3
+     - refused by the stage: the 16 hold buffers lie across the die, and the
+       window took in six SRAMs, 74.1% of the die
+   * - whole die, other nets held as special wiring, their wires destroyed
+     - 16 violations, then 0 in the second pass, 10.9 GB at most; then the
+       router crashed writing its access points to the database (signal 11
+       in ``dbITerm::setAccessPoint``)
+   * - as above, the held nets' pins marked special
+     - 0 violations, then ``[ERROR DRT-0300] Preferred access point is not
+       found`` in the same step
+   * - as above, the held nets' pins disconnected instead
+     - 27, 6, 0 violations; the held nets' wires, appended back from a
+       second copy of the database, came back empty on all 128,819 nets
+   * - as above, the held nets' wires detached and attached again
+     - 27, 6, 0 violations; every net routed
+
+What the stage does now
+-----------------------
+
+Once the repairs are made and the touched nets' wires are removed, the stage
+holds every other net: it turns each one's wire into special wiring of the
+same shapes (paths, vias and patches as the database encodes them), detaches
+the wire and disconnects the pins. The router then routes only the touched
+nets over the whole die, around fixed shapes. Afterwards each held net gets
+its pins and its own wire back, so its wiring is unchanged by construction.
+The segments written for 2,001 nets were compared with the database's own
+shapes and agreed on all of them, and patches are taken from the database's
+shape directly.
+
+The chain trial ran flow/eco.tcl as committed with this record, at 4 threads
+(``make FLOW_BUILD=build/dev/eco6 NUM_CORES=4 orfs-run
+RUN_SCRIPT=$PWD/flow/eco.tcl`` with jemalloc and the margin above):
+
+.. code-block:: text
+
+   eco: routed, extracted: worst setup 24.2 ps, worst hold 9.9 ps, 0 slew and 0 capacitance violations
+   [INFO RSZ-0032] Inserted 16 hold buffers.
+   eco: 16 cells new, removed, moved or changed, 32 nets touched
+   eco: 32 nets to route again, guides cleared on 128819 others
+   eco: wires of 128819 other nets held as special wiring
+   [INFO DRT-0199]   Number of violations = 27.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: detailed route left 0 violations
+   eco: pins and wires of 128819 held nets given back
+   [INFO ANT-0002] Found 0 net violations.
+   eco: after the ECO, extracted: worst setup 24.2 ps, worst hold 12.0 ps, 0 slew and 0 capacitance violations
+
+The stage took 9 min 26 s and peaked at 11.5 GB. Pin access took 59 s and
+the three routing passes 1 min 50 s.
+
+Not run or not checked
+----------------------
+
+- Sign-off of the trial's layout.
+- A repair of setup, slew or capacitance with new wires. Only hold buffers
+  were made.
+- The resizer's wires copied back from the input database on a swap. That step
+  was not exercised here, since no cell was swapped; it now stops if a copied
+  wire comes back shorter than its source.
