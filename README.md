@@ -79,7 +79,8 @@ die is unchanged. A change to the RTL needs a new complete run.
 
 You need the tools of the build machine: `signoff`, OpenROAD with
 OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), Yosys with
-`read_slang`, Verilator, Icarus Verilog and Python 3. The project's sign-off
+`read_slang`, Verilator, Icarus Verilog and Python 3. The route and ECO stages
+also need jemalloc (Debian package libjemalloc2). The project's sign-off
 is the installed `signoff` command; only its SIGNOFF PASS counts as signed
 off. What it does not measure, the project's own checks below measure, each
 with a bad-input case that must fail.
@@ -92,7 +93,7 @@ with a bad-input case that must fail.
 | `make bench`, `make mutants`, `make coverage` | The bench, its mutants and its line and branch coverage, through `signoff`. |
 | `make setup` | Regenerates the technology set-up in flow/tech/generated/ from the kit. `make calibrate-rc` fits the layer table's near-neighbour weight (0.56 in the generator) on a routed run's global-route database against its extraction. |
 | `make report-sram-lead` | The SRAM clock lead of review item R12 on the final layout at FF, per SRAM over the hold paths into its pins; exits non-zero while a path leads by less than 30 ps. A report, not one of the checks below. |
-| `make synth` ... `make finish` | The flow stages (synth, floorplan, place, cts, grt, route, finish), each saved as a database in build/flow/ and redone only when the content of its inputs changes. `make eco` runs the scripted ECO on the routed database (flow/eco.tcl) between routing and the final stage: it repairs setup by threshold-voltage swaps, which keep every wire, and names any miss that would need new wires, since its routing of new wires has not come out clean (runs/eco3.rst). |
+| `make synth` ... `make finish` | The flow stages (synth, floorplan, place, cts, grt, route, finish), each saved as a database in build/flow/ and redone only when the content of its inputs changes. `make eco` runs the scripted ECO on the routed database (flow/eco.tcl) between routing and the final stage: it repairs what is still missed by threshold-voltage swaps, sizing and buffering, and routes the changed nets with every other net held as it is (runs/eco4.rst). |
 
 Detailed routing took 115 minutes at the default of 8 threads and peaked at
 42.2 GB (full run 5); 12 threads took 66 minutes and 44.9 GB (full run 3). On a
