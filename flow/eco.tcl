@@ -32,6 +32,19 @@ proc eco::extract {} {
   }
 }
 
+# Extract the input database in a session of its own
+# The extraction rewrites every wire of its session in path order, which drops the patches and
+# moved segment ends apart from the GDS (26 on ECO trial 4), so the wires held and written here
+# must not go through it.
+proc eco::extract_input {input} {
+  variable spef
+  exec env ECO_EXTRACT_DB=$input ECO_EXTRACT_SPEF=$spef \
+    openroad -exit -no_init -threads $::env(NUM_CORES) $::env(GOKYO_ROOT)/flow/eco_extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
 proc eco::worst {kind} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
 }
@@ -286,8 +299,11 @@ proc eco::hold_net {net} {
         set width [$layer getWidth]
         set last_ext -1
       } $odb::dbWireDecoder_RECT {
-        set shape [$wire getShape [$decoder getJunctionId]]
-        odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        # A patch's four offsets from the last point follow its opcode in the wire's data
+        lassign $last x y
+        set index [$decoder getJunctionId]
+        lassign [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}] x1 y1 x2 y2
+        odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
       }
   }
   # Keep the wire aside and the pins apart while the net is held
@@ -320,7 +336,7 @@ foreach net [$eco::block getNets] {
 # Time the routed database on its own extraction
 # The constraints come after the parasitics, since the port budgets count from the clock's
 # mean arrival at the port registers on the routed tree.
-eco::extract
+eco::extract_input $input
 set ::clock_tree_built 1
 read_sdc $::env(GOKYO_ROOT)/constraints/func.sdc
 eco::summary "routed, extracted"
