@@ -21,28 +21,26 @@ namespace eval eco {
   variable count 0
 }
 
-define_process_corner -ext_model_index 0 X
-
-proc eco::extract {} {
-  variable spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
 
 # Extract the input database in a session of its own
 # The extraction rewrites every wire of its session in path order, which drops the patches and
 # moved segment ends apart from the GDS (26 on ECO trial 4), so the wires held and written here
 # must not go through it.
-proc eco::extract_input {input} {
+proc eco::extract_input {database} {
   variable spef
-  exec env ECO_EXTRACT_DB=$input ECO_EXTRACT_SPEF=$spef \
+  exec env ECO_EXTRACT_DB=$database ECO_EXTRACT_SPEF=$spef \
     openroad -exit -no_init -threads $::env(NUM_CORES) $::env(GOKYO_ROOT)/flow/eco_extract.tcl >@ stdout 2>@ stderr
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+}
+
+# Write a database and read it back, which a bad database fails
+proc eco::write_checked {file} {
+  write_db $file
+  set check [odb::dbDatabase_create]
+  if {[catch {odb::read_db $check $file} message]} { error "eco: $file does not read back: $message" }
+  odb::dbDatabase_destroy $check
 }
 
 proc eco::worst {kind} {
@@ -249,84 +247,6 @@ proc eco::touched_nets {before} {
   return $touched
 }
 
-# Hold a net's wires as special wiring, which the detailed router routes around and keeps
-proc eco::hold_net {net} {
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set layer ""
-  set width 0
-  set last {}
-  set last_ext -1
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    switch -- $opcode \
-      $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
-        set layer [$decoder getLayer]
-        set width [$layer getWidth]
-        set last {}
-        set last_ext -1
-      } $odb::dbWireDecoder_RULE {
-        set width [[$decoder getRule] getWidth]
-      } $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
-        # A segment runs from the last point, each end extended by half the width unless given
-        if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-          lassign [$decoder getPoint_ext] x y ext
-        } else {
-          lassign [$decoder getPoint] x y
-          set ext -1
-        }
-        if {[llength $last] && $last ne [list $x $y]} {
-          lassign $last x0 y0
-          set half [expr {$width / 2}]
-          set e0 [expr {$last_ext >= 0 ? $last_ext : $half}]
-          set e1 [expr {$ext >= 0 ? $ext : $half}]
-          if {$y0 == $y} {
-            set box [expr {$x0 < $x ? [list [expr {$x0 - $e0}] [expr {$y - $half}] [expr {$x + $e1}] [expr {$y + $half}]]
-                                    : [list [expr {$x - $e1}] [expr {$y - $half}] [expr {$x0 + $e0}] [expr {$y + $half}]]}]
-          } else {
-            set box [expr {$y0 < $y ? [list [expr {$x - $half}] [expr {$y0 - $e0}] [expr {$x + $half}] [expr {$y + $e1}]]
-                                    : [list [expr {$x - $half}] [expr {$y - $e1}] [expr {$x + $half}] [expr {$y0 + $e0}]]}]
-          }
-          odb::dbSBox_create $swire $layer {*}$box NONE
-        }
-        set last [list $x $y]
-        set last_ext $ext
-      } $odb::dbWireDecoder_VIA - $odb::dbWireDecoder_TECH_VIA {
-        set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
-        odb::dbSBox_create $swire $via {*}$last NONE
-        set layer [$decoder getLayer]
-        set width [$layer getWidth]
-        set last_ext -1
-      } $odb::dbWireDecoder_RECT {
-        # A patch's four offsets from the last point follow its opcode in the wire's data
-        lassign $last x y
-        set index [$decoder getJunctionId]
-        lassign [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}] x1 y1 x2 y2
-        odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
-      }
-  }
-  # Keep the wire aside and the pins apart while the net is held
-  # The router stops in its last step (setAccessPoint, DRT-0300) on a special net's pins.
-  variable held_wires
-  variable held_pins
-  $wire detach
-  set held_wires([$net getId]) $wire
-  set held_pins([$net getId]) [$net getITerms]
-  foreach iterm $held_pins([$net getId]) { $iterm disconnect }
-  $net setSpecial
-}
-
-# Give a held net its pins and wire back
-proc eco::release_net {net} {
-  variable held_wires
-  variable held_pins
-  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
-  $net clearSpecial
-  foreach iterm $held_pins([$net getId]) { $iterm connect $net }
-  $held_wires([$net getId]) attach $net
-}
-
 # Verilog keeps nets and instances in one name space, and so does SPEF: rename each net that
 # shares its name with an instance, as the final report does
 foreach net [$eco::block getNets] {
@@ -483,45 +403,28 @@ if {[dict size $touched]} {
   }
   puts "eco: [dict size $touched] nets to route again, guides cleared on $cleared others"
 
-  # Hold every other net's wires as special wiring
-  # Otherwise the router's first pass rips up and routes again every net in reach, and holds a
-  # quarter of the die at a time, over 46 GB here (runs/eco2.rst, runs/eco4.rst).
-  set held {}
-  foreach net [$eco::block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
-    eco::hold_net $net
-    lappend held $net
-  }
-  puts "eco: wires of [llength $held] other nets held as special wiring"
-
-  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-  detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 64
-  set violations [detailed_route_num_drvs]
-  puts "eco: detailed route left $violations violations"
-
-  # Give the held nets their pins and wires back
-  foreach net $held { eco::release_net $net }
-  puts "eco: pins and wires of [llength $held] held nets given back"
-
-  if {![design_is_routed]} { error "eco: nets left unrouted" }
-  if {$violations} {
-    write_db $::env(RESULTS_DIR)/5_4_eco_drc.odb
-    error "eco: $violations routing violations left, see $drc_report and 5_4_eco_drc.odb"
-  }
+  # Route in a session of its own, with every other net held
+  # The router's first pass otherwise rips up and routes again every net in reach, and holds a
+  # quarter of the die at a time, over 46 GB here. A database written from this session after
+  # the held route did not read back (runs/eco4.rst).
+  set patched $::env(RESULTS_DIR)/5_4_eco_patched.odb
+  eco::write_checked $patched
+  exec env ECO_ROUTE_IN=$patched ECO_ROUTE_OUT=$output ECO_DRC_REPORT=$::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    openroad -exit -no_init -threads $::env(NUM_CORES) $::env(GOKYO_ROOT)/flow/eco_route.tcl >@ stdout 2>@ stderr
+  file delete $patched
 } else {
   puts "eco: no net changed, nothing to route"
+
+  # Fill and join the supplies again
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+  if {![design_is_routed]} { error "eco: nets left without wires" }
+  eco::write_checked $output
 }
 
-# Fill and join the supplies again
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if {![design_is_routed]} { error "eco: nets left without wires" }
-
-write_db $output
-
 # Time the result on its own extraction; the final stage times it again with the flow's constraints
-eco::extract
+eco::extract_input $output
 eco::summary "after the ECO, extracted"
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end

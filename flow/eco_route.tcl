@@ -1,0 +1,120 @@
+# ECO route of the touched nets
+
+read_db $::env(ECO_ROUTE_IN)
+set block [ord::get_db_block]
+
+namespace eval eco {}
+
+# Hold a net's wires as special wiring, which the detailed router routes around and keeps
+proc eco::hold_net {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set width 0
+  set last {}
+  set last_ext -1
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch -- $opcode \
+      $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set last {}
+        set last_ext -1
+      } $odb::dbWireDecoder_RULE {
+        set width [[$decoder getRule] getWidth]
+      } $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
+        # A segment runs from the last point, each end extended by half the width unless given
+        if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+          lassign [$decoder getPoint_ext] x y ext
+        } else {
+          lassign [$decoder getPoint] x y
+          set ext -1
+        }
+        if {[llength $last] && $last ne [list $x $y]} {
+          lassign $last x0 y0
+          set half [expr {$width / 2}]
+          set e0 [expr {$last_ext >= 0 ? $last_ext : $half}]
+          set e1 [expr {$ext >= 0 ? $ext : $half}]
+          if {$y0 == $y} {
+            set box [expr {$x0 < $x ? [list [expr {$x0 - $e0}] [expr {$y - $half}] [expr {$x + $e1}] [expr {$y + $half}]]
+                                    : [list [expr {$x - $e1}] [expr {$y - $half}] [expr {$x0 + $e0}] [expr {$y + $half}]]}]
+          } else {
+            set box [expr {$y0 < $y ? [list [expr {$x - $half}] [expr {$y0 - $e0}] [expr {$x + $half}] [expr {$y + $e1}]]
+                                    : [list [expr {$x - $half}] [expr {$y - $e1}] [expr {$x + $half}] [expr {$y0 + $e0}]]}]
+          }
+          odb::dbSBox_create $swire $layer {*}$box NONE
+        }
+        set last [list $x $y]
+        set last_ext $ext
+      } $odb::dbWireDecoder_VIA - $odb::dbWireDecoder_TECH_VIA {
+        set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+        odb::dbSBox_create $swire $via {*}$last NONE
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set last_ext -1
+      } $odb::dbWireDecoder_RECT {
+        # A patch's four offsets from the last point follow its opcode in the wire's data
+        lassign $last x y
+        set index [$decoder getJunctionId]
+        lassign [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}] x1 y1 x2 y2
+        odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+      }
+  }
+  # Keep the wire aside and the pins apart while the net is held
+  # The router stops in its last step (setAccessPoint, DRT-0300) on a special net's pins.
+  variable held_wires
+  variable held_pins
+  $wire detach
+  set held_wires([$net getId]) $wire
+  set held_pins([$net getId]) [$net getITerms]
+  foreach iterm $held_pins([$net getId]) { $iterm disconnect }
+  $net setSpecial
+}
+
+# Give a held net its pins and wire back
+proc eco::release_net {net} {
+  variable held_wires
+  variable held_pins
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+  foreach iterm $held_pins([$net getId]) { $iterm connect $net }
+  $held_wires([$net getId]) attach $net
+}
+
+# Hold every net that has wires; the touched nets alone have guides and no wires
+set held {}
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[llength [$net getGuides]]} { incr touched; continue }
+  if {[$net getWire] eq "NULL"} continue
+  eco::hold_net $net
+  lappend held $net
+}
+puts "eco: wires of [llength $held] other nets held as special wiring, $touched nets to route"
+
+detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1 -droute_end_iter 64
+set violations [detailed_route_num_drvs]
+puts "eco: detailed route left $violations violations"
+
+# Give the held nets their pins and wires back
+foreach net $held { eco::release_net $net }
+puts "eco: pins and wires of [llength $held] held nets given back"
+if {$violations} {
+  write_db [file rootname $::env(ECO_ROUTE_OUT)]_drc.odb
+  error "eco: $violations routing violations left, see $::env(ECO_DRC_REPORT)"
+}
+
+# Fill and join the supplies again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_antennas -report_file [file rootname $::env(ECO_DRC_REPORT)]_antennas.log
+if {![design_is_routed]} { error "eco: nets left without wires" }
+
+# Write the result and read it back, which a bad database fails
+write_db $::env(ECO_ROUTE_OUT)
+set check [odb::dbDatabase_create]
+if {[catch {odb::read_db $check $::env(ECO_ROUTE_OUT)} message]} { error "eco: $::env(ECO_ROUTE_OUT) does not read back: $message" }
+puts "eco: [file tail $::env(ECO_ROUTE_OUT)] written"
