@@ -21,7 +21,6 @@ namespace eval eco {
   variable count 0
 }
 
-
 # Extract the input database in a session of its own
 # The extraction rewrites every wire of its session in path order, which drops the patches and
 # moved segment ends apart from the GDS (26 on ECO trial 4), so the wires held and written here
