@@ -59,7 +59,12 @@ for 12 ps (``GOKYO_ECO_HOLD_MARGIN=12``) to make work, with jemalloc
    * - chain trial 4: each patch held as a square of twice the wire width
      - 12, 6, then 1 violation in every later pass; stopped
    * - chain trial 5: each patch held by its own offsets
-     - 31, 6, 0 violations
+     - 31, 6, 0 violations; the written database did not read back
+       (``basic_ios::clear: iostream error``)
+   * - chain trial 6: as 5, the patches left out of the held wiring
+     - 31, 6, 0 violations; the written database did not read back
+   * - chain trial 7: the route in a session of its own
+     - 31, 6, 0 violations; the result reads back
 
 The cause of chain trial 1's misses was the stage's own extraction. It rewrites
 every wire of its session in path order, and the rewritten wires lose their
@@ -73,6 +78,15 @@ so the shape call was the fault. The stage now reads each patch's four offsets
 from the wire's data, where they follow the patch's opcode (on
 ``g_slice[0].u_slice/_0136_``: -23, -9, 0, 9, as the final DEF writes them).
 
+Chain trials 5 and 6 then routed clean, but the database that the timing
+session wrote afterwards did not read back, with or without the patches. The
+cause was not found. The database that the same session writes before the
+route reads back, and so does every database written by a session without
+timing (the probes above and chain trial 7). The route, the release of the
+held nets, the fill and the write therefore run in a session of their own
+(flow/eco_route.tcl), and every database that the stage writes is read back
+before it goes on.
+
 What the stage does now
 -----------------------
 
@@ -85,7 +99,7 @@ its own wire back, so its wiring is unchanged by construction. The segments
 written for 2,001 nets were compared with the database's own shapes and agreed
 on all of them.
 
-Chain trial 5 ran flow/eco.tcl of commit bf6ba4f at 4 threads (``make
+Chain trial 7 ran flow/eco.tcl of commit 03bc2f9 at 4 threads (``make
 FLOW_BUILD=build/dev/eco6 NUM_CORES=4 orfs-run RUN_SCRIPT=$PWD/flow/eco.tcl``
 with jemalloc and the margin above):
 
@@ -95,16 +109,16 @@ with jemalloc and the margin above):
    [INFO RSZ-0032] Inserted 16 hold buffers.
    eco: 16 cells new, removed, moved or changed, 32 nets touched
    eco: 32 nets to route again, guides cleared on 128819 others
-   eco: wires of 128819 other nets held as special wiring
+   eco: wires of 128819 other nets held as special wiring, 32 nets to route
    [INFO DRT-0199]   Number of violations = 31.
    [INFO DRT-0199]   Number of violations = 6.
    [INFO DRT-0199]   Number of violations = 0.
    eco: detailed route left 0 violations
    eco: pins and wires of 128819 held nets given back
-   [INFO ANT-0002] Found 0 net violations.
+   eco: 5_4_eco.odb written
    eco: after the ECO, extracted: worst setup 24.2 ps, worst hold 12.0 ps, 0 slew and 0 capacitance violations
 
-The stage took 10 min 8 s and peaked at 11.5 GB.
+The stage took 9 min 51 s, and its largest session held 7.6 GB.
 
 Not run or not checked
 ----------------------
