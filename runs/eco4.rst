@@ -120,6 +120,35 @@ with jemalloc and the margin above):
 
 The stage took 9 min 51 s, and its largest session held 7.6 GB.
 
+Sign-off of the trial's layout
+------------------------------
+
+The final stage and GDS were made from chain trial 7's result (``make
+FLOW_BUILD=build/dev/eco6 orfs-do-finish orfs-do-gds``), and ``signoff run``
+read them from a copy of the configuration that points at that folder, with
+``--only placement,routing,antenna,drc,lvs,parasitics,slack,electrical,structure,equiv``.
+DRC, LVS, slack (36 of 36), electrical, parasitics, placement, structure and
+equivalence passed. The routing check failed on one rule:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1291 s
+           fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: _0955_ and u_front/u_interp/net8673 at 147.517 74.655 um
+
+``_0955_`` is one of the 32 touched nets and ``net8673`` a held one. The router
+reported no violation, so it does not hold a new wire to the corner spacing of
+special wiring. ``drt::check_drc`` on the result, in a 15 x 10 um box around
+the spot, reports the same pair (``Corner Spacing, srcs: net:_0955_
+net:u_front/u_interp/net8673``), as well as seven markers between untouched
+nets that sign-off does not count. Chain trial 1's layout, with the patches
+lost, failed this check with 33,203 minimum-area violations on M2 alone, and
+LVS with 26 wires missing from the GDS. Both checks now pass apart from this
+one violation.
+
+A check of the touched nets by ``drt::check_drc`` after the held nets are
+released, against the same boxes before the route, and a second round that
+frees the held neighbours it names, would close this. Neither is written yet.
+
 Not run or not checked
 ----------------------
 
