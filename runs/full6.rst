@@ -43,9 +43,9 @@ iteration were again 37,329, 4,199, 2,436, 59, 5, 5 and 0.
    * - clock tree, global route
      - 798, 1,580
      - 790, 1,531
-   * - detailed route stage (router alone)
+   * - detailed route stage (route step)
      - 7,113 (6,894)
-     - 6,700 (6,259)
+     - 6,700 (6,495)
    * - ECO; final report and GDS
      - 155; 1,103
      - 147; 1,128
@@ -68,11 +68,11 @@ iteration were again 37,329, 4,199, 2,436, 59, 5, 5 and 0.
    * - router's memory after the first pass
      - 37.26 GB
      - 3.68 GB
-   * - router time
-     - 6,894 s
-     - 6,259 s
+   * - route step, and the ``detailed_route`` command in it
+     - 6,894 s, 6,635 s
+     - 6,495 s, 6,259 s
 
-The peak is now under about 38 GB, and the router took 635 s less. Its peak
+The peak is now under about 38 GB, and the route step took 399 s less. Its peak
 still comes from a batch of workers in the first pass and the next, which
 hold a quarter of the die at once.
 

@@ -60,13 +60,37 @@ violation counts at each tenth (6,818 at 30%, 23,326 at the end, as in full
 run 5).
 
 The route and ECO stages now run with jemalloc (package libjemalloc2), and
-the route stage stops if the library is missing. The first pass's peak fell by
-3.5 GB, and the 37 GB that the C library kept between batches is gone, so
-later passes start from about 4 GB. The whole route's peak on a full run is
-not yet measured.
+the route stage stops if the library is missing.
+
+Full run 6
+----------
+
+Full run 6 (runs/full6.rst) routed with jemalloc at 8 threads and gave the
+same violations by iteration and the same routed database as full run 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Full run 5, C library
+     - Full run 6, jemalloc
+   * - route step's peak memory
+     - 42.16 GB
+     - 36.98 GB
+   * - router's peak after the first and second passes
+     - 39.27 GB, 41.18 GB
+     - 35.16 GB, 36.11 GB
+   * - route step's time
+     - 6,894 s
+     - 6,495 s
+
+The peak is under about 38 GB and the step took 399 s less, so the change
+costs no time. The peak is still set by the batches of the first two passes,
+which hold a quarter of the die at once. No setting of the router changes that
+share, and the thread count moved the peak by 2.7 GB between 8 and 12 threads
+(full runs 3 and 5), so 38 GB is held with 1 GB to spare.
 
 Not run
 -------
 
-- A complete detailed route with jemalloc. Only the first pass was run.
 - Other thread counts with jemalloc.
