@@ -86,9 +86,9 @@ same violations by iteration and the same routed database as full run 5.
 
 The peak is under about 38 GB and the step took 399 s less, so the change
 costs no time. The peak is still set by the batches of the first two passes,
-which hold a quarter of the die at once. No setting of the router changes that
-share, and the thread count moved the peak by 2.7 GB between 8 and 12 threads
-(full runs 3 and 5), so 38 GB is held with 1 GB to spare.
+which hold a quarter of the die at once. ``detailed_route`` has no option for
+that share, and the peak was 2.7 GB higher at 12 threads than at 8 with the C
+library (full runs 3 and 5), so 38 GB is held with 1 GB to spare at 8 threads.
 
 Not run
 -------
