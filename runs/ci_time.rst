@@ -88,3 +88,8 @@ timing-driven with routability, as in the full run. All ten steps passed:
 
 Neither clone had the lock folder beside it, so sign-off's lock check was not
 applicable in either run. Thread use was set, not measured.
+
+A clean clone of commit 44d34ce, run as ``env -i PATH=... FLOW_HOME=/opt/orfs/flow
+PDK_ROOT=/opt/pdk HOME= .ci/run`` while full run 6's own checks and a sign-off of an ECO trial
+shared the machine, took 961.7 s (``real 16m1.668s``) and passed all ten steps
+(``ci: 10 passed, 0 failed``).

@@ -92,7 +92,7 @@ with a bad-input case that must fail.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model check, cases current, bench, mutants and coverage through `signoff`, the four-state reset check, the flow to global placement with a plain legalization (`make ci-place`, in build/flow/results/asap7/gokyo_clic/ci/) and its checks, `signoff --early` on that design, and the floorplan checks. `.ci/run` calls it; a clean clone takes about 18 minutes (runs/ci_time.rst). |
+| `make ci` | The test command: model check, cases current, bench, mutants and coverage through `signoff`, the four-state reset check, the flow to global placement with a plain legalization (`make ci-place`, in build/flow/results/asap7/gokyo_clic/ci/) and its checks, `signoff --early` on that design, and the floorplan checks. `.ci/run` calls it; a clean clone takes 16 to 18 minutes (runs/ci_time.rst). |
 | `make signoff` | The complete run: the layout to GDS, `signoff run` on both modes at every corner, the hand-off views (`make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, in build/handoff), and the project's own checks on the final layout (scripts/signoff.sh). Misses stand in signoff/pending. |
 | `make model` | Writes the bench's cases from the reference model and checks the model. |
 | `make bench`, `make mutants`, `make coverage` | The bench, its mutants and its line and branch coverage, through `signoff`. |
