@@ -47,7 +47,7 @@ PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/place_done.tcl
 CTS_INPUTS = flow/layout.mk flow/flow.sdc flow/tree.sdc constraints/func.sdc flow/cts_pre.tcl flow/scan_stitch.tcl flow/clock_trunks.tcl flow/clock_leaves.tcl flow/cts_post.tcl flow/cts_clocks.tcl flow/margins.tcl
 GRT_INPUTS = flow/layout.mk flow/grt_post.tcl flow/margins.tcl
 ROUTE_INPUTS = flow/layout.mk
-ECO_INPUTS = flow/layout.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl constraints/func.sdc
+ECO_INPUTS = flow/layout.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_check.tcl constraints/func.sdc
 FINISH_INPUTS = flow/layout.mk flow/final_pre.tcl
 
 

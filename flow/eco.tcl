@@ -411,6 +411,11 @@ if {[dict size $touched]} {
   exec env ECO_ROUTE_IN=$patched ECO_ROUTE_OUT=$output ECO_DRC_REPORT=$::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     openroad -exit -no_init -threads $::env(NUM_CORES) $::env(GOKYO_ROOT)/flow/eco_route.tcl >@ stdout 2>@ stderr
   file delete $patched
+
+  # Check the touched nets on the result in a fresh session, which stops the stage on a violation
+  exec env ECO_CHECK_DB=$output ECO_CHECK_REPORT=$::env(REPORTS_DIR)/5_4_eco_check.rpt \
+    ECO_NEIGHBOURS=$::env(REPORTS_DIR)/5_4_eco_neighbours.txt \
+    openroad -exit -no_init -threads $::env(NUM_CORES) $::env(GOKYO_ROOT)/flow/eco_check.tcl >@ stdout 2>@ stderr
 } else {
   puts "eco: no net changed, nothing to route"
 

@@ -85,15 +85,15 @@ proc eco::release_net {net} {
 
 # Hold every net that has wires; the touched nets alone have guides and no wires
 set held {}
-set touched 0
+set touched_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  if {[llength [$net getGuides]]} { incr touched; continue }
+  if {[llength [$net getGuides]]} { lappend touched_nets $net; continue }
   if {[$net getWire] eq "NULL"} continue
   eco::hold_net $net
   lappend held $net
 }
-puts "eco: wires of [llength $held] other nets held as special wiring, $touched nets to route"
+puts "eco: wires of [llength $held] other nets held as special wiring, [llength $touched_nets] nets to route"
 
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1 -droute_end_iter 64
 set violations [detailed_route_num_drvs]

@@ -65,6 +65,17 @@ for 12 ps (``GOKYO_ECO_HOLD_MARGIN=12``) to make work, with jemalloc
      - 31, 6, 0 violations; the written database did not read back
    * - chain trial 7: the route in a session of its own
      - 31, 6, 0 violations; the result reads back
+   * - chain trial 8: as 7, the touched nets checked in the routing session
+     - no violation found
+   * - chain trial 9: the check in a fresh session, a second round for the
+       nets it names
+     - the corner-spacing violation found; second round stopped by hand
+   * - chain trial 10: as 9, a pin of each freed net reconnected
+     - the freed net got no guides; ``eco: nets left without wires``
+   * - chain trial 11: flow/eco.tcl as committed, one round and the check
+     - 31, 6, 0 violations; the check names ``net8673`` and stops the stage
+       (``eco: 2 violations on the touched nets, against 1 other nets``),
+       9 min 18 s
 
 The cause of chain trial 1's misses was the stage's own extraction. It rewrites
 every wire of its session in path order, and the rewritten wires lose their
@@ -145,9 +156,31 @@ lost, failed this check with 33,203 minimum-area violations on M2 alone, and
 LVS with 26 wires missing from the GDS. Both checks now pass apart from this
 one violation.
 
-A check of the touched nets by ``drt::check_drc`` after the held nets are
-released, against the same boxes before the route, and a second round that
-frees the held neighbours it names, would close this. Neither is written yet.
+The stage now checks the touched nets on its result (flow/eco_check.tcl): in a
+fresh session it runs ``drt::check_drc`` in boxes around the touched nets'
+guides, 1 um wider, counts only the markers that name a touched net, and stops
+with the other nets named in a file. Run in the routing session itself, the
+same check found nothing (chain trial 8), and in a fresh session it found the
+violation above (chain trial 9, at the same 4 threads and so with the same
+route):
+
+.. code-block:: text
+
+   eco: violation on a touched net: net:_0955_ net:u_front/u_interp/net8673
+   eco: violation on a touched net: net:_0955_ net:u_front/u_interp/net8673
+   eco: 15 boxes checked around the touched nets, 2 violations on them
+
+A second round that frees the named neighbours and routes them again with the
+touched nets was tried (chain trials 9 and 10). The incremental global route
+gave the freed net no guides, because its guides had been cleared in the first
+round and only its wire had changed, and reconnecting one of its pins to mark
+it did not help (trial 10). The router then left it without wires, and the
+round stopped (``eco: nets left without wires``). That round was taken out
+again.
+The stage therefore stops on such a violation rather than repairing it, and
+the layout of an ECO that routes must still pass sign-off's routing check. The
+freed nets' guides could be copied from the input database, which keeps the
+global-route stage's guides on every net; that was not tried.
 
 Not run or not checked
 ----------------------

@@ -39,8 +39,9 @@ netlist, DRC, LVS and IR drop (1.60%). Detailed routing now peaks at 37.0 GB
 (42.2 GB before jemalloc). The ECO stage now routes new wires in the chain with
 every other net held (runs/eco4.rst); on a trial layout with 16 ECO hold
 buffers, sign-off's routing check still found one corner-spacing violation
-between a new wire and a held one. Open besides the capacitance: that
-violation, the SRAM clock lead of review item R12, under 30 ps on six SRAMs
+between a new wire and a held one. The stage now finds such a violation and
+stops, but does not repair it. Open besides the capacitance: that repair, the
+SRAM clock lead of review item R12, under 30 ps on six SRAMs
 although hold into them keeps 30.5 ps, and the review items T1, T3, T7 and T9
 (doc/design_review.rst). The cell count is about 2.5 times the estimate of
 50,000 (design review N6), within the sign-off ceiling of 1.5 times the
