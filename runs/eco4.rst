@@ -182,11 +182,26 @@ the layout of an ECO that routes must still pass sign-off's routing check. The
 freed nets' guides could be copied from the input database, which keeps the
 global-route stage's guides on every net; that was not tried.
 
+On a database with nothing to fix
+---------------------------------
+
+flow/eco.tcl of commit 7b7b9a8 on full run 5's 5_3_fillcell.odb, without the
+margin, which equals full run 6's, took 2 min 46 s at 4 threads:
+
+.. code-block:: text
+
+   eco: routed, extracted: worst setup 24.2 ps, worst hold 9.9 ps, 0 slew and 0 capacitance violations
+   eco: nothing to fix, 5_4_eco.odb is a copy of 5_3_fillcell.odb
+
+The result compared equal to its input.
+
 Not run or not checked
 ----------------------
 
 - A repair of setup, slew or capacitance with new wires. Only hold buffers
   were made.
+- A layout that passes the stage's own check after a route was not made, so
+  no routed ECO result has passed sign-off's routing check.
 - The resizer's wires copied back from the input database on a swap. That step
   was not exercised here, since no cell was swapped; it now stops if a copied
   wire comes back shorter than its source.
