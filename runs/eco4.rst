@@ -185,8 +185,8 @@ global-route stage's guides on every net; that was not tried.
 On a database with nothing to fix
 ---------------------------------
 
-flow/eco.tcl of commit 7b7b9a8 on full run 5's 5_3_fillcell.odb, without the
-margin, which equals full run 6's, took 2 min 46 s at 4 threads:
+flow/eco.tcl of commit 7b7b9a8, run without the margin on full run 5's
+5_3_fillcell.odb (which equals full run 6's), took 2 min 46 s at 4 threads:
 
 .. code-block:: text
 
