@@ -408,14 +408,40 @@ if {[dict size $touched]} {
   # the held route did not read back (runs/eco4.rst).
   set patched $::env(RESULTS_DIR)/5_4_eco_patched.odb
   eco::write_checked $patched
-  exec env ECO_ROUTE_IN=$patched ECO_ROUTE_OUT=$output ECO_DRC_REPORT=$::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    openroad -exit -no_init -threads $::env(NUM_CORES) $::env(GOKYO_ROOT)/flow/eco_route.tcl >@ stdout 2>@ stderr
-  file delete $patched
 
-  # Check the touched nets on the result in a fresh session, which stops the stage on a violation
-  exec env ECO_CHECK_DB=$output ECO_CHECK_REPORT=$::env(REPORTS_DIR)/5_4_eco_check.rpt \
-    ECO_NEIGHBOURS=$::env(REPORTS_DIR)/5_4_eco_neighbours.txt \
-    openroad -exit -no_init -threads $::env(NUM_CORES) $::env(GOKYO_ROOT)/flow/eco_check.tcl >@ stdout 2>@ stderr
+  # Check the touched nets on the result in a fresh session. A violation against a held net,
+  # which the router does not hold a new wire to (runs/eco4.rst), frees that net, and the
+  # route runs again from the patched database with it; the stage stops after four rounds.
+  set free_file $::env(RESULTS_DIR)/5_4_eco_free.txt
+  set neighbours_file $::env(REPORTS_DIR)/5_4_eco_neighbours.txt
+  set free {}
+  file delete $free_file
+  for {set round 1} {1} {incr round} {
+    file delete $neighbours_file
+    exec env ECO_ROUTE_IN=$patched ECO_ROUTE_OUT=$output ECO_DRC_REPORT=$::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+      ECO_FREE_NETS=[expr {[llength $free] ? $free_file : ""}] ECO_GUIDES_DB=$input \
+      openroad -exit -no_init -threads $::env(NUM_CORES) $::env(GOKYO_ROOT)/flow/eco_route.tcl >@ stdout 2>@ stderr
+    if {![catch {exec env ECO_CHECK_DB=$output ECO_CHECK_REPORT=$::env(REPORTS_DIR)/5_4_eco_check.rpt \
+          ECO_NEIGHBOURS=$neighbours_file \
+          openroad -exit -no_init -threads $::env(NUM_CORES) $::env(GOKYO_ROOT)/flow/eco_check.tcl >@ stdout 2>@ stderr} message]} {
+      puts "eco: round $round clean, [llength $free] held nets freed in all"
+      break
+    }
+    # A check that failed without naming nets stops the stage
+    if {![file exists $neighbours_file]} { error "eco: the check of round $round failed: $message" }
+    if {$round == 4} { error "eco: violations on the touched nets after $round rounds: $message" }
+    set stream [open $neighbours_file]
+    set named [lsearch -all -inline -not -exact [split [read $stream] \n] ""]
+    close $stream
+    set count [llength $free]
+    set free [lsort -unique [concat $free $named]]
+    if {[llength $free] == $count} { error "eco: round $round named no net that was not freed already: $message" }
+    set stream [open $free_file w]
+    puts $stream [join $free \n]
+    close $stream
+    puts "eco: round $round left violations, [llength $free] held nets freed for round [expr {$round + 1}]"
+  }
+  file delete $patched
 } else {
   puts "eco: no net changed, nothing to route"
 

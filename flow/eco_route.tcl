@@ -83,7 +83,38 @@ proc eco::release_net {net} {
   $held_wires([$net getId]) attach $net
 }
 
-# Hold every net that has wires; the touched nets alone have guides and no wires
+# Free the nets named by the check of an earlier round (flow/eco_check.tcl)
+# Each one's wire goes, and its guides come back from the input database, which keeps the
+# global-route stage's guides on every net: the incremental global route gives none to a net
+# whose pins did not change (runs/eco4.rst, chain trial 10).
+if {[info exists ::env(ECO_FREE_NETS)] && $::env(ECO_FREE_NETS) ne ""} {
+  set stream [open $::env(ECO_FREE_NETS)]
+  set names [lsearch -all -inline -not -exact [split [read $stream] \n] ""]
+  close $stream
+  set source_db [odb::dbDatabase_create]
+  odb::read_db $source_db $::env(ECO_GUIDES_DB)
+  set source_block [[$source_db getChip] getBlock]
+  set tech [[ord::get_db] getTech]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} { error "eco: net $name to free is not a signal net here" }
+    set source [$source_block findNet $name]
+    if {$source eq "NULL" && [string match *_net $name]} { set source [$source_block findNet [string range $name 0 end-4]] }
+    if {$source eq "NULL" || ![llength [$source getGuides]]} { error "eco: net $name to free has no guides in [file tail $::env(ECO_GUIDES_DB)]" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    $net clearGuides
+    foreach guide [$source getGuides] {
+      set copy [odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] \
+        [$tech findLayer [[$guide getViaLayer] getName]] [$guide getBox] [$guide isCongested]]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      $copy setIsJumper [$guide isJumper]
+    }
+  }
+  odb::dbDatabase_destroy $source_db
+  puts "eco: [llength $names] nets freed, their guides copied from [file tail $::env(ECO_GUIDES_DB)]"
+}
+
+# Hold every net that has wires; the touched and freed nets alone have guides and no wires
 set held {}
 set touched_nets {}
 foreach net [$block getNets] {
