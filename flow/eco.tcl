@@ -263,11 +263,12 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end
 
 # Leave a clean database as it is
-# GOKYO_ECO_HOLD_MARGIN asks for more hold slack than sign-off does, which makes hold buffers to
-# route on a clean database when the stage itself is tested.
+# GOKYO_ECO_HOLD_MARGIN and GOKYO_ECO_SETUP_MARGIN ask for more hold or setup slack than sign-off
+# does, which makes repairs to route on a clean database when the stage itself is tested.
 set hold_goal [expr {[info exists ::env(GOKYO_ECO_HOLD_MARGIN)] ? $::env(GOKYO_ECO_HOLD_MARGIN) : 0}]
+set setup_goal [expr {[info exists ::env(GOKYO_ECO_SETUP_MARGIN)] ? $::env(GOKYO_ECO_SETUP_MARGIN) : 0}]
 set slow_clocks [eco::slow_clock_loads]
-set misses [expr {[eco::worst max] < 0 || [eco::worst min] < $hold_goal || [sta::max_slew_violation_count] > 0
+set misses [expr {[eco::worst max] < $setup_goal || [eco::worst min] < $hold_goal || [sta::max_slew_violation_count] > 0
                   || [sta::max_capacitance_violation_count] > 0 || [dict size $slow_clocks] > 0}]
 if {!$misses} {
   puts "eco: nothing to fix, [file tail $output] is a copy of [file tail $input]"
@@ -297,8 +298,9 @@ if {$route_new} {
 
 # Repair setup by threshold voltage first, which leaves every wire as it is, and then with other
 # sizes and buffers where it is still missed
-if {[eco::worst max] < 0} { repair_timing -setup -setup_margin 5 -sequence vt_swap }
-if {$route_new && [eco::worst max] < 0} { repair_timing -setup -setup_margin 5 -skip_gate_cloning }
+set setup_margin [expr {max(5, $setup_goal)}]
+if {[eco::worst max] < $setup_goal} { repair_timing -setup -setup_margin $setup_margin -sequence vt_swap }
+if {$route_new && [eco::worst max] < $setup_goal} { repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning }
 
 if {$route_new && [eco::worst min] < $hold_goal} { repair_timing -hold -hold_margin [expr {max(5, $hold_goal)}] }
 eco::summary "after the repairs, routed parasitics outside the touched nets"
@@ -409,27 +411,28 @@ if {[dict size $touched]} {
   set patched $::env(RESULTS_DIR)/5_4_eco_patched.odb
   eco::write_checked $patched
 
-  # Check the touched nets on the result in a fresh session. A violation against a held net,
-  # which the router does not hold a new wire to (runs/eco4.rst), frees that net, and the
-  # route runs again from the patched database with it; the stage stops after four rounds.
+  # Check the touched nets on the result in a fresh session. A held net that the router could not
+  # route around, or that the check finds in a violation with a touched net (the router does not
+  # hold a new wire to every rule of special wiring, runs/eco4.rst), is freed, and the route runs
+  # again from the patched database with it; the stage stops after eight rounds.
   set free_file $::env(RESULTS_DIR)/5_4_eco_free.txt
   set neighbours_file $::env(REPORTS_DIR)/5_4_eco_neighbours.txt
   set free {}
   file delete $free_file
   for {set round 1} {1} {incr round} {
     file delete $neighbours_file
-    exec env ECO_ROUTE_IN=$patched ECO_ROUTE_OUT=$output ECO_DRC_REPORT=$::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-      ECO_FREE_NETS=[expr {[llength $free] ? $free_file : ""}] ECO_GUIDES_DB=$input \
-      openroad -exit -no_init -threads $::env(NUM_CORES) $::env(GOKYO_ROOT)/flow/eco_route.tcl >@ stdout 2>@ stderr
-    if {![catch {exec env ECO_CHECK_DB=$output ECO_CHECK_REPORT=$::env(REPORTS_DIR)/5_4_eco_check.rpt \
+    if {![catch {exec env ECO_ROUTE_IN=$patched ECO_ROUTE_OUT=$output ECO_DRC_REPORT=$::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+          ECO_FREE_NETS=[expr {[llength $free] ? $free_file : ""}] ECO_GUIDES_DB=$input ECO_NEIGHBOURS=$neighbours_file \
+          openroad -exit -no_init -threads $::env(NUM_CORES) $::env(GOKYO_ROOT)/flow/eco_route.tcl >@ stdout 2>@ stderr} message]
+        && ![catch {exec env ECO_CHECK_DB=$output ECO_CHECK_REPORT=$::env(REPORTS_DIR)/5_4_eco_check.rpt \
           ECO_NEIGHBOURS=$neighbours_file \
           openroad -exit -no_init -threads $::env(NUM_CORES) $::env(GOKYO_ROOT)/flow/eco_check.tcl >@ stdout 2>@ stderr} message]} {
       puts "eco: round $round clean, [llength $free] held nets freed in all"
       break
     }
-    # A check that failed without naming nets stops the stage
-    if {![file exists $neighbours_file]} { error "eco: the check of round $round failed: $message" }
-    if {$round == 4} { error "eco: violations on the touched nets after $round rounds: $message" }
+    # A route or check that failed without naming held nets stops the stage
+    if {![file exists $neighbours_file]} { error "eco: round $round failed without naming a held net: $message" }
+    if {$round == 8} { error "eco: violations on the touched nets after $round rounds: $message" }
     set stream [open $neighbours_file]
     set named [lsearch -all -inline -not -exact [split [read $stream] \n] ""]
     close $stream

@@ -126,7 +126,9 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of [llength $held] other nets held as special wiring, [llength $touched_nets] nets to route"
 
-detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1 -droute_end_iter 64
+# A violation against a held net stays in every later pass, so the passes are capped at 24
+# (chain trial 14: 6 passes at most to a clean route, 64 passes stuck on two shorts)
+detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1 -droute_end_iter 24
 set violations [detailed_route_num_drvs]
 puts "eco: detailed route left $violations violations"
 
@@ -134,8 +136,27 @@ puts "eco: detailed route left $violations violations"
 foreach net $held { eco::release_net $net }
 puts "eco: pins and wires of [llength $held] held nets given back"
 if {$violations} {
+  # Name the held nets in the violations, which the next round frees: the router cannot move
+  # special wiring, so a new pin or wire that only a held wire blocks stays a violation
+  set held_names [dict create]
+  foreach net $held { dict set held_names [$net getName] 1 }
+  set named [dict create]
+  set stream [open $::env(ECO_DRC_REPORT)]
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set name [string range $source 4 end]
+      if {[dict exists $held_names $name]} { dict set named $name 1 }
+    }
+  }
+  close $stream
+  if {[dict size $named]} {
+    set stream [open $::env(ECO_NEIGHBOURS) w]
+    puts $stream [join [dict keys $named] \n]
+    close $stream
+  }
   write_db [file rootname $::env(ECO_ROUTE_OUT)]_drc.odb
-  error "eco: $violations routing violations left, see $::env(ECO_DRC_REPORT)"
+  error "eco: $violations routing violations left, against [dict size $named] held nets, see $::env(ECO_DRC_REPORT)"
 }
 
 # Fill and join the supplies again
