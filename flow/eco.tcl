@@ -411,38 +411,48 @@ if {[dict size $touched]} {
   set patched $::env(RESULTS_DIR)/5_4_eco_patched.odb
   eco::write_checked $patched
 
-  # Check the touched nets on the result in a fresh session. A held net that the router could not
-  # route around, or that the check finds in a violation with a touched net (the router does not
-  # hold a new wire to every rule of special wiring, runs/eco4.rst), is freed, and the route runs
-  # again from the patched database with it; the stage stops after eight rounds.
+  # Check the touched nets on the result in a fresh session, since the router does not hold a new
+  # wire to every rule of special wiring (runs/eco4.rst). The route runs again from the patched
+  # database in rounds: a held net that the router leaves a violation against is freed in every
+  # later round (its wire goes and its guides are copied from the input), and the spot of each
+  # violation that the check finds is blocked for the touched nets in every later round. The
+  # stage stops after eight rounds.
   set free_file $::env(RESULTS_DIR)/5_4_eco_free.txt
+  set spots_file $::env(RESULTS_DIR)/5_4_eco_spots.txt
   set neighbours_file $::env(REPORTS_DIR)/5_4_eco_neighbours.txt
+  set found_file $::env(REPORTS_DIR)/5_4_eco_spots_found.txt
   set free {}
-  file delete $free_file
+  set spots {}
+  file delete $free_file $spots_file
   for {set round 1} {1} {incr round} {
-    file delete $neighbours_file
+    file delete $neighbours_file $found_file
+    set lists [list ECO_FREE_NETS=[expr {[llength $free] ? $free_file : ""}] ECO_SPOTS=[expr {[llength $spots] ? $spots_file : ""}] \
+      ECO_NEIGHBOURS=$neighbours_file ECO_SPOTS_FOUND=$found_file]
     if {![catch {exec env ECO_ROUTE_IN=$patched ECO_ROUTE_OUT=$output ECO_DRC_REPORT=$::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-          ECO_FREE_NETS=[expr {[llength $free] ? $free_file : ""}] ECO_GUIDES_DB=$input ECO_NEIGHBOURS=$neighbours_file \
+          ECO_GUIDES_DB=$input {*}$lists \
           openroad -exit -no_init -threads $::env(NUM_CORES) $::env(GOKYO_ROOT)/flow/eco_route.tcl >@ stdout 2>@ stderr} message]
-        && ![catch {exec env ECO_CHECK_DB=$output ECO_CHECK_REPORT=$::env(REPORTS_DIR)/5_4_eco_check.rpt \
-          ECO_NEIGHBOURS=$neighbours_file \
+        && ![catch {exec env ECO_CHECK_DB=$output ECO_CHECK_REPORT=$::env(REPORTS_DIR)/5_4_eco_check.rpt {*}$lists \
           openroad -exit -no_init -threads $::env(NUM_CORES) $::env(GOKYO_ROOT)/flow/eco_check.tcl >@ stdout 2>@ stderr} message]} {
-      puts "eco: round $round clean, [llength $free] held nets freed in all"
+      puts "eco: round $round clean, [llength $free] held nets freed and [llength $spots] spots blocked in all"
       break
     }
-    # A route or check that failed without naming held nets stops the stage
-    if {![file exists $neighbours_file]} { error "eco: round $round failed without naming a held net: $message" }
+    # A route that failed without naming a held net, or a check without spots, stops the stage
+    if {![file exists $neighbours_file] && ![file exists $found_file]} { error "eco: round $round failed without naming a held net or a spot: $message" }
     if {$round == 8} { error "eco: violations on the touched nets after $round rounds: $message" }
-    set stream [open $neighbours_file]
-    set named [lsearch -all -inline -not -exact [split [read $stream] \n] ""]
-    close $stream
-    set count [llength $free]
-    set free [lsort -unique [concat $free $named]]
-    if {[llength $free] == $count} { error "eco: round $round named no net that was not freed already: $message" }
-    set stream [open $free_file w]
-    puts $stream [join $free \n]
-    close $stream
-    puts "eco: round $round left violations, [llength $free] held nets freed for round [expr {$round + 1}]"
+    set count [expr {[llength $free] + [llength $spots]}]
+    foreach {file variable} [list $neighbours_file free $found_file spots] {
+      if {![file exists $file]} continue
+      set stream [open $file]
+      set $variable [lsort -unique [concat [set $variable] [lsearch -all -inline -not -exact [split [read $stream] \n] ""]]]
+      close $stream
+    }
+    if {[llength $free] + [llength $spots] == $count} { error "eco: round $round named no net or spot that was not named already: $message" }
+    foreach {file variable} [list $free_file free $spots_file spots] {
+      set stream [open $file w]
+      puts $stream [join [set $variable] \n]
+      close $stream
+    }
+    puts "eco: round $round left violations, [llength $free] held nets to free and [llength $spots] spots to block in round [expr {$round + 1}]"
   }
   file delete $patched
 } else {

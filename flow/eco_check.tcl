@@ -38,14 +38,18 @@ foreach box [lsort -integer -index 0 $boxes] {
 }
 set found 0
 set neighbours [dict create]
+set spots {}
+set units [$block getDbUnitsPerMicron]
 set report $::env(ECO_CHECK_REPORT)
 foreach box $merged {
   file delete $report
   drt::check_drc -box $box -output_file $report
   if {![file exists $report]} { error "eco: the check of box $box wrote no report" }
   set stream [open $report]
-  foreach line [split [read $stream] \n] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  set lines [split [read $stream] \n]
+  close $stream
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    if {![regexp {^\s*srcs:(.*)$} [lindex $lines $index] -> sources]} continue
     set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
     set hit 0
     foreach name $nets {
@@ -54,16 +58,19 @@ foreach box $merged {
     if {!$hit} continue
     incr found
     puts "eco: violation on a touched net: [string trim $sources]"
+    if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} [lindex $lines [expr {$index + 1}]] -> x0 y0 x1 y1 layer]} {
+      error "eco: no box under the violation [string trim $sources] in $report"
+    }
+    lappend spots [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]]
     foreach name $nets {
       if {![dict exists $names $name]} { dict set neighbours $name 1 }
     }
   }
-  close $stream
 }
 puts "eco: [llength $merged] boxes checked around the touched nets, $found violations on them"
 if {$found} {
-  set stream [open $::env(ECO_NEIGHBOURS) w]
-  puts $stream [join [dict keys $neighbours] \n]
+  set stream [open $::env(ECO_SPOTS_FOUND) w]
+  puts $stream [join $spots \n]
   close $stream
-  error "eco: $found violations on the touched nets, against [dict size $neighbours] other nets (listed in [file tail $::env(ECO_NEIGHBOURS)])"
+  error "eco: $found violations on the touched nets, against [dict size $neighbours] other nets (spots listed in [file tail $::env(ECO_SPOTS_FOUND)])"
 }

@@ -128,11 +128,30 @@ puts "eco: wires of [llength $held] other nets held as special wiring, [llength 
 
 # A violation against a held net stays in every later pass, so the passes are capped at 24
 # (chain trial 14: 6 passes at most to a clean route, 64 passes stuck on two shorts)
+# Keep the touched nets away from the spots of the check's violations in earlier rounds: each
+# spot becomes a blockage on its layer, 40 nm wider on every side than the violation's box (the
+# M2 corner spacing is 20 nm and its end-of-line keep-out reaches 31 nm), for this route only
+set blockages {}
+if {[info exists ::env(ECO_SPOTS)] && $::env(ECO_SPOTS) ne ""} {
+  set stream [open $::env(ECO_SPOTS)]
+  set spots [lsearch -all -inline -not -exact [split [read $stream] \n] ""]
+  close $stream
+  set bloat [expr {round(0.040 * [$block getDbUnitsPerMicron])}]
+  foreach spot $spots {
+    lassign $spot name x0 y0 x1 y1
+    set layer [[$block getTech] findLayer $name]
+    if {$layer eq "NULL"} { error "eco: spot on unknown layer $name" }
+    lappend blockages [odb::dbObstruction_create $block $layer [expr {$x0 - $bloat}] [expr {$y0 - $bloat}] [expr {$x1 + $bloat}] [expr {$y1 + $bloat}]]
+  }
+  puts "eco: [llength $blockages] spots of earlier rounds blocked for the touched nets"
+}
+
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1 -droute_end_iter 24
 set violations [detailed_route_num_drvs]
 puts "eco: detailed route left $violations violations"
 
 # Give the held nets their pins and wires back
+foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 foreach net $held { eco::release_net $net }
 puts "eco: pins and wires of [llength $held] held nets given back"
 if {$violations} {
