@@ -93,3 +93,7 @@ A clean clone of commit 44d34ce, run as ``env -i PATH=... FLOW_HOME=/opt/orfs/fl
 PDK_ROOT=/opt/pdk HOME= .ci/run`` while full run 6's own checks and a sign-off of an ECO trial
 shared the machine, took 961.7 s (``real 16m1.668s``) and passed all ten steps
 (``ci: 10 passed, 0 failed``).
+
+A clean clone of commit 37adfdd, run the same way while full run 7's final
+stage and ECO trials shared the machine, took 946.6 s (``real 15m46.641s``)
+and passed all ten steps (``ci: 10 passed, 0 failed``).

@@ -11,3 +11,4 @@ full3,89ffb53,signoff,8,126293,-46.8,-0.387,6.0,0,0,19451,491.616x98.280,complet
 full4,5583eb3,signoff,8,126285,22.9,0,6.0,0,0,19135,491.616x98.280,complete run with clock trunks; slack passes in both modes (shift +75.1 ps); core port skew 20.6 ps; one register clock pin at 69.9 ps at TT (limit 60) fails clocks; IR 1.60%; route 42.3 GB at 8 threads
 full5,1b0b911,signoff,8,126285,24.1,0,9.9,0,0,19130,491.616x98.280,release 1.0; SIGNOFF PASS; leaves held within 30 um; register clock slew 29.7 ps at TT; core port skew 15.5 ps; own capacitance check 67.6% fails; IR 1.60%; route 42.2 GB at 8 threads
 full6,cb7a184,signoff,8,126285,24.1,0,9.9,0,0,19130,491.616x98.280,closing run; jemalloc in route and ECO; SIGNOFF PASS; repeats full run 5 exactly (routed database and final DEF equal); own capacitance check 67.6% fails; route 37.0 GB at 8 threads
+full7,67e099b,signoff,8,126285,24.1,0,9.9,0,0,19130,491.616x98.280,closing run; ECO stage with rounds (path not taken: nothing to fix); SIGNOFF PASS; final DEF and netlist equal to full run 6; own capacitance check 67.6% fails; route 37.5 GB at 8 threads
