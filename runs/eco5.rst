@@ -26,21 +26,25 @@ How a round works
 The stage writes the patched database (repairs made, touched nets' wires
 removed and routed again globally) once. Each round then routes from it in a
 session of its own (flow/eco_route.tcl) and checks the result in a fresh one
-(flow/eco_check.tcl). A net that a round names is freed in every later round:
-its wire is removed and its guides are copied from the input database, which
-keeps the global-route stage's guides on every net (``odb::dbGuide_create``
-with the source guide's layers, box and flags). The incremental global route
-gives no guides to a net whose pins did not change (runs/eco4.rst, chain trial
-10), so copying them is what lets the router take the net at all. A round
-names a net in two ways:
+(flow/eco_check.tcl). What a round finds acts in every later round:
 
-- the router leaves a violation against a held net, which it cannot move
-  (flow/eco_route.tcl reads its own violation report);
-- the check finds a violation between a touched or freed net and a held one.
+- a held net that the router leaves a violation against, which it cannot
+  move, is freed: its wire is removed and its guides are copied from the input
+  database, which keeps the global-route stage's guides on every net
+  (``odb::dbGuide_create`` with the source guide's layers, box and flags). The
+  incremental global route gives no guides to a net whose pins did not change
+  (runs/eco4.rst, chain trial 10), so copying them is what lets the router
+  take the net at all;
+- the spot of each violation that the check finds on a touched net becomes a
+  blockage on its layer, 40 nm wider on every side than the violation's box,
+  for the route only (M2's corner spacing is 20 nm and its end-of-line
+  keep-out reaches 31 nm). The blockages are removed before the result is
+  written.
 
-The stage stops with an error when a round fails without naming a held net,
-when a round names no net that was not freed already, or after the last
-round.
+The stage stops with an error when a round fails without naming a held net or
+a spot, when a round names nothing new, or after the eighth round. Trials 12
+to 17 below ran earlier forms, in which the check's violations freed the held
+net too; that form is what commit 67e099b, the commit of full run 7, holds.
 
 Trials
 ------
@@ -92,6 +96,27 @@ Trials
        2.5 GB available, while full run 7's detailed route shared the machine.
        Round 2 named 4 nets where trial 14's round 2, from the same input and
        freed nets, named 5: the rounds do not repeat exactly
+   * - chain trial 17 (commit 37adfdd), setup margin 45 ps
+     - as 16
+     - rounds 1 to 5 as trial 16; round 6 left router violations, and the
+       check found 4 violations in round 7 and 2 in round 8; the stage stopped
+       after eight rounds with 17 held nets freed. 33 min 3 s, 8.7 GB
+   * - chain trial 18 (commit 15850ef), setup margin 45 ps
+     - held nets freed only for the router's own violations; each spot of the
+       check's violations blocked for later rounds, as described above
+     - round 1 as trial 13 (two shorts); round 2 freed the two held nets and
+       routed clean, and the check found 5 violations at 4 spots; round 3,
+       with the 4 spots blocked, 1 more (between ``net16314`` and
+       ``net16244``, M3); round 4, with 5 spots blocked, was clean. The five
+       spots lie on M3 between (114.9, 93.0) and (121.6, 95.6) um, beside the
+       north ports. Worst setup after the ECO, extracted, +33.3 ps (from
+       +24.2). 17 min 0 s, 6.5 GB
+   * - chain trial 19 (commit 15850ef), hold margin 12 ps
+     - as 18
+     - round 1 as chain trial 11 (the check finds the corner spacing against
+       ``net8673`` on M2 at (147.52, 74.65) um); round 2, with that spot
+       blocked, was clean, and no held net was freed. Worst hold after the
+       ECO +12.0 ps (from +9.9). 17 min 5 s, 7.6 GB
 
 Sign-off of chain trial 12's layout
 -----------------------------------
@@ -123,12 +148,53 @@ first layout routed by the ECO stage that passes sign-off's routing check
 (chain trial 7, runs/eco4.rst, failed it on one corner spacing). The finish,
 GDS and sign-off steps took 45 min 30 s together at 4 threads.
 
+Sign-off of chain trial 18's layout
+-----------------------------------
+
+Made the same way from chain trial 18's result in build/dev/eco7 (copy of the
+configuration pointing at that folder, ``--out build/dev/eco7/signoff18``):
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 39 s
+   PASS  placement    4 of 4 items passed, 44 s
+   PASS  equiv        6 of 6 items passed, 198 s
+   PASS  lvs          7 of 7 items passed, 206 s
+   PASS  electrical   13 of 13 items passed, 402 s
+   PASS  parasitics   3 of 3 items passed, 406 s
+   PASS  slack        36 of 36 items passed, 407 s
+   PASS  routing      6 of 6 items passed, 959 s
+   PASS  drc          3 of 3 items passed, 1461 s
+   SIGNOFF PARTIAL gokyo_clic (not signed off): 9 passed; not applicable: antenna; not run: ...
+
+Functional setup at SS is +33.3 ps (full run 6: +24.1), +166.5 ps at TT and
++207.4 ps at FF; shift setup +79.9 ps at SS; hold +9.9 ps at FF, as before.
+The sign-off figure of setup at SS equals the stage's own figure after the
+ECO. The finish, GDS and sign-off steps took 43 min 25 s together at 4
+threads.
+
+Sign-off of chain trial 19's layout
+-----------------------------------
+
+Made the same way from chain trial 19's result in build/dev/eco6 (``--out
+build/dev/eco6/signoff19``): all nine checks that ran passed, routing 6 of 6
+and DRC 3 of 3 among them (``SIGNOFF PARTIAL gokyo_clic (not signed off): 9
+passed; not applicable: antenna``). Functional setup at SS is +24.1 ps and
+hold at FF +12.0 ps. The finish, GDS and sign-off steps took 43 min 8 s
+together at 4 threads.
+
 Not run or not checked
 ----------------------
 
-- A setup, slew or capacitance repair whose rounds came out clean. Trials 13
-  to 16 repaired setup with sizing, but their rounds did not end clean.
 - A repair of slew or capacitance: none of the trials had such a miss.
+- Buffering: the setup repair of trials 13 to 18 sized cells and swapped pins
+  but inserted no buffer (``makeBufferedNet failed`` on the one driver it
+  tried); the hold repair inserted buffers.
 - The stage times the functional mode only.
+- The rounds do not repeat exactly (trials 14 and 16, round 2), so the number
+  of rounds a given repair takes may vary between runs.
+- A spot blocked for the touched nets could cover a touched net's own pin;
+  the route would then leave a violation that names no held net, and the
+  stage would stop. No trial met this.
 - Why the router does not hold a new wire to corner spacing and end-of-line
   keep-out against special wiring was not traced in the router's source.

@@ -9,40 +9,46 @@ and an overlap-add reconstruction into one 256x64 SRAM per antenna. It is
 one flat ASAP7 block at 1.0 GHz (core) and 491.52 MHz (front end), built with
 OpenROAD-flow-scripts.
 
-![Final layout, full run 6](runs/full6_final.png)
+![Final layout, full run 7](runs/full7_final.png)
 
-*Full run 6, the final layout (commit cb7a184, runs/full6.rst): 491.6 x 98.3
+*Full run 7, the final layout (commit 67e099b, runs/full7.rst): 491.6 x 98.3
 um, routing on M1 to M7, the SRAM row along the south edge.*
 
 **Release 1.0, not signed off.** Release 1.0 is commit 1b0b911, built by full
-run 5 (runs/full5.rst). Full run 6 is the closing run of the flow work: a fresh
-clone of commit cb7a184, which adds jemalloc to the route and ECO stages,
-built from an empty build folder by `make signoff` (runs/full6.rst). It
-repeated full run 5 exactly, down to the routed database and the final DEF,
-and every figure below comes from it. The sign-off command gave SIGNOFF PASS,
-with all 28 of its checks passing in both modes at SS, TT and FF, and the same
-run wrote the hand-off views (runs/handoff_views.rst, made on full run 5). One
-of the project's own checks fails, so the block is not signed off: the
-global-route capacitance estimate is within 15% of the extracted capacitance
-on 67.6% of the nets over 20 um, and 90% is needed. Neighbour density and the
-estimate's pin stubs put most nets outside the band (runs/cap_breakdown.rst).
-Three table attempts moved the figure by under 6 points, and the best estimate
-tried offline reaches 82.1%. The item stays in signoff/pending. `signoff run
---release` on full run 5's build gave SIGNOFF PASS, with 29 checks, the record
-of runs/signoff.csv among them; full run 6 wrote the same runs/signoff.csv.
+run 5 (runs/full5.rst). Full run 7 is the closing run of the flow work: a fresh
+clone of commit 67e099b built from an empty build folder by `make signoff`
+(runs/full7.rst). It repeated full run 6 (commit cb7a184) and full run 5: the
+final DEF and netlist are byte for byte the same, and every figure below comes
+from it. The sign-off command gave SIGNOFF PASS, with all 28 of its checks
+passing in both modes at SS, TT and FF, and the same run wrote the hand-off
+views (runs/handoff_views.rst, made on full run 5). One of the project's own
+checks fails, so the block is not signed off: the global-route capacitance
+estimate is within 15% of the extracted capacitance on 67.6% of the nets over
+20 um, and 90% is needed. Neighbour density and the estimate's pin stubs put
+most nets outside the band (runs/cap_breakdown.rst). Three table attempts
+moved the figure by under 6 points, and the best estimate tried offline
+reaches 82.1%. The item stays in signoff/pending. `signoff run --release` on
+full run 5's build gave SIGNOFF PASS, with 29 checks, the record of
+runs/signoff.csv among them; full runs 6 and 7 wrote the same
+runs/signoff.csv. Commits after 67e099b change the ECO stage's path with new
+wires, which a database with nothing to fix, as in full run 7, never takes,
+and the documents.
 
 Closed on these runs: slack in both modes at every corner (functional setup
 +24.1 ps at SS, the shift-mode reset crossing +79.9 ps, hold +9.9 ps), the
 register clock slew at TT (29.7 ps against 60), the port register skew
 (core_clk 15.5 ps against 50), the stage margins, RTL against the final
-netlist, DRC, LVS and IR drop (1.60%). Detailed routing now peaks at 37.0 GB
-(42.2 GB before jemalloc). The ECO stage now routes new wires in the chain with
-every other net held (runs/eco4.rst); on a trial layout with 16 ECO hold
-buffers, sign-off's routing check still found one corner-spacing violation
-between a new wire and a held one. The stage now finds such a violation and
-stops, but does not repair it. Open besides the capacitance: that repair, the
-SRAM clock lead of review item R12, under 30 ps on six SRAMs
-although hold into them keeps 30.5 ps, and the review items T1, T3, T7 and T9
+netlist, DRC, LVS and IR drop (1.60%). Detailed routing peaks at 37.5 GB
+(42.2 GB before jemalloc). The ECO stage repairs with threshold-voltage swaps,
+sizing and buffering, and routes the changed nets with every other net held
+as special wiring, in rounds that free a held net the router cannot route
+around and block the spot of any violation that a check in a fresh session
+finds (runs/eco5.rst). On full run 5's routed database with its test
+settings, a hold repair (16 buffers, 32 nets) came out clean in two rounds
+and a setup repair (35 swaps and 7 cells sized up beside the north ports) in
+four, and sign-off's routing, DRC, LVS and slack checks passed on both layouts. Open besides the capacitance: the SRAM clock
+lead of review item R12, under 30 ps on six SRAMs although hold into them
+keeps 30.5 ps, and the review items T1, T3, T7 and T9
 (doc/design_review.rst). The cell count is about 2.5 times the estimate of
 50,000 (design review N6), within the sign-off ceiling of 1.5 times the
 planned 100,000.
@@ -60,26 +66,26 @@ die is unchanged. A change to the RTL needs a new complete run.
 | Cleaned-sample rate | at least 983 Msps, no beat dropped | 983.04 Msps, none dropped | bench `test=workload` |
 | Bench, bit-exact against the model | every run | 12 of 12 runs pass (16 of 16 items) | `make bench`, CI |
 | Coverage | 90% of lines and branches | 100% lines, 99.3% branches (4-state reset check passes as well) | `make coverage`, CI |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (runs/mutants.rst) | full run 6, CI |
-| Cells | about 50,000 (estimate); at most 150,000 synthesized | 126,285 synthesized at LANES 8; 129,647 placed | full run 6 |
-| Outline | 5:1 at 52% start | 491.616 x 98.280 um, 5.002:1, 51.79% start, 54.42% final | full run 6 |
-| Scan | full scan, chains by clock, none ending on a synchronizer stage | 19,132 scan flops, 8 chains (730 on fe_clk, 2,625 to 2,638 on core_clk), shift simulation passes on the final netlist | full run 6 |
-| SRAM clock lead at FF | at least 30 ps (review item R12) | missed: 22.2 ps at least on the final layout (`make report-sram-lead`), under 30 ps on six SRAMs; hold into every SRAM pin at FF keeps 30.5 ps or more | full run 6 |
-| fe_clk port registers | uplink and cleaned groups within 30 ps of their mean arrival | within 3.9 ps at SS and FF on the final layout | full run 6, `make check-port-balance` |
-| Clock slew at the registers | 60 ps at TT | 29.7 ps | full run 6, sign-off |
-| core_clk at SS | no negative slack | +24.1 ps (func), +79.9 ps (shift); TT +161.1, FF +207.4 ps | full run 6, sign-off |
-| Hold at FF | no negative slack | +9.9 ps in both modes | full run 6, sign-off |
-| Port register skew | sign-off limits | core_clk 15.5 ps at SS against 50 (15.2 TT, 14.8 FF); fe_clk 18.1 ps against 101.7 | full run 6, sign-off |
-| Global route | no overflow | none, 17.06% of the resources | full run 6 |
-| Detailed route | no DRC violation | 0 after 7 iterations; sign-off DRC 0; 6,495 s at 8 threads, 37.0 GB peak | full run 6 |
-| Slew | Liberty and SDC limits | none over (worst 281.0 ps against 320 at SS) | full run 6, sign-off |
-| Clock slew | 90 ps in the SDC at every clock pin | 86.3 ps at SS, 74.3 at TT, 77.8 at FF | full run 6, `make check-clock-slew` |
-| SLVT share | at most 35% | 0% (SLVT withheld) | full run 6, final |
-| Static IR drop | 2.5% per rail | 1.60% (11.2 mV) on VSS, 1.42% on VDD, at 103.5 mW, workload at TT | full run 6, sign-off |
-| Global-route against extracted capacitance | 90% of nets over 20 um within 15% | missed: 67.6% of 7,589 | full run 6, `make check-capacitance` |
-| Extracted WNS against each stage's margin | within the margin | met: largest loss 1.8 ps (global route, func) against 75 ps | full run 6, `make check-margins` |
-| RTL against the final netlist | proved equal | 19,222 of 19,224 registers proved, 2 by random cycles | full run 6, sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (runs/full6.rst) | full run 6 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (runs/mutants.rst) | full run 7, CI |
+| Cells | about 50,000 (estimate); at most 150,000 synthesized | 126,285 synthesized at LANES 8; 129,647 placed | full run 7 |
+| Outline | 5:1 at 52% start | 491.616 x 98.280 um, 5.002:1, 51.79% start, 54.42% final | full run 7 |
+| Scan | full scan, chains by clock, none ending on a synchronizer stage | 19,132 scan flops, 8 chains (730 on fe_clk, 2,625 to 2,638 on core_clk), shift simulation passes on the final netlist | full run 7 |
+| SRAM clock lead at FF | at least 30 ps (review item R12) | missed: 22.2 ps at least on the final layout (`make report-sram-lead`), under 30 ps on six SRAMs; hold into every SRAM pin at FF keeps 30.5 ps or more | full run 7 |
+| fe_clk port registers | uplink and cleaned groups within 30 ps of their mean arrival | within 3.9 ps at SS and FF on the final layout | full run 7, `make check-port-balance` |
+| Clock slew at the registers | 60 ps at TT | 29.7 ps | full run 7, sign-off |
+| core_clk at SS | no negative slack | +24.1 ps (func), +79.9 ps (shift); TT +161.1, FF +207.4 ps | full run 7, sign-off |
+| Hold at FF | no negative slack | +9.9 ps in both modes | full run 7, sign-off |
+| Port register skew | sign-off limits | core_clk 15.5 ps at SS against 50 (15.2 TT, 14.8 FF); fe_clk 18.1 ps against 101.7 | full run 7, sign-off |
+| Global route | no overflow | none, 17.06% of the resources | full run 7 |
+| Detailed route | no DRC violation | 0 after 7 iterations; sign-off DRC 0; 6,568 s at 8 threads, 37.5 GB peak | full run 7 |
+| Slew | Liberty and SDC limits | none over (worst 281.0 ps against 320 at SS) | full run 7, sign-off |
+| Clock slew | 90 ps in the SDC at every clock pin | 86.3 ps at SS, 74.3 at TT, 77.8 at FF | full run 7, `make check-clock-slew` |
+| SLVT share | at most 35% | 0% (SLVT withheld) | full run 7, final |
+| Static IR drop | 2.5% per rail | 1.60% (11.2 mV) on VSS, 1.42% on VDD, at 103.5 mW, workload at TT | full run 7, sign-off |
+| Global-route against extracted capacitance | 90% of nets over 20 um within 15% | missed: 67.6% of 7,589 | full run 7, `make check-capacitance` |
+| Extracted WNS against each stage's margin | within the margin | met: largest loss 1.8 ps (global route, func) against 75 ps | full run 7, `make check-margins` |
+| RTL against the final netlist | proved equal | 19,222 of 19,224 registers proved, 2 by random cycles | full run 7, sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (runs/full7.rst) | full run 7 |
 
 ## Using the repository
 
@@ -99,10 +105,10 @@ with a bad-input case that must fail.
 | `make bench`, `make mutants`, `make coverage` | The bench, its mutants and its line and branch coverage, through `signoff`. |
 | `make setup` | Regenerates the technology set-up in flow/tech/generated/ from the kit. `make calibrate-rc` fits the layer table's near-neighbour weight (0.56 in the generator) on a routed run's global-route database against its extraction. |
 | `make report-sram-lead` | The SRAM clock lead of review item R12 on the final layout at FF, per SRAM over the hold paths into its pins; exits non-zero while a path leads by less than 30 ps. A report, not one of the checks below. |
-| `make synth` ... `make finish` | The flow stages (synth, floorplan, place, cts, grt, route, finish), each saved as a database in build/flow/ and redone only when the content of its inputs changes. `make eco` runs the scripted ECO on the routed database (flow/eco.tcl) between routing and the final stage: it repairs what is still missed by threshold-voltage swaps, sizing and buffering, and routes the changed nets with every other net held as it is (runs/eco4.rst). |
+| `make synth` ... `make finish` | The flow stages (synth, floorplan, place, cts, grt, route, finish), each saved as a database in build/flow/ and redone only when the content of its inputs changes. `make eco` runs the scripted ECO on the routed database (flow/eco.tcl) between routing and the final stage: it repairs what is still missed by threshold-voltage swaps, sizing and buffering, and routes the changed nets with every other net held as it is, in rounds (runs/eco5.rst). `GOKYO_ECO_HOLD_MARGIN` and `GOKYO_ECO_SETUP_MARGIN` (ps) ask it for more slack than sign-off does, to test it on a clean database. |
 
-Detailed routing took 108 minutes at the default of 8 threads and peaked at
-37.0 GB with jemalloc (full run 6); without it, 115 minutes and 42.2 GB (full
+Detailed routing took 109 minutes at the default of 8 threads and peaked at
+37.5 GB with jemalloc (full run 7); without it, 115 minutes and 42.2 GB (full
 run 5). Keep other large jobs off a 48 GB machine while it runs.
 
 The project's own checks:
