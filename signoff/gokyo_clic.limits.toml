@@ -14,7 +14,8 @@ ir_drop_pct = 2.5
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# each SRAM taken at 3 mW for static drop, since its view carries no power
+# each SRAM taken at the specification's 3 mW estimate for static drop; the command adds it to the
+# pin power of the SRAM's own view, so the sum is on the safe side
 [power]
 macro_mw.fakeram_256x64 = 3.0
 
