@@ -407,12 +407,52 @@ def fit(args):
                 parts = [f"{values[index * len(kept) + layer]:+.4f} {term}" for index, term in enumerate(terms)]
                 print(f"cap-density: {label}, {group} {name}: " + ", ".join(parts) + " (fF/um)")
             print(f"cap-density: {label}, {group} pin {values[-2] * 1000:+.2f} aF, via {values[-1] * 1000:+.2f} aF")
+    # Measure how much of each layer's routed near-track share the base and best features explain
+    if args.routed:
+        from cap_breakdown import neighbour_density
+
+        routed_names = [line.split("\t")[0].replace("\\", "")
+                        for line in (args.routed / "routed_nets.tsv").read_text().splitlines()[1:]]
+        row_of = {name: row for row, name in enumerate(routed_names)}
+        rows = np.array([row_of[name] for name in names])
+        wanted = np.zeros(len(routed_names), dtype=bool)
+        wanted[rows] = True
+        counts = neighbour_density(args.routed / "routed_shapes.npz", len(routed_names), wanted)
+        cells = counts["cells"][rows]
+        near = np.divide(counts["near"][rows], cells, out=np.zeros_like(cells), where=cells > 0)
+        for layer, name in enumerate(LAYERS):
+            chosen = ~ndr & (cells[:, layer] > 50) & (features["gcells"][:, layer] > 0)
+            if chosen.sum() < 100:
+                continue
+            weight, target = cells[chosen, layer], near[chosen, layer]
+            explained = []
+            for form in (["usage"], best[1]):
+                matrix = np.column_stack([np.ones(chosen.sum())] + [features[term][chosen, layer] for term in form])
+                values = np.linalg.lstsq(matrix * np.sqrt(weight)[:, None], target * np.sqrt(weight), rcond=None)[0]
+                residual = target - matrix @ values
+                spread_of = np.average((target - np.average(target, weights=weight)) ** 2, weights=weight)
+                explained.append(1 - np.average(residual ** 2, weights=weight) / spread_of)
+            print(f"cap-density: {name} routed near-track share on {chosen.sum()} nets, mean "
+                  f"{np.average(target, weights=weight):.2f}: R2 {explained[0]:.2f} from usage, "
+                  f"{explained[1]:.2f} from the best features")
+
     if args.output:
         with open(args.output, "w") as output:
             output.write("estimate\twithin\thalf_a\thalf_b\n")
             for label, _, share_all, held, _ in results:
                 output.write(f"{label}\t{share_all:.2f}\t{held[0]:.2f}\t{held[1]:.2f}\n")
-        print(f"cap-density: figures written to {args.output}")
+
+        # Keep the base's and the best form's coefficients at full precision, fF/um and fF
+        with open(args.output.with_name("coefficients.tsv"), "w") as output:
+            output.write("estimate\tnets\tlayer\tterm\tcoefficient\n")
+            for label, _, _, _, coefficients in (results[0], best):
+                for group, (form, values) in coefficients.items():
+                    for index, term in enumerate(["constant"] + form):
+                        for layer, name in enumerate(kept):
+                            output.write(f"{label}\t{group}\t{name}\t{term}\t{values[index * len(kept) + layer]:.6g}\n")
+                    output.write(f"{label}\t{group}\t-\tpin\t{values[-2]:.6g}\n")
+                    output.write(f"{label}\t{group}\t-\tvia\t{values[-1]:.6g}\n")
+        print(f"cap-density: figures written to {args.output}, coefficients to {args.output.with_name('coefficients.tsv')}")
     return 0
 
 
@@ -427,11 +467,17 @@ def route_again(args):
     design.readDb(str(args.db))
     for library in args.libs:
         design.evalTclString(f"read_liberty {library}")
-    design.evalTclString(f"read_sdc {args.sdc}")
+
+    # Read the clocks alone: with the stage's whole SDC the session did not reach the route in minutes
+    clocks = args.output.with_name("clocks.sdc")
+    args.output.parent.mkdir(parents=True, exist_ok=True)
+    clocks.write_text("".join(line for line in args.sdc.read_text().splitlines(keepends=True)
+                              if line.startswith(("current_design", "create_clock", "set_propagated_clock"))))
+    design.evalTclString(f"read_sdc {clocks}")
     block = design.getBlock()
     tech = block.getDb().getTech()
 
-    # Split every track of M2 and M3 in two. OpenROAD has no gcell size setting: the global router
+    # Split every track of M2 and M3. OpenROAD has no gcell size setting: the global router
     # takes 15 average track pitches of the lower layers as its gcell, so the finer tracks give
     # finer gcells. Their layer adjustment is raised to keep each layer's capacity per um.
     adjustment = {name: args.adjustment for name in LAYERS[1:]}
@@ -494,6 +540,8 @@ def main():
     figures.add_argument("--gcells", required=True, type=Path, help="gcells.npz of the gcells step")
     figures.add_argument("--trunk", type=Path, help="nets.npz whose trunk and vias replace those of --nets")
     figures.add_argument("--attempt", action="append", help="further feature set, names separated by commas")
+    figures.add_argument("--routed", type=Path, help="folder of routed_nets.tsv and routed_shapes.npz, to relate "
+                         "the features to the routed near-track shares")
     figures.add_argument("--tolerance", type=float, default=0.15)
     figures.add_argument("--output", type=Path, help="table of the figures")
     args = parser.parse_args()
