@@ -202,13 +202,14 @@ Results
      - 88.0%
      - 86.9%
 
-The base is 2.6 points above the breakdown's 82.1% on the same run because the
-clock nets with a non-default rule are fitted apart (220 of the 222 come into
-the band) and because the pin and via terms are fitted. Placement density moves
-the figure most. The pin count alone adds 1.6 points, and it stands in for the
-cells' own M1 under M2 and M3, which the routed plane shares do not count. The
-window and the neighbouring layers add under a point each. Every other feature
-moves the figure by less than the difference between the two halves.
+The base is 2.6 points above the breakdown's 82.1% on the same run. Fitting
+the clock nets with a non-default rule apart gives 2.1 of them (220 of the 222
+come into the band), and the fitted pin and via terms in place of the
+breakdown's 0.048 um a pin give the other 0.5. Placement density moves the
+figure most. The pin count alone adds 1.6 points. It most likely stands in for
+the cells' own M1 under M2 and M3, which the routed plane shares do not count.
+The window and the neighbouring layers add under a point each. Every other
+feature moves the figure by less than the difference between the two halves.
 
 .. list-table:: Coefficients of the best set, nets without a non-default rule (full run 7), fF/um
    :header-rows: 1
@@ -284,9 +285,8 @@ breakdown's shapes) to the features, weighted by wire length:
    cap-density: M6 routed near-track share on 1053 nets, mean 0.28: R2 0.20 from usage, 0.23 from the best features
 
 The gcells explain under half of the neighbour share on any layer, and almost
-none on M2, where a wire's neighbours depend on its track in the row and on
-the next cells' pin access. The rest is decided by the detailed router's track
-assignment inside a gcell. M6 carries the east-west buses. The breakdown's
+none on M2. The rest is decided inside a gcell, where the detailed router
+assigns the tracks. M6 carries the east-west buses. The breakdown's
 model on full run 7 puts 0.155 fF/um between no near neighbour and both taken
 there, and after M2 it is the layer that the gcells explain least.
 
@@ -303,22 +303,24 @@ split in two it fell to 0.540 um, and with M2 and M3 split to 0.300 um.
 and M3 layer adjustment from 0.25 to 0.625 so that both layers keep their
 capacity, and routes all nets again with the flow's layers (clock nets on M4
 to M7). It reads only the clock definitions of 5_1_grt.sdc (``create_clock``
-and ``set_propagated_clock``). With the whole SDC, the session had not reached
-the route after 2 min 16 s and was stopped. The route runs with
+and ``set_propagated_clock``, written to ``clocks.sdc`` beside the output).
+With the whole SDC, the session had not reached the route after 2 min 16 s
+and was stopped. The route runs with
 ``-critical_nets_percentage 0``, because the session carries only the clocks. A
-control at 0.570 um came from the same script:
+control at 0.570 um came from the same script with ``--split 1``. ``LIBS``
+are the slow-corner Liberty files that ``make calibrate-rc`` reads:
 
 .. code-block:: text
 
    openroad -python -exit -no_init -threads 2 scripts/cap_density.py route --db RESULTS/5_1_grt.odb \
-     --sdc DIR/clocks.sdc --libs LIBS --split 2 --output FINE/5_1_grt.odb
+     --sdc RESULTS/5_1_grt.sdc --libs LIBS --split 2 --output FINE/5_1_grt.odb
 
 The coded estimates of each route came from ``scripts/cap_breakdown.tcl``
 (``BREAKDOWN_DB`` set to the new database), followed by the ``gcells`` and
 ``collect`` steps without ``--flow-grt``. ``fit --nets DIR/nets.npz --gcells
 FINE/gcells.npz`` uses full run 7's trunk with the new route's features.
 
-.. list-table:: Global routes of its own (full run 7 after repair), nets over 20 um within 15%
+.. list-table:: Global routes of full run 7's repaired database, nets over 20 um within 15%
    :header-rows: 1
 
    * - Global route
@@ -356,8 +358,8 @@ flow's own guides. Even the control at the same gcell size loses 2.6 points,
 although it was routed from the same database with the same layers and
 adjustment. The 0.300 um route moves the long nets' trunk
 from M6 to M5 and M7 (M6 18,927 um against 39,378, M5 30,283 against 14,408),
-and for 5% of the long nets its trunk is over 1.89 times their routed length,
-against 1.02 for the flow's route. The best set still adds 2.3 to 8.0 points on
+and for 5% of the long nets its trunk is about 1.9 times their routed length
+or more, against 1.02 for the flow's route. The best set still adds 2.3 to 8.0 points on
 each route, so the gain from placement density does not depend on the route.
 A fair comparison needs a detailed route of the 0.300 um guides, which was not
 run. Full run 7's route step took 6,568 s at eight threads.
@@ -366,9 +368,9 @@ What failed and what is unchecked
 ---------------------------------
 
 - The 3x3 and 5x5 windows in place of the gcell's own usage lowered the
-  figure (83.3% and 83.0%), and the windows, the usage of other nets, the
-  squared usage, the blocked gcells and the clock rule share each added under
-  half a point.
+  figure (83.3% and 83.0%). Added to the usage, the windows, the usage of other
+  nets, the squared usage, the gcells over 0.6, the blocked gcells, the clock
+  rule share and the spread each moved it by under half a point.
 - Smaller gcells were routed but not judged, for the reasons above. The track
   split is a workaround in a scratch database, and the finer route's capacity
   per layer was matched only through the layer adjustment.
@@ -376,8 +378,8 @@ What failed and what is unchecked
   show that they carry across nets of one run, not across runs. The best set
   has 30 layer coefficients, and some correlated pairs have opposite signs
   (the M6 constant of 0.147 against -0.223 on the layer above), so a run with
-  another layer mix may move them. Usage and pins alone (86.3%) carry fewer
-  terms, none of them of the wrong sign.
+  another layer mix may move them. Usage and pins alone (86.3%) need 15 layer
+  coefficients, and only the M5 pin slope among them is negative.
 - The estimator in the flow must compute each feature exactly as the
   ``gcells`` step does, after the stage's last incremental route. Its own run
   time in the flow was not measured.
