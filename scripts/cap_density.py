@@ -379,9 +379,9 @@ def fit(args):
     everything = np.ones(len(names), dtype=bool)
     results = []
     print(f"cap-density: {'estimate':38s} {'within':>7s} {'half A':>7s} {'half B':>7s} {'rule':>6s}")
-    attempts = ATTEMPTS + [("+".join(names), names) for names in
+    attempts = ATTEMPTS + [("+".join(terms), terms) for terms in
                            (attempt.split(",") for attempt in args.attempt or [])]
-    unknown = sorted({name for _, names in attempts for name in names} - set(features))
+    unknown = sorted({term for _, terms in attempts for term in terms} - set(features))
     if unknown:
         print(f"cap-density: FAIL no feature {' '.join(unknown)}; known: {', '.join(sorted(features))}")
         return 1
