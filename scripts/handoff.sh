@@ -24,7 +24,8 @@ need() {
 }
 
 mkdir -p "$out/run"
-rm -f "$out"/$design* "$out"/run/*.log "$out"/run/*.status "$out"/run/*.sdc "$out"/run/*.lef
+rm -rf "$out"/$design* "$out"/run/*.log "$out"/run/*.status "$out"/run/*.sdc "$out"/run/*.lef "$out"/run/*.lib \
+  "$out"/run/*.tsv "$out"/run/*.v "$out"/run/liberty
 
 # Check the inputs
 need "$database" "database"
@@ -69,33 +70,48 @@ files_of() {
   done
 }
 declare -A libraries
+mkdir -p "$out/run/liberty"
 for corner in "${corners[@]}"; do
   case $corner in
     SS) files_of WC_NLDM_LIB_FILES ADDITIONAL_LIBS ;;
     TT) files_of TC_NLDM_LIB_FILES ADDITIONAL_LIBS ;;
     FF) files_of BC_NLDM_LIB_FILES ADDITIONAL_LIBS ;;
   esac
-  libraries[$corner]="$files"
-  echo "handoff: $corner libraries:$(for file in $files; do printf ' %s' "$(basename "$file")"; done)"
+
+  # Drop the clock gates' when condition from the sequential libraries, as sign-off does
+  # OpenSTA passes no clock edge through a gate whose when condition it can't resolve, which
+  # leaves registers behind the gates untimed and moves the mean clock arrival.
+  libraries[$corner]=""
+  for file in $files; do
+    case $(basename "$file") in
+      *SEQ*)
+        copy="$out/run/liberty/$(basename "${file%.gz}")"
+        removed=$(zcat -f "$file" | awk -v copy="$copy" '
+          /^[ \t]*[a-z_]+ *\(.*\) *\{/ { group = $1; type = "" }
+          /^[ \t]*timing_type :/ { type = $3 }
+          group ~ /^timing/ && type ~ /^combinational/ && /^[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";/ { sub(/when : .*/, ""); removed++ }
+          { print > copy }
+          END { print removed + 0 }')
+        [ "$removed" -gt 0 ] || fail "no clock gate when condition found in $file"
+        libraries[$corner]+=" $copy"
+        ;;
+      *) libraries[$corner]+=" $file" ;;
+    esac
+  done
+  echo "${libraries[$corner]}" > "$out/run/libraries_$corner.txt"
+  echo "handoff: $corner libraries:$(for file in ${libraries[$corner]}; do printf ' %s' "$(basename "$file")"; done)"
 done
 files_of TECH_LEF SC_LEF ADDITIONAL_LEFS
 lefs="$files"
+echo "$lefs" > "$out/run/lefs.txt"
 
 # Copy the GDS as signed off
 cp "$gds" "$out/$design.gds" && cmp -s "$gds" "$out/$design.gds" || fail "could not copy $gds"
 echo "handoff: gds $out/$design.gds, a copy of $gds"
 
-# Copy each mode's constraints as the block's boundary constraints
+# Name the commit that the constraints come from
 commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
-for mode in func shift; do
-  state=""
-  git diff --quiet HEAD -- "constraints/$mode.sdc" 2>/dev/null || state=", with changes not yet committed"
-  {
-    echo "# $design boundary constraints, $mode mode: a copy of constraints/$mode.sdc at commit $commit$state"
-    cat "constraints/$mode.sdc"
-  } > "$out/${design}_$mode.sdc"
-  echo "handoff: sdc $out/${design}_$mode.sdc, a copy of constraints/$mode.sdc at $commit$state"
-done
+git diff --quiet HEAD -- constraints/func.sdc constraints/shift.sdc 2>/dev/null || commit="$commit with changes not yet committed"
 
 # Drop the driving cells for the timing models
 # write_timing_model counts the clock port's driving cell into every arc, which the top adds again.
@@ -163,14 +179,95 @@ queue lef scripts/handoff_lef.tcl "${common[@]}"
 wait
 sessions_passed netlist lef
 
-# Write each corner's timing model in a session of its own
+# Write the wrapper that times a model with the block's own ports
+{
+  awk '/^module / { on = 1 } on && /^ *$/ { exit } on { print }' "$out/$design.v" | sed "s/^module $design /module ${design}_wrapper /"
+  echo " $design u_block ("
+  awk '/^ *(input|output) / { sub(";", ""); print $NF } /^ *wire / { exit }' "$out/$design.v" | sed 's/.*/    .&(&)/' | paste -sd, | sed 's/,/,\n/g'
+  echo " );"
+  echo "endmodule"
+} > "$out/run/wrapper.v"
+ports=$(grep -c '^    \.' "$out/run/wrapper.v")
+[ "$ports" -gt 0 ] || fail "the wrapper $out/run/wrapper.v connects no port"
+echo "handoff: wrapper $out/run/wrapper.v, $ports port buses and bits"
+
+# Write each corner's timing model and each mode's constraints in sessions of their own
 # With several corners loaded, the fast model would get the slow clock-to-output.
 for corner in "${corners[@]}"; do
-  queue "liberty_$corner" scripts/handoff_liberty.tcl "${common[@]}" HANDOFF_CORNER="$corner" \
-    HANDOFF_LIBS="${libraries[$corner]}" HANDOFF_LEFS="$lefs" HANDOFF_SDC="$model_sdc"
+  corner_inputs=("${common[@]}" HANDOFF_CORNER="$corner" HANDOFF_LIBS="${libraries[$corner]}" HANDOFF_LEFS="$lefs")
+  queue "liberty_$corner" scripts/handoff_liberty.tcl "${corner_inputs[@]}" HANDOFF_SDC="$model_sdc"
+  for mode in func shift; do
+    queue "sdc_${mode}_$corner" scripts/handoff_sdc.tcl "${corner_inputs[@]}" HANDOFF_MODE="$mode" HANDOFF_COMMIT="$commit"
+  done
 done
 wait
-sessions_passed liberty_SS liberty_TT liberty_FF
+sessions_passed liberty_SS liberty_TT liberty_FF sdc_func_SS sdc_shift_SS sdc_func_TT sdc_shift_TT sdc_func_FF sdc_shift_FF
+
+# Time the block under the stand-alone constraints alone, and measure its arcs
+# The loads are the model's own table points and the constraints' 5 fF.
+loads="$(grep -m 1 -o 'index_1("[^"]*")' "$out/run/${design}_SS_raw.lib" | sed 's/index_1("//; s/")//; s/,/ /g') 5"
+[ "$(wc -w <<< "$loads")" -gt 2 ] || fail "no load index in $out/run/${design}_SS_raw.lib"
+echo "handoff: arc figures at loads of$(printf ' %g' $loads) fF"
+for mode in func shift; do
+  for corner in "${corners[@]}"; do
+    queue "timing_${mode}_$corner" scripts/handoff_timing.tcl "${common[@]}" HANDOFF_CORNER="$corner" HANDOFF_MODE="$mode" \
+      HANDOFF_LIBS="${libraries[$corner]}" HANDOFF_LEFS="$lefs" HANDOFF_SDC="$out/${design}_${mode}_$corner.sdc" \
+      HANDOFF_SIGNOFF="$signoff_dir" HANDOFF_LOADS="$loads"
+  done
+done
+wait
+sessions_passed timing_func_SS timing_shift_SS timing_func_TT timing_shift_TT timing_func_FF timing_shift_FF
+
+# Hold the port slack to the sign-off run's and to the block's own constraints
+# Both sides come from OpenSTA on the same netlist, parasitics and libraries, so only the rounding
+# of the written delays to 0.001 ps and sign-off's 1 fs print are left.
+port_tolerance=0.01
+echo "ports $port_tolerance" > "$out/run/tolerances.txt"
+for corner in "${corners[@]}"; do
+  for mode in func shift; do
+    python3 scripts/handoff_ports.py --mode "$mode" --corner "$corner" --tolerance "$port_tolerance" \
+      --block "$out/run/ports_${mode}_${corner}_block.tsv" --handoff "$out/run/ports_${mode}_${corner}_handoff.tsv" \
+      --signoff "$out/run/signoff_${mode}_$corner.tsv" || exit 1
+  done
+done
+
+# Measure each model in the wrapper, move its arcs onto the flat figures and measure it again
+model_check() {
+  local corner=$1 name=$2
+  shift 2
+  queue "${name}_$corner" scripts/handoff_timing.tcl "${common[@]}" HANDOFF_CORNER="$corner" HANDOFF_MODE=func \
+    HANDOFF_LIBS="${libraries[$corner]}" HANDOFF_LEFS="$lefs" HANDOFF_NAME="$name" HANDOFF_SDC="$out/${design}_func_$corner.sdc" \
+    HANDOFF_LOADS="$loads" "$@"
+}
+for corner in "${corners[@]}"; do
+  model_check "$corner" written HANDOFF_MODEL="$out/run/${design}_${corner}_raw.lib"
+done
+wait
+sessions_passed written_SS written_TT written_FF
+for corner in "${corners[@]}"; do
+  python3 scripts/handoff_model.py correct --corner "$corner" --raw "$out/run/${design}_${corner}_raw.lib" \
+    --flat "$out/run/figures_flat_$corner.tsv" --model "$out/run/figures_written_$corner.tsv" \
+    --output "$out/${design}_$corner.lib" --early-output "$out/${design}_${corner}_early.lib" || exit 1
+  model_check "$corner" corrected HANDOFF_MODEL="$out/${design}_$corner.lib" HANDOFF_MODEL_EARLY="$out/${design}_${corner}_early.lib"
+done
+wait
+sessions_passed corrected_SS corrected_TT corrected_FF
+
+# Fail on any arc that is still optimistic against the flat block
+# A port load lands between the table's points, since the model's output pin adds its own
+# capacitance, and there the model interpolates linearly where the flat delay curves. Setup and
+# hold arcs are single values and come out exact.
+model_tolerance=0.5
+echo "model $model_tolerance" >> "$out/run/tolerances.txt"
+for corner in "${corners[@]}"; do
+  python3 scripts/handoff_model.py compare --corner "$corner" --tolerance "$model_tolerance" \
+    --flat "$out/run/figures_flat_$corner.tsv" --model "$out/run/figures_corrected_$corner.tsv" \
+    --raw "$out/run/figures_written_$corner.tsv" || exit 1
+done
+
+# Tabulate the power with each SRAM counted once
+python3 scripts/handoff_power.py --signoff "$signoff_dir" --limits signoff/gokyo_clic.limits.toml \
+  --output "$out/run/power.tsv" || exit 1
 
 # Hold every view to being there and of this block
 views=()
@@ -189,10 +286,14 @@ for corner in "${corners[@]}"; do
   check "${design}_$corner.lib" "cell (\"$design\")"
   check "${design}_$corner.lib" "timing_type : setup_rising"
   check "${design}_$corner.lib" "timing_type : rising_edge"
+  check "${design}_$corner.lib" "scripts/handoff_model.py"
+  check "${design}_${corner}_early.lib" "early (min) analysis"
   check "${design}_$corner.spef" "^\*DESIGN \"$design\""
+  for mode in func shift; do
+    check "${design}_${mode}_$corner.sdc" "^create_clock"
+    check "${design}_${mode}_$corner.sdc" "^# Written by scripts/handoff_sdc.tcl"
+  done
 done
-check "${design}_func.sdc" "^create_clock"
-check "${design}_shift.sdc" "^create_clock"
 
 for view in "${views[@]}"; do
   printf "handoff: view %-24s %12d bytes\n" "$view" "$(stat -c %s "$out/$view")"

@@ -1,15 +1,6 @@
 # Hand-off timing model of one corner
 
-set corner $::env(HANDOFF_CORNER)
-set design gokyo_clic
-set output $::env(HANDOFF_DIR)
-
-# Read the corner's libraries and the hand-off netlist with its parasitics
-foreach lef $::env(HANDOFF_LEFS) { read_lef $lef }
-foreach library $::env(HANDOFF_LIBS) { read_liberty $library }
-read_verilog $output/$design.v
-link_design $design
-read_spef $output/${design}_$corner.spef
+source [file dirname [info script]]/handoff_design.tcl
 
 # Hold every net with a load to its parasitics
 # The tree's dummy loads and a few other cells drive nets without a load, which have no wire.
@@ -58,9 +49,9 @@ foreach clock [all_clocks] {
   }
 }
 
-# Write the model
-# write_timing_model leaves the SDC's timing derates out of the arcs (runs/handoff_views.rst), so the
-# top must derate the block's arcs itself.
-set liberty $output/${design}_$corner.lib
+# Write the model before its correction
+# write_timing_model leaves the SDC's timing derates out of the arcs, so handoff_model.py moves each
+# arc onto the flat timing afterwards.
+set liberty $output/run/${design}_${corner}_raw.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
-puts "handoff: liberty $liberty"
+puts "handoff: liberty $liberty, before correction"
