@@ -19,7 +19,13 @@ namespace eval eco {
   variable repeater_master BUFx24_ASAP7_75t_L
   variable spef $::env(RESULTS_DIR)/5_4_eco.spef
   variable count 0
+  variable threads 4
 }
+
+# Pin the thread count of this session and of the extraction, route and check sessions
+# The flow runs this stage at ROUTE_CORES (8), while the repeat runs were made at 4 (runs/eco6.rst).
+# A first round at 2 threads gave the same database as at 4, and 8 was never tried.
+set_thread_count $eco::threads
 
 # Extract the input database in a session of its own
 # The extraction rewrites every wire of its session in path order, which drops the patches and
@@ -28,7 +34,7 @@ namespace eval eco {
 proc eco::extract_input {database} {
   variable spef
   exec env ECO_EXTRACT_DB=$database ECO_EXTRACT_SPEF=$spef \
-    openroad -exit -no_init -threads $::env(NUM_CORES) $::env(GOKYO_ROOT)/flow/eco_extract.tcl >@ stdout 2>@ stderr
+    openroad -exit -no_init -threads $eco::threads $::env(GOKYO_ROOT)/flow/eco_extract.tcl >@ stdout 2>@ stderr
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -419,20 +425,21 @@ if {[dict size $touched]} {
   # stage stops after eight rounds.
   set free_file $::env(RESULTS_DIR)/5_4_eco_free.txt
   set spots_file $::env(RESULTS_DIR)/5_4_eco_spots.txt
-  set neighbours_file $::env(REPORTS_DIR)/5_4_eco_neighbours.txt
-  set found_file $::env(REPORTS_DIR)/5_4_eco_spots_found.txt
   set free {}
   set spots {}
-  file delete $free_file $spots_file
+  file delete $free_file $spots_file {*}[glob -nocomplain $::env(REPORTS_DIR)/5_4_eco_round*]
   for {set round 1} {1} {incr round} {
-    file delete $neighbours_file $found_file
+    # Keep each round's reports under its own name, so that two runs can be compared round by round
+    set prefix $::env(REPORTS_DIR)/5_4_eco_round$round
+    set neighbours_file ${prefix}_neighbours.txt
+    set found_file ${prefix}_spots_found.txt
     set lists [list ECO_FREE_NETS=[expr {[llength $free] ? $free_file : ""}] ECO_SPOTS=[expr {[llength $spots] ? $spots_file : ""}] \
       ECO_NEIGHBOURS=$neighbours_file ECO_SPOTS_FOUND=$found_file]
-    if {![catch {exec env ECO_ROUTE_IN=$patched ECO_ROUTE_OUT=$output ECO_DRC_REPORT=$::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    if {![catch {exec env ECO_ROUTE_IN=$patched ECO_ROUTE_OUT=$output ECO_DRC_REPORT=${prefix}_drc.rpt \
           ECO_GUIDES_DB=$input {*}$lists \
-          openroad -exit -no_init -threads $::env(NUM_CORES) $::env(GOKYO_ROOT)/flow/eco_route.tcl >@ stdout 2>@ stderr} message]
-        && ![catch {exec env ECO_CHECK_DB=$output ECO_CHECK_REPORT=$::env(REPORTS_DIR)/5_4_eco_check.rpt {*}$lists \
-          openroad -exit -no_init -threads $::env(NUM_CORES) $::env(GOKYO_ROOT)/flow/eco_check.tcl >@ stdout 2>@ stderr} message]} {
+          openroad -exit -no_init -threads $eco::threads $::env(GOKYO_ROOT)/flow/eco_route.tcl >@ stdout 2>@ stderr} message]
+        && ![catch {exec env ECO_CHECK_DB=$output ECO_CHECK_REPORT=${prefix}_check.rpt {*}$lists \
+          openroad -exit -no_init -threads $eco::threads $::env(GOKYO_ROOT)/flow/eco_check.tcl >@ stdout 2>@ stderr} message]} {
       puts "eco: round $round clean, [llength $free] held nets freed and [llength $spots] spots blocked in all"
       break
     }
@@ -453,6 +460,8 @@ if {[dict size $touched]} {
       close $stream
     }
     puts "eco: round $round left violations, [llength $free] held nets to free and [llength $spots] spots to block in round [expr {$round + 1}]"
+    foreach name $free { puts "eco:   held net to free: $name" }
+    foreach spot $spots { puts "eco:   spot to block: $spot" }
   }
   file delete $patched
 } else {

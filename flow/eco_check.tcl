@@ -40,14 +40,20 @@ set found 0
 set neighbours [dict create]
 set spots {}
 set units [$block getDbUnitsPerMicron]
-set report $::env(ECO_CHECK_REPORT)
+set report [file rootname $::env(ECO_CHECK_REPORT)]_box.rpt
+set all [open $::env(ECO_CHECK_REPORT) w]
 foreach box $merged {
   file delete $report
   drt::check_drc -box $box -output_file $report
   if {![file exists $report]} { error "eco: the check of box $box wrote no report" }
   set stream [open $report]
-  set lines [split [read $stream] \n]
+  set text [read $stream]
   close $stream
+
+  # Gather the boxes' reports in one file
+  puts $all "box $box"
+  puts -nonewline $all $text
+  set lines [split $text \n]
   for {set index 0} {$index < [llength $lines]} {incr index} {
     if {![regexp {^\s*srcs:(.*)$} [lindex $lines $index] -> sources]} continue
     set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
@@ -56,17 +62,23 @@ foreach box $merged {
       if {[dict exists $names $name]} { set hit 1 }
     }
     if {!$hit} continue
-    incr found
-    puts "eco: violation on a touched net: [string trim $sources]"
     if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} [lindex $lines [expr {$index + 1}]] -> x0 y0 x1 y1 layer]} {
       error "eco: no box under the violation [string trim $sources] in $report"
     }
-    lappend spots [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]]
+
+    # Count a violation once where two merged boxes overlap and both report it
+    set spot [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]]
+    if {$spot in $spots} continue
+    incr found
+    puts "eco: violation on a touched net: [string trim $sources]"
+    lappend spots $spot
     foreach name $nets {
       if {![dict exists $names $name]} { dict set neighbours $name 1 }
     }
   }
 }
+close $all
+file delete $report
 puts "eco: [llength $merged] boxes checked around the touched nets, $found violations on them"
 if {$found} {
   set stream [open $::env(ECO_SPOTS_FOUND) w]

@@ -127,7 +127,9 @@ foreach net [$block getNets] {
 puts "eco: wires of [llength $held] other nets held as special wiring, [llength $touched_nets] nets to route"
 
 # A violation against a held net stays in every later pass, so the passes are capped at 24
-# (chain trial 14: 6 passes at most to a clean route, 64 passes stuck on two shorts)
+# (chain trial 14: 6 passes at most to a clean route, 64 passes stuck on two shorts). The cap
+# decides which held nets a round names: after 24 passes the two shorts lie against other held
+# nets than after 64 (runs/eco6.rst), so changing it changes every later round.
 # Keep the touched nets away from the spots of the check's violations in earlier rounds: each
 # spot becomes a blockage on its layer, 40 nm wider on every side than the violation's box (the
 # M2 corner spacing is 20 nm and its end-of-line keep-out reaches 31 nm), for this route only
