@@ -45,13 +45,13 @@ SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth.tcl flow/flow.sdc constraints/fu
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/place_done.tcl
 CTS_INPUTS = flow/layout.mk flow/flow.sdc flow/tree.sdc constraints/func.sdc flow/cts_pre.tcl flow/scan_stitch.tcl flow/clock_trunks.tcl flow/clock_leaves.tcl flow/cts_post.tcl flow/cts_clocks.tcl flow/margins.tcl
-GRT_INPUTS = flow/layout.mk flow/grt_post.tcl flow/margins.tcl
+GRT_INPUTS = flow/layout.mk flow/grt_post.tcl flow/margins.tcl flow/grt_estimates.tcl flow/grt_parasitics.py $(SETUP_DIR)/grt_capacitance.tsv
 ROUTE_INPUTS = flow/layout.mk
 ECO_INPUTS = flow/layout.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_check.tcl constraints/func.sdc
 FINISH_INPUTS = flow/layout.mk flow/final_pre.tcl
 
 
-.PHONY: report-sram-lead setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad cap-breakdown calibrate-rc check-port-balance check-port-balance-bad check-margins check-margins-bad scan-check scan-check-bad
+.PHONY: report-sram-lead setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad cap-breakdown calibrate-rc fit-grt-capacitance check-grt-parasitics-bad check-port-balance check-port-balance-bad check-margins check-margins-bad scan-check scan-check-bad
 
 setup:
 	@mkdir -p $(FLOW_BUILD)
@@ -285,6 +285,27 @@ calibrate-rc:
 	@python3 scripts/calibrate_rc_weight.py --sparse $(CALIBRATE)/grt_0.spef --dense $(CALIBRATE)/grt_1.spef \
 	  --extracted $(RESULTS)/6_final.spef --lengths $(CALIBRATE)/net_lengths.tsv
 
+# Fit the global-route capacitance model (flow/grt_parasitics.py) on a routed run: its own
+# global-route database and estimates against its extraction, on the nets over 20 um. The result
+# replaces flow/tech/generated/grt_capacitance.tsv; FIT_RUN names the run in its header.
+FIT ?= $(FLOW_BUILD)/fit_grt_capacitance
+FIT_RUN ?= $(error give FIT_RUN, the routed run's name for the coefficient file's header)
+fit-grt-capacitance:
+	@mkdir -p $(FIT)
+	@GOKYO_ROOT=$(CURDIR) ESTIMATE_LIBS="$(CALIBRATE_LIBS)" ESTIMATE_DB=$(RESULTS)/5_1_grt.odb ESTIMATE_DIR=$(FIT) \
+	  openroad -exit -no_init -threads 2 scripts/grt_estimates.tcl > $(FIT)/estimates.log 2>&1 \
+	  || { tail -n 20 $(FIT)/estimates.log; exit 1; }
+	@grep '^grt-estimates:' $(FIT)/estimates.log
+	@CHECK_DB=$(RESULTS)/6_final.odb CHECK_OUTPUT=$(FIT)/net_lengths.tsv openroad -python -exit -no_init scripts/net_lengths.py \
+	  2>&1 | grep '^net-lengths:'
+	@openroad -python -exit -no_init -threads 2 scripts/fit_grt_capacitance.py --db $(RESULTS)/5_1_grt.odb --estimates $(FIT) \
+	  --extracted $(RESULTS)/6_final.spef --lengths $(FIT)/net_lengths.tsv --run "$(FIT_RUN)" \
+	  --output $(SETUP_DIR)/grt_capacitance.tsv 2>&1 | grep '^fit-grt-capacitance:'
+	@openroad -python -exit -no_init -threads 1 flow/grt_parasitics.py --db $(RESULTS)/5_1_grt.odb --estimates $(FIT) \
+	  --coefficients $(SETUP_DIR)/grt_capacitance.tsv --output $(FIT)/model.spef 2>&1 | grep '^grt-parasitics:'
+	@python3 scripts/check_capacitance.py --grt $(FIT)/model.spef --extracted $(RESULTS)/6_final.spef --lengths $(FIT)/net_lengths.tsv \
+	  > $(FIT)/check.log 2>&1; cat $(FIT)/check.log; grep -Eq '^check-capacitance: (ok  |FAIL )[0-9]+ of ' $(FIT)/check.log
+
 # Show it refusing global-route parasitics a quarter too high
 check-capacitance-bad:
 	@mkdir -p $(FLOW_BUILD)/cases
@@ -296,6 +317,29 @@ check-capacitance-bad:
 	  grep -Eq '^check-capacitance: FAIL [0-9]+ of [1-9][0-9]* \(.*within 15%' $(FLOW_BUILD)/cases/grt_scaled.log \
 	    || { echo "check-capacitance-bad: failed for another reason"; exit 1; }; \
 	  echo "check-capacitance-bad: refused as expected"
+
+# Show the global-route parasitics refusing an estimate with one resistor off its layer code, and
+# the stage's annotation check refusing the model without one loaded net
+GRT_ESTIMATES = $(RESULTS)/5_1_grt_estimates
+GRT_CASES = $(FLOW_BUILD)/cases/grt_parasitics
+check-grt-parasitics-bad:
+	@mkdir -p $(GRT_CASES)
+	@for code in table unit via; do ln -sf $(abspath $(GRT_ESTIMATES))/$$code.spef $(GRT_CASES)/$$code.spef; done
+	@python3 tests/cases/grt_parasitics/break_layer.py $(GRT_ESTIMATES)/index.spef $(GRT_CASES)/index.spef
+	@openroad -python -exit -no_init -threads 1 flow/grt_parasitics.py --db $(RESULTS)/5_1_grt.odb --estimates $(GRT_CASES) \
+	  --coefficients $(SETUP_DIR)/grt_capacitance.tsv --output $(GRT_CASES)/model.spef > $(GRT_CASES)/decode.log 2>&1; status=$$?; \
+	  grep '^grt-parasitics:' $(GRT_CASES)/decode.log; \
+	  if [ $$status -eq 0 ]; then echo "check-grt-parasitics-bad: the broken estimate passed"; exit 1; fi; \
+	  grep -q '^grt-parasitics: FAIL 1 resistors undecoded' $(GRT_CASES)/decode.log \
+	    || { echo "check-grt-parasitics-bad: the broken estimate failed for another reason"; exit 1; }
+	@python3 tests/cases/grt_parasitics/drop_net.py $(RESULTS)/5_1_grt_slow.spef $(GRT_CASES)/cut.spef
+	@GOKYO_ROOT=$(CURDIR) CASE_LIBS="$(CALIBRATE_LIBS)" CASE_DB=$(RESULTS)/5_1_grt.odb CASE_SDC=$(RESULTS)/5_1_grt.sdc \
+	  CASE_SPEF=$(GRT_CASES)/cut.spef openroad -exit -no_init -threads 2 tests/cases/grt_parasitics/annotation.tcl \
+	  > $(GRT_CASES)/annotation.log 2>&1; status=$$?; \
+	  grep '^grt-annotation:' $(GRT_CASES)/annotation.log || tail -n 5 $(GRT_CASES)/annotation.log; \
+	  [ $$status -eq 0 ] && grep -q '^grt-annotation: refused: 1 loaded drivers without parasitics' $(GRT_CASES)/annotation.log \
+	    || { echo "check-grt-parasitics-bad: the cut parasitics were not refused"; exit 1; }
+	@echo "check-grt-parasitics-bad: refused as expected"
 
 # The SRAM clock lead of review item R12 on the final layout at the fast corner: for each SRAM, the
 # launch register's early clock arrival less the SRAM clock's late arrival, reconvergence credited,

@@ -14,8 +14,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# Replace the table's estimate by the project's capacitance model for timing repair
+# Design-rule repair above keeps the table's estimate, which is higher on short nets. Nets that
+# repair changes get the table's estimate from the resizer until the model is written again below.
+source $::env(GOKYO_ROOT)/flow/grt_estimates.tcl
+set estimates $::env(RESULTS_DIR)/5_1_grt_estimates
+gokyo_grt_parasitics $estimates
+
 # Repair setup to this stage's margin
-estimate_parasitics -global_routing
 source $::env(GOKYO_ROOT)/flow/margins.tcl
 set hold_setup_margin $::env(SETUP_SLACK_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) [gokyo_stage_margin grt]
@@ -28,7 +34,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
-# Report the repaired slack and keep the parasitics for the capacitance check
-estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_1_grt.spef
+# Write the model again over every net, keep it for the mode reports and the capacitance check, and
+# report the stage's metrics on it
+gokyo_grt_parasitics $estimates
+foreach corner {slow fast} {
+  file copy -force $estimates/model.spef $::env(RESULTS_DIR)/5_1_grt_$corner.spef
+}
+report_metrics 5 "global route"
 puts "grt: repaired worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
   worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"

@@ -73,7 +73,9 @@ def main():
     failures = 0
     with args.margins.open() as handle:
         rows = [line for line in handle if not line.startswith("#")]
-    margins = {row["stage"]: float(row["margin_ps"]) for row in csv.DictReader(rows, delimiter="\t")}
+    table = list(csv.DictReader(rows, delimiter="\t"))
+    margins = {row["stage"]: None if row["margin_ps"] == "none" else float(row["margin_ps"]) for row in table}
+    reasons = {row["stage"]: row["reason"] for row in table}
     stages = list(MERGED_STAGES) + list(MODE_STAGES)
     if set(margins) != set(stages):
         print(f"check-margins: FAIL the margin table lists {sorted(margins)}, not {sorted(stages)}")
@@ -98,6 +100,9 @@ def main():
 
     # Hold the merged figures to the worst extracted setup slack
     for stage, (source, key) in MERGED_STAGES.items():
+        if margins[stage] is None:
+            print(f"check-margins: skip {stage}: not compared. {reasons[stage]}")
+            continue
         try:
             reported = read_merged(args.logs, source, key)
         except ValueError as error:

@@ -45,6 +45,7 @@ step port-balance make check-port-balance
 step port-balance-bad-input make check-port-balance-bad
 step capacitance make check-capacitance
 step capacitance-bad-input make check-capacitance-bad
+step grt-parasitics-bad-input make check-grt-parasitics-bad
 step margins make check-margins
 step margins-bad-input make check-margins-bad
 

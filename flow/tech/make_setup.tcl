@@ -265,7 +265,7 @@ close $channel
 
 # Write the setup margins
 set margins {
-  floorplan 200 "No wires and ideal clocks. Long nets along the strip and the real tree are still unseen, and repair recovers most of it later."
+  floorplan none "The stage times its nets before any buffering, so its figure (-77,968.4 ps in full run 7) is that of unbuffered high-fanout nets and bounds nothing. Placement, after design-rule repair, is the first stage held to a margin."
   place 100 "Steiner wires from this table and ideal clocks. Routing detours and skew beyond the 30 ps uncertainty are still unseen."
   cts 60 "Propagated clocks on placement wires. Detours and coupling on long nets remain. Full run 3 lost 48.4 ps from here in the functional mode."
   grt 75 "Global-route wires with this table. Full run 3 lost 68.3 ps from here to extraction in the functional mode, on a buffer tree of 84 loads whose far-sink wire delay the estimate under-counts."
@@ -275,6 +275,7 @@ set channel [open $out_dir/setup_margins.tsv w]
 header $channel #
 puts $channel "#"
 puts $channel "# The final extracted WNS must not fall below a stage's reported WNS by more than the stage's margin."
+puts $channel "# A stage with the margin none is not compared, for the reason given."
 puts $channel "stage\tmargin_ps\treason"
 foreach {stage margin reason} $margins {
   puts $channel "$stage\t$margin\t$reason"
