@@ -1,0 +1,208 @@
+Global-route capacitance model on full run 7
+============================================
+
+The specification needs the global-route capacitance within 15% of the
+extracted one on 90% of the nets over 20 um. With the layer table alone, full
+run 7 (commit 67e099b) had 67.6%. The capacitance breakdown (Capacitance
+breakdown on full run 3, Levers tried offline) put the two largest causes in
+the estimate itself: the pin stubs, and one capacitance per layer for every
+neighbour density. OpenROAD's estimate takes one capacitance a layer, so the
+global-route stage now writes its parasitics itself. This record covers the
+model, its fit on full run 7, and the global-route stage rerun with it from
+full run 7's clock tree database. No detailed route has been made with the
+model yet, so the figure that counts is still to come from the next complete
+run, on which the model was never fitted.
+
+The model
+---------
+
+``flow/grt_estimates.tcl`` writes OpenROAD's global-route estimate four times:
+with the layer table, and with resistances coded to give each resistor's
+length, layer and vias. ``flow/grt_parasitics.py`` reads the four side by side,
+keeps the table's network and resistances, and puts its own capacitances on
+the nodes:
+
+- Each trunk wire (gcell centre to gcell centre) gets a capacitance per um of
+  its layer, from a constant and weights on the density along the net on that
+  layer. The pin stubs (pin to gcell centre) get none, since the router draws
+  almost none of that wire.
+- The density features are taken over the gcells under the net's guides on
+  the layer, from the database as the stage leaves it: gcell usage over
+  capacity, the same over each gcell's 3x3 window, the usage of the layers
+  below and above at the same gcells, connected signal pins of standard cells
+  per gcell, and cell area over gcell area.
+- Clock nets with a non-default rule are fitted apart, on usage alone.
+- A pin term and a via term apply to the net's total, which scales its trunk
+  capacitances. C/um is kept to at least 0.02 fF/um and a net's total to at
+  least half its trunk's, so that the negative weights leave no node negative.
+
+The coefficients are in ``flow/tech/generated/grt_capacitance.tsv``, written
+by ``scripts/fit_grt_capacitance.py`` through ``make fit-grt-capacitance``. The
+fit is least squares on the relative error over the nets over 20 um, scaled so
+that the median ratio is 1, with M7 folded into M5.
+
+Fit on full run 7
+-----------------
+
+.. code-block:: text
+
+   make fit-grt-capacitance FLOW_BUILD=<full run 7>/flow FIT=build/dev/capfit/fit7 \
+     FIT_RUN="full run 7 (commit 67e099b)"
+
+The target wrote the four estimates from 5_1_grt.odb (about 1 minute), fitted,
+wrote the model's SPEF from the same database and checked it with
+``scripts/check_capacitance.py`` against 6_final.spef, in 1 min 40 s in all.
+
+.. code-block:: text
+
+   fit-grt-capacitance: 7589 nets over 20 um, 222 with a non-default rule; features usage, window, below, above, pins, area
+   fit-grt-capacitance: model against extraction, 6638 of 7589 (87.5%) within 15%, held-out halves 86.8% and 88.0%
+   fit-grt-capacitance: median ratio 1.000, 5% 0.840, 95% 1.173; non-default rule nets 99.1% within
+   check-capacitance: FAIL 6638 of 7589 (87.5%) within 15%, at least 90% needed
+
+.. list-table:: Nets over 20 um within 15% on full run 7 (7,589 nets)
+   :header-rows: 1
+
+   * - Global-route estimate
+     - All nets
+     - Held-out halves
+   * - layer table, as run
+     - 67.6%
+     - 68.2%, 67.0%
+   * - model on usage alone
+     - 84.7%
+     - 83.6%, 85.4%
+   * - model on every feature (in the flow)
+     - 87.5%
+     - 86.8%, 88.0%
+
+The run record "Wire density from the global route on full run 7" compares
+the feature sets and the finer gcells. The clock nets with a non-default rule
+went from none of 222 in the band to 220. The model also holds on the short
+nets, which the check does not count but timing does:
+
+.. list-table:: Global-route over extracted capacitance by routed length, full run 7
+   :header-rows: 1
+
+   * - Routed length
+     - Nets
+     - Median, layer table
+     - Median, model
+     - Within 15%, model
+   * - under 2 um
+     - 81,337
+     - 1.836
+     - 1.055
+     - 19.8%
+   * - 2 to 5 um
+     - 23,198
+     - 1.177
+     - 1.009
+     - 54.2%
+   * - 5 to 20 um
+     - 16,711
+     - 1.047
+     - 1.005
+     - 79.0%
+   * - over 20 um
+     - 7,589
+     - 1.008
+     - 1.000
+     - 87.5%
+
+Timing on the model
+-------------------
+
+The per-mode report (``flow/mode_report.sh``) on full run 7's 5_1_grt.odb
+with the model's SPEF, against full run 7's sign-off:
+
+.. list-table:: Stage against sign-off, ps (full run 7)
+   :header-rows: 1
+
+   * - Figure
+     - Layer table
+     - Model
+     - Sign-off
+   * - func setup at SS
+     - 25.9 (loss 1.8)
+     - 26.0 (loss 1.9)
+     - 24.1
+   * - shift setup at SS
+     - 50.8 (loss -29.1)
+     - 92.4 (loss 12.5)
+     - 79.9
+   * - hold at FF
+     - 14.0 (loss 4.1)
+     - 11.3 (loss 1.4)
+     - 9.9
+
+The shift mode's worst path (``core_rst_n`` to the cleaned FIFO's write reset
+synchronizer) is one long wire, which the model puts 12.5 ps faster than the
+extraction. The global-route margin stays at 75 ps, because it is also the
+setup target of the stage's repair, which closed full runs 5 to 7.
+
+The stage with the model
+------------------------
+
+The global-route stage was rerun at four threads from full run 7's clock tree
+database, first with coefficients on usage alone (build/dev/grtm), then with
+every feature (build/dev/grtm2). In each, design-rule repair runs on the
+table's estimate as before, the model is then read for setup and hold repair,
+and after the last incremental route it is written again over every net, read,
+and kept as 5_1_grt_slow.spef and 5_1_grt_fast.spef, on which the stage's
+metrics, the mode reports and the capacitance check run. Every net with trunk
+had guides and usage under it.
+
+.. list-table:: Global-route stage from full run 7's tree database
+   :header-rows: 1
+
+   * - Figure
+     - Full run 7 (layer table, 8 threads)
+     - Usage alone (4 threads)
+   * - setup endpoints under the 75 ps target
+     - 714
+     - 507
+   * - cells resized by setup repair
+     - 774
+     - 477
+   * - hold buffers
+     - 1,421
+     - 1,607
+   * - repaired setup and hold (``grt:`` line)
+     - 26.7, 14.6 ps
+     - 33.7, 13.5 ps
+   * - stage time
+     - 1,645 s
+     - 2,431 s
+   * - nets over 20 um within 15% of full run 7's extraction
+     - 67.6%
+     - 84.0% (7,577 nets)
+
+The model replaced the estimate twice in each stage. Each time took four
+writes of the estimate (12 s each), a database write and the script (45 s,
+1.5 GB). The last row compares with the extraction of another layout, since
+repair changed some nets, and stands only as a sign that the stage writes what
+the fit predicts.
+
+Refused inputs
+--------------
+
+``make check-grt-parasitics-bad`` (a step of ``make signoff``) gives the script
+an index estimate with one trunk resistor's value raised by a tenth, which it
+refuses (``grt-parasitics: FAIL 1 resistors undecoded``), and the stage's
+annotation check a model SPEF without one loaded net, which it refuses
+(``grt-annotation: refused: 1 loaded drivers without parasitics``). Both were
+seen on build/dev/grtm.
+
+Not checked
+-----------
+
+- No detailed route or sign-off has been made with the model. The stage
+  repairs less setup and adds more hold buffers on it, and whether the routed
+  block then closes is for the next complete run to show.
+- The coefficients were fitted on full run 7 alone. Some weights of
+  correlated features have opposite signs (M6's constant against its layer
+  above), which may not carry to a layout with another layer mix.
+- Nets that repair changes get the resizer's own estimate on the layer table
+  until the model is written again after the last incremental route.
+- Design-rule repair in the stage still reads the layer table's estimate.
