@@ -79,8 +79,8 @@ for corner in "${corners[@]}"; do
   esac
 
   # Drop the clock gates' when condition from the sequential libraries, as sign-off does
-  # OpenSTA passes no clock edge through a gate whose when condition it can't resolve, which
-  # leaves registers behind the gates untimed and moves the mean clock arrival.
+  # OpenSTA passes no clock edge through a gate whose SE is held at 1, as test_mode holds it in
+  # shift, and the registers behind it would lose their clock.
   libraries[$corner]=""
   for file in $files; do
     case $(basename "$file") in

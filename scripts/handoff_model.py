@@ -107,9 +107,13 @@ def correct(arguments):
     constraints = {key: shift for key, shift in late.items() if key[1] != "rising_edge"}
 
     # Write the model for setup and the one for hold, each with its own clock-to-output
-    for output, shifts, use in ((arguments.output, late, "late (max) analysis"),
-                                (arguments.early_output, {**constraints, **early}, "early (min) analysis")):
+    for output, shifts, use, suffix in ((arguments.output, late, "late (max) analysis", ""),
+                                        (arguments.early_output, {**constraints, **early}, "early (min) analysis", "_early")):
         written = shifted(lines, shifts, arguments.raw)
+        named = [index for index, line in enumerate(written) if re.match(r"library \((\w+)\) \{", line)]
+        if len(named) != 1:
+            fail(f"{arguments.raw} has {len(named)} library lines")
+        written[named[0]] = re.sub(r"library \((\w+)\)", rf"library (\g<1>{suffix})", written[named[0]])
         header = [
             "/*",
             f" * gokyo_clic timing model at {arguments.corner}, functional mode, for {use}.",
@@ -203,11 +207,14 @@ def compare(arguments):
     raw = read_figures(arguments.raw) if arguments.raw else None
     worst = {}
     optimistic = []
+    largest = None
     for key, flat_figure, model_figure in paired(flat, model):
         check, port, edge, load = key
         excess = model_figure[0] - flat_figure[0]
         if excess > arguments.tolerance:
             optimistic.append((excess, key))
+        if largest is None or excess > largest[0]:
+            largest = (excess, key)
 
         # Tabulate the outputs at the constraints' own load
         if check in ("late", "early") and float(load) != arguments.load:
@@ -228,6 +235,9 @@ def compare(arguments):
     for (group, check), entry in sorted(worst.items(), key=lambda item: ([name for name, _ in GROUPS].index(item[0][0]), item[0][1])):
         print(f"handoff: model {arguments.corner} {group:<20} {check:<6} {entry['flat']:9.1f}"
               f" {fmt(entry['raw'])} {entry['model']:9.1f} {fmt(entry['raw_excess'], 16)} {entry['excess']:7.2f}")
+    excess, (check, port, edge, load) = largest
+    where = f" at {load} fF" if load != "-" else ""
+    print(f"handoff: model {arguments.corner} largest optimism at any load {excess:.2f} ps ({check} {port} {edge}{where})")
     for excess, key in sorted(optimistic, reverse=True)[:10]:
         print(f"handoff: model {arguments.corner} {' '.join(key)} optimistic by {excess:.2f} ps")
     if optimistic:

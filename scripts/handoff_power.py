@@ -61,6 +61,7 @@ def main():
         figures = report["figures"]
         total = figures["power_mw"]
         peak = figures["ir_drop_pct"]
+        parts = {name: figures[f"{name}_power_mw"] for name in ("clock", "sequential", "combinational", "leakage", "macro")}
     except (OSError, ValueError, KeyError) as error:
         fail(f"{arguments.signoff}/report.json: {error}")
     try:
@@ -77,6 +78,12 @@ def main():
     # Hold the sign-off total to the instances and the added estimate
     if abs(logic + pins + count * added - total) > 0.01:
         fail(f"power_mw {total:.3f} is not the instances' {logic + pins:.3f} mW plus {count} x {added} mW")
+
+    # Hold sign-off's own breakdown to the same split
+    if abs(parts["clock"] + parts["sequential"] + parts["combinational"] - logic) > 0.01:
+        fail(f"clock, sequential and combinational power do not add up to the {logic:.3f} mW of the other cells")
+    if abs(parts["macro"] - pins - count * added) > 0.01:
+        fail(f"macro_power_mw {parts['macro']:.3f} is not the SRAMs' pin power plus {count} x {added} mW")
 
     # Hold the drop analysis to the same power on both rails
     dropped = {}
@@ -99,12 +106,16 @@ def main():
 
     # Write the table
     rows = [
+        ("clock network", parts["clock"]),
+        ("registers", parts["sequential"]),
+        ("other logic", parts["combinational"]),
         ("cells other than the SRAMs", logic),
         (f"SRAMs, pin power of their view ({count})", pins),
         (f"SRAMs at the specification's {added:g} mW each", count * added),
         ("block, each SRAM once at its view's pin power", logic + pins),
         (f"block, each SRAM once at {added:g} mW", logic + count * added),
         ("drop analysis and sign-off power_mw (SRAMs counted twice)", dropped["VDD"]),
+        ("leakage, within each total", parts["leakage"]),
     ]
     with open(arguments.output, "w") as target:
         for name, value in rows:

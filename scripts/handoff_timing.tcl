@@ -13,7 +13,7 @@ set source [open $sdc]
 set text [read $source]
 close $source
 foreach pattern {{^\s*source\s} {^\s*include\s} {-reference_pin} {at_mean_arrival} {mean_clock_arrival} {/opt/signoff}} {
-  if {[regexp -line -- $pattern $text line]} {
+  if {[regexp -line -- "^.*(?:$pattern).*\$" $text line]} {
     puts "handoff: FAIL timing $mode $corner $sdc is not stand-alone: $line"
     exit 1
   }
