@@ -23,8 +23,8 @@ namespace eval eco {
 }
 
 # Pin the thread count of this session and of the extraction, route and check sessions
-# The flow runs this stage at ROUTE_CORES (8), while the repeat runs were made at 4 (runs/eco6.rst).
-# A first round at 2 threads gave the same database as at 4, and 8 was never tried.
+# The flow runs this stage at ROUTE_CORES (8), while the repeat runs were made at 4 (run record
+# "ECO trial 6"). A first round at 2 threads gave the same database as at 4, and 8 was never tried.
 set_thread_count $eco::threads
 
 # Extract the input database in a session of its own
@@ -413,13 +413,13 @@ if {[dict size $touched]} {
   # Route in a session of its own, with every other net held
   # The router's first pass otherwise rips up and routes again every net in reach, and holds a
   # quarter of the die at a time, over 46 GB here. A database written from this session after
-  # the held route did not read back (runs/eco4.rst).
+  # the held route did not read back (run record "ECO trial 4").
   set patched $::env(RESULTS_DIR)/5_4_eco_patched.odb
   eco::write_checked $patched
 
   # Check the touched nets on the result in a fresh session, since the router does not hold a new
-  # wire to every rule of special wiring (runs/eco4.rst). The route runs again from the patched
-  # database in rounds: a held net that the router leaves a violation against is freed in every
+  # wire to every rule of special wiring (run record "ECO trial 4"). The route runs again from the
+  # patched database in rounds: a held net that the router leaves a violation against is freed in every
   # later round (its wire goes and its guides are copied from the input), and the spot of each
   # violation that the check finds is blocked for the touched nets in every later round. The
   # stage stops after eight rounds.

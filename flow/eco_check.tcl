@@ -12,7 +12,7 @@ foreach net [$block getNets] {
 # Check the touched nets against every other net, in boxes around their guides
 # The router does not hold a new wire to every rule of special wiring: one corner spacing on M2
 # against a held net went through it, and through the same check run in the routing session
-# (runs/eco4.rst).
+# (run record "ECO trial 4").
 set boxes {}
 set names [dict create]
 foreach net $touched_nets {

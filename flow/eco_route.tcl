@@ -86,7 +86,7 @@ proc eco::release_net {net} {
 # Free the nets named by the check of an earlier round (flow/eco_check.tcl)
 # Each one's wire goes, and its guides come back from the input database, which keeps the
 # global-route stage's guides on every net: the incremental global route gives none to a net
-# whose pins did not change (runs/eco4.rst, chain trial 10).
+# whose pins did not change (run record "ECO trial 4", chain trial 10).
 if {[info exists ::env(ECO_FREE_NETS)] && $::env(ECO_FREE_NETS) ne ""} {
   set stream [open $::env(ECO_FREE_NETS)]
   set names [lsearch -all -inline -not -exact [split [read $stream] \n] ""]
@@ -129,7 +129,7 @@ puts "eco: wires of [llength $held] other nets held as special wiring, [llength 
 # A violation against a held net stays in every later pass, so the passes are capped at 24
 # (chain trial 14: 6 passes at most to a clean route, 64 passes stuck on two shorts). The cap
 # decides which held nets a round names: after 24 passes the two shorts lie against other held
-# nets than after 64 (runs/eco6.rst), so changing it changes every later round.
+# nets than after 64 (run record "ECO trial 6"), so changing it changes every later round.
 # Keep the touched nets away from the spots of the check's violations in earlier rounds: each
 # spot becomes a blockage on its layer, 40 nm wider on every side than the violation's box (the
 # M2 corner spacing is 20 nm and its end-of-line keep-out reaches 31 nm), for this route only
