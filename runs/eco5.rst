@@ -94,8 +94,9 @@ Trials
        5, 6, 1 and 1 violations on the touched nets (12 held nets freed by
        round 6). Round 6 was stopped at its fifth pass by a memory guard, at
        2.5 GB available, while full run 7's detailed route shared the machine.
-       Round 2 named 4 nets where trial 14's round 2, from the same input and
-       freed nets, named 5: the rounds do not repeat exactly
+       Round 2 named 4 nets where trial 14's round 2 named 5; trial 14 ran
+       round 1 to 64 passes, which leaves its shorts against other held nets
+       (run record "ECO trial 6")
    * - chain trial 17 (commit 37adfdd), setup margin 45 ps
      - as 16
      - rounds 1 to 5 as trial 16; round 6 left router violations, and the
@@ -191,8 +192,6 @@ Not run or not checked
   but inserted no buffer (``makeBufferedNet failed`` on the one driver it
   tried); the hold repair inserted buffers.
 - The stage times the functional mode only.
-- The rounds do not repeat exactly (trials 14 and 16, round 2), so the number
-  of rounds a given repair takes may vary between runs.
 - A spot blocked for the touched nets could cover a touched net's own pin;
   the route would then leave a violation that names no held net, and the
   stage would stop. No trial met this.
