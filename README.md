@@ -26,13 +26,16 @@ checks fails, so the block is not signed off: the global-route capacitance
 estimate is within 15% of the extracted capacitance on 67.6% of the nets over
 20 um, and 90% is needed. Neighbour density and the estimate's pin stubs put
 most nets outside the band (runs/cap_breakdown.rst). Three table attempts
-moved the figure by under 6 points, and the best estimate tried offline
-reaches 82.1%. The item stays in signoff/pending. `signoff run --release` on
+moved the figure by under 6 points. The global-route stage now writes its
+parasitics from the project's own model, with the stubs cut and a capacitance
+per um from the density along each net (runs/grt_capacitance.rst,
+runs/cap_density.rst). Fitted on full run 7 it puts 87.5% of the nets in the
+band, and no complete run has used it yet. The item stays in signoff/pending. `signoff run --release` on
 full run 5's build gave SIGNOFF PASS, with 29 checks, the record of
 runs/signoff.csv among them; full runs 6 and 7 wrote the same
 runs/signoff.csv. Commits after 67e099b change the ECO stage's path with new
 wires, which a database with nothing to fix, as in full run 7, never takes,
-and the documents.
+the global-route stage's parasitics, the hand-off views and the documents.
 
 Closed on these runs: slack in both modes at every corner (functional setup
 +24.1 ps at SS, the shift-mode reset crossing +79.9 ps, hold +9.9 ps), the
@@ -46,9 +49,10 @@ around and block the spot of any violation that a check in a fresh session
 finds (runs/eco5.rst). On full run 5's routed database with its test
 settings, a hold repair (16 buffers, 32 nets) came out clean in two rounds
 and a setup repair (35 swaps and 7 cells sized up beside the north ports) in
-four, and sign-off's routing, DRC, LVS and slack checks passed on both layouts. Open besides the capacitance: the SRAM clock
-lead of review item R12, under 30 ps on six SRAMs although hold into them
-keeps 30.5 ps, and the review items T1, T3, T7 and T9
+four, and sign-off's routing, DRC, LVS and slack checks passed on both layouts.
+Two runs of each case from the same input gave byte-equal databases, equal to
+the layouts that were signed off (runs/eco6.rst). Open besides the
+capacitance: the review items T1, T3, T7 and T9
 (doc/design_review.rst). The cell count is about 2.5 times the estimate of
 50,000 (design review N6), within the sign-off ceiling of 1.5 times the
 planned 100,000.
@@ -70,7 +74,7 @@ die is unchanged. A change to the RTL needs a new complete run.
 | Cells | about 50,000 (estimate); at most 150,000 synthesized | 126,285 synthesized at LANES 8; 129,647 placed | full run 7 |
 | Outline | 5:1 at 52% start | 491.616 x 98.280 um, 5.002:1, 51.79% start, 54.42% final | full run 7 |
 | Scan | full scan, chains by clock, none ending on a synchronizer stage | 19,132 scan flops, 8 chains (730 on fe_clk, 2,625 to 2,638 on core_clk), shift simulation passes on the final netlist | full run 7 |
-| SRAM clock lead at FF | at least 30 ps (review item R12) | missed: 22.2 ps at least on the final layout (`make report-sram-lead`), under 30 ps on six SRAMs; hold into every SRAM pin at FF keeps 30.5 ps or more | full run 7 |
+| SRAM clock lead at FF | at least 30 ps (review item R12) | not met in the tree: 22.2 ps at least on the final layout (`make report-sram-lead`), under 30 ps on six SRAMs; the hazard is timed instead, and hold into every SRAM pin at FF keeps 30.5 ps or more (doc/design_review.rst, R12) | full run 7 |
 | fe_clk port registers | uplink and cleaned groups within 30 ps of their mean arrival | within 3.9 ps at SS and FF on the final layout | full run 7, `make check-port-balance` |
 | Clock slew at the registers | 60 ps at TT | 29.7 ps | full run 7, sign-off |
 | core_clk at SS | no negative slack | +24.1 ps (func), +79.9 ps (shift); TT +161.1, FF +207.4 ps | full run 7, sign-off |
@@ -82,7 +86,7 @@ die is unchanged. A change to the RTL needs a new complete run.
 | Clock slew | 90 ps in the SDC at every clock pin | 86.3 ps at SS, 74.3 at TT, 77.8 at FF | full run 7, `make check-clock-slew` |
 | SLVT share | at most 35% | 0% (SLVT withheld) | full run 7, final |
 | Static IR drop | 2.5% per rail | 1.60% (11.2 mV) on VSS, 1.42% on VDD, at 103.5 mW, workload at TT | full run 7, sign-off |
-| Global-route against extracted capacitance | 90% of nets over 20 um within 15% | missed: 67.6% of 7,589 | full run 7, `make check-capacitance` |
+| Global-route against extracted capacitance | 90% of nets over 20 um within 15% | missed: 67.6% of 7,589 with the layer table; the model now in the flow gives 87.5% in its fit on the same run | full run 7, `make check-capacitance`, `make fit-grt-capacitance` |
 | Extracted WNS against each stage's margin | within the margin | met: largest loss 1.8 ps (global route, func) against 75 ps | full run 7, `make check-margins` |
 | RTL against the final netlist | proved equal | 19,222 of 19,224 registers proved, 2 by random cycles | full run 7, sign-off |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (runs/full7.rst) | full run 7 |
@@ -104,6 +108,7 @@ with a bad-input case that must fail.
 | `make model` | Writes the bench's cases from the reference model and checks the model. |
 | `make bench`, `make mutants`, `make coverage` | The bench, its mutants and its line and branch coverage, through `signoff`. |
 | `make setup` | Regenerates the technology set-up in flow/tech/generated/ from the kit. `make calibrate-rc` fits the layer table's near-neighbour weight (0.56 in the generator) on a routed run's global-route database against its extraction. |
+| `make fit-grt-capacitance FIT_RUN=...` | Fits the global-route capacitance model (flow/grt_parasitics.py) on a routed run's global-route database against its extraction, and writes flow/tech/generated/grt_capacitance.tsv. |
 | `make report-sram-lead` | The SRAM clock lead of review item R12 on the final layout at FF, per SRAM over the hold paths into its pins; exits non-zero while a path leads by less than 30 ps. A report, not one of the checks below. |
 | `make synth` ... `make finish` | The flow stages (synth, floorplan, place, cts, grt, route, finish), each saved as a database in build/flow/ and redone only when the content of its inputs changes. `make eco` runs the scripted ECO on the routed database (flow/eco.tcl) between routing and the final stage: it repairs what is still missed by threshold-voltage swaps, sizing and buffering, and routes the changed nets with every other net held as it is, in rounds (runs/eco5.rst). `GOKYO_ECO_HOLD_MARGIN` and `GOKYO_ECO_SETUP_MARGIN` (ps) ask it for more slack than sign-off does, to test it on a clean database. |
 
@@ -121,7 +126,7 @@ The project's own checks:
 | `make check-clock-slew` | slew at every clock-tree pin against the SDC's clock-path limit, each corner and mode | `make check-clock-slew-bad`: a 20 ps limit |
 | `make check-clock-slew-grt` | the same on the global-route database and its slow-corner parasitics, to judge a tree before detailed routing | as above |
 | `make check-port-balance` | each front-end port register group's clock arrivals within 30 ps of the group's mean, slow and fast corners | `make check-port-balance-bad`: a 1 ps limit |
-| `make check-capacitance` | global-route against extracted capacitance, nets over 20 um, 90% within 15% | `make check-capacitance-bad`: global-route parasitics 25% high |
+| `make check-capacitance` | global-route against extracted capacitance, nets over 20 um, 90% within 15% | `make check-capacitance-bad`: global-route parasitics 25% high; `make check-grt-parasitics-bad`: an estimate with a resistor off its layer code, and the model without one loaded net |
 | `make check-margins` | each stage's reported WNS against the sign-off run's extracted WNS, within the stage's margin | `make check-margins-bad`: a stage 100 ps better than the layout |
 
 ## Layout of the repository
