@@ -112,9 +112,11 @@ with a bad-input case that must fail.
 | `make report-sram-lead` | The SRAM clock lead of review item R12 on the final layout at FF, per SRAM over the hold paths into its pins; exits non-zero while a path leads by less than 30 ps. A report, not one of the checks below. |
 | `make synth` ... `make finish` | The flow stages (synth, floorplan, place, cts, grt, route, finish), each saved as a database in build/flow/ and redone only when the content of its inputs changes. `make eco` runs the scripted ECO on the routed database (flow/eco.tcl) between routing and the final stage: it repairs what is still missed by threshold-voltage swaps, sizing and buffering, and routes the changed nets with every other net held as it is, in rounds (runs/eco5.rst). `GOKYO_ECO_HOLD_MARGIN` and `GOKYO_ECO_SETUP_MARGIN` (ps) ask it for more slack than sign-off does, to test it on a clean database. |
 
-Detailed routing took 109 minutes at the default of 8 threads and peaked at
-37.5 GB with jemalloc (full run 7); without it, 115 minutes and 42.2 GB (full
-run 5). Keep other large jobs off a 48 GB machine while it runs.
+The route step took 108 to 115 minutes at the default of 8 threads on the
+15-core build machine (6,495 to 6,894 s in full runs 5 to 7), and peaked at
+37.5 GB with jemalloc (full run 7) and 42.2 GB without it (full run 5). It is
+most of a complete run, which took about four hours there, and a slower
+machine takes longer. Keep other large jobs off a 48 GB machine while it runs.
 
 The project's own checks:
 
