@@ -74,9 +74,12 @@ def read_coded(paths):
             if section != "res" or not table_line.strip():
                 continue
             _, first, second, resistance = table_line.split()
-            length = float(unit_line.split()[3])
-            layer_code = float(index_line.split()[3])
-            vias = round(float(via_line.split()[3]))
+            coded = [line.split() for line in (unit_line, index_line, via_line)]
+            if any(fields[1:3] != [first, second] for fields in coded):
+                raise ValueError(f"the estimates differ at resistor {first} {second}")
+            length = float(coded[0][3])
+            layer_code = float(coded[1][3])
+            vias = round(float(coded[2][3]))
             stub = not (first.startswith(prefix) and first[len(prefix):].isdigit()
                         and second.startswith(prefix) and second[len(prefix):].isdigit())
             layer = 0
@@ -92,6 +95,8 @@ def read_coded(paths):
             else:
                 net.vias += vias
             net.resistors.append((first, second, resistance, length, layer, vias, stub))
+        if any(handle.readline() for handle in handles):
+            raise ValueError("the estimates differ in length")
     finally:
         for handle in handles:
             handle.close()
