@@ -12,7 +12,9 @@ description and the algorithm in the Gokyo-CLIC specification.
 The run-specific figures below come from full run 5, the release run of
 release 1.0 (the content of commit 1b0b911), its sign-off run, whose verdict
 is SIGNOFF PASS with 28 checks, and the hand-off views that the same ``make
-signoff`` wrote. The sign-off run inside ``make signoff`` was made
+signoff`` wrote. The power table and the hand-off views come from full run 7
+(commit 67e099b), which repeated full run 5's layout and sign-off figures,
+and from ``make handoff`` on its build. The sign-off run inside ``make signoff`` was made
 without ``--release``. ``signoff run --release`` on the same build also
 gave SIGNOFF PASS, with 29 checks. Each such figure stands in a table
 whose title names the run. Everything else follows from the RTL, the
@@ -418,7 +420,8 @@ is valid 0.92 ns before the next edge and holds until that edge. Sign-off
 holds the port registers within 5% of the period of that mean (50 ps on
 ``core_clk``, 101.7 ps on ``fe_clk``). The reference register differs by
 corner, and a change to the clock tree moves the mean, so the budgets follow
-the layout.
+the layout. The hand-off constraints (see Hand-off views) write each budget
+out against the clock pin, with the reference register's arrival added.
 
 .. list-table:: Worst port slack, ps (full run 5, sign-off run of commit 1b0b911)
    :header-rows: 1
@@ -507,39 +510,41 @@ SS, so the top must keep within their budget.
 Power and IR drop
 -----------------
 
-.. list-table:: Power on the workload at TT, functional mode (full run 5, sign-off run of commit 1b0b911)
+.. list-table:: Power on the workload at TT, functional mode, each SRAM counted once (full run 7, sign-off run of commit 67e099b, power table of the hand-off)
    :header-rows: 1
 
    * - Part
      - mW
-   * - total
-     - 103.5
    * - clock network
-     - 19.3
+     - 19.31
    * - registers
-     - 15.9
+     - 15.93
    * - other logic
-     - 21.5
-   * - macros (the eight SRAMs)
-     - 46.7
-   * - leakage, within the above
-     - 1.1
-   * - sum of the per-instance table
-     - 79.5
-   * - SRAMs in that sum
-     - 22.7 (2.84 each)
-   * - each SRAM in the IR drop analysis
-     - 5.84
+     - 21.52
+   * - the eight SRAMs, at the specification's 3 mW each
+     - 24.00
+   * - total
+     - 80.76
+   * - leakage, within the total
+     - 1.15
+   * - the eight SRAMs at the pin power of their view, in place of the 3 mW
+     - 22.72 (total 79.48)
+   * - given to the IR-drop analysis and reported as ``power_mw`` (each SRAM
+       counted twice)
+     - 103.48
 
 The workload is the bench's sustained run (``test=workload``, 24.4 us at the
 full load of 983 Msps), with activity from a simulation without cell delays,
-so glitch power is left out. The SRAM's Liberty view gives only the pin
-power in the per-instance table, and the sign-off limits add the
-specification's 3 mW for each SRAM. The total exceeds the sum of the
-per-instance table by eight times 3 mW, although that table already holds
-the SRAMs at nearly 3 mW each. The SRAM estimate therefore enters the total,
-and the drop below, about twice. Plan the supply with the total until a run
-shows otherwise.
+so glitch power is left out. Plan the supply with the total. It takes each
+SRAM at the specification's 3 mW, which lies above the 2.83 to 2.85 mW of
+pin power that the SRAM's Liberty view gives on this workload.
+
+The power that the sign-off run reports (``power_mw``) and that its IR-drop
+analysis spread over the instances is larger. The sign-off limits add the
+3 mW to the pin power of each SRAM's own view, so each SRAM enters the drop
+analysis at 5.83 to 5.85 mW, and the block at 103.48 mW. The drop below is
+therefore on the safe side. ``make handoff`` reads both figures from the
+sign-off run and fails unless they add up as described here.
 
 The specification limits static IR drop to 2.5% of the supply per rail
 (``ir_drop_pct`` in ``signoff/gokyo_clic.limits.toml``). Because the drops
@@ -567,7 +572,7 @@ share that it measured. The rest is left for the top grid and the package.
      - 0.90% (6.3 mV)
 
 The drop was computed with ideal supplies on all 23 M9 pin shapes of each
-rail and with the total power of the power table. Feed all M9 straps
+rail and with the power given to the IR-drop analysis in the power table. Feed all M9 straps
 from the top grid. A rail fed from fewer points drops more inside the block
 than the table shows.
 
@@ -662,15 +667,11 @@ Hand-off views
 
 ``make handoff`` writes the views from the final database that a sign-off run
 read, and refuses a database, GDS or constraints file that the run did not
-read. ``make signoff`` runs it right after the sign-off run. In full run 5
-it wrote the views below into build/handoff in 165 s, no session above
-1.94 GB, as the run record Hand-off views of full run 5 describes. The LEF
-abstract is 491.616 by 98.280 um, with the 216 signal pins on M4 and M5.
-The netlist ``gokyo_clic.v`` holds 129,655 instances, and the sign-off SPEF
-covers all of them except the 1,439 dummy loads of the clock tree, which
-drive nothing.
+read. ``make signoff`` runs it right after the sign-off run. The figures of
+this section come from its run on full run 7 with the scripts of commit
+89b3b1f, as the run record Hand-off views of full run 7 describes.
 
-.. list-table:: Hand-off views (full run 5, commit 1b0b911, sign-off build/signoff/gokyo_clic)
+.. list-table:: Hand-off views (full run 7, commit 67e099b, sign-off of the same build)
    :header-rows: 1
 
    * - File
@@ -685,27 +686,151 @@ drive nothing.
    * - ``gokyo_clic_physical.v``
      - netlist with every cell and its supply connections
    * - ``gokyo_clic_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - functional-mode timing models, one session a corner
+     - functional-mode timing models for late (setup) analysis, derates in
+   * - ``gokyo_clic_SS_early.lib``, ``_TT_early.lib``, ``_FF_early.lib``
+     - the same models with the early clock-to-output, for early (hold)
+       analysis
    * - ``gokyo_clic_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - the sign-off run's parasitics (equal, since the kit has one set of
        extraction rules)
-   * - ``gokyo_clic_func.sdc``, ``_shift.sdc``
-     - copies of the block's constraints, the first line naming the commit
+   * - ``gokyo_clic_func_SS.sdc`` to ``gokyo_clic_shift_FF.sdc``
+     - stand-alone constraints of each mode at each corner
 
-Read these caveats before you use them:
+**Timing models.** Each model gives the block's functional timing at one
+corner as its pins see it: a setup and a hold constraint for every input
+against its clock, a clock-to-output table for every output over its load,
+and the latency of the two clock trees. ``write_timing_model`` leaves out the
+derates of the block's constraints, so the target moves every arc onto the
+block's own flat timing. It times the flat block and the model alike in
+OpenSTA, under the hand-off constraints with the port delays and the clock
+uncertainty set to 0, and adds the difference to the arc, at each load of the
+table for the clock-to-output. The target fails if any arc of the result is
+more than 0.5 ps optimistic against the flat block at any load.
 
-- The timing models leave out the 5% derates of the block's constraints,
-  because ``write_timing_model`` ignores ``set_timing_derate``. In full
-  run 5 they are 19 to 37 ps optimistic in setup and 24 to 31 ps short in
-  clock-to-output at SS against the signed-off timing. You must derate the
-  block's arcs at the top (``set_timing_derate -cell_check`` and
-  ``-cell_delay``).
-- The models were written without the driving cell on the inputs. Their
-  hold arcs and the TT and FF models were not compared with the block's
-  timing, and the shift mode has no model.
-- The SDC copies source ``/opt/signoff/sdc.tcl`` and give their delays
-  against register clock pins inside the block, so a top cannot read them as
-  they are. Write the top's constraints from the Port budgets above.
+Read the two models of a corner as a pair, the plain one for late analysis and
+the ``_early`` one for early analysis (in OpenSTA, ``read_liberty -max`` and
+``read_liberty -min``). They differ only in the clock-to-output. The written
+model had one table for both, which lay 60 to 78 ps above the block's
+earliest output change at SS, so a top that checked hold against it would
+have been that much optimistic.
+
+.. list-table:: Largest optimism of the models against the flat block, ps (full run 7, hand-off of commit 89b3b1f)
+   :header-rows: 1
+
+   * - Arcs
+     - SS
+     - TT
+     - FF
+   * - setup, inputs
+     - 42.8
+     - 31.5
+     - 25.2
+   * - hold, inputs
+     - 39.9
+     - 30.9
+     - 25.7
+   * - clock-to-output, late
+     - 31.2
+     - 23.6
+     - 18.9
+   * - clock-to-output, early
+     - 77.6
+     - 56.5
+     - 44.9
+   * - after correction, any arc at any load
+     - 0.14
+     - 0.15
+     - 0.13
+
+The first four rows are the written models at the constraints' 5 fF, the
+worst arc of any port group. Their reset arcs are left out. Those were 449 ps
+short at SS because the block bounds the resets by ``set_max_delay
+-ignore_clock_latency`` while the written arc counts the clock latency.
+
+What you must do on top of the models:
+
+- Apply your own clock uncertainty, for setup and hold. The arcs carry none.
+- Drive every input of the block, the clock pins included, much as a
+  ``BUFx2_ASAP7_75t_R`` at the pin would. The setup and hold constraints are
+  single values, measured at that driver's slew, and do not follow another.
+- Bound the resets as the block's constraints do, with ``set_max_delay 1000
+  -ignore_clock_latency`` to ``core_rst_n`` and ``fe_rst_n`` and no hold
+  check. Their setup arcs hold the data delay and the setup time against that
+  bound, so a clocked check against them is pessimistic by the clock latency
+  (about 450 ps at SS).
+
+What you must not do:
+
+- Derate the block's arcs, because the derates are in them. If your
+  constraints set global derates, give each block instance a derate of 1.0,
+  early and late, for ``-cell_delay`` and ``-cell_check``
+  (``set_timing_derate`` on the instances), which OpenSTA takes before the
+  global one.
+- Add the models' clock tree latency (``min_clock_tree_path``,
+  ``max_clock_tree_path``) to your clocks. It is already in every arc, and
+  OpenSTA leaves it out of the paths. It is given for balancing your tree, and
+  it was written without the derates.
+- Use the models in the shift mode. They hold the functional mode alone. Time
+  shift with the netlist, the SPEF and ``gokyo_clic_shift_CORNER.sdc``.
+
+**Stand-alone constraints.** ``scripts/handoff_sdc.tcl`` writes the
+constraints of each mode and corner from ``constraints/func.sdc`` and
+``constraints/shift.sdc``. They hold the clocks, uncertainty, case analysis,
+drivers and loads, derates, exceptions and port budgets of the block's own
+constraints, with the clocks propagated, and read no other file. Each port
+delay counts from the edge at the block's clock pin. It is the budget of Port
+budgets moved by the clock arrival at the register that sign-off's helper
+picks as nearest the mean, the late arrival for ``-max`` and the early one for
+``-min``: added for an input and subtracted for an output. That arrival
+changes with the corner, so every corner has a file of its own.
+
+.. list-table:: Reference registers of the port budgets, ps after the edge at the clock pin (full run 7, both modes)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Register
+     - Late
+     - Early
+   * - ``fe_clk``
+     - SS
+     - ``u_uplink_fifo/storage[5][54]$_SDFFCE_PN0P_``
+     - 358.795
+     - 309.980
+   * - ``core_clk``
+     - SS
+     - ``g_slice[2].u_slice/ul_out[17]$_DFF_P_``
+     - 488.878
+     - 424.767
+   * - ``fe_clk``
+     - TT
+     - ``u_cleaned_fifo/g_wr_pointer_sync[0].u_sync/stage_q[1]$_DFF_P_``
+     - 280.790
+     - 243.466
+   * - ``core_clk``
+     - TT
+     - ``g_slice[2].u_slice/u_fir/window_stored[75]$_DFF_P_``
+     - 381.700
+     - 330.281
+   * - ``fe_clk``
+     - FF
+     - ``u_uplink_fifo/storage[1][60]$_SDFFCE_PN0P_``
+     - 236.551
+     - 205.133
+   * - ``core_clk``
+     - FF
+     - ``g_slice[5].u_slice/u_fir/window_stored[42]$_DFF_P_``
+     - 320.016
+     - 276.723
+
+Read with the hand-off netlist, the SPEF and the libraries of the same corner
+and no other file, these constraints give every port path of the sign-off run
+its sign-off slack within 0.01 ps, in both modes at every corner, and every
+port the slack that ``constraints/MODE.sdc`` gives it. The worst port slack
+of each group is in Port budgets.
+
+Read these caveats before you use the views:
+
 - The LEF carries no antenna values, and it has not yet been read by a
   router or placed in a top floorplan. The GDS labels the supplies on M9 only.
 - The kit's SRAM has no layout, so its eight cells in the GDS are empty.
@@ -719,9 +844,10 @@ These figures rest on models that are not sign-off quality:
 - Every path through an SRAM, because the macro has only a typical view. It
   is timed at every corner with a 10% derate. The port paths do not pass
   through it.
-- Power and static IR drop, because the SRAM view has only pin power. Both
-  add the specification's 3 mW for each SRAM, and in full run 5 they count
-  the SRAM twice (see Power and IR drop).
+- Power and static IR drop, because the SRAM view has only pin power. The
+  power table takes each SRAM at the specification's 3 mW, and the drop
+  analysis adds the 3 mW to the pin power (see Power and IR drop).
 - Glitch power, which the zero-delay workload simulation leaves out.
 - The static drop, which assumes ideal supplies at the M9 pin shapes.
-- The timing models, which leave out the derates.
+- The timing models' setup and hold constraints, which hold for an input
+  driven like the block's constraints drive it and do not follow the slew.
