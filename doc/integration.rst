@@ -779,7 +779,7 @@ constraints of each mode and corner from ``constraints/func.sdc`` and
 drivers and loads, derates, exceptions and port budgets of the block's own
 constraints, with the clocks propagated, and read no other file. Each port
 delay counts from the edge at the block's clock pin. It is the budget of Port
-budgets moved by the clock arrival at the register that sign-off's helper
+budgets moved by the clock arrival at the register that ``at_mean_arrival``
 picks as nearest the mean, the late arrival for ``-max`` and the early one for
 ``-min``: added for an input and subtracted for an output. That arrival
 changes with the corner, so every corner has a file of its own.

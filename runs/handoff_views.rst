@@ -465,17 +465,17 @@ Stand-alone constraints
 -----------------------
 
 The hand-off SDC of release 1.0 were copies of constraints/func.sdc and
-shift.sdc. They sourced the sign-off command's helper and gave every port
+shift.sdc. They sourced the sign-off command's SDC procedures and gave every port
 delay with ``-reference_pin`` on a register inside the block, so a top could
 not read them.
 
 handoff_sdc.tcl now reads each mode's constraints on the hand-off netlist and
-SPEF as sign-off does, takes from the helper the register that it names for
+SPEF as sign-off does, takes from ``at_mean_arrival`` the register that it names for
 each clock, and measures that register's late and early clock arrival. It
-then writes the constraints again line by line: the helper's lines go, each
+then writes the constraints again line by line: the lines that source and call the procedures go, each
 port delay is given against the clock with the arrival added (inputs) or
 subtracted (outputs), late for ``-max`` and early for ``-min``, and
-``set_propagated_clock`` is added. A line that still names the helper or a
+``set_propagated_clock`` is added. A line that still names a procedure or a
 reference pin stops the target. The register and its arrival change with the
 corner, so each mode has a file per corner.
 

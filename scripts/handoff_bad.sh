@@ -52,7 +52,7 @@ timing() {
     timeout "$timeout" openroad -exit -no_init -no_splash -threads 1 scripts/handoff_timing.tcl
 }
 
-# Give the block's own constraints, which source the sign-off helper, as hand-off constraints
+# Give the block's own constraints, which source the sign-off command's SDC procedures, as hand-off constraints
 expect sourced_sdc "is not stand-alone" timing HANDOFF_MODE=func HANDOFF_SDC=constraints/func.sdc
 
 # Remove the reference inputs' -max delay from the shift constraints

@@ -38,7 +38,7 @@ proc clock_arrival {pin side} {
   return $found
 }
 
-# Take each clock's reference register from the sign-off helper, as its budgets used it
+# Take each clock's reference register from at_mean_arrival, as the budgets used it
 set arrivals {}
 dict for {variable clock} $references {
   set words [at_mean_arrival $clock]
