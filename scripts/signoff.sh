@@ -31,6 +31,7 @@ step signoff-run signoff run signoff/gokyo_clic.toml -j "$JOBS" ${SIGNOFF_ARGS:-
 
 # Write the hand-off views from the layout and extraction that the sign-off run read
 step handoff make handoff
+step handoff-bad-input make handoff-bad
 
 # Run the project's own checks on the final layout
 step reset-check make reset-check

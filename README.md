@@ -21,7 +21,7 @@ clone of commit 67e099b built from an empty build folder by `make signoff`
 final DEF and netlist are byte for byte the same, and every figure below comes
 from it. The sign-off command gave SIGNOFF PASS, with all 28 of its checks
 passing in both modes at SS, TT and FF, and the same run wrote the hand-off
-views (runs/handoff_views.rst, made on full run 5). One of the project's own
+views (runs/handoff_views.rst, made on full run 7). One of the project's own
 checks fails, so the block is not signed off: the global-route capacitance
 estimate is within 15% of the extracted capacitance on 67.6% of the nets over
 20 um, and 90% is needed. Neighbour density and the estimate's pin stubs put
@@ -85,11 +85,24 @@ die is unchanged. A change to the RTL needs a new complete run.
 | Slew | Liberty and SDC limits | none over (worst 281.0 ps against 320 at SS) | full run 7, sign-off |
 | Clock slew | 90 ps in the SDC at every clock pin | 86.3 ps at SS, 74.3 at TT, 77.8 at FF | full run 7, `make check-clock-slew` |
 | SLVT share | at most 35% | 0% (SLVT withheld) | full run 7, final |
-| Static IR drop | 2.5% per rail | 1.60% (11.2 mV) on VSS, 1.42% on VDD, at 103.5 mW, workload at TT | full run 7, sign-off |
+| Static IR drop | 2.5% per rail | 1.60% (11.2 mV) on VSS, 1.42% on VDD, at 103.5 mW (the drop analysis's figure, each SRAM counted twice; 80.8 mW with each SRAM once), workload at TT | full run 7, sign-off |
 | Global-route against extracted capacitance | 90% of nets over 20 um within 15% | missed: 67.6% of 7,589 with the layer table; the model now in the flow gives 87.5% in its fit on the same run | full run 7, `make check-capacitance`, `make fit-grt-capacitance` |
 | Extracted WNS against each stage's margin | within the margin | met: largest loss 1.8 ps (global route, func) against 75 ps | full run 7, `make check-margins` |
 | RTL against the final netlist | proved equal | 19,222 of 19,224 registers proved, 2 by random cycles | full run 7, sign-off |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (runs/full7.rst) | full run 7 |
+
+| Power on the workload at TT (full run 7) | mW |
+|---|---|
+| Clock network, registers, other logic | 19.3, 15.9, 21.5 |
+| Eight SRAMs at the specification's 3 mW each | 24.0 |
+| Block total, each SRAM counted once | 80.8 |
+| Given to the IR-drop analysis (sign-off `power_mw`: each SRAM at its view's pin power plus 3 mW) | 103.5 |
+
+The hand-off views of full run 7 (`make handoff`, runs/handoff_views.rst) hold
+a late and an early Liberty model at SS, TT and FF whose arcs carry the
+block's derates (within 0.15 ps of the flat timing; the target fails beyond
+0.5 ps), and stand-alone SDC for each mode and corner that give sign-off's
+port slack within 0.01 ps.
 
 ## Using the repository
 
@@ -104,7 +117,8 @@ with a bad-input case that must fail.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model check, cases current, bench, mutants and coverage through `signoff`, the four-state reset check, the flow to global placement with a plain legalization (`make ci-place`, in build/flow/results/asap7/gokyo_clic/ci/) and its checks, `signoff --early` on that design, and the floorplan checks. `.ci/run` calls it; a clean clone takes 16 to 18 minutes (runs/ci_time.rst). |
-| `make signoff` | The complete run: the layout to GDS, `signoff run` on both modes at every corner, the hand-off views (`make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, in build/handoff), and the project's own checks on the final layout (scripts/signoff.sh). Misses stand in signoff/pending. |
+| `make signoff` | The complete run: the layout to GDS, `signoff run` on both modes at every corner, the hand-off views (`make handoff`: GDS, LEF, Liberty at SS, TT and FF for late and early analysis, netlists, SPEF, stand-alone SDC per mode and corner, power table, in build/handoff), and the project's own checks on the final layout (scripts/signoff.sh). Misses stand in signoff/pending. |
+| `make handoff-bad` | Gives the hand-off checks four bad inputs (tests/cases/handoff), each of which must fail. |
 | `make model` | Writes the bench's cases from the reference model and checks the model. |
 | `make bench`, `make mutants`, `make coverage` | The bench, its mutants and its line and branch coverage, through `signoff`. |
 | `make setup` | Regenerates the technology set-up in flow/tech/generated/ from the kit. `make calibrate-rc` fits the layer table's near-neighbour weight (0.56 in the generator) on a routed run's global-route database against its extraction. |
