@@ -380,9 +380,12 @@ What failed and what is unchecked
   (the M6 constant of 0.147 against -0.223 on the layer above), so a run with
   another layer mix may move them. Usage and pins alone (86.3%) need 15 layer
   coefficients, and only the M5 pin slope among them is negative.
-- The estimator in the flow must compute each feature exactly as the
-  ``gcells`` step does, after the stage's last incremental route. Its own run
-  time in the flow was not measured.
+- The best set is the one the flow now keeps. Its estimator
+  (``flow/grt_parasitics.py``) computes the same features after the stage's
+  last incremental route, takes 45 s for all nets on full run 7, and its own
+  fit of the set gives 87.5% on the same nets (run record "Global-route
+  capacitance model on full run 7"). Its cell area is taken over each gcell's
+  own area, which differs from 0.325 um2 only at the die's edge.
 - The check was seen to refuse a bad input: an extraction cut at 120 MB gives
   ``cap-density: FAIL ... is cut short: 87762 *D_NET, 87761 *END``, and a
   missing SPEF, database or dump gives FAIL as well.
