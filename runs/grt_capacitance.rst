@@ -159,28 +159,43 @@ had guides and usage under it.
    * - Figure
      - Full run 7 (layer table, 8 threads)
      - Usage alone (4 threads)
+     - Every feature (4 threads)
    * - setup endpoints under the 75 ps target
      - 714
      - 507
+     - 536
    * - cells resized by setup repair
      - 774
      - 477
+     - 438
    * - hold buffers
      - 1,421
      - 1,607
+     - 1,768
    * - repaired setup and hold (``grt:`` line)
      - 26.7, 14.6 ps
      - 33.7, 13.5 ps
-   * - stage time
-     - 1,645 s
-     - 2,431 s
+     - 35.4, 14.1 ps
+   * - func setup at SS, shift setup at SS, hold at FF (mode reports)
+     - 25.9, 50.8, 14.0 ps
+     - not run
+     - 31.3, 53.1, 14.1 ps
+   * - stage time, peak memory (the ORFS log)
+     - 1,645 s, 4.25 GB
+     - 2,430 s, 5.31 GB
+     - 2,520 s, 5.33 GB
    * - nets over 20 um within 15% of full run 7's extraction
      - 67.6%
      - 84.0% (7,577 nets)
+     - 87.2% (7,578 nets)
 
 The model replaced the estimate twice in each stage. Each time took four
 writes of the estimate (12 s each), a database write and the script (45 s,
-1.5 GB). The last row compares with the extraction of another layout, since
+1.5 GB). Against full run 7, the stage with every
+feature spent 286 s more in pin access at four threads (635 s against 349 s),
+103 s more in hold repair (557 s, for 347 more buffers), 53 s less in setup
+repair, and about 3 minutes in the two model steps. The mode reports of the last column read the
+stage's own SPEF on its own database. The last row compares with the extraction of another layout, since
 repair changed some nets, and stands only as a sign that the stage writes what
 the fit predicts.
 
