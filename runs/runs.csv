@@ -12,3 +12,5 @@ full4,5583eb3,signoff,8,126285,22.9,0,6.0,0,0,19135,491.616x98.280,complete run 
 full5,1b0b911,signoff,8,126285,24.1,0,9.9,0,0,19130,491.616x98.280,release 1.0; SIGNOFF PASS; leaves held within 30 um; register clock slew 29.7 ps at TT; core port skew 15.5 ps; own capacitance check 67.6% fails; IR 1.60%; route 42.2 GB at 8 threads
 full6,cb7a184,signoff,8,126285,24.1,0,9.9,0,0,19130,491.616x98.280,closing run; jemalloc in route and ECO; SIGNOFF PASS; repeats full run 5 exactly (routed database and final DEF equal); own capacitance check 67.6% fails; route 37.0 GB at 8 threads
 full7,67e099b,signoff,8,126285,24.1,0,9.9,0,0,19130,491.616x98.280,closing run; ECO stage with rounds (path not taken: nothing to fix); SIGNOFF PASS; final DEF and netlist equal to full run 6; own capacitance check 67.6% fails; route 37.5 GB at 8 threads
+grtmodel1,2eb7b66,grt,8,126285,33.7,0,13.5,0,n/a,19307,491.616x98.280,global-route stage rerun from full run 7's tree with the capacitance model on usage alone (coefficients before 2eb7b66); 84.0% of long nets within 15% of full run 7's extraction; grt-line slacks
+grtmodel2,2eb7b66,signoff,8,126285,33.3,0,10.0,0,0,19151,491.616x98.280,global-route stage with the model on every feature from full run 7's tree; routed and signed off (--only layout checks, all pass); capacitance check 87.0% of 7598; shift +39.3 ps; route 38.35 GB at 8 threads

@@ -268,7 +268,7 @@ set margins {
   floorplan none "The stage times its nets before any buffering, so its figure (-77,968.4 ps in full run 7) is that of unbuffered high-fanout nets and bounds nothing. Placement, after design-rule repair, is the first stage held to a margin."
   place 100 "Steiner wires from this table and ideal clocks. Routing detours and skew beyond the 30 ps uncertainty are still unseen."
   cts 60 "Propagated clocks on placement wires. Detours and coupling on long nets remain. Full run 3 lost 48.4 ps from here in the functional mode."
-  grt 75 "Global-route wires with this table. Full run 3 lost 68.3 ps from here to extraction in the functional mode, on a buffer tree of 84 loads whose far-sink wire delay the estimate under-counts."
+  grt 75 "Global-route wires with the project's capacitance model. Measured again with it: the stage rerun from full run 7's tree, routed and signed off, lost -2.0 ps (func) and 13.8 ps (shift) from here, and full run 7's own global route read with the model 1.9 and 12.5 ps. The margin stays at 75 ps because the stage also repairs setup to it, the target that closed full runs 5 to 7."
   route 25 "Extracted by the flow with the kit's rules. Sign-off extracts again from the same rules and reads each corner on its own."
 }
 set channel [open $out_dir/setup_margins.tsv w]

@@ -30,7 +30,10 @@ moved the figure by under 6 points. The global-route stage now writes its
 parasitics from the project's own model, with the stubs cut and a capacitance
 per um from the density along each net (runs/grt_capacitance.rst,
 runs/cap_density.rst). Fitted on full run 7 it puts 87.5% of the nets in the
-band, and no complete run has used it yet. The item stays in signoff/pending. `signoff run --release` on
+band. The global-route stage rerun with it from full run 7's tree database,
+then routed and signed off, gave 87.0% on its own extraction, which the model
+was not fitted on, with functional setup +33.3 ps at SS. No complete run has
+used it yet. The item stays in signoff/pending. `signoff run --release` on
 full run 5's build gave SIGNOFF PASS, with 29 checks, the record of
 runs/signoff.csv among them; full runs 6 and 7 wrote the same
 runs/signoff.csv. Commits after 67e099b change the ECO stage's path with new
@@ -86,7 +89,7 @@ die is unchanged. A change to the RTL needs a new complete run.
 | Clock slew | 90 ps in the SDC at every clock pin | 86.3 ps at SS, 74.3 at TT, 77.8 at FF | full run 7, `make check-clock-slew` |
 | SLVT share | at most 35% | 0% (SLVT withheld) | full run 7, final |
 | Static IR drop | 2.5% per rail | 1.60% (11.2 mV) on VSS, 1.42% on VDD, at 103.5 mW (the drop analysis's figure, each SRAM counted twice; 80.8 mW with each SRAM once), workload at TT | full run 7, sign-off |
-| Global-route against extracted capacitance | 90% of nets over 20 um within 15% | missed: 67.6% of 7,589 with the layer table; the model now in the flow gives 87.5% in its fit on the same run | full run 7, `make check-capacitance`, `make fit-grt-capacitance` |
+| Global-route against extracted capacitance | 90% of nets over 20 um within 15% | missed: 67.6% of 7,589 with the layer table; with the model now in the flow, 87.0% of 7,598 on the global-route stage rerun from full run 7's tree, routed (runs/grt_capacitance.rst) | full run 7, `make check-capacitance` |
 | Extracted WNS against each stage's margin | within the margin | met: largest loss 1.8 ps (global route, func) against 75 ps | full run 7, `make check-margins` |
 | RTL against the final netlist | proved equal | 19,222 of 19,224 registers proved, 2 by random cycles | full run 7, sign-off |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (runs/full7.rst) | full run 7 |
