@@ -354,6 +354,9 @@ report-sram-lead:
 
 # Split each long net's capacitance error into its causes on the routed run (runs/cap_breakdown.rst)
 CAP_BREAKDOWN ?= $(FLOW_BUILD)/cap_breakdown
+# The breakdown splits the layer table's estimate, which a run with the global-route model keeps
+# beside the model as 5_1_grt_estimates/table.spef
+CAP_BREAKDOWN_GRT = $(firstword $(wildcard $(RESULTS)/5_1_grt_estimates/table.spef) $(RESULTS)/5_1_grt_slow.spef)
 cap-breakdown:
 	@mkdir -p $(CAP_BREAKDOWN)
 	@for weight in 0 1; do \
@@ -372,7 +375,7 @@ cap-breakdown:
 	  --lengths $(CAP_BREAKDOWN)/routed_nets.tsv --output $(CAP_BREAKDOWN) 2>&1 | grep '^cap-breakdown:'
 	@python3 scripts/cap_breakdown.py analyse --work $(CAP_BREAKDOWN) --table $(SETUP_DIR)/layer_rc.tcl \
 	  --sparse-table $(CAP_BREAKDOWN)/table_0/layer_rc.tcl --dense-table $(CAP_BREAKDOWN)/table_1/layer_rc.tcl \
-	  --flow-grt $(RESULTS)/5_1_grt_slow.spef --extracted $(RESULTS)/6_final.spef | tee $(CAP_BREAKDOWN)/analyse.log
+	  --flow-grt $(CAP_BREAKDOWN_GRT) --extracted $(RESULTS)/6_final.spef | tee $(CAP_BREAKDOWN)/analyse.log
 
 # Compare each stage's reported WNS with the sign-off run's extracted WNS
 MARGIN_LOGS = $(FLOW_BUILD)/logs/asap7/gokyo_clic/base

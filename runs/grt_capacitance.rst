@@ -251,7 +251,9 @@ applicable). The ECO stage found nothing to fix.
      - 7,055 s, 38.35 GB
 
 The model's figure held on the layout that it was not fitted on: 87.0% against
-87.5% in the fit. The shift mode's reset crossing from ``core_rst_n`` lost
+87.5% in the fit. On the same layout, the layer table's estimate, which the
+stage keeps beside the model (5_1_grt_estimates/table.spef), gives 67.5%
+(``make cap-breakdown``). The shift mode's reset crossing from ``core_rst_n`` lost
 40.6 ps against full run 7 and the model put it 13.8 ps faster than the
 extraction, the largest loss of the stage.
 
