@@ -51,7 +51,7 @@ ECO_INPUTS = flow/layout.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl
 FINISH_INPUTS = flow/layout.mk flow/final_pre.tcl
 
 
-.PHONY: report-sram-lead setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad cap-breakdown calibrate-rc fit-grt-capacitance check-grt-parasitics-bad check-port-balance check-port-balance-bad check-margins check-margins-bad scan-check scan-check-bad
+.PHONY: report-sram-lead setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad cap-breakdown model-breakdown calibrate-rc fit-grt-capacitance check-grt-parasitics-bad check-port-balance check-port-balance-bad check-margins check-margins-bad scan-check scan-check-bad
 
 setup:
 	@mkdir -p $(FLOW_BUILD)
@@ -376,6 +376,15 @@ cap-breakdown:
 	@python3 scripts/cap_breakdown.py analyse --work $(CAP_BREAKDOWN) --table $(SETUP_DIR)/layer_rc.tcl \
 	  --sparse-table $(CAP_BREAKDOWN)/table_0/layer_rc.tcl --dense-table $(CAP_BREAKDOWN)/table_1/layer_rc.tcl \
 	  --flow-grt $(CAP_BREAKDOWN_GRT) --extracted $(RESULTS)/6_final.spef | tee $(CAP_BREAKDOWN)/analyse.log
+
+# Split each long net's error of the global-route model into its causes, on a routed run with the
+# model, after make cap-breakdown (runs/grt_capacitance.rst)
+model-breakdown:
+	@test -s $(CAP_BREAKDOWN)/routed_shapes.npz || { echo "model-breakdown: FAIL run make cap-breakdown first"; exit 1; }
+	@openroad -python -exit -no_init -threads 2 scripts/model_breakdown.py --db $(RESULTS)/5_1_grt.odb \
+	  --estimates $(RESULTS)/5_1_grt_estimates --coefficients $(SETUP_DIR)/grt_capacitance.tsv --work $(CAP_BREAKDOWN) \
+	  --extracted $(RESULTS)/6_final.spef 2>&1 | grep '^model-breakdown:' | tee $(CAP_BREAKDOWN)/model.log
+	@grep -q '^model-breakdown: other ' $(CAP_BREAKDOWN)/model.log
 
 # Compare each stage's reported WNS with the sign-off run's extracted WNS
 MARGIN_LOGS = $(FLOW_BUILD)/logs/asap7/gokyo_clic/base

@@ -260,6 +260,44 @@ extraction, the largest loss of the stage.
 .. image:: grt_model_final.png
    :width: 100%
 
+The out-of-band nets of that layout by cause come from ``make
+model-breakdown`` (``scripts/model_breakdown.py``, after ``make
+cap-breakdown``). It splits each long net's error from the model's side to
+the extraction's: the model's pin and via terms, the global route's length and
+layers against the detailed route's (at the model's C/um), the density that
+the model predicts against the breakdown's fit of the extraction to the routed
+neighbour density, and the rest of that fit. The breakdown of full run 7 (the
+layer table) is given beside it.
+
+.. list-table:: Out-of-band nets by dominant cause (nets over 20 um)
+   :header-rows: 1
+
+   * - Estimate and layout
+     - Within 15%
+     - Out of band
+     - By cause
+   * - layer table, full run 7
+     - 67.6% of 7,589
+     - 2,456
+     - neighbour density 1,374, pin stubs 646, layer table 353, other 44,
+       routed length 31, planes 7, layers 1
+   * - model, stage rerun from full run 7's tree, routed
+     - 87.0% of 7,598
+     - 989
+     - neighbour density 810, routed length and layers 131, other 48, pin
+       and via terms 0
+
+.. code-block:: text
+
+   model-breakdown: cause                        nets  high   low  median error  in band alone
+   model-breakdown: pin and via terms               0     0     0             -             20
+   model-breakdown: routed length and layers      131   111    20        +18.2%            211
+   model-breakdown: neighbour density             810   417   393        +15.2%            861
+   model-breakdown: other                          48    18    30        -16.1%            194
+
+The density that the gcells cannot predict is still the cause of four out of
+five out-of-band nets, now high and low in about equal numbers.
+
 Refused inputs
 --------------
 
@@ -268,7 +306,9 @@ an index estimate with one trunk resistor's value raised by a tenth, which it
 refuses (``grt-parasitics: FAIL 1 resistors undecoded``), and the stage's
 annotation check a model SPEF without one loaded net, which it refuses
 (``grt-annotation: refused: 1 loaded drivers without parasitics``). Both were
-seen on build/dev/grtm.
+seen on build/dev/grtm and again on build/dev/grtm2. ``scripts/model_breakdown.py``
+refuses a via estimate cut short (``model-breakdown: FAIL the estimates differ
+in length``), and its target refuses to run before ``make cap-breakdown``.
 
 Not checked
 -----------
