@@ -9,14 +9,20 @@ on the east edge, and the reference link, status, clocks, resets and test
 pins are on the north edge. Port behaviour is in the Gokyo-CLIC interface
 description and the algorithm in the Gokyo-CLIC specification.
 
-The run-specific figures below come from full run 5, the release run of
-release 1.0 (the content of commit 1b0b911), its sign-off run, whose verdict
-is SIGNOFF PASS with 28 checks, and the hand-off views that the same ``make
-signoff`` wrote. The power table and the hand-off views come from full run 7
-(commit 67e099b), which repeated full run 5's layout and sign-off figures,
-and from ``make handoff`` on its build. The sign-off run inside ``make signoff`` was made
-without ``--release``. ``signoff run --release`` on the same build also
-gave SIGNOFF PASS, with 29 checks. Each such figure stands in a table
+The run-specific figures below come from two runs. Full run 5, the release
+run of release 1.0 (the content of commit 1b0b911), gives the clock arrivals,
+the pins and layers, the IR drop and the scan chains. They come from its
+sign-off run, whose verdict is SIGNOFF PASS with 28 checks, and from the
+hand-off views that the same ``make signoff`` wrote. That sign-off run was
+made without ``--release``, and ``signoff run --release`` on the same build
+also gave SIGNOFF PASS, with 29 checks. Full run 8, the closing run of
+release 1.1 (a clean clone of commit fac35d4), gives the port slack, the
+power table and the hand-off views, from its own ``make signoff``, whose
+sign-off run gave SIGNOFF PASS with 28 checks. Its global-route stage repairs
+on the project's own capacitance model, so its layout is not full run 5's.
+Its hand-off puts the mean clock arrivals within 0.5 ps of full run 5's and
+the worst IR drop at the same 1.60%, and its LEF is byte for byte that of full
+run 7, whose layout repeated full run 5's. Each such figure stands in a table
 whose title names the run. Everything else follows from the RTL, the
 constraints and the flow scripts.
 
@@ -196,7 +202,9 @@ stretch of edge, and ``PLACE_PINS_ARGS`` keeps them off the south edge. The
 placement inputs are the same in later runs, so the positions below hold
 until the floorplan changes. The tables were first read from full run 3's
 6_final.odb and have been checked against the hand-off LEF of full run 5,
-which has every signal pin and supply shape below at the same place.
+which has every signal pin and supply shape below at the same place. The
+hand-off LEF of full run 8 is byte for byte that of full run 7, which
+repeated full run 5's layout.
 Coordinates count from the die's lower left corner. Each signal pin is a
 0.024 by 0.084 um shape on the die edge, its long side across the edge, and
 neighbouring pins stand at least 0.096 um apart. The hand-off LEF gives every
@@ -423,7 +431,7 @@ corner, and a change to the clock tree moves the mean, so the budgets follow
 the layout. The hand-off constraints (see Hand-off views) write each budget
 out against the clock pin, with the reference register's arrival added.
 
-.. list-table:: Worst port slack, ps (full run 5, sign-off run of commit 1b0b911)
+.. list-table:: Worst port slack, ps (full run 8, sign-off run of commit fac35d4)
    :header-rows: 1
 
    * - Interface
@@ -434,83 +442,84 @@ out against the clock pin, with the reference register's arrival added.
      - Hold at FF
    * - Uplink in
      - functional
-     - 917.4
-     - 63.8
-     - 1,032.2
-     - 13.1
+     - 917.3
+     - 77.6
+     - 1,032.4
+     - 18.2
    * - Cleaned out
      - functional
-     - 863.4
+     - 863.9
      - 101.2
-     - 962.6
-     - 47.1
+     - 962.7
+     - 47.2
    * - Reference in
      - functional
-     - 24.1
-     - 75.2
-     - 234.9
-     - 15.3
+     - 33.3
+     - 71.8
+     - 240.4
+     - 12.6
    * - Reference ready out
      - functional
-     - 298.8
-     - 130.0
-     - 385.5
-     - 64.6
+     - 296.9
+     - 130.9
+     - 383.3
+     - 66.6
    * - Status out
      - functional
-     - 297.7
-     - 111.7
-     - 380.4
-     - 57.1
+     - 293.4
+     - 112.4
+     - 378.6
+     - 57.7
    * - Scan in
      - functional
-     - 112.3
-     - 29.9
-     - 207.4
-     - 21.1
+     - 111.2
+     - 19.2
+     - 205.7
+     - 10.9
    * - Scan out
      - functional
-     - 133.8
-     - 118.8
-     - 296.4
-     - 53.9
+     - 135.7
+     - 124.7
+     - 297.1
+     - 56.9
    * - Resets
      - functional
-     - 298.0
+     - 285.3
      - not checked
-     - 575.2
+     - 570.8
      - not checked
    * - Scan in
      - shift
-     - 7,265.8
-     - 29.9
-     - 7,405.1
-     - 21.1
+     - 7,263.9
+     - 19.2
+     - 7,403.1
+     - 10.9
    * - Scan out
      - shift
-     - 7,363.8
-     - 118.8
-     - 7,526.4
-     - 53.9
+     - 7,365.7
+     - 124.7
+     - 7,527.1
+     - 56.9
    * - Resets
      - shift
-     - 79.9
-     - 51.5
-     - 385.3
-     - 18.4
+     - 39.3
+     - 76.6
+     - 363.3
+     - 25.5
 
 The slack is read from the sign-off timing reports, one worst path for each
 endpoint. For outputs it is the worst at the group's ports. For inputs it is
 the worst over the endpoints whose worst path starts at one of the group's
 ports, so a port path that lies behind a worse path from inside the block is
-not counted. In full run 5 every port group meets its budget in both modes
-at both corners. The reference inputs have the least setup margin, 24.1 ps at
-SS, so the top must keep within their budget.
+not counted. In full run 8 every port group meets its budget in both modes
+at both corners. The reference inputs have the least setup margin of the
+functional mode, 33.3 ps at SS (24.1 ps in full run 5), so the top must keep
+within their budget.
 
 Power and IR drop
 -----------------
 
-.. list-table:: Power on the workload at TT, functional mode, each SRAM counted once (full run 7, sign-off run of commit 67e099b, power table of the hand-off)
+.. list-table:: Power on the workload at TT, functional mode, each SRAM counted once (full run 8, sign-off run of commit fac35d4, power table of the hand-off)
    :header-rows: 1
 
    * - Part
@@ -520,18 +529,18 @@ Power and IR drop
    * - registers
      - 15.93
    * - other logic
-     - 21.52
+     - 21.53
    * - the eight SRAMs, at the specification's 3 mW each
      - 24.00
    * - total
-     - 80.76
+     - 80.77
    * - leakage, within the total
      - 1.15
    * - the eight SRAMs at the pin power of their view, in place of the 3 mW
-     - 22.72 (total 79.48)
+     - 22.72 (total 79.49)
    * - given to the IR-drop analysis and reported as ``power_mw`` (each SRAM
        counted twice)
-     - 103.48
+     - 103.49
 
 The workload is the bench's sustained run (``test=workload``, 24.4 us at the
 full load of 983 Msps), with activity from a simulation without cell delays,
@@ -542,7 +551,7 @@ pin power that the SRAM's Liberty view gives on this workload.
 The power that the sign-off run reports (``power_mw``) and that its IR-drop
 analysis spread over the instances is larger. The sign-off limits add the
 3 mW to the pin power of each SRAM's own view, so each SRAM enters the drop
-analysis at 5.83 to 5.85 mW, and the block at 103.48 mW. The drop below is
+analysis at 5.83 to 5.85 mW, and the block at 103.49 mW. The drop below is
 therefore on the safe side. ``make handoff`` reads both figures from the
 sign-off run and fails unless they add up as described here.
 
@@ -572,9 +581,10 @@ share that it measured. The rest is left for the top grid and the package.
      - 0.90% (6.3 mV)
 
 The drop was computed with ideal supplies on all 23 M9 pin shapes of each
-rail and with the power given to the IR-drop analysis in the power table. Feed all M9 straps
-from the top grid. A rail fed from fewer points drops more inside the block
-than the table shows.
+rail and with the power given to the IR-drop analysis (103.48 mW in full
+run 5). Full run 8's drop analysis, at 103.49 mW, gave the same worst drop of
+1.60%. Feed all M9 straps from the top grid. A rail fed from fewer points
+drops more inside the block than the table shows.
 
 Test
 ----
@@ -595,10 +605,10 @@ before the next rising edge, both counted at the mean arrival as in Port
 budgets. The scan shift simulation holds both resets high. A tester that
 moves a reset in shift must do so within 0.1 ns after the edge of that
 reset's clock, because each reset also reaches the first stage of a
-synchronizer on the other clock within the 1 ns crossing bound. Full run 5
-meets this with 79.9 ps to spare at SS (see the slack table). After shifting,
-the registers hold arbitrary values, so reset both domains before functional
-use. In the functional mode ``scan_out`` follows the last flop of each chain
+synchronizer on the other clock within the 1 ns crossing bound. Full run 8
+meets this with 39.3 ps to spare at SS (see the slack table), and full run 5
+with 79.9 ps. After shifting, the registers hold arbitrary values, so reset
+both domains before functional use. In the functional mode ``scan_out`` follows the last flop of each chain
 and toggles with the logic.
 
 The scan flops have only an inverted output, so a chain inverts its data once
@@ -668,10 +678,11 @@ Hand-off views
 ``make handoff`` writes the views from the final database that a sign-off run
 read, and refuses a database, GDS or constraints file that the run did not
 read. ``make signoff`` runs it right after the sign-off run. The figures of
-this section come from its run on full run 7 with the scripts of commit
-89b3b1f, as the run record Hand-off views of full run 7 describes.
+this section come from its run in full run 8's ``make signoff``, with the
+scripts of commit fac35d4, as the run record Hand-off views of full run 8
+describes.
 
-.. list-table:: Hand-off views (full run 7, commit 67e099b, sign-off of the same build)
+.. list-table:: Hand-off views (full run 8, commit fac35d4, sign-off of the same build)
    :header-rows: 1
 
    * - File
@@ -714,7 +725,7 @@ model had one table for both, which lay 60 to 78 ps above the block's
 earliest output change at SS, so a top that checked hold against it would
 have been that much optimistic.
 
-.. list-table:: Largest optimism of the models against the flat block, ps (full run 7, hand-off of commit 89b3b1f)
+.. list-table:: Largest optimism of the models against the flat block, ps (full run 8, hand-off of commit fac35d4)
    :header-rows: 1
 
    * - Arcs
@@ -722,11 +733,11 @@ have been that much optimistic.
      - TT
      - FF
    * - setup, inputs
-     - 42.8
-     - 31.5
-     - 25.2
+     - 41.9
+     - 30.9
+     - 24.8
    * - hold, inputs
-     - 39.9
+     - 40.0
      - 30.9
      - 25.7
    * - clock-to-output, late
@@ -734,16 +745,16 @@ have been that much optimistic.
      - 23.6
      - 18.9
    * - clock-to-output, early
-     - 77.6
-     - 56.5
-     - 44.9
+     - 77.5
+     - 56.6
+     - 45.0
    * - after correction, any arc at any load
      - 0.14
-     - 0.15
-     - 0.13
+     - 0.14
+     - 0.14
 
 The first four rows are the written models at the constraints' 5 fF, the
-worst arc of any port group. Their reset arcs are left out. Those were 449 ps
+worst arc of any port group. Their reset arcs are left out. Those were 451 ps
 short at SS because the block bounds the resets by ``set_max_delay
 -ignore_clock_latency`` while the written arc counts the clock latency.
 
@@ -784,7 +795,7 @@ picks as nearest the mean, the late arrival for ``-max`` and the early one for
 ``-min``: added for an input and subtracted for an output. That arrival
 changes with the corner, so every corner has a file of its own.
 
-.. list-table:: Reference registers of the port budgets, ps after the edge at the clock pin (full run 7, both modes)
+.. list-table:: Reference registers of the port budgets, ps after the edge at the clock pin (full run 8, both modes)
    :header-rows: 1
 
    * - Clock
@@ -794,34 +805,34 @@ changes with the corner, so every corner has a file of its own.
      - Early
    * - ``fe_clk``
      - SS
-     - ``u_uplink_fifo/storage[5][54]$_SDFFCE_PN0P_``
-     - 358.795
-     - 309.980
+     - ``u_uplink_fifo/storage[2][56]$_SDFFCE_PN0P_``
+     - 358.589
+     - 309.766
    * - ``core_clk``
      - SS
-     - ``g_slice[2].u_slice/ul_out[17]$_DFF_P_``
-     - 488.878
-     - 424.767
+     - ``u_front/u_interp/g_chain[2].u_mac/row_carry[21]$_DFF_P_``
+     - 488.121
+     - 424.703
    * - ``fe_clk``
      - TT
-     - ``u_cleaned_fifo/g_wr_pointer_sync[0].u_sync/stage_q[1]$_DFF_P_``
-     - 280.790
-     - 243.466
+     - ``u_uplink_fifo/storage[3][12]$_SDFFCE_PN0P_``
+     - 280.812
+     - 243.042
    * - ``core_clk``
      - TT
-     - ``g_slice[2].u_slice/u_fir/window_stored[75]$_DFF_P_``
-     - 381.700
-     - 330.281
+     - ``g_slice[7].u_slice/u_port/g_addend[0].first_stored[13]$_DFF_P_``
+     - 380.475
+     - 330.512
    * - ``fe_clk``
      - FF
-     - ``u_uplink_fifo/storage[1][60]$_SDFFCE_PN0P_``
-     - 236.551
-     - 205.133
+     - ``ul_data_q[48]$_SDFF_PP0_``
+     - 236.346
+     - 204.935
    * - ``core_clk``
      - FF
-     - ``g_slice[5].u_slice/u_fir/window_stored[42]$_DFF_P_``
-     - 320.016
-     - 276.723
+     - ``g_slice[6].u_slice/u_lms/taps[94]$_DFF_P_``
+     - 319.662
+     - 276.121
 
 Read with the hand-off netlist, the SPEF and the libraries of the same corner
 and no other file, these constraints give every port path of the sign-off run

@@ -1,22 +1,34 @@
-Hand-off views of full run 7
+Hand-off views of full run 8
 ============================
 
 ``make handoff`` writes the block's views for chip integration from the final
-database of the signed-off run. This record covers its run on full run 7, the
-build of commit 67e099b whose sign-off run gave SIGNOFF PASS, with the
-scripts of commit 89b3b1f. Three things changed since release 1.0, whose
-views full run 5 wrote: the timing models carry the block's derates, the
-constraints stand alone, and the power is given with each SRAM counted once.
+database of the signed-off run. This record covers its run in full run 8, the
+closing run of release 1.1, built by ``make signoff`` in a clean clone of
+commit fac35d4 with an empty build folder. The hand-off scripts are those of
+the same commit, and they differ from the scripts of commit 89b3b1f, which
+wrote full run 7's views, in comments only. The sign-off run of the build gave
+SIGNOFF PASS with 28 checks.
+
+Full run 8 differs from full run 7 in the global-route stage, whose repair now
+reads the project's own capacitance model (run record Global-route
+capacitance model on full run 7). Its routed layout, its extraction and
+therefore its netlists, SPEF, models and constraints differ from full run 7's.
+
+``make signoff`` ran the target and its bad inputs with the default folders
+(views in build/handoff, sign-off run in build/signoff/gokyo_clic). These
+lines are from the run's own log and from build/signoff_full/handoff.log:
 
 .. code-block:: text
 
-   make handoff FLOW_BUILD=/var/cache/gokyo_run7_build/flow HANDOFF_DIR=build/dev/handoff11/views \
-     HANDOFF_SIGNOFF=/var/cache/gokyo_run7_build/signoff/gokyo_clic
-   make handoff-bad HANDOFF_DIR=build/dev/handoff11/views HANDOFF_SIGNOFF=/var/cache/gokyo_run7_build/signoff/gokyo_clic
+   signoff: handoff: PASS in 1927 s
+   signoff: handoff-bad-input: PASS in 250 s
+   handoff: build/flow/results/asap7/gokyo_clic/base/6_final.odb, its GDS and constraints as read by the sign-off run in build/signoff/gokyo_clic (verdict PASS)
+   handoff: passed, 19 views in build/handoff in 1927 s
 
-The target passed with 19 views in 1,484 s. Every figure below is a line of
-its log (build/dev/handoff11/handoff.log) or of the bad-input run, except the
-one tried by hand that Timing models against the flat block marks as such.
+Every figure below is a line of build/signoff_full/handoff.log or
+handoff-bad-input.log, except the byte comparisons, made with ``cmp`` after
+the run, the models' pin capacitance, read from the Liberty files, and the
+figures that the text gives as full run 7's.
 
 Views
 -----
@@ -49,16 +61,22 @@ Views
      - stand-alone constraints, one per mode and corner
      - handoff_sdc.tcl
 
-The LEF, both netlists and the SPEF equal byte for byte the views that full
-run 7's own ``make signoff`` wrote with the release 1.0 scripts, and the GDS
-equals 6_final.gds. Full run 7 repeats full run 5's layout, so the release
-1.0 checks of the abstract and netlists in KLayout and OpenSTA still hold;
-they were not repeated.
+The GDS equals 6_final.gds, gokyo_clic.v equals the flow's 6_final.v, and each
+SPEF equals the sign-off run's parasitics/CORNER.spef, byte for byte. The
+outline, the pins and the grid did not change, and the LEF is byte for byte
+the one of full run 7, which full run 7's own ``make signoff`` also wrote with
+the release 1.0 scripts. The release 1.0 check of the abstract in KLayout
+therefore still holds. The GDS and the netlists differ from full
+run 7's and were not read again in KLayout or OpenSTA outside the target. In
+the target, each model session found 1,439 drivers without a wire, none of
+them loaded and none partly annotated, as in full run 7, and the physical
+netlist holds 300,555 instances (300,271 in full run 7).
 
-Every timing session now reads the kit's sequential libraries with the clock
+Every timing session reads the kit's sequential libraries with the clock
 gates' ``when`` condition removed from their clock arcs, as the sign-off run
-does. The copies equal the sign-off run's liberty/opt files byte for byte.
-Without them a gate whose SE is held at 1 passes no clock edge in OpenSTA.
+does. The six copies equal the sign-off run's liberty/opt files byte for
+byte. Without them a gate whose SE is held at 1 passes no clock edge in
+OpenSTA.
 
 Timing models against the flat block
 ------------------------------------
@@ -67,7 +85,7 @@ Timing models against the flat block
 handed off models that were optimistic against the block as signed off, and
 asked the top to derate them, which does not cover the setup side.
 
-The target now measures every arc twice in OpenSTA under the hand-off
+The target measures every arc twice in OpenSTA under the hand-off
 constraints of the functional mode, with the port delays and the clock
 uncertainty set to 0 and every input driven by ``BUFx2_ASAP7_75t_R``: once on
 the flat block (netlist and SPEF, derates in), and once on the written model
@@ -75,21 +93,20 @@ inside a wrapper with the block's ports (derates set to 1.0). It times each
 input's setup and hold for a rising and a falling data edge, and each output's
 late and early clock-to-output at the seven loads of the model's table and at
 the constraints' 5 fF. The flat session reads the SPEF again after each load,
-because OpenSTA keeps a net's reduced parasitics when only its load changes
-(without that, the flat clock-to-output did not move with the load).
+because OpenSTA keeps a net's reduced parasitics when only its load changes.
 
 handoff_model.py adds the difference to each setup and hold constraint and to
 each clock-to-output entry, rounded up to 0.01 ps. The model's output pin adds
-its own capacitance (up to 2.5 fF) to the port load, so the offsets are
+its own capacitance (up to 2.6 fF) to the port load, so the offsets are
 interpolated along the load at which the model looks the table up. The late
 model takes the late offsets, and the early model the early ones with the
 same constraints. A third session times the pair (``read_liberty -max`` and
 ``-min``) and the target fails if any arc is more than 0.5 ps optimistic at
 any load. The tolerance covers the model's linear interpolation between the
 table's loads, where the flat delay curves. The largest optimism left was
-0.14 ps at SS, 0.15 ps at TT and 0.13 ps at FF, each time the early
-clock-to-output of ``cl_data[47]`` at a port load of 46.08 fF, which the
-model looks up between two table points.
+0.14 ps at SS, TT and FF, each time the early clock-to-output of
+``cl_data[47]`` at a port load of 46.08 fF, which the model looks up between
+two table points. Each corner had 2,056 arc figures.
 
 The tables give each port group's worst figure. Setup and hold are the
 requirement at the clock pin (setup before the edge, hold after it), the
@@ -109,107 +126,107 @@ arc of the group.
      - Optimism corrected
    * - uplink in
      - hold
-     - 238.2
-     - 211.0
-     - 238.2
-     - 29.0
+     - 224.1
+     - 195.5
+     - 224.1
+     - 28.9
      - 0.00
    * - uplink in
      - setup
-     - -112.8
-     - -139.4
-     - -112.8
+     - -112.4
+     - -138.6
+     - -112.4
      - 27.4
      - 0.00
    * - reference in
      - hold
-     - 341.5
-     - 306.5
-     - 341.5
-     - 38.8
+     - 344.9
+     - 310.5
+     - 344.9
+     - 38.0
      - 0.00
    * - reference in
      - setup
-     - -43.0
-     - -85.4
-     - -43.0
-     - 42.8
+     - -51.4
+     - -92.3
+     - -51.4
+     - 41.9
      - 0.00
    * - scan in
      - hold
-     - 386.9
-     - 356.1
-     - 386.9
-     - 39.9
+     - 397.5
+     - 367.3
+     - 397.5
+     - 40.0
      - 0.00
    * - scan in
      - setup
-     - 75.4
-     - 41.5
-     - 75.4
+     - 77.6
+     - 43.6
+     - 77.6
      - 35.8
      - 0.00
    * - resets
      - setup
-     - 213.2
-     - -179.1
-     - 213.2
-     - 449.4
+     - 226.6
+     - -151.8
+     - 226.6
+     - 450.6
      - 0.00
    * - cleaned out
      - clock-to-output, early
-     - 419.1
-     - 468.8
-     - 419.2
+     - 419.0
+     - 468.6
+     - 419.0
      - 60.0
      - 0.03
    * - cleaned out
      - clock-to-output, late
-     - 548.8
-     - 530.6
-     - 548.8
-     - 18.2
+     - 548.1
+     - 530.0
+     - 548.1
+     - 18.1
      - 0.02
    * - reference ready out
      - clock-to-output, early
-     - 562.8
-     - 627.9
-     - 562.7
-     - 69.4
+     - 563.6
+     - 629.2
+     - 563.6
+     - 69.8
      - -0.03
    * - reference ready out
      - clock-to-output, late
-     - 660.1
-     - 638.4
-     - 660.0
+     - 661.2
+     - 639.5
+     - 661.2
      - 24.4
-     - 0.10
+     - 0.06
    * - status out
      - clock-to-output, early
-     - 544.5
-     - 606.8
-     - 544.5
-     - 68.6
+     - 545.1
+     - 606.7
+     - 545.0
+     - 68.9
      - 0.00
    * - status out
      - clock-to-output, late
-     - 661.1
-     - 639.9
-     - 661.1
-     - 24.5
+     - 664.7
+     - 643.3
+     - 664.7
+     - 25.0
      - 0.06
    * - scan out
      - clock-to-output, early
-     - 516.9
-     - 570.4
-     - 516.9
-     - 77.6
+     - 516.1
+     - 569.5
+     - 516.1
+     - 77.5
      - 0.02
    * - scan out
      - clock-to-output, late
-     - 825.1
-     - 796.3
-     - 825.1
+     - 822.4
+     - 793.7
+     - 822.4
      - 31.2
      - 0.00
 
@@ -225,107 +242,107 @@ arc of the group.
      - Optimism corrected
    * - uplink in
      - hold
-     - 203.6
-     - 183.8
-     - 203.6
+     - 195.9
+     - 175.2
+     - 195.9
      - 20.9
      - 0.00
    * - uplink in
      - setup
      - -108.9
-     - -128.7
+     - -128.6
      - -108.9
      - 20.3
      - 0.00
    * - reference in
      - hold
-     - 285.9
-     - 259.9
-     - 285.9
-     - 28.5
+     - 288.6
+     - 262.4
+     - 288.6
+     - 27.9
      - 0.00
    * - reference in
      - setup
-     - -72.8
-     - -104.3
-     - -72.8
-     - 31.5
+     - -78.3
+     - -108.7
+     - -78.3
+     - 30.9
      - 0.00
    * - scan in
      - hold
-     - 298.8
-     - 275.6
-     - 298.8
+     - 308.2
+     - 285.6
+     - 308.2
      - 30.9
      - 0.00
    * - scan in
      - setup
-     - 69.5
-     - 42.3
-     - 69.5
-     - 28.1
+     - 71.6
+     - 44.4
+     - 71.6
+     - 28.2
      - 0.00
    * - resets
      - setup
-     - 141.6
-     - -151.9
-     - 141.6
-     - 350.4
+     - 149.4
+     - -135.0
+     - 149.4
+     - 351.2
      - 0.00
    * - cleaned out
      - clock-to-output, early
-     - 318.3
-     - 355.5
-     - 318.3
+     - 318.2
+     - 355.4
+     - 318.2
      - 43.3
      - 0.02
    * - cleaned out
      - clock-to-output, late
-     - 408.1
-     - 394.1
-     - 408.1
+     - 407.6
+     - 393.7
+     - 407.6
      - 14.0
      - 0.01
    * - reference ready out
      - clock-to-output, early
-     - 426.9
-     - 475.5
-     - 426.8
-     - 50.6
+     - 428.0
+     - 477.2
+     - 428.0
+     - 51.1
      - -0.05
    * - reference ready out
      - clock-to-output, late
-     - 497.1
-     - 479.6
-     - 497.0
+     - 498.7
+     - 481.2
+     - 498.7
      - 18.8
-     - 0.07
+     - 0.06
    * - status out
      - clock-to-output, early
-     - 415.9
-     - 462.5
-     - 415.9
-     - 50.4
+     - 416.0
+     - 462.3
+     - 416.0
+     - 50.7
      - 0.00
    * - status out
      - clock-to-output, late
-     - 501.1
-     - 483.8
-     - 501.1
-     - 18.7
-     - 0.06
+     - 503.5
+     - 486.0
+     - 503.5
+     - 19.0
+     - 0.05
    * - scan out
      - clock-to-output, early
-     - 382.1
-     - 421.5
-     - 382.1
-     - 56.5
-     - 0.03
+     - 381.4
+     - 420.7
+     - 381.5
+     - 56.6
+     - 0.02
    * - scan out
      - clock-to-output, late
-     - 613.8
-     - 590.1
-     - 613.8
+     - 612.2
+     - 588.6
+     - 612.2
      - 23.6
      - -0.01
 
@@ -341,9 +358,9 @@ arc of the group.
      - Optimism corrected
    * - uplink in
      - hold
-     - 184.0
-     - 168.6
-     - 184.0
+     - 178.8
+     - 162.7
+     - 178.8
      - 16.5
      - 0.00
    * - uplink in
@@ -355,129 +372,129 @@ arc of the group.
      - 0.00
    * - reference in
      - hold
-     - 253.5
-     - 232.6
-     - 253.5
-     - 22.5
+     - 255.5
+     - 234.5
+     - 255.5
+     - 22.1
      - 0.00
    * - reference in
      - setup
-     - -84.9
-     - -110.1
-     - -84.9
-     - 25.2
+     - -90.1
+     - -114.4
+     - -90.1
+     - 24.8
      - 0.00
    * - scan in
      - hold
-     - 247.6
-     - 228.6
-     - 247.6
+     - 257.2
+     - 238.8
+     - 257.2
      - 25.7
      - 0.00
    * - scan in
      - setup
-     - 58.3
-     - 35.3
-     - 58.3
-     - 24.2
+     - 60.6
+     - 37.4
+     - 60.6
+     - 24.3
      - 0.00
    * - resets
      - setup
-     - 104.8
-     - -136.1
-     - 104.8
-     - 294.0
+     - 109.5
+     - -124.1
+     - 109.5
+     - 294.5
      - 0.00
    * - cleaned out
      - clock-to-output, early
-     - 260.2
-     - 290.5
+     - 260.1
+     - 290.4
      - 260.2
      - 33.9
      - 0.02
    * - cleaned out
      - clock-to-output, late
-     - 327.4
-     - 316.7
-     - 327.4
+     - 327.1
+     - 316.4
+     - 327.1
      - 11.1
      - 0.01
    * - reference ready out
      - clock-to-output, early
-     - 349.4
-     - 388.6
-     - 349.3
-     - 39.8
-     - -0.07
+     - 350.7
+     - 390.5
+     - 350.7
+     - 40.2
+     - -0.05
    * - reference ready out
      - clock-to-output, late
-     - 404.5
-     - 389.7
-     - 404.4
+     - 406.4
+     - 391.5
+     - 406.3
      - 15.4
      - 0.08
    * - status out
      - clock-to-output, early
      - 341.8
-     - 380.2
+     - 380.0
      - 341.8
-     - 40.3
+     - 40.5
      - 0.00
    * - status out
      - clock-to-output, late
-     - 409.6
-     - 394.8
-     - 409.6
+     - 411.1
+     - 396.2
+     - 411.1
      - 15.4
      - 0.06
    * - scan out
      - clock-to-output, early
-     - 303.9
-     - 335.3
-     - 303.9
-     - 44.9
-     - 0.01
+     - 303.3
+     - 334.6
+     - 303.3
+     - 45.0
+     - 0.02
    * - scan out
      - clock-to-output, late
-     - 493.6
-     - 474.8
-     - 493.7
+     - 492.5
+     - 473.7
+     - 492.5
      - 18.9
-     - -0.01
+     - 0.00
 
-
-The written models were 16 to 43 ps optimistic in setup, 17 to 40 ps in hold
+The written models were 16 to 42 ps optimistic in setup, 17 to 40 ps in hold
 and 11 to 31 ps in the late clock-to-output, the largest at SS. Their single
 clock-to-output table was also 34 to 78 ps later than the block's earliest
 output change, which a top's hold check would have taken as the truth. The
-reset arcs moved by 294 to 449 ps. The block bounds a reset by ``set_max_delay
-1000 -ignore_clock_latency``, and the written arc counted the clock latency
-against it. The corrected arc holds the data delay and setup time against
-that bound, so a top must bound the resets in the same way.
+reset arcs moved by 294.5 to 450.6 ps. The block bounds a reset by
+``set_max_delay 1000 -ignore_clock_latency``, and the written arc counted the
+clock latency against it. The corrected arc holds the data delay and setup
+time against that bound, so a top must bound the resets in the same way.
 
-By hand, outside the target, the SS model that full run 7's own ``make
-signoff`` wrote with the release 1.0 scripts gave, in the wrapper,
-``cl_data[33]`` a clock-to-output of 481.0 ps, 505.0 ps with a global
+By hand, outside the target and on full run 7 only, the SS model that full
+run 7's own ``make signoff`` wrote with the release 1.0 scripts gave, in the
+wrapper, ``cl_data[33]`` a clock-to-output of 481.0 ps, 505.0 ps with a global
 ``set_timing_derate -late 1.05 -cell_delay``, and 481.0 ps again with a derate
 of 1.0 on the instance. A top can thus keep its global derates off the block.
+This was not repeated on full run 8.
 
 Stand-alone constraints
 -----------------------
 
 The hand-off SDC of release 1.0 were copies of constraints/func.sdc and
-shift.sdc. They sourced the sign-off command's SDC procedures and gave every port
-delay with ``-reference_pin`` on a register inside the block, so a top could
-not read them.
+shift.sdc. They sourced the sign-off command's SDC procedures and gave every
+port delay with ``-reference_pin`` on a register inside the block, so a top
+could not read them.
 
-handoff_sdc.tcl now reads each mode's constraints on the hand-off netlist and
-SPEF as sign-off does, takes from ``at_mean_arrival`` the register that it names for
-each clock, and measures that register's late and early clock arrival. It
-then writes the constraints again line by line: the lines that source and call the procedures go, each
-port delay is given against the clock with the arrival added (inputs) or
-subtracted (outputs), late for ``-max`` and early for ``-min``, and
-``set_propagated_clock`` is added. A line that still names a procedure or a
-reference pin stops the target. The register and its arrival change with the
-corner, so each mode has a file per corner.
+handoff_sdc.tcl reads each mode's constraints on the hand-off netlist and
+SPEF as sign-off does, takes from ``at_mean_arrival`` the register that it
+names for each clock, and measures that register's late and early clock
+arrival. It then writes the constraints again line by line. The lines that
+source and call the procedures go, each port delay is given against the clock
+with the arrival added (inputs) or subtracted (outputs), late for ``-max`` and
+early for ``-min``, and ``set_propagated_clock`` is added. A line that still
+names a procedure or a reference pin stops the target. The register and its
+arrival change with the corner, so each mode has a file per corner.
 
 .. list-table:: Reference registers, ps after the edge at the clock pin, both modes
    :header-rows: 1
@@ -489,47 +506,51 @@ corner, so each mode has a file per corner.
      - Early
    * - ``fe_clk``
      - SS
-     - ``u_uplink_fifo/storage[5][54]$_SDFFCE_PN0P_``
-     - 358.795
-     - 309.980
+     - ``u_uplink_fifo/storage[2][56]$_SDFFCE_PN0P_``
+     - 358.589
+     - 309.766
    * - ``core_clk``
      - SS
-     - ``g_slice[2].u_slice/ul_out[17]$_DFF_P_``
-     - 488.878
-     - 424.767
+     - ``u_front/u_interp/g_chain[2].u_mac/row_carry[21]$_DFF_P_``
+     - 488.121
+     - 424.703
    * - ``fe_clk``
      - TT
-     - ``u_cleaned_fifo/g_wr_pointer_sync[0].u_sync/stage_q[1]$_DFF_P_``
-     - 280.790
-     - 243.466
+     - ``u_uplink_fifo/storage[3][12]$_SDFFCE_PN0P_``
+     - 280.812
+     - 243.042
    * - ``core_clk``
      - TT
-     - ``g_slice[2].u_slice/u_fir/window_stored[75]$_DFF_P_``
-     - 381.700
-     - 330.281
+     - ``g_slice[7].u_slice/u_port/g_addend[0].first_stored[13]$_DFF_P_``
+     - 380.475
+     - 330.512
    * - ``fe_clk``
      - FF
-     - ``u_uplink_fifo/storage[1][60]$_SDFFCE_PN0P_``
-     - 236.551
-     - 205.133
+     - ``ul_data_q[48]$_SDFF_PP0_``
+     - 236.346
+     - 204.935
    * - ``core_clk``
      - FF
-     - ``g_slice[5].u_slice/u_fir/window_stored[42]$_DFF_P_``
-     - 320.016
-     - 276.723
+     - ``g_slice[6].u_slice/u_lms/taps[94]$_DFF_P_``
+     - 319.662
+     - 276.121
 
-These are the registers that the sign-off run's own timing names at each
-corner. handoff_timing.tcl reads each file with the netlist, the corner's
-SPEF and libraries and nothing else, and times again every port path that the
+Both modes name the same register at each corner. Every register differs
+from full run 7's, because ``at_mean_arrival`` takes the one nearest the mean,
+and the means moved by 0.2 to 0.5 ps (``core_clk`` at SS, 456.411 ps against
+456.821 ps in full run 7).
+
+handoff_timing.tcl reads each file with the netlist, the corner's SPEF and
+libraries and nothing else, and times again every port path that the
 sign-off run reports (the worst path of each endpoint, where it starts or ends
-at a port): 431 paths in the functional mode at each corner, and 2,130 to
+at a port): 431 paths in the functional mode at each corner, and 2,171 to
 2,289 in shift. It also times the worst setup and hold path of every port
 under the new file and under the block's own constraints. The target fails
 if any slack differs by more than 0.01 ps, which leaves room for the delays
 written to 0.001 ps. The worst slacks of the groups in the log differ from
-sign-off's by 0.002 ps at most.
+sign-off's by 0.001 ps at most.
 
-.. list-table:: Worst port slack under the hand-off constraints, ps (the sign-off figure agrees within 0.002 ps)
+.. list-table:: Worst port slack under the hand-off constraints, ps (the sign-off figure agrees within 0.001 ps)
    :header-rows: 1
 
    * - Ports
@@ -542,93 +563,92 @@ sign-off's by 0.002 ps at most.
      - Hold FF
    * - uplink in
      - functional
-     - 917.450
-     - 991.487
-     - 1,032.161
-     - 63.806
-     - 31.901
-     - 13.107
+     - 917.251
+     - 991.498
+     - 1,032.375
+     - 77.630
+     - 39.124
+     - 18.162
    * - reference in
      - functional
-     - 24.134
-     - 161.093
-     - 234.889
-     - 75.248
-     - 36.415
-     - 15.252
+     - 33.304
+     - 167.840
+     - 240.406
+     - 71.816
+     - 33.952
+     - 12.598
    * - scan in
      - functional
-     - 112.310
-     - 170.873
-     - 207.403
-     - 29.875
-     - 23.448
-     - 21.137
+     - 111.224
+     - 170.266
+     - 205.709
+     - 19.197
+     - 14.296
+     - 10.911
    * - resets
      - functional
-     - 297.953
-     - 476.742
-     - 575.223
+     - 285.279
+     - 470.108
+     - 570.816
      - not checked
      - not checked
      - not checked
    * - cleaned out
      - functional
-     - 863.384
-     - 926.125
-     - 962.578
-     - 101.169
-     - 66.825
-     - 47.093
+     - 863.863
+     - 926.603
+     - 962.663
+     - 101.250
+     - 67.146
+     - 47.215
    * - reference ready out
      - functional
-     - 298.822
-     - 354.640
-     - 385.530
-     - 130.008
-     - 88.587
-     - 64.636
+     - 296.924
+     - 351.726
+     - 383.305
+     - 130.916
+     - 89.510
+     - 66.610
    * - status out
      - functional
-     - 297.737
-     - 350.582
-     - 380.439
-     - 111.730
-     - 77.621
-     - 57.067
+     - 293.403
+     - 347.015
+     - 378.556
+     - 112.352
+     - 77.516
+     - 57.672
    * - scan out
      - functional
-     - 133.826
-     - 237.938
-     - 296.368
-     - 118.781
-     - 78.061
-     - 53.875
+     - 135.715
+     - 238.307
+     - 297.137
+     - 124.706
+     - 81.249
+     - 56.867
    * - scan in
      - shift
-     - 7,265.791
-     - 7,349.758
-     - 7,405.117
-     - 29.875
-     - 23.448
-     - 21.137
+     - 7,263.858
+     - 7,347.593
+     - 7,403.072
+     - 19.197
+     - 14.296
+     - 10.911
    * - scan out
      - shift
-     - 7,363.826
-     - 7,467.938
-     - 7,526.368
-     - 118.781
-     - 78.061
-     - 53.875
+     - 7,365.715
+     - 7,468.308
+     - 7,527.137
+     - 124.706
+     - 81.249
+     - 56.867
    * - resets
      - shift
-     - 79.864
-     - 276.565
-     - 385.299
-     - 51.499
-     - 32.569
-     - 18.380
-
+     - 39.324
+     - 250.069
+     - 363.330
+     - 76.579
+     - 48.594
+     - 25.479
 
 Power
 -----
@@ -639,7 +659,7 @@ both rails. It fails unless the sign-off total equals the instances' sum plus
 3 mW for each SRAM, its own breakdown gives the same split, and the drop
 analysis gave each SRAM its pin power plus 3 mW.
 
-.. list-table:: Power on the workload at TT, functional mode (sign-off run of full run 7)
+.. list-table:: Power on the workload at TT, functional mode (sign-off run of full run 8)
    :header-rows: 1
 
    * - Part
@@ -649,32 +669,31 @@ analysis gave each SRAM its pin power plus 3 mW.
    * - registers
      - 15.93
    * - other logic
-     - 21.52
+     - 21.53
    * - cells other than the SRAMs
-     - 56.76
+     - 56.77
    * - SRAMs, pin power of their view (8)
      - 22.72
    * - SRAMs at the specification's 3 mW each
      - 24.00
    * - block, each SRAM once at its view's pin power
-     - 79.48
+     - 79.49
    * - block, each SRAM once at 3 mW
-     - 80.76
+     - 80.77
    * - drop analysis and sign-off power_mw (SRAMs counted twice)
-     - 103.48
+     - 103.49
    * - leakage, within each total
      - 1.15
 
-
-The total with each SRAM once at 3 mW, 80.76 mW, is the block's power for
-planning. The drop analysis used 103.48 mW, the sign-off ``power_mw``, in
-which each SRAM counts at 5.83 to 5.85 mW.
+The total with each SRAM once at 3 mW, 80.77 mW, is the block's power for
+planning. The drop analysis used 103.49 mW, the sign-off ``power_mw``, in
+which each SRAM counts at 5.83 to 5.85 mW. Its worst drop was 1.60%.
 
 Run time and memory
 -------------------
 
 Every session runs on one thread under a time-out (HANDOFF_TIMEOUT, 1800 s),
-three at a time (HANDOFF_SESSIONS). The run took 1,484 s. The flat timing
+three at a time (HANDOFF_SESSIONS). The run took 1,927 s. The flat timing
 of the functional mode is the longest part, since it reads the SPEF nine times.
 
 .. list-table::
@@ -687,33 +706,39 @@ of the functional mode is the longest part, since it reads the SPEF nine times.
      - 5
      - 0.62
    * - abstract
-     - 11
-     - 0.92
+     - 12
+     - 0.91
    * - model written, SS, TT, FF
-     - 75 to 77
+     - 97 to 125
      - 1.80 to 1.85
    * - constraints written, func and shift
-     - 149 to 163
-     - 1.84 to 1.89
+     - 195 to 233
+     - 1.84 to 1.90
    * - flat timing, func
-     - 751 to 789
+     - 947 to 1,008
      - 1.67 to 1.72
    * - flat timing, shift
-     - 196 to 210
+     - 247 to 263
      - 1.61 to 1.66
    * - model in the wrapper, written and corrected
-     - 4 to 5
+     - 5
      - 0.28
 
 Three sessions at a time needed at most 5.7 GB, the sum of the three
 largest peaks. The 19 views hold 877 MB.
+
+Every session of a minute or more took 20 to 67% longer than in full run 7's
+hand-off (1,484 s in all), at the same peak memory. A ``signoff run
+--release`` on the same build wrote its files from 07:08 to 07:39 UTC, beside
+almost the whole target (07:08 to 07:40), so these times are not the target's
+time on a free machine.
 
 Refused inputs
 --------------
 
 ``make handoff-bad`` gives the checks of a finished hand-off the cases of
 tests/cases/handoff and requires each to fail with its own message. It passed
-in 197 s.
+in 250 s, and each case was refused with the message below.
 
 .. list-table::
    :header-rows: 1
@@ -729,12 +754,147 @@ in 197 s.
      - model SS 1 arcs optimistic beyond 0.5 ps against the flat block
        (``setup ref_data[3] rise - optimistic by 4.99 ps``)
    * - the sign-off power report without slice 7's SRAM (power_sram_dropped.sed)
-     - power power_mw 103.480 is not the instances' 76.639 mW plus 7 x 3.0 mW
+     - power power_mw 103.491 is not the instances' 76.650 mW plus 7 x 3.0 mW
 
 The release 1.0 cases (a missing database, 5_route.odb in place of
 6_final.odb, a time-out of 3 s, an abstract without the M8 step, and a SPEF
-without one loaded net) were refused then and were not given again; the code
+without one loaded net) were refused then and were not given again. The code
 that refuses them has not changed.
+
+Full run 7 against full run 8
+-----------------------------
+
+The written models' errors hardly move with the layout, because they come
+from the derates that ``write_timing_model`` leaves out and from its single
+clock-to-output table. Per corner and kind of arc the largest optimism moved
+by 0.9 ps at most, and the reset arcs by 1.2 ps. After correction both runs
+leave at most 0.15 ps.
+
+.. list-table:: Largest optimism of the models against the flat block, ps (at 5 fF, except the last row)
+   :header-rows: 1
+
+   * - Arcs
+     - SS, run 7
+     - SS, run 8
+     - TT, run 7
+     - TT, run 8
+     - FF, run 7
+     - FF, run 8
+   * - setup, inputs, written
+     - 42.8
+     - 41.9
+     - 31.5
+     - 30.9
+     - 25.2
+     - 24.8
+   * - setup, inputs, corrected
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - hold, inputs, written
+     - 39.9
+     - 40.0
+     - 30.9
+     - 30.9
+     - 25.7
+     - 25.7
+   * - hold, inputs, corrected
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - clock-to-output, late, written
+     - 31.2
+     - 31.2
+     - 23.6
+     - 23.6
+     - 18.9
+     - 18.9
+   * - clock-to-output, late, corrected
+     - 0.10
+     - 0.06
+     - 0.07
+     - 0.06
+     - 0.08
+     - 0.08
+   * - clock-to-output, early, written
+     - 77.6
+     - 77.5
+     - 56.5
+     - 56.6
+     - 44.9
+     - 45.0
+   * - clock-to-output, early, corrected
+     - 0.03
+     - 0.03
+     - 0.03
+     - 0.02
+     - 0.02
+     - 0.02
+   * - resets, written
+     - 449.4
+     - 450.6
+     - 350.4
+     - 351.2
+     - 294.0
+     - 294.5
+   * - any arc at any load, corrected
+     - 0.14
+     - 0.14
+     - 0.15
+     - 0.14
+     - 0.13
+     - 0.14
+
+Under the stand-alone constraints every port path that the sign-off run
+reports kept its slack within the target's 0.01 ps in both runs, and the worst
+slack of each port group lay within 0.002 ps of sign-off's in full run 7 and
+within 0.001 ps in full run 8. The slack itself follows the layout. The
+reference inputs gained 9.2 ps of setup at SS, the scan inputs lost 10.7 ps of
+hold at SS and 10.2 ps at FF, and the resets in shift lost 40.5 ps of setup at
+SS. No row of the power table moved by more than 0.01 mW.
+
+.. list-table:: Other figures of the two hand-offs
+   :header-rows: 1
+
+   * - Figure
+     - Full run 7
+     - Full run 8
+   * - port paths timed again, functional mode, each corner
+     - 431
+     - 431
+   * - port paths timed again, shift mode
+     - 2,130 to 2,289
+     - 2,171 to 2,289
+   * - largest difference from sign-off's port slack, ps
+     - 0.002
+     - 0.001
+   * - worst port setup slack, reference in, functional, SS, ps
+     - 24.134
+     - 33.304
+   * - worst port hold slack, scan in, SS and FF, ps
+     - 29.875 and 21.137
+     - 19.197 and 10.911
+   * - worst port setup slack, resets, shift, SS, ps
+     - 79.864
+     - 39.324
+   * - power, each SRAM once at 3 mW, mW
+     - 80.76
+     - 80.77
+   * - power of the drop analysis and ``power_mw``, mW
+     - 103.48
+     - 103.49
+   * - ``make handoff``, s
+     - 1,484
+     - 1,927
+   * - ``make handoff-bad``, s, and inputs refused
+     - 197, 4 of 4
+     - 250, 4 of 4
 
 Not checked
 -----------
@@ -742,14 +902,20 @@ Not checked
 - The models' setup and hold constraints are single values at the slew of a
   ``BUFx2_ASAP7_75t_R`` driver. A top that drives a pin otherwise was not
   timed against the flat block.
-- The instance derate of 1.0 was tried by hand on one arc of release 1.0's SS
-  model, not on the corrected models or in another tool.
+- The instance derate of 1.0 was tried by hand on one arc of full run 7's
+  release 1.0 SS model, not on the corrected models, not on full run 8 and
+  not in another tool.
 - The models' clock tree latency (``min_clock_tree_path``,
   ``max_clock_tree_path``) is as written, without the derates.
 - The shift mode has no timing model, and its constraints were checked for
   port slack alone.
+- Full run 8's GDS and netlists were not read in KLayout or OpenSTA outside
+  the target. Only the LEF, equal to full run 7's, carries release 1.0's
+  check of the abstract.
 - No top read the views: the LEF was not placed or routed, and the models and
   constraints were not read by a tool other than OpenSTA.
 - The LEF carries no antenna values. The GDS labels the supplies on M9 only.
-- Nothing in the views proves that the SPEF came from the sign-off run; the
-  check accepts any SPEF that covers the netlist.
+- Nothing in the views proves that the SPEF came from the sign-off run. The
+  check accepts any SPEF that covers the netlist, and the equality with the
+  sign-off run's parasitics above was found with ``cmp`` outside the target.
+- The run times above were taken on a shared machine.
