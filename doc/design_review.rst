@@ -109,14 +109,15 @@ First review
      - Not met in the tree. The clock tree stage hangs each SRAM back on
        the tree ahead of its slice's register mean, but on the final layout
        the lead over the earliest launching register is under 30 ps on six
-       SRAMs, down to 22.2 ps (slice 6, full run 7). The hazard that the lead
-       guards against is hold at the macro pins, and that is timed directly
-       instead: at FF, hold into every SRAM pin keeps at least 30.5 ps
-       (slice 5, full run 7), where R12 expected about 2 ps without the lead.
+       SRAMs, down to 21.8 ps (slice 6, full run 8; 22.2 ps in full run 7).
+       The hazard that the lead guards against is hold at the macro pins,
+       and that is timed directly instead: at FF, hold into every SRAM pin
+       keeps at least 30.5 ps (slice 5, full runs 7 and 8), where R12
+       expected about 2 ps without the lead.
        The tree is left as it is, because moving the SRAMs' tap points would
        change the read and write paths' setup for a figure that the hold
        check already covers.
-     - ``make report-sram-lead`` and sign-off hold at FF, full run 7 (see
+     - ``make report-sram-lead`` and sign-off hold at FF, full run 8 (see
        T2)
    * - R13
      - ``set_max_delay -datapath_only`` is not an OpenSTA option.
@@ -276,13 +277,14 @@ Full run 4 (runs/full4.rst) is the first complete run of the trees.
        report-sram-lead``: launch register early against SRAM clock late,
        reconvergence credited, over the hold paths into each SRAM). On full
        run 4's final layout it is under 30 ps on six SRAMs, down to 19.9 ps
-       (slice 6), and on full runs 5 and 7 down to 22.2 ps (slice 6), while
+       (slice 6), on full runs 5 and 7 down to 22.2 ps and on full run 8
+       down to 21.8 ps (slice 6), while
        hold into every SRAM pin keeps at least 30.5 ps on each, so the hold
        that R12 protects is met and R12's own figure is not (R12 gives the
        reason). Hanging the SRAMs against their earliest fan-in register
        rather than the slice mean is not done.
-     - ``make report-sram-lead``; hold at FF in sign-off, full runs 4, 5
-       and 7
+     - ``make report-sram-lead``; hold at FF in sign-off, full runs 4, 5,
+       7 and 8
    * - T3
      - The taps carry unequal loads (287 to 1,406 direct sinks), so the heavy
        west taps come late and the balancer pads the others with 79 delay

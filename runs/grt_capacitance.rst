@@ -298,6 +298,35 @@ layer table) is given beside it.
 The density that the gcells cannot predict is still the cause of four out of
 five out-of-band nets, now high and low in about equal numbers.
 
+Judged on full run 8
+--------------------
+
+Full run 8, the closing run of release 1.1 (runs/full8.rst), built commit
+fac35d4 from an empty build folder. Its placement and tree databases have the
+same digests as full run 7's, and its global-route stage wrote the same model
+SPEF as the stage rerun above, so its final DEF and netlist equal the routed
+trial's. The model was fitted on full run 7 and never on this layout.
+
+.. code-block:: text
+
+   fit-grt-capacitance: model against extraction, 6638 of 7589 (87.5%) within 15%, held-out halves 86.8% and 88.0%
+   check-capacitance: FAIL 6609 of 7598 (87.0%) within 15%, at least 90% needed
+
+.. list-table:: The model's two figures
+   :header-rows: 1
+
+   * - Layout and extraction
+     - Nets over 20 um within 15%
+   * - full run 7, which the model was fitted on (``make fit-grt-capacitance``)
+     - 87.5% of 7,589
+   * - full run 8, complete run with the model in the flow (``make check-capacitance``)
+     - 87.0% of 7,598
+
+``make cap-breakdown`` and ``make model-breakdown`` on full run 8 gave the
+breakdown of the routed trial above: 989 nets out of band, 810 of them by
+neighbour density, and 67.5% for the layer table's estimate on the same
+layout.
+
 Refused inputs
 --------------
 
@@ -313,10 +342,9 @@ in length``), and its target refuses to run before ``make cap-breakdown``.
 Not checked
 -----------
 
-- The routed layout above starts from full run 7's tree database. A complete
-  run from an empty build folder with the model has not been made, and the
-  sign-off run above left out the bench, coverage, mutants, gate simulation,
-  RTL and record checks, which the layout does not change.
+- The routed layout above starts from full run 7's tree database, and its
+  sign-off run left out the bench, coverage, mutants, gate simulation, RTL
+  and record checks. Full run 8 made the complete run with every check.
 - The coefficients were fitted on full run 7 alone. Some weights of
   correlated features have opposite signs (M6's constant against its layer
   above), which may not carry to a layout with another layer mix.

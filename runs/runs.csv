@@ -14,3 +14,4 @@ full6,cb7a184,signoff,8,126285,24.1,0,9.9,0,0,19130,491.616x98.280,closing run; 
 full7,67e099b,signoff,8,126285,24.1,0,9.9,0,0,19130,491.616x98.280,closing run; ECO stage with rounds (path not taken: nothing to fix); SIGNOFF PASS; final DEF and netlist equal to full run 6; own capacitance check 67.6% fails; route 37.5 GB at 8 threads
 grtmodel1,2eb7b66,grt,8,126285,33.7,0,13.5,0,n/a,19307,491.616x98.280,global-route stage rerun from full run 7's tree with the capacitance model on usage alone (coefficients before 2eb7b66); 84.0% of long nets within 15% of full run 7's extraction; grt-line slacks
 grtmodel2,2eb7b66,signoff,8,126285,33.3,0,10.0,0,0,19151,491.616x98.280,global-route stage with the model on every feature from full run 7's tree; routed and signed off (--only layout checks, all pass); capacitance check 87.0% of 7598; shift +39.3 ps; route 38.35 GB at 8 threads
+full8,fac35d4,signoff,8,126285,33.3,0,10.0,0,0,19151,491.616x98.280,closing run of release 1.1; global-route model in the flow; SIGNOFF PASS (28; --release 29); final DEF and netlist equal to the routed model trial (grtmodel2); own capacitance check 87.0% of 7598 fails; route 8056 s and 38.37 GB at 8 threads

@@ -9,53 +9,50 @@ and an overlap-add reconstruction into one 256x64 SRAM per antenna. It is
 one flat ASAP7 block at 1.0 GHz (core) and 491.52 MHz (front end), built with
 OpenROAD-flow-scripts.
 
-![Final layout, full run 7](runs/full7_final.png)
+![Final layout, full run 8](runs/full8_final.png)
 
-*Full run 7, the final layout (commit 67e099b, runs/full7.rst): 491.6 x 98.3
+*Full run 8, the final layout (commit fac35d4, runs/full8.rst): 491.6 x 98.3
 um, routing on M1 to M7, the SRAM row along the south edge.*
 
-**Release 1.0, not signed off.** Release 1.0 is commit 1b0b911, built by full
-run 5 (runs/full5.rst). Full run 7 is the closing run of the flow work: a fresh
-clone of commit 67e099b built from an empty build folder by `make signoff`
-(runs/full7.rst). It repeated full run 6 (commit cb7a184) and full run 5: the
-final DEF and netlist are byte for byte the same, and every figure below comes
-from it. The sign-off command gave SIGNOFF PASS, with all 28 of its checks
-passing in both modes at SS, TT and FF, and the same run wrote the hand-off
-views (runs/handoff_views.rst, made on full run 7). One of the project's own
-checks fails, so the block is not signed off: the global-route capacitance
-estimate is within 15% of the extracted capacitance on 67.6% of the nets over
-20 um, and 90% is needed. Neighbour density and the estimate's pin stubs put
-most nets outside the band (runs/cap_breakdown.rst). Three table attempts
-moved the figure by under 6 points. The global-route stage now writes its
-parasitics from the project's own model, with the stubs cut and a capacitance
-per um from the density along each net (runs/grt_capacitance.rst,
-runs/cap_density.rst). Fitted on full run 7 it puts 87.5% of the nets in the
-band. The global-route stage rerun with it from full run 7's tree database,
-then routed and signed off, gave 87.0% on its own extraction, which the model
-was not fitted on, with functional setup +33.3 ps at SS. No complete run has
-used it yet. The item stays in signoff/pending. `signoff run --release` on
-full run 5's build gave SIGNOFF PASS, with 29 checks, the record of
-runs/signoff.csv among them; full runs 6 and 7 wrote the same
-runs/signoff.csv. Commits after 67e099b change the ECO stage's path with new
-wires, which a database with nothing to fix, as in full run 7, never takes,
-the global-route stage's parasitics, the hand-off views and the documents.
+**Release 1.1, not signed off.** Release 1.1 is commit fac35d4, built by full
+run 8 from a fresh clone with an empty build folder by `make signoff`
+(runs/full8.rst). The commits after it add only run records and documents.
+Every figure below comes from full run 8 unless a row names another run. The
+sign-off command gave SIGNOFF PASS, with all 28 of its checks passing in both
+modes at SS, TT and FF, and `signoff run --release` on the same build gave
+SIGNOFF PASS with 29, the record of runs/signoff.csv among them. The same run
+wrote the hand-off views (runs/handoff_views.rst). Release 1.0 was commit
+1b0b911 (full run 5, runs/full5.rst), with the layer table's estimate at
+global route.
 
-Closed on these runs: slack in both modes at every corner (functional setup
-+24.1 ps at SS, the shift-mode reset crossing +79.9 ps, hold +9.9 ps), the
-register clock slew at TT (29.7 ps against 60), the port register skew
-(core_clk 15.5 ps against 50), the stage margins, RTL against the final
-netlist, DRC, LVS and IR drop (1.60%). Detailed routing peaks at 37.5 GB
-(42.2 GB before jemalloc). The ECO stage repairs with threshold-voltage swaps,
-sizing and buffering, and routes the changed nets with every other net held
-as special wiring, in rounds that free a held net the router cannot route
-around and block the spot of any violation that a check in a fresh session
-finds (runs/eco5.rst). On full run 5's routed database with its test
-settings, a hold repair (16 buffers, 32 nets) came out clean in two rounds
-and a setup repair (35 swaps and 7 cells sized up beside the north ports) in
-four, and sign-off's routing, DRC, LVS and slack checks passed on both layouts.
-Two runs of each case from the same input gave byte-equal databases, equal to
-the layouts that were signed off (runs/eco6.rst). Open besides the
-capacitance: the review items T1, T3, T7 and T9
+One of the project's own checks fails, so the block is not signed off: the
+global-route capacitance estimate is within 15% of the extracted capacitance
+on 87.0% of the nets over 20 um, and 90% is needed. Release 1.1 puts
+the project's own model in the global-route stage: the pin stubs cut and a
+capacitance per um from the density along each net (runs/grt_capacitance.rst).
+Fitted on full run 7 it put 87.5% of that run's nets in the band, against
+67.6% with the layer table. Full run 8, which it was not fitted on, gives
+87.0%. Three attempts have now been made (the layer table, the stubs
+and gcell usage in the estimate, and further density features), and what
+limits the figure is how the detailed router fills the tracks inside a gcell,
+which the global route does not decide (runs/cap_density.rst). The item stays
+in signoff/pending.
+
+Closed on this run: slack in both modes at every corner (functional setup
++33.3 ps at SS, the shift-mode reset crossing +39.3 ps, hold
++10.0 ps at FF), the register clock slew at TT (29.6 ps against 60), the port
+register skew (core_clk 16.1 ps against 50), the stage margins, RTL
+against the final netlist, DRC, LVS and IR drop (1.60%). Detailed routing
+peaked at 38.4 GB. The hand-off models carry the block's derates and
+stand within 0.15 ps of the flat block's timing, and the hand-off constraints
+stand alone (runs/handoff_views.rst). The ECO stage repairs with
+threshold-voltage swaps, sizing and buffering, and routes the changed nets
+with every other net held as special wiring, in rounds (runs/eco5.rst). Two
+runs of each test case from the same input gave byte-equal databases at the
+stage's pinned four threads, equal to layouts that passed sign-off's layout
+checks (runs/eco6.rst). On full run 8 it found nothing to fix. Open besides
+the capacitance: the review items T1, T3, T7 and T9, and R12's lead, which
+is not met in the tree and whose hazard is timed instead
 (doc/design_review.rst). The cell count is about 2.5 times the estimate of
 50,000 (design review N6), within the sign-off ceiling of 1.5 times the
 planned 100,000.
@@ -63,7 +60,7 @@ planned 100,000.
 **RTL freeze.** The RTL was frozen at commit 72292f4. The die computed from
 its netlist, with every flop as a scan flop, at 52% starting utilization and
 5:1 is 491.616 x 98.280 um (48,316 um2). One fix followed, to the pacer's
-look-ahead for `ref_ready` (design review N7); it is in full runs 3 to 5, and the
+look-ahead for `ref_ready` (design review N7); it is in full runs 3 to 8, and the
 die is unchanged. A change to the RTL needs a new complete run.
 
 ## Targets and results
@@ -73,35 +70,35 @@ die is unchanged. A change to the RTL needs a new complete run.
 | Cleaned-sample rate | at least 983 Msps, no beat dropped | 983.04 Msps, none dropped | bench `test=workload` |
 | Bench, bit-exact against the model | every run | 12 of 12 runs pass (16 of 16 items) | `make bench`, CI |
 | Coverage | 90% of lines and branches | 100% lines, 99.3% branches (4-state reset check passes as well) | `make coverage`, CI |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (runs/mutants.rst) | full run 7, CI |
-| Cells | about 50,000 (estimate); at most 150,000 synthesized | 126,285 synthesized at LANES 8; 129,647 placed | full run 7 |
-| Outline | 5:1 at 52% start | 491.616 x 98.280 um, 5.002:1, 51.79% start, 54.42% final | full run 7 |
-| Scan | full scan, chains by clock, none ending on a synchronizer stage | 19,132 scan flops, 8 chains (730 on fe_clk, 2,625 to 2,638 on core_clk), shift simulation passes on the final netlist | full run 7 |
-| SRAM clock lead at FF | at least 30 ps (review item R12) | not met in the tree: 22.2 ps at least on the final layout (`make report-sram-lead`), under 30 ps on six SRAMs; the hazard is timed instead, and hold into every SRAM pin at FF keeps 30.5 ps or more (doc/design_review.rst, R12) | full run 7 |
-| fe_clk port registers | uplink and cleaned groups within 30 ps of their mean arrival | within 3.9 ps at SS and FF on the final layout | full run 7, `make check-port-balance` |
-| Clock slew at the registers | 60 ps at TT | 29.7 ps | full run 7, sign-off |
-| core_clk at SS | no negative slack | +24.1 ps (func), +79.9 ps (shift); TT +161.1, FF +207.4 ps | full run 7, sign-off |
-| Hold at FF | no negative slack | +9.9 ps in both modes | full run 7, sign-off |
-| Port register skew | sign-off limits | core_clk 15.5 ps at SS against 50 (15.2 TT, 14.8 FF); fe_clk 18.1 ps against 101.7 | full run 7, sign-off |
-| Global route | no overflow | none, 17.06% of the resources | full run 7 |
-| Detailed route | no DRC violation | 0 after 7 iterations; sign-off DRC 0; 6,568 s at 8 threads, 37.5 GB peak | full run 7 |
-| Slew | Liberty and SDC limits | none over (worst 281.0 ps against 320 at SS) | full run 7, sign-off |
-| Clock slew | 90 ps in the SDC at every clock pin | 86.3 ps at SS, 74.3 at TT, 77.8 at FF | full run 7, `make check-clock-slew` |
-| SLVT share | at most 35% | 0% (SLVT withheld) | full run 7, final |
-| Static IR drop | 2.5% per rail | 1.60% (11.2 mV) on VSS, 1.42% on VDD, at 103.5 mW (the drop analysis's figure, each SRAM counted twice; 80.8 mW with each SRAM once), workload at TT | full run 7, sign-off |
-| Global-route against extracted capacitance | 90% of nets over 20 um within 15% | missed: 67.6% of 7,589 with the layer table; with the model now in the flow, 87.0% of 7,598 on the global-route stage rerun from full run 7's tree, routed (runs/grt_capacitance.rst) | full run 7, `make check-capacitance` |
-| Extracted WNS against each stage's margin | within the margin | met: largest loss 1.8 ps (global route, func) against 75 ps | full run 7, `make check-margins` |
-| RTL against the final netlist | proved equal | 19,222 of 19,224 registers proved, 2 by random cycles | full run 7, sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (runs/full7.rst) | full run 7 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (runs/mutants.rst) | full run 8, CI |
+| Cells | about 50,000 (estimate); at most 150,000 synthesized | 126,285 synthesized at LANES 8; 129,957 placed | full run 8 |
+| Outline | 5:1 at 52% start | 491.616 x 98.280 um, 5.002:1, 51.79% start, 54.47% final | full run 8 |
+| Scan | full scan, chains by clock, none ending on a synchronizer stage | 19,132 scan flops, 8 chains (730 on fe_clk, 2,625 to 2,638 on core_clk), shift simulation passes on the final netlist | full run 8 |
+| SRAM clock lead at FF | at least 30 ps (review item R12) | not met in the tree: 21.8 ps at least on the final layout (`make report-sram-lead`), under 30 ps on six SRAMs; the hazard is timed instead, and hold into every SRAM pin at FF keeps 30.5 ps or more (doc/design_review.rst, R12) | full run 8 |
+| fe_clk port registers | uplink and cleaned groups within 30 ps of their mean arrival | within 3.7 ps at SS and FF on the final layout | full run 8, `make check-port-balance` |
+| Clock slew at the registers | 60 ps at TT | 29.6 ps | full run 8, sign-off |
+| core_clk at SS | no negative slack | +33.3 ps (func), +39.3 ps (shift); TT +167.8, FF +205.7 ps | full run 8, sign-off |
+| Hold at FF | no negative slack | +10.0 ps in both modes | full run 8, sign-off |
+| Port register skew | sign-off limits | core_clk 16.1 ps at SS against 50 (15.8 TT, 15.4 FF); fe_clk 18.0 ps against 101.7 | full run 8, sign-off |
+| Global route | no overflow | none, 17.06% of the resources | full run 8 |
+| Detailed route | no DRC violation | 0 after 8 iterations; sign-off DRC 0; 8,056 s at 8 threads, 38.4 GB peak | full run 8 |
+| Slew | Liberty and SDC limits | none over (worst 281.9 ps against 320 at SS) | full run 8, sign-off |
+| Clock slew | 90 ps in the SDC at every clock pin | 86.2 ps at SS, 74.3 at TT, 77.9 at FF | full run 8, `make check-clock-slew` |
+| SLVT share | at most 35% | 0% (SLVT withheld) | full run 8, final |
+| Static IR drop | 2.5% per rail | 1.60% (11.2 mV) on VSS, 1.42% on VDD, at 103.5 mW (the drop analysis's figure, each SRAM counted twice; 80.8 mW with each SRAM once), workload at TT | full run 8, sign-off |
+| Global-route against extracted capacitance | 90% of nets over 20 um within 15% | missed: 87.0% of 7,598 with the project's model (the layer table's estimate on the same layout: 67.5%; full run 7 with the layer table: 67.6% of 7,589) | full run 8, `make check-capacitance` |
+| Extracted WNS against each stage's margin | within the margin | met: largest loss 13.8 ps (global route, shift) against 75 ps | full run 8, `make check-margins` |
+| RTL against the final netlist | proved equal | 19,222 of 19,224 registers proved, 2 by random cycles | full run 8, sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release`, 29 (runs/full8.rst) | full run 8 |
 
-| Power on the workload at TT (full run 7) | mW |
+| Power on the workload at TT (full run 8) | mW |
 |---|---|
 | Clock network, registers, other logic | 19.3, 15.9, 21.5 |
 | Eight SRAMs at the specification's 3 mW each | 24.0 |
 | Block total, each SRAM counted once | 80.8 |
 | Given to the IR-drop analysis (sign-off `power_mw`: each SRAM at its view's pin power plus 3 mW) | 103.5 |
 
-The hand-off views of full run 7 (`make handoff`, runs/handoff_views.rst) hold
+The hand-off views of full run 8 (`make handoff`, runs/handoff_views.rst) hold
 a late and an early Liberty model at SS, TT and FF whose arcs carry the
 block's derates (within 0.15 ps of the flat timing; the target fails beyond
 0.5 ps), and stand-alone SDC for each mode and corner that give sign-off's
@@ -129,11 +126,15 @@ with a bad-input case that must fail.
 | `make report-sram-lead` | The SRAM clock lead of review item R12 on the final layout at FF, per SRAM over the hold paths into its pins; exits non-zero while a path leads by less than 30 ps. A report, not one of the checks below. |
 | `make synth` ... `make finish` | The flow stages (synth, floorplan, place, cts, grt, route, finish), each saved as a database in build/flow/ and redone only when the content of its inputs changes. `make eco` runs the scripted ECO on the routed database (flow/eco.tcl) between routing and the final stage: it repairs what is still missed by threshold-voltage swaps, sizing and buffering, and routes the changed nets with every other net held as it is, in rounds (runs/eco5.rst). `GOKYO_ECO_HOLD_MARGIN` and `GOKYO_ECO_SETUP_MARGIN` (ps) ask it for more slack than sign-off does, to test it on a clean database. |
 
-The route step took 108 to 115 minutes at the default of 8 threads on the
-15-core build machine (6,495 to 6,894 s in full runs 5 to 7), and peaked at
-37.5 GB with jemalloc (full run 7) and 42.2 GB without it (full run 5). It is
-most of a complete run, which took about four hours there, and a slower
-machine takes longer. Keep other large jobs off a 48 GB machine while it runs.
+The route step took 108 to 134 minutes at the default of 8 threads on the
+15-core build machine (6,495 to 8,056 s in full runs 5 to 8), and peaked at
+37.5 to 38.4 GB with jemalloc (full runs 7 and 8) and 42.2 GB without it (full
+run 5). A complete `make signoff` took about five and a half hours there (full
+run 8): four hours to the final layout, the rest in the sign-off run, the
+hand-off views and the own checks. The global-route stage took 2,698 s in
+full run 8, against 1,647 s with the layer table alone in full run 7, because
+it writes and reads the model's parasitics twice. A slower machine takes
+longer. Keep other large jobs off a 48 GB machine while the route step runs.
 
 The project's own checks:
 
