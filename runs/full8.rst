@@ -48,7 +48,9 @@ those of the model trial that was routed from full run 7's tree database
 only in the date line. The trial's figures therefore repeat here, now with
 the complete sign-off run and the own checks.
 
-The capacitance check, on a layout that the model was not fitted on:
+The capacitance check, on global and detailed routes that the model was not
+fitted on. The placement and the clock tree are full run 7's, the run that the
+model was fitted on:
 
 .. code-block:: text
 

@@ -10,8 +10,9 @@ neighbour density. OpenROAD's estimate takes one capacitance a layer, so the
 global-route stage now writes its parasitics itself. This record covers the
 model, its fit on full run 7, and the global-route stage rerun with it from
 full run 7's clock tree database, routed and signed off. There the model put
-87.0% of the long nets within 15% of the layout's own extraction, which it was
-not fitted on.
+87.0% of the long nets within 15% of the layout's own extraction. Its global
+and detailed routes are new to the model, but its placement and clock tree
+are full run 7's, the layout that the model was fitted on.
 
 The model
 ---------
@@ -250,7 +251,8 @@ applicable). The ECO stage found nothing to fix.
      - 6,568 s, 37.48 GB
      - 7,055 s, 38.35 GB
 
-The model's figure held on the layout that it was not fitted on: 87.0% against
+The model's figure held on routes that it was not fitted on, over the placement
+that it was fitted on: 87.0% against
 87.5% in the fit. On the same layout, the layer table's estimate, which the
 stage keeps beside the model (5_1_grt_estimates/table.spef), gives 67.5%
 (``make cap-breakdown``). The shift mode's reset crossing from ``core_rst_n`` lost

@@ -31,8 +31,9 @@ on 87.0% of the nets over 20 um, and 90% is needed. Release 1.1 puts
 the project's own model in the global-route stage: the pin stubs cut and a
 capacitance per um from the density along each net (runs/grt_capacitance.rst).
 Fitted on full run 7 it put 87.5% of that run's nets in the band, against
-67.6% with the layer table. Full run 8, which it was not fitted on, gives
-87.0%. Three attempts have now been made (the layer table, the stubs
+67.6% with the layer table. Full run 8 gives 87.0%. Its global route and
+detailed routes are its own, but its placement and clock tree are those of
+full run 7, the run that the model was fitted on. Three attempts have now been made (the layer table, the stubs
 and gcell usage in the estimate, and further density features), and what
 limits the figure is how the detailed router fills the tracks inside a gcell,
 which the global route does not decide (runs/cap_density.rst). The item stays
