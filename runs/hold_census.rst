@@ -1,5 +1,5 @@
-Hold buffer census: full run 3 and the clock trunk trial
-========================================================
+Hold buffer census: full runs 3 and 8 and the clock trunk trial
+===============================================================
 
 Full run 3's tree stage reported 8,291 hold buffers and its global route
 1,525. The clock trunk trial (commit 55d995f, on full run 3's placement)
@@ -345,3 +345,393 @@ Not checked
 - The census stops with a failure where a clock pin reaches no clock port.
   No database here had one, so that branch has not been seen to fire. A
   database without hold buffers (3_place.odb) stops it with an error.
+
+Full run 8
+----------
+
+Full run 8 (commit fac35d4, the closing run of release 1.1) has the trunk
+tree with its leaf reach and the SRAM lead of the trunk trial, and the
+global-route capacitance model. Its stage logs report 7,510 hold buffers
+(5,742 at the tree stage and 1,768 at global route), and its final layout
+contains 8,178. This section counts them by stage, sorts them as above, and
+counts the scan links and the slack that each would have without its hold
+buffers.
+
+Hold buffers by stage
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/hold_count.tcl`` reads every database in turn and the stage logs,
+and counts each instance whose last name part is ``holdN``. The resizer puts a
+hold buffer at the level of the hierarchy where it repairs, so 725 of the tree
+stage's buffers are named inside a module (``g_slice[2].u_slice/hold12236``).
+The census before this run matched ``hold*`` on the whole name and would have
+missed them. It now matches the last name part as well.
+
+.. code-block:: text
+
+   HOLD_COUNT_RESULTS=$B/flow/results/asap7/gokyo_clic/base HOLD_COUNT_LOGS=$B/flow \
+     openroad -exit -no_init -threads 1 scripts/hold_count.tcl
+
+.. code-block:: text
+
+   hold-count: stage      logged  present    added  removed  resized   area_um2
+   hold-count: 4_cts        5742     6410     6410        0        0     467.29
+   hold-count: 4_cts: the log reports 5742 in 1 lines, the database gained 6410 against the one before
+   hold-count: 5_1_grt      1768     8178     1768        0       99     597.09
+   hold-count: 5_4_eco         0     8178        0        0        0     597.09
+   hold-count: 6_final         0     8178        0        0        0     597.09
+   hold-count: 8178 hold buffers in the last database, 7510 reported by the logs
+
+The count takes 8 seconds. It stops on a file that is missing or empty, a
+database that cannot be read and an RSZ-0032 line it cannot parse. Given a
+tree database cut to its first megabyte, it refused:
+
+.. code-block:: text
+
+   hold-count: FAIL build/dev/census8/bad/4_cts.odb cannot be read: odb file build/dev/census8/bad/4_cts.odb is invalid: basic_ios::clear: iostream error: iostream error
+
+The tree stage's log undercounts. Its one hold repair ran two passes, and the
+buffer column of its table starts again at the second pass while the area and
+the total negative slack carry on:
+
+.. code-block:: text
+
+         360 |       0 |     663 |            0 |    +0.2% | -24.054 | -1332.085 | u_front/u_decoder/ref_word[23]$_DFF_P_/D
+         370 |       0 |      10 |            0 |    +0.2% | -24.054 | -1291.849 | u_front/u_decoder/ref_word[23]$_DFF_P_/D
+   ...
+       final |       0 |    5742 |            0 |    +1.9% |  15.000 |   0.000 | u_front/u_ring/g_word[12].word_even[24]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 5742 hold buffers.
+
+RSZ-0032 gives the second pass alone. The first pass placed the other 668
+(663 by iteration 360). The names run from ``hold10457`` to ``hold16867`` with
+a single gap, so all 6,410 come from this one repair. Global route's 1,768
+match the database exactly, with one pass. No later stage removed or renamed
+a hold buffer: the ECO stage had nothing to fix, and the final database holds
+the same 8,178 names as global route's. Global route's repair resized 99
+of the tree stage's buffers (from BUFx2_ASAP7_75t_R to BUFx2_ASAP7_75t_L,
+BUFx3_ASAP7_75t_L or BUFx12f_ASAP7_75t_L). The baseline for the targets is
+therefore 8,178 hold buffers in the final layout, 597.1 um2. Full run 3's
+difference (8,291 logged against 9,542 present) is likely the same restarted
+count, but its log was not read again.
+
+How the census was run
+~~~~~~~~~~~~~~~~~~~~~~
+
+The census folder build/dev/census8/flow holds links to full run 8's
+databases and a copy of its 3_place.sdc. Each run used two threads:
+
+.. code-block:: text
+
+   make FLOW_BUILD=build/dev/census8/flow NUM_CORES=2 orfs-run RUN_SCRIPT=$PWD/scripts/hold_census.tcl \
+     HOLD_CENSUS_DB=4_cts.odb HOLD_CENSUS_OUT=OUT/cts.tsv HOLD_CENSUS_LINKS=OUT/cts_links.tsv
+   make FLOW_BUILD=build/dev/census8/flow NUM_CORES=2 orfs-run RUN_SCRIPT=$PWD/scripts/hold_census.tcl \
+     HOLD_CENSUS_DB=5_1_grt.odb HOLD_CENSUS_EARLIER=OUT/cts.tsv HOLD_CENSUS_OUT=OUT/grt.tsv \
+     HOLD_CENSUS_LINKS=OUT/grt_links.tsv
+
+They took 13 and 11 minutes. Both read the placement estimate, as the tables
+of full run 3 do. A third run (one thread) read global route's own
+parasitics instead (``HOLD_CENSUS_SPEF_SLOW`` and ``HOLD_CENSUS_SPEF_FAST``
+set to 5_1_grt_slow.spef and 5_1_grt_fast.spef), for the scan links' slack at
+that stage. The final database adds no hold buffer and was not run. Run 8's
+tree has 8 core_clk taps with 999 to 3,642 registers and SRAMs each and 5
+fe_clk taps (629, 94, 1, 3 and 3), the same as the trunk trial.
+
+A scan link is a scan flop's SI pin together with what drives it through
+buffers alone: the previous flop's QN (or Q), or a scan input port. Each
+link's relation is taken from its two flops as for the buffers above. Its
+hold slack is the worst at the fast corner on its SI pin, from one search over
+all links. Its bare slack takes out the cell delay of each hold buffer on that
+path, read from the same path as the buffer's output arrival less its input
+arrival. The wires on either side of a buffer stay in, because a link without
+the buffer still needs about that length of wire. A link without a hold
+buffer has its own slack as its bare slack.
+
+.. code-block:: text
+
+   hold-census: 19132 scan links, 0 scan inputs driven through logic
+   hold-census: links all               19132 links,   3778 with hold buffers (3778 last buffered at this stage),   3960 hold buffers, bare slack from margin to 15 ps 0:3649 2:3628 4:3580 6:3473 8:3264 10:2656 12:1373 14:78
+   hold-census: 6410 buffers classified, 1108 through a search of their own, 0 with no hold path, 411 reaching endpoints of more than one kind
+   hold-census: 8178 buffers classified, 1414 through a search of their own, 0 with no hold path, 540 reaching endpoints of more than one kind
+
+Hold buffers by path
+~~~~~~~~~~~~~~~~~~~~
+
+The global-route column holds only the buffers that global route added.
+
+.. list-table:: Hold buffers of full run 8 by branch relation and endpoint
+   :header-rows: 1
+
+   * - Relation
+     - Endpoint
+     - Tree
+     - Global route
+   * - same leaf
+     - shift
+     - 51
+     - 262
+   * - same leaf
+     - data
+     - 1
+     - 9
+   * - same gate
+     - shift
+     - 2,012
+     - 573
+   * - same gate
+     - data
+     - 183
+     - 109
+   * - same branch
+     - shift
+     - 1,440
+     - 357
+   * - same branch
+     - data
+     - 548
+     - 176
+   * - different branch
+     - shift
+     - 164
+     - 24
+   * - different branch
+     - data
+     - 1,536
+     - 233
+   * - input port
+     - data
+     - 475
+     - 25
+   * - all
+     -
+     - 6,410
+     - 1,768
+
+.. list-table:: Hold buffers of full run 8 by the capture clock's arrival less the launch clock's (FF)
+   :header-rows: 1
+
+   * - Difference
+     - Tree
+     - Global route
+   * - below 0 ps
+     - 1,966
+     - 686
+   * - 0 to 20 ps
+     - 3,955
+     - 1,055
+   * - 20 to 40 ps
+     - 14
+     - 2
+   * - input port
+     - 475
+     - 25
+
+The tree stage's figures follow the trunk trial's: 3,667 of its 6,410
+buffers end on a scan input, and none serves a path whose clocks lie more
+than 40 ps apart. Global route added 262 buffers on same-leaf scan links,
+where the tree stage had added 51.
+
+Scan links
+~~~~~~~~~~
+
+.. list-table:: Scan links of full run 8 and their hold buffers
+   :header-rows: 1
+
+   * - Relation
+     - Links
+     - With hold buffers after the tree
+     - Hold buffers after the tree
+     - With hold buffers after global route
+     - Hold buffers after global route
+   * - same leaf
+     - 10,540
+     - 52
+     - 52
+     - 320
+     - 320
+   * - same clock gate
+     - 5,005
+     - 2,227
+     - 2,284
+     - 2,835
+     - 2,944
+   * - same branch (tap)
+     - 3,429
+     - 1,401
+     - 1,452
+     - 1,742
+     - 1,810
+   * - different branches
+     - 150
+     - 98
+     - 172
+     - 105
+     - 197
+   * - scan input port
+     - 8
+     - 0
+     - 0
+     - 0
+     - 0
+   * - all
+     - 19,132
+     - 3,778
+     - 3,960
+     - 5,002
+     - 5,271
+
+The scan links carry 5,271 of the final layout's 8,178 hold buffers (64%).
+More than half the links already stay on one leaf, and few of those need a
+buffer. The buffered links are those between leaves of one clock gate or of
+one tap, where the capture clock comes up to 20 ps after the launch clock.
+
+The next tables count the links whose bare slack lies between a candidate
+margin and the present 15 ps. Those links got a buffer at 15 ps and would
+need none at the candidate margin. The tree stage's links are timed on the
+placement estimate, global route's on its own parasitics, each as the stage
+repaired them.
+
+.. list-table:: Scan links with a bare slack at FF from the margin to 15 ps, tree stage (full run 8)
+   :header-rows: 1
+
+   * - Relation
+     - 0
+     - 2
+     - 4
+     - 6
+     - 8
+     - 10
+     - 12
+     - 14
+   * - same leaf
+     - 52
+     - 52
+     - 52
+     - 52
+     - 52
+     - 52
+     - 52
+     - 35
+   * - same clock gate
+     - 2,234
+     - 2,232
+     - 2,226
+     - 2,183
+     - 2,078
+     - 1,706
+     - 891
+     - 33
+   * - same branch (tap)
+     - 1,342
+     - 1,329
+     - 1,292
+     - 1,232
+     - 1,131
+     - 897
+     - 429
+     - 10
+   * - different branches
+     - 21
+     - 15
+     - 10
+     - 6
+     - 3
+     - 1
+     - 1
+     - 0
+   * - all
+     - 3,649
+     - 3,628
+     - 3,580
+     - 3,473
+     - 3,264
+     - 2,656
+     - 1,373
+     - 78
+
+.. list-table:: Scan links with a bare slack at FF from the margin to 15 ps, global route on its own parasitics (full run 8)
+   :header-rows: 1
+
+   * - Relation
+     - 0
+     - 2
+     - 4
+     - 6
+     - 8
+     - 10
+     - 12
+     - 14
+   * - same leaf
+     - 324
+     - 324
+     - 324
+     - 324
+     - 324
+     - 324
+     - 319
+     - 178
+   * - same clock gate
+     - 2,828
+     - 2,823
+     - 2,788
+     - 2,701
+     - 2,417
+     - 1,821
+     - 771
+     - 53
+   * - same branch (tap)
+     - 1,676
+     - 1,642
+     - 1,598
+     - 1,510
+     - 1,315
+     - 964
+     - 393
+     - 25
+   * - different branches
+     - 21
+     - 12
+     - 8
+     - 4
+     - 2
+     - 2
+     - 1
+     - 0
+   * - all
+     - 4,849
+     - 4,801
+     - 4,718
+     - 4,539
+     - 4,058
+     - 3,111
+     - 1,484
+     - 256
+
+A buffered link's bare slack has a median of 14.1 ps on one leaf, 11.6 ps
+behind one clock gate, 11.0 ps on one tap and -5.2 ps between taps at the tree
+stage, and the hold buffers of a link add a median of 13.8 to 15.2 ps
+(27.6 ps between taps, where a link has up to three). A link without a buffer has a median slack of 18.6 ps on one
+leaf. Below 0 ps lie 137 links at the tree stage and 159 at global route,
+which need a buffer at any margin. Above the present margin, 2,121 links at
+the tree stage and 2,130 at global route lie between 15 and 16 ps, so a
+higher margin would buffer many links at once.
+
+The per-endpoint losses (runs/stage_loss.rst) set the tree stage's margin at
+12 ps and leave global route's at 15 ps. At 12 ps, 1,373 of the tree stage's
+3,778 buffered links would need no buffer there. Global route would then see
+some of them under its own 15 ps and buffer them itself.
+
+Not checked in full run 8
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The bare slack is an estimate from the buffered path. Taking a buffer out
+  also lightens the load on the launching flop and shortens the link's wire
+  by the detour to the buffer, and neither was modelled. No database with
+  the buffers removed was timed.
+- The tree stage's margin was not tried. How many of the 1,373 links global
+  route would buffer again is not known until a run repairs to the new
+  margins.
+- The buffer tables read the placement estimate for the global-route
+  database too, as for full run 3. The global-route session on its own
+  parasitics was used for the links only.
+- Full run 3's logs were not read again, so the cause of its difference
+  between logged and present buffers is not confirmed.

@@ -620,15 +620,21 @@ block's +6 ps at FF in both modes. The setup floor is zero.
 
 The global-route hold repair is the last before routing, so its margin must
 hold the floor on its own: 6 ps plus the largest loss among the endpoints near
-the margin, 9.1 ps, gives **16 ps**. At the present 15 ps two endpoints (9.14
-and 9.08 ps of loss) would end up to 0.1 ps under the floor.
+the margin, 9.1 ps, to the whole ps gives **15 ps**, the present margin. At
+15 ps two endpoints (9.14 and 9.08 ps of loss) would end up to 0.14 ps under
+the floor if they sat exactly at the margin, which an ECO hold repair to the
+floor can take. A margin of 16 ps would cover them at the price of a buffer on up to
+2,130 scan links whose bare slack at global route lies between 15 and 16 ps
+(runs/hold_census.rst).
 
 The tree stage's hold repair is followed by global route's, which reads the
 same endpoints with at most 9.1 ps of loss. The tree stage therefore needs to
 cover the bulk and not the tail: 6 ps plus the 99th percentile of its loss
 near the margin, 5.9 ps, gives **12 ps**. That leaves 210 of the 22,360
 endpoints near the margin (1%) to global route, which added 1,768 buffers in
-full run 8 against its limit of 3% of the cells. Covering the tree stage's
+full run 8 against its limit of 3% of the cells. At the tree stage 1,373 scan
+links have a bare slack between 12 and 15 ps (runs/hold_census.rst), so the
+lower margin spares up to that many buffers there. Covering the tree stage's
 largest loss alone (16.1 ps) would take 23 ps, more than today.
 
 For setup, the global-route target must cover the largest loss of any
@@ -650,5 +656,7 @@ Not checked
   such endpoints are kept. Only each endpoint's worst path was compared.
 - The typical corner was not compared, and the setup losses of the tree stage
   are shown but not used.
+- The sign-off sessions find 1,439 drivers without parasitics, all of them the
+  tree's dummy loads (``clkload*/Y``), whose outputs drive nothing.
 - The constraints were read from the present checkout, which has the same
   constraints/ and flow/ as commit fac35d4.

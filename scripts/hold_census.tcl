@@ -4,7 +4,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(HOLD_CENSUS_DB) 3_place.sdc
 source $::env(GOKYO_ROOT)/flow/cts_clocks.tcl
-cts_post::read_constraints
+if {[info exists ::env(HOLD_CENSUS_SPEF_FAST)] && $::env(HOLD_CENSUS_SPEF_FAST) ne ""} {
+  # Time on the stage's own SPEF instead of the placement estimate. The port budgets ask for
+  # arrivals while the constraints are read, so the parasitics come first.
+  read_spef -corner slow $::env(HOLD_CENSUS_SPEF_SLOW)
+  read_spef -corner fast $::env(HOLD_CENSUS_SPEF_FAST)
+  set ::clock_tree_built 1
+  source $::env(GOKYO_FLOW_SDC)
+  source $::env(GOKYO_ROOT)/flow/tree.sdc
+} else {
+  cts_post::read_constraints
+}
 set block [ord::get_db_block]
 puts "hold-census: $::env(HOLD_CENSUS_DB) loaded and timed"
 
@@ -235,10 +245,14 @@ proc bucket {difference} {
   return [lindex $buckets $index]
 }
 
-# Collect the hold buffers
+# Collect the hold buffers: the resizer names them holdN at the level of the hierarchy where it
+# puts them, so a match on the whole name misses those inside a module
+proc is_hold_buffer {name} {
+  return [regexp {(^|/)hold[0-9]+$} $name]
+}
 set buffers {}
 foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} { lappend buffers $inst }
+  if {[is_hold_buffer [$inst getName]]} { lappend buffers $inst }
 }
 if {![llength $buffers]} { error "hold-census: no hold buffers in $::env(HOLD_CENSUS_DB)" }
 puts "hold-census: [llength $buffers] hold buffers"
@@ -255,6 +269,134 @@ foreach inst [$block getInsts] {
 }
 dict for {key count} [lsort -stride 2 -index 0 $branches] {
   puts "hold-census: branch $key: $count registers and SRAMs"
+}
+
+# Follow a scan input back through buffers alone to a register's output or an input port: kind,
+# source pin and the buffers on the way, or nothing where logic drives it
+proc scan_link {iterm} {
+  set net [$iterm getNet]
+  set on_way {}
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName] $on_way] }
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} { return {} }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      lappend on_way [$inst getName]
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    set pin [[$driver getMTerm] getName]
+    if {[is_register $master] && $pin in {Q QN}} { return [list register "[$inst getName]/$pin" $on_way] }
+    return {}
+  }
+  return {}
+}
+
+# Find every scan link
+set links [dict create]
+set unlinked 0
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SI]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![is_register [[$inst getMaster] getName]]} continue
+  set link [scan_link $iterm]
+  if {![llength $link]} {
+    incr unlinked
+    continue
+  }
+  dict set links "[$inst getName]/SI" $link
+}
+puts "hold-census: [dict size $links] scan links, $unlinked scan inputs driven through logic"
+
+# Time every link at the fast corner in one search. The bare slack takes out the cell delay of each
+# hold buffer on the worst path (its output arrival less its input arrival); the wire on either
+# side stays, since a link without the buffer still needs one wire of about that length.
+set link_pins [lmap name [dict keys $links] { sta::find_pin $name }]
+set timed [dict create]
+foreach end [find_timing_paths -to $link_pins -path_delay min -corner fast -group_path_count 1000000 \
+               -endpoint_path_count 1] {
+  set name [get_full_name [get_property $end endpoint]]
+  set hold_delay 0.0
+  set input_arrival ""
+  foreach point [get_property $end points] {
+    set pin [get_full_name [get_property $point pin]]
+    if {![regexp {^(.*)/(A|Y)$} $pin -> cell port] || ![is_hold_buffer $cell]} continue
+    if {$port eq "A"} {
+      set input_arrival [get_property $point arrival]
+    } elseif {$input_arrival ne ""} {
+      set hold_delay [expr {$hold_delay + [get_property $point arrival] - $input_arrival}]
+      set input_arrival ""
+    }
+  }
+  dict set timed [string map {\\ ""} $name] [list [get_property $end slack] $hold_delay]
+}
+
+# Classify each link by the clocks of its two ends, its hold buffers and its bare slack
+set margins {0 2 4 6 8 10 12 14}
+set link_rows {}
+set untimed 0
+dict for {name link} $links {
+  lassign $link kind source on_way
+  set plain [string map {\\ ""} $name]
+  if {![dict exists $timed $plain]} {
+    incr untimed
+    continue
+  }
+  lassign [dict get $timed $plain] slack hold_delay
+  set capture [end_clock [sta::find_pin $name]]
+  set launch [expr {$kind eq "port" ? [list port "" "" "" ""] : [end_clock [sta::find_pin $source]]}]
+  set holds [llength [lmap cell $on_way { if {![is_hold_buffer $cell]} continue; set cell }]]
+  set stage ""
+  foreach cell $on_way {
+    if {![is_hold_buffer $cell]} continue
+    set stage [expr {[dict exists $earlier $cell] && $stage ne "this" ? "earlier" : "this"}]
+  }
+  lappend link_rows [list $name $source [relation $launch $capture] [llength $on_way] $holds $stage \
+    [format %.2f $slack] [format %.2f $hold_delay] [format %.2f [expr {$slack - $hold_delay}]]]
+}
+if {$untimed} {
+  puts "hold-census: FAIL $untimed scan links without a hold path"
+  exit 1
+}
+
+# Write one line a link
+if {[info exists ::env(HOLD_CENSUS_LINKS)]} {
+  set channel [open $::env(HOLD_CENSUS_LINKS) w]
+  puts $channel [join {link source relation buffers hold_buffers hold_stage slack_ps hold_delay_ps bare_slack_ps} "\t"]
+  foreach row $link_rows { puts $channel [join $row "\t"] }
+  close $channel
+  puts "hold-census: links written to $::env(HOLD_CENSUS_LINKS)"
+}
+
+# Print the link tables: count, links with a hold buffer, hold buffers, and links whose bare slack
+# lies between each candidate margin and the flow's 15 ps
+foreach name {"same leaf" "same gate" "same branch" "different branch" port "other clock" untraced all} {
+  set selected [expr {$name eq "all" ? $link_rows : [lsearch -all -inline -index 2 $link_rows $name]}]
+  if {![llength $selected]} continue
+  set buffered [llength [lsearch -all -inline -not -index 4 $selected 0]]
+  set hold_count 0
+  set this_stage 0
+  foreach row $selected {
+    incr hold_count [lindex $row 4]
+    if {[lindex $row 5] eq "this"} { incr this_stage }
+  }
+  set bands {}
+  foreach margin $margins {
+    set inside 0
+    foreach row $selected {
+      set bare [lindex $row 8]
+      if {$bare >= $margin && $bare < 15} { incr inside }
+    }
+    lappend bands "$margin:$inside"
+  }
+  puts [format "hold-census: links %-16s %6d links, %6d with hold buffers (%d last buffered at this stage), %6d hold buffers, bare slack from margin to 15 ps %s" \
+    $name [llength $selected] $buffered $this_stage $hold_count [join $bands " "]]
 }
 
 # Classify each buffer by the worst hold path through it
