@@ -301,6 +301,14 @@ between branches:
      - 23.39
      - 18.24
 
+The two largest were traced in the databases. At the tree stage each
+launching flop drove a second, long branch besides the short path (a scan
+link into slice 0 on the first, an inverter on the second). Global route's
+design-rule repair put a long-wire buffer on that branch (``wire16899``,
+``wire16887``), so the flop then drove a lighter net and the short path
+became faster: global route already reads 30.0 ps on the first, as sign-off
+does. Such endpoints are kept, because their own cells did not change.
+
 .. list-table:: Largest hold losses at FF from global route, ps (full run 8)
    :header-rows: 1
 
@@ -623,9 +631,9 @@ hold the floor on its own: 6 ps plus the largest loss among the endpoints near
 the margin, 9.1 ps, to the whole ps gives **15 ps**, the present margin. At
 15 ps two endpoints (9.14 and 9.08 ps of loss) would end up to 0.14 ps under
 the floor if they sat exactly at the margin, which an ECO hold repair to the
-floor can take. A margin of 16 ps would cover them at the price of a buffer on up to
-2,130 scan links whose bare slack at global route lies between 15 and 16 ps
-(runs/hold_census.rst).
+floor can take. A margin of 16 ps would cover them at the price of a buffer
+on up to 2,130 scan links whose bare slack at global route lies between 15
+and 16 ps (runs/hold_census.rst).
 
 The tree stage's hold repair is followed by global route's, which reads the
 same endpoints with at most 9.1 ps of loss. The tree stage therefore needs to
@@ -658,5 +666,5 @@ Not checked
   are shown but not used.
 - The sign-off sessions find 1,439 drivers without parasitics, all of them the
   tree's dummy loads (``clkload*/Y``), whose outputs drive nothing.
-- The constraints were read from the present checkout, which has the same
-  constraints/ and flow/ as commit fac35d4.
+- The constraints, flow/mode_report.tcl and the layer table were read from
+  the present checkout, where they equal those of commit fac35d4.
