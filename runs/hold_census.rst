@@ -432,7 +432,7 @@ They took 13 and 11 minutes. Both read the placement estimate, as the tables
 of full run 3 do. A third run (one thread) read global route's own
 parasitics instead (``HOLD_CENSUS_SPEF_SLOW`` and ``HOLD_CENSUS_SPEF_FAST``
 set to 5_1_grt_slow.spef and 5_1_grt_fast.spef), for the scan links' slack at
-that stage. The final database adds no hold buffer and was not run. Run 8's
+that stage, and was stopped once it had written its link tables. The final database adds no hold buffer and was not run. Run 8's
 tree has 8 core_clk taps with 999 to 3,642 registers and SRAMs each and 5
 fe_clk taps (629, 94, 1, 3 and 3), the same as the trunk trial.
 
