@@ -40,18 +40,20 @@ export STAGE_SETTINGS = $(FLOW_HOME) $(shell openroad -version 2>/dev/null | tai
 STAGE = flow/stage.sh
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-SETUP_FILES = $(SETUP_DIR)/setup.mk $(SETUP_DIR)/layer_rc.tcl $(SETUP_DIR)/setup_margins.tsv
+SETUP_FILES = $(SETUP_DIR)/setup.mk $(SETUP_DIR)/layer_rc.tcl
+# The margin table keys only the stages that repair to it
+MARGIN_TABLE = $(SETUP_DIR)/setup_margins.tsv
 SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth.tcl flow/flow.sdc constraints/func.sdc $(SETUP_FILES)
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/place_done.tcl
-CTS_INPUTS = flow/layout.mk flow/flow.sdc flow/tree.sdc constraints/func.sdc flow/cts_pre.tcl flow/scan_stitch.tcl flow/clock_trunks.tcl flow/clock_leaves.tcl flow/cts_post.tcl flow/cts_clocks.tcl flow/margins.tcl
-GRT_INPUTS = flow/layout.mk flow/grt_post.tcl flow/margins.tcl flow/grt_estimates.tcl flow/grt_parasitics.py $(SETUP_DIR)/grt_capacitance.tsv
+CTS_INPUTS = flow/layout.mk flow/flow.sdc flow/tree.sdc constraints/func.sdc flow/cts_pre.tcl flow/scan_stitch.tcl flow/clock_trunks.tcl flow/clock_leaves.tcl flow/cts_post.tcl flow/cts_clocks.tcl flow/margins.tcl $(MARGIN_TABLE)
+GRT_INPUTS = flow/layout.mk flow/grt_post.tcl flow/margins.tcl $(MARGIN_TABLE) flow/grt_estimates.tcl flow/grt_parasitics.py $(SETUP_DIR)/grt_capacitance.tsv
 ROUTE_INPUTS = flow/layout.mk
-ECO_INPUTS = flow/layout.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_check.tcl constraints/func.sdc
+ECO_INPUTS = flow/layout.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_check.tcl constraints/func.sdc flow/margins.tcl $(MARGIN_TABLE)
 FINISH_INPUTS = flow/layout.mk flow/final_pre.tcl
 
 
-.PHONY: report-sram-lead setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad cap-breakdown model-breakdown calibrate-rc fit-grt-capacitance check-grt-parasitics-bad check-port-balance check-port-balance-bad check-margins check-margins-bad scan-check scan-check-bad
+.PHONY: report-sram-lead setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad cap-breakdown model-breakdown calibrate-rc fit-grt-capacitance check-grt-parasitics-bad check-port-balance check-port-balance-bad check-margins check-margins-bad scan-check scan-check-bad hold-count hold-count-bad stage-loss
 
 setup:
 	@mkdir -p $(FLOW_BUILD)
@@ -386,7 +388,33 @@ model-breakdown:
 	  --extracted $(RESULTS)/6_final.spef 2>&1 | grep '^model-breakdown:' | tee $(CAP_BREAKDOWN)/model.log
 	@grep -q '^model-breakdown: other ' $(CAP_BREAKDOWN)/model.log
 
-# Compare each stage's reported WNS with the sign-off run's extracted WNS
+# Hold buffers by stage: the stage logs' RSZ-0032 counts against the hold buffers in each database.
+# The final layout may hold at most half of full run 8's 8,178 (runs/hold_census.rst).
+HOLD_LIMIT = 4089
+
+hold-count:
+	@HOLD_COUNT_RESULTS=$(RESULTS) HOLD_COUNT_LOGS=$(FLOW_BUILD) HOLD_COUNT_LIMIT=$(HOLD_LIMIT) \
+	  openroad -exit -no_init -threads 1 scripts/hold_count.tcl 2>&1 | grep '^hold-count:'
+
+# Show it refusing a tree database cut short
+hold-count-bad:
+	@rm -rf $(FLOW_BUILD)/cases/hold_count && mkdir -p $(FLOW_BUILD)/cases/hold_count
+	@head -c 1000000 $(RESULTS)/4_cts.odb > $(FLOW_BUILD)/cases/hold_count/4_cts.odb
+	@for stage in 5_1_grt 5_4_eco 6_final; do ln -s $(abspath $(RESULTS))/$$stage.odb $(FLOW_BUILD)/cases/hold_count/; done
+	@HOLD_COUNT_RESULTS=$(FLOW_BUILD)/cases/hold_count HOLD_COUNT_LOGS=$(FLOW_BUILD) HOLD_COUNT_LIMIT=$(HOLD_LIMIT) \
+	  openroad -exit -no_init -threads 1 scripts/hold_count.tcl > $(FLOW_BUILD)/cases/hold_count.log 2>&1; status=$$?; \
+	  grep '^hold-count: FAIL' $(FLOW_BUILD)/cases/hold_count.log \
+	    || { echo "hold-count-bad: the cut database gave no refusal"; exit 1; }; \
+	  if [ $$status -eq 0 ]; then echo "hold-count-bad: the cut database passed"; exit 1; fi; \
+	  echo "hold-count-bad: refused as expected"
+
+# Per-endpoint setup and hold lost from the tree and global-route stages to sign-off
+stage-loss:
+	@python3 scripts/stage_loss.py --results $(RESULTS) --logs $(MARGIN_LOGS) --signoff build/signoff/gokyo_clic \
+	  --work $(FLOW_BUILD)/stage_loss --jobs 2 --threads 1
+
+# Compare each stage's reported WNS with the sign-off run's extracted WNS, and hold the extracted
+# hold at FF to the block's floor
 MARGIN_LOGS = $(FLOW_BUILD)/logs/asap7/gokyo_clic/base
 SIGNOFF_REPORT = build/signoff/gokyo_clic/report.json
 
@@ -394,19 +422,23 @@ check-margins:
 	@python3 scripts/check_margins.py --logs $(MARGIN_LOGS) --margins $(SETUP_DIR)/setup_margins.tsv \
 	  --report $(SIGNOFF_REPORT)
 
-# Show it refusing a placement report better than the layout by more than its margin
+# Show it refusing a placement report better than the layout by more than its margin, a tree
+# report without its shift figures, and a shift-mode hold under the floor
 check-margins-bad:
 	@rm -rf $(FLOW_BUILD)/cases/margin_logs && mkdir -p $(FLOW_BUILD)/cases && cp -r $(MARGIN_LOGS) $(FLOW_BUILD)/cases/margin_logs
 	@python3 tests/cases/margins/raise_place.py $(FLOW_BUILD)/cases/margin_logs/3_5_place_dp.json $(SIGNOFF_REPORT)
 	@python3 tests/cases/margins/drop_mode.py $(FLOW_BUILD)/cases/margin_logs/cts_modes.json shift
+	@python3 tests/cases/margins/lower_hold.py $(SIGNOFF_REPORT) $(SETUP_DIR)/setup_margins.tsv $(FLOW_BUILD)/cases/margin_report.json
 	@python3 scripts/check_margins.py --logs $(FLOW_BUILD)/cases/margin_logs --margins $(SETUP_DIR)/setup_margins.tsv \
-	  --report $(SIGNOFF_REPORT) > $(FLOW_BUILD)/cases/margins.log 2>&1; status=$$?; \
+	  --report $(FLOW_BUILD)/cases/margin_report.json > $(FLOW_BUILD)/cases/margins.log 2>&1; status=$$?; \
 	  grep 'FAIL' $(FLOW_BUILD)/cases/margins.log; \
 	  if [ $$status -eq 0 ]; then echo "check-margins-bad: the raised stage passed"; exit 1; fi; \
 	  grep -q '^check-margins: FAIL place ' $(FLOW_BUILD)/cases/margins.log \
 	    || { echo "check-margins-bad: the raised placement passed"; exit 1; }; \
 	  grep -q "^check-margins: FAIL cts: .*KeyError('shift')" $(FLOW_BUILD)/cases/margins.log \
 	    || { echo "check-margins-bad: the tree report without its shift figures passed"; exit 1; }; \
+	  grep -q '^check-margins: FAIL hold floor shift: ' $(FLOW_BUILD)/cases/margins.log \
+	    || { echo "check-margins-bad: the shift hold under the floor passed"; exit 1; }; \
 	  echo "check-margins-bad: refused as expected"
 
 # Hand-off views of the signed-off layout

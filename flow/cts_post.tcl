@@ -23,12 +23,14 @@ cts_post::report_clock_slew "after the SRAM and port clocks"
 report_clock_skew
 
 # Repair against the built tree, then legalize. The scan chains were stitched after the
-# placement's repair, so their long links get their slew repaired here first. Setup is repaired
-# to this stage's margin; hold repair keeps the flow's smaller setup margin, since the stage
-# margin would bar hold buffers from every path with less setup slack than that.
+# placement's repair, so their long links get their slew repaired here first. Setup and hold are
+# repaired to this stage's targets in the margin table; hold repair keeps the flow's smaller setup
+# margin, since the stage's setup target would bar hold buffers from every path with less setup
+# slack than that.
 source $::env(GOKYO_ROOT)/flow/margins.tcl
 set hold_setup_margin $::env(SETUP_SLACK_MARGIN)
-set ::env(SETUP_SLACK_MARGIN) [gokyo_stage_margin cts]
+set ::env(SETUP_SLACK_MARGIN) [gokyo_stage_target cts setup]
+set ::env(HOLD_SLACK_MARGIN) [gokyo_stage_target cts hold]
 repair_design_helper
 repair_timing_helper -setup
 set ::env(SETUP_SLACK_MARGIN) $hold_setup_margin

@@ -21,10 +21,11 @@ source $::env(GOKYO_ROOT)/flow/grt_estimates.tcl
 set estimates $::env(RESULTS_DIR)/5_1_grt_estimates
 gokyo_grt_parasitics $estimates
 
-# Repair setup to this stage's margin
+# Repair setup and hold to this stage's targets
 source $::env(GOKYO_ROOT)/flow/margins.tcl
 set hold_setup_margin $::env(SETUP_SLACK_MARGIN)
-set ::env(SETUP_SLACK_MARGIN) [gokyo_stage_margin grt]
+set ::env(SETUP_SLACK_MARGIN) [gokyo_stage_target grt setup]
+set ::env(HOLD_SLACK_MARGIN) [gokyo_stage_target grt hold]
 repair_timing_helper -setup
 set ::env(SETUP_SLACK_MARGIN) $hold_setup_margin
 if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {

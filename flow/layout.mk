@@ -15,11 +15,10 @@ export PRE_CTS_TCL = $(GOKYO_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(GOKYO_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Repair margins in ps. The tree and global-route stages repair setup to their own margins from
-# the set-up table (flow/margins.tcl); this setup margin guards setup during hold repair. Hold keeps
-# room for the difference between the flow's and the extracted parasitics at the fast corner.
+# Repair margins in ps. The tree and global-route stages repair setup and hold to their own targets
+# from the set-up's margin table (flow/margins.tcl); this setup margin guards setup during hold
+# repair.
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 15
 
 # Finishing: the kit has no layout for the SRAM abstract
 export GDS_ALLOW_EMPTY = fakeram_256x64

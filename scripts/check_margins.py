@@ -74,12 +74,23 @@ def main():
     with args.margins.open() as handle:
         rows = [line for line in handle if not line.startswith("#")]
     table = list(csv.DictReader(rows, delimiter="\t"))
-    margins = {row["stage"]: None if row["margin_ps"] == "none" else float(row["margin_ps"]) for row in table}
-    reasons = {row["stage"]: row["reason"] for row in table}
+    try:
+        margins = {row["stage"]: None if row["check_ps"] == "none" else float(row["check_ps"])
+                   for row in table if row["check"] == "setup"}
+        reasons = {row["stage"]: row["reason"] for row in table if row["check"] == "setup"}
+        targets = {row["stage"]: row["repair_ps"] for row in table if row["check"] == "hold"}
+        floor = [float(row["check_ps"]) for row in table if row["stage"] == "signoff" and row["check"] == "hold"]
+    except (KeyError, TypeError, ValueError) as error:
+        print(f"check-margins: FAIL the margin table can't be read: {error!r}")
+        return 1
     stages = list(MERGED_STAGES) + list(MODE_STAGES)
     if set(margins) != set(stages):
         print(f"check-margins: FAIL the margin table lists {sorted(margins)}, not {sorted(stages)}")
         return 1
+    if len(floor) != 1:
+        print("check-margins: FAIL the margin table gives no single hold floor (stage signoff, check hold)")
+        return 1
+    floor = floor[0]
 
     # Read the sign-off run's extracted figures: setup at SS and hold at FF in each mode
     try:
@@ -147,12 +158,21 @@ def main():
             else:
                 print(f"check-margins: ok   {line}")
 
-        # Show the hold loss at the fast corner, which the setup margins don't cover
+        # Show the hold loss at the fast corner against the stage's hold repair target
         for mode in MODES:
             figure = reported[mode, "fast", "hold"][0]
             loss = round(figure - extracted[mode, "hold"], 1) + 0.0
             print(f"check-margins: note {stage} {mode}: hold {figure:.1f} ps at fast, extracted "
-                  f"{extracted[mode, 'hold']:.1f} ps, loss {loss:.1f} ps (no hold margin in the table)")
+                  f"{extracted[mode, 'hold']:.1f} ps, loss {loss:.1f} ps, repair target {targets.get(stage, '-')} ps")
+
+    # Hold the extracted hold at FF in each mode to the block's floor
+    for mode in MODES:
+        line = f"hold floor {mode}: extracted {extracted[mode, 'hold']:.1f} ps at FF, floor {floor:.1f} ps"
+        if extracted[mode, "hold"] < floor:
+            print(f"check-margins: FAIL {line}")
+            failures += 1
+        else:
+            print(f"check-margins: ok   {line}")
 
     if failures:
         print(f"check-margins: {failures} failed")

@@ -96,4 +96,12 @@ foreach {database log} $stages {
   set previous $buffers
 }
 puts "hold-count: [dict size $previous] hold buffers in the last database, $total_logged reported by the logs"
+
+# Hold the last database to the limit, where one is given
+if {[info exists ::env(HOLD_COUNT_LIMIT)] && $::env(HOLD_COUNT_LIMIT) ne ""} {
+  if {[dict size $previous] > $::env(HOLD_COUNT_LIMIT)} {
+    fail "[dict size $previous] hold buffers in $database, over the limit of $::env(HOLD_COUNT_LIMIT)"
+  }
+  puts "hold-count: ok   [dict size $previous] hold buffers in $database, limit $::env(HOLD_COUNT_LIMIT)"
+}
 puts "hold-count: done"

@@ -49,6 +49,8 @@ step capacitance-bad-input make check-capacitance-bad
 step grt-parasitics-bad-input make check-grt-parasitics-bad
 step margins make check-margins
 step margins-bad-input make check-margins-bad
+step hold-count make hold-count
+step hold-count-bad-input make hold-count-bad
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
