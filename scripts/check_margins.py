@@ -163,7 +163,7 @@ def main():
             figure = reported[mode, "fast", "hold"][0]
             loss = round(figure - extracted[mode, "hold"], 1) + 0.0
             print(f"check-margins: note {stage} {mode}: hold {figure:.1f} ps at fast, extracted "
-                  f"{extracted[mode, 'hold']:.1f} ps, loss {loss:.1f} ps, repair target {targets.get(stage, '-')} ps")
+                  f"{extracted[mode, 'hold']:.1f} ps, loss {loss:.1f} ps, repair target {targets.get(stage, 'none')} ps")
 
     # Hold the extracted hold at FF in each mode to the block's floor
     for mode in MODES:

@@ -265,17 +265,17 @@ close $channel
 
 # Write the stage margins
 # A row gives a stage's repair target for setup or hold, the check margin that make check-margins
-# holds its setup figure to, and the reason. A dash: the stage doesn't repair, or isn't compared.
+# holds its setup figure to, and the reason. None: the stage doesn't repair, or isn't compared.
 set margins {
-  floorplan setup - none "The stage times its nets before any buffering, so its figure (-77,968.4 ps in full run 7) is that of unbuffered high-fanout nets and bounds nothing. Placement, after design-rule repair, is the first stage held to a margin."
-  place setup - 100 "Steiner wires from this table and ideal clocks. Routing detours and skew beyond the 30 ps uncertainty are still unseen. The stage repairs design rules only."
+  floorplan setup none none "The stage times its nets before any buffering, so its figure (-77,968.4 ps in full run 7) is that of unbuffered high-fanout nets and bounds nothing. Placement, after design-rule repair, is the first stage held to a margin."
+  place setup none 100 "Steiner wires from this table and ideal clocks. Routing detours and skew beyond the 30 ps uncertainty are still unseen. The stage repairs design rules only."
   cts setup 60 60 "Propagated clocks on placement wires. Detours and coupling on long nets remain. Full run 3 lost 48.4 ps from here in the functional mode."
-  cts hold 12 - "The block's hold floor (6 ps) plus 5.9 ps, the 99th percentile of the hold lost per endpoint from this stage to sign-off at FF in full run 8, over the endpoints within 30 ps of the stage's figure whose paths no later stage changed (runs/stage_loss.rst). Global route repairs the rest."
+  cts hold 12 none "The block's hold floor (6 ps) plus 5.9 ps, the 99th percentile of the hold lost per endpoint from this stage to sign-off at FF in full run 8, over the endpoints within 30 ps of the stage's figure whose paths no later stage changed (runs/stage_loss.rst). Global route repairs the rest."
   grt setup 65 75 "Global-route wires with the project's capacitance model. The target covers the largest setup lost per endpoint from this stage to sign-off at SS in full run 8, 61.6 ps, over the functional endpoints within 200 ps; the reference input's port paths lost at most 1.7 ps (runs/stage_loss.rst). The check margin stays at 75 ps; full run 8 lost at most 13.8 ps (shift) from here."
-  grt hold 12 - "The block's hold floor (6 ps) plus 5.4 ps, the 99.9th percentile of the hold lost per endpoint from this stage to sign-off at FF in full run 8, over the endpoints within 30 ps (largest 9.1 ps; runs/stage_loss.rst). This is the last repair before routing, and the routed-database ECO repairs the few endpoints that then fall under the floor."
+  grt hold 12 none "The block's hold floor (6 ps) plus 5.4 ps, the 99.9th percentile of the hold lost per endpoint from this stage to sign-off at FF in full run 8, over the endpoints within 30 ps (largest 9.1 ps; runs/stage_loss.rst). This is the last repair before routing, and the routed-database ECO repairs the few endpoints that then fall under the floor."
   route setup 0 25 "The ECO stage repairs setup on the flow's extraction, with the kit's rules that sign-off uses too, and each corner on its own."
-  route hold 7 - "The block's hold floor (6 ps) plus 1 ps for the difference between the ECO stage's extraction and sign-off's, which use the same rules: in full run 8 their worst hold at FF were 10.0 and 10.05 ps. The difference per endpoint was not measured."
-  signoff hold - 6 "The block's hold floor at FF in both modes, on top of the 8 ps uncertainty: flat timing across a hierarchy read hold inside a block 4 to 6 ps worse than the block alone."
+  route hold 7 none "The block's hold floor (6 ps) plus 1 ps for the difference between the ECO stage's extraction and sign-off's, which use the same rules: in full run 8 their worst hold at FF were 10.0 and 10.05 ps. The difference per endpoint was not measured."
+  signoff hold none 6 "The block's hold floor at FF in both modes, on top of the 8 ps uncertainty: flat timing across a hierarchy read hold inside a block 4 to 6 ps worse than the block alone."
 }
 set channel [open $out_dir/setup_margins.tsv w]
 header $channel #
