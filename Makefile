@@ -425,7 +425,7 @@ check-margins:
 # Show it refusing a placement report better than the layout by more than its margin, a tree
 # report without its shift figures, and a shift-mode hold under the floor
 check-margins-bad:
-	@rm -rf $(FLOW_BUILD)/cases/margin_logs && mkdir -p $(FLOW_BUILD)/cases && cp -r $(MARGIN_LOGS) $(FLOW_BUILD)/cases/margin_logs
+	@rm -rf $(FLOW_BUILD)/cases/margin_logs && mkdir -p $(FLOW_BUILD)/cases && cp -rL $(MARGIN_LOGS) $(FLOW_BUILD)/cases/margin_logs
 	@python3 tests/cases/margins/raise_place.py $(FLOW_BUILD)/cases/margin_logs/3_5_place_dp.json $(SIGNOFF_REPORT)
 	@python3 tests/cases/margins/drop_mode.py $(FLOW_BUILD)/cases/margin_logs/cts_modes.json shift
 	@python3 tests/cases/margins/lower_hold.py $(SIGNOFF_REPORT) $(SETUP_DIR)/setup_margins.tsv $(FLOW_BUILD)/cases/margin_report.json
