@@ -53,7 +53,7 @@ ECO_INPUTS = flow/layout.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl
 FINISH_INPUTS = flow/layout.mk flow/final_pre.tcl
 
 
-.PHONY: report-sram-lead setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad cap-breakdown model-breakdown calibrate-rc fit-grt-capacitance check-grt-parasitics-bad check-port-balance check-port-balance-bad check-margins check-margins-bad scan-check scan-check-bad hold-count hold-count-bad stage-loss
+.PHONY: report-sram-lead setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad cap-breakdown model-breakdown calibrate-rc fit-grt-capacitance check-grt-parasitics-bad check-port-balance check-port-balance-bad check-margins check-margins-bad scan-check scan-check-bad hold-count hold-count-bad stage-loss check-targets check-targets-bad
 
 setup:
 	@mkdir -p $(FLOW_BUILD)
@@ -407,6 +407,29 @@ hold-count-bad:
 	    || { echo "hold-count-bad: the cut database gave no refusal"; exit 1; }; \
 	  if [ $$status -eq 0 ]; then echo "hold-count-bad: the cut database passed"; exit 1; fi; \
 	  echo "hold-count-bad: refused as expected"
+
+# Hold the sign-off run to release 1.2's recovery targets: standard-cell area and power at TT with
+# each SRAM once at the specification's 3 mW, each at least 1% under full run 8's (19,151 um2 and
+# 80.8 mW)
+MAX_CELL_AREA = 18960
+MAX_POWER = 80.0
+SIGNOFF_DIR = build/signoff/gokyo_clic
+CHECK_TARGETS = python3 scripts/check_targets.py --instances $(SIGNOFF_DIR)/power/instances.tsv \
+  --limits signoff/gokyo_clic.limits.toml --max-area $(MAX_CELL_AREA) --max-power $(MAX_POWER)
+
+check-targets:
+	@$(CHECK_TARGETS) --report $(SIGNOFF_DIR)/report.json
+
+# Show it refusing an area 1% over its limit
+check-targets-bad:
+	@mkdir -p $(FLOW_BUILD)/cases
+	@python3 tests/cases/targets/raise_area.py $(SIGNOFF_DIR)/report.json $(MAX_CELL_AREA) $(FLOW_BUILD)/cases/targets_report.json
+	@$(CHECK_TARGETS) --report $(FLOW_BUILD)/cases/targets_report.json > $(FLOW_BUILD)/cases/targets.log 2>&1; status=$$?; \
+	  grep 'FAIL' $(FLOW_BUILD)/cases/targets.log; \
+	  if [ $$status -eq 0 ]; then echo "check-targets-bad: the raised area passed"; exit 1; fi; \
+	  grep -q '^check-targets: FAIL standard-cell area ' $(FLOW_BUILD)/cases/targets.log \
+	    || { echo "check-targets-bad: failed for another reason"; exit 1; }; \
+	  echo "check-targets-bad: refused as expected"
 
 # Per-endpoint setup and hold lost from the tree and global-route stages to sign-off
 stage-loss:

@@ -51,6 +51,8 @@ step margins make check-margins
 step margins-bad-input make check-margins-bad
 step hold-count make hold-count
 step hold-count-bad-input make hold-count-bad
+step targets make check-targets
+step targets-bad-input make check-targets-bad
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
