@@ -17,6 +17,10 @@ cts_post::report_clock_slew "after the tree"
 leaves::report_slew "after the tree, slow corner estimate"
 cts_post::hang_srams
 cts_post::balance_port_registers
+
+# Stitch the scan chains again in the tree's order, now that every register is on its leaf
+source $::env(GOKYO_ROOT)/flow/scan_order.tcl
+
 cts_post::read_constraints
 cts_post::report_port_registers
 cts_post::report_clock_slew "after the SRAM and port clocks"

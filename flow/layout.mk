@@ -1,7 +1,7 @@
 # Gokyo-CLIC layout settings after placement
 
 # Scan chains: chain 0 on fe_clk, chains 1 to 7 on core_clk, stitched by location ahead of the
-# clock tree
+# clock tree and again in its leaf order after it (flow/scan_order.tcl)
 export SCAN_CHAINS = 8
 export SCAN_STITCHED = 1
 
