@@ -1,11 +1,132 @@
 # ECO on the routed database
 
+# Pin the thread count of every session of the stage
+# The flow runs this stage at ROUTE_CORES (8), while the repeat runs were made at 4 (run record
+# "ECO trial 6"). A first round at 2 threads gave the same database as at 4, and 8 was never tried.
+set threads 4
+set_thread_count $threads
+
+# Each mode is timed in a session of its own, which is this script run again with ECO_MODE set.
+# Both SDCs take their port budgets from sign-off's at_mean_arrival, which refuses a second input
+# delay with a reference pin on a port, in another OpenSTA mode too (run record "ECO trial 7").
+if {![info exists ::env(ECO_MODE)]} {
+  set input $::env(RESULTS_DIR)/5_3_fillcell.odb
+  set output $::env(RESULTS_DIR)/5_4_eco.odb
+  set spef $::env(RESULTS_DIR)/5_4_eco.spef
+  set work $::env(RESULTS_DIR)/5_4_eco
+  file delete -force $work {*}[glob -nocomplain $::env(REPORTS_DIR)/5_4_eco_*]
+  file mkdir $work/liberty
+
+  # Copy the clock-gate views without the condition on their clock's falling arc
+  # The kit makes that arc conditional on ENA or SE, and with scan_en held at 1 OpenSTA then passes
+  # no clock through the gates: 18,809 endpoints of the shift mode were left untimed on full run 8.
+  # The condition is never constant in the functional mode, so its timing does not change.
+  foreach corner {SLOW FAST} {
+    set libraries {}
+    foreach library $::env(${corner}_LIB_FILES) {
+      set stream [open $library rb]
+      set text [read $stream]
+      close $stream
+      if {[string match *.gz $library]} { set text [zlib gunzip $text] }
+      set gates [regexp -all {\n\s*cell \(ICG} $text]
+      if {!$gates} {
+        lappend libraries $library
+        continue
+      }
+      set lines {}
+      set gate 0
+      set previous ""
+      set removed 0
+      foreach line [split $text \n] {
+        if {[regexp {^\s*cell \(} $line]} { set gate [regexp {^\s*cell \(ICG} $line] }
+        if {$gate && [string match {*timing_type : combinational_fall;*} $previous]
+            && [string match {*when : "(ENA) + (!ENA \* SE)";*} $line]} {
+          incr removed
+          continue
+        }
+        if {[string trim $line] ne ""} { set previous $line }
+        lappend lines $line
+      }
+      if {$removed != $gates} { error "eco: $removed clock-gate conditions removed from $library, which has $gates gates" }
+      set copy $work/liberty/[file rootname [file tail [regsub {\.gz$} $library ""]]].lib
+      set stream [open $copy w]
+      puts -nonewline $stream [join $lines \n]
+      close $stream
+      lappend libraries $copy
+    }
+    set ::env(${corner}_LIB_FILES) $libraries
+  }
+  puts "eco: clock-gate views copied without the falling-arc condition into [file tail $work]/liberty"
+
+  # Time both modes on each extraction, and repair the first mode that misses
+  # The modes share every cell outside the test bypass, so a repair in one can cost the other (a
+  # hold buffer slows a functional path), and both are timed again on the new database's own
+  # extraction after each repair. The fifth check only times.
+  set repairs 4
+  set database $input
+  set results [dict create]
+  for {set check 1} {1} {incr check} {
+    # Extract in a session of its own
+    # The extraction rewrites every wire of its session in path order, which drops the patches and
+    # moved segment ends apart from the GDS (26 on ECO trial 4), so the wires held and written by
+    # the stage must not go through it.
+    exec env ECO_EXTRACT_DB=$database ECO_EXTRACT_SPEF=$spef \
+      openroad -exit -no_init -threads $threads $::env(GOKYO_ROOT)/flow/eco_extract.tcl >@ stdout 2>@ stderr
+
+    set repaired ""
+    foreach mode {func shift} {
+      set name $mode$check
+      exec env ECO_MODE=$mode ECO_CHECK=$check ECO_DB=$database ECO_SPEF=$spef ECO_REPAIR=[expr {$check <= $repairs}] \
+        ECO_OUTPUT=$work/$name.odb ECO_STATUS=$work/$name.status ECO_GUIDES_DB=$input ECO_WORK=$work \
+        openroad -exit -no_init -threads $threads $::env(GOKYO_ROOT)/flow/eco.tcl >@ stdout 2>@ stderr
+      set stream [open $work/$name.status]
+      dict set results $mode [read $stream]
+      close $stream
+      if {[dict get $results $mode state] eq "repaired"} {
+        set repaired $work/$name.odb
+        break
+      }
+    }
+    if {$repaired eq ""} break
+    if {$database ne $input} { file delete $database }
+    set database $repaired
+    puts "eco: repair $check, in the $mode mode, written; both modes are timed again on its extraction"
+  }
+
+  # Report each mode on the result's extraction
+  set left {}
+  dict for {mode result} $results {
+    puts [format "eco: result, %s mode: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations, %d clock nets over the slew limit" \
+      $mode [dict get $result setup] [dict get $result hold] [dict get $result slew] [dict get $result capacitance] [dict get $result clocks]]
+    if {[dict get $result state] ne "clean"} { lappend left $mode }
+  }
+  foreach mode $left { puts "eco: WARNING the $mode mode still misses, left for sign-off" }
+
+  # Leave the input as it is when nothing was repaired
+  if {$database eq $input} {
+    file copy -force $input $output
+    if {[llength $left]} {
+      puts "eco: the repairs changed no cell, [file tail $output] is a copy of [file tail $input]"
+    } else {
+      puts "eco: nothing to fix, [file tail $output] is a copy of [file tail $input]"
+    }
+  } else {
+    file rename -force $database $output
+    set count [expr {$check - 1}]
+    puts "eco: [file tail $output] written after $count [expr {$count == 1 ? "repair" : "repairs"}]"
+  }
+  exit
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-# The router's filled database, which the flow also copies to 5_route.odb
-set input $::env(RESULTS_DIR)/5_3_fillcell.odb
-set output $::env(RESULTS_DIR)/5_4_eco.odb
+# The database of this check, in one mode
+set mode $::env(ECO_MODE)
+set tag $mode$::env(ECO_CHECK)
+set label "$mode, check $::env(ECO_CHECK)"
+set input $::env(ECO_DB)
+set output $::env(ECO_OUTPUT)
 read_db $input
 source $::env(LAYER_PARASITICS_FILE)
 
@@ -17,27 +138,8 @@ namespace eval eco {
   # Longest clock wire between repeaters, in um
   variable repeater_span 45.0
   variable repeater_master BUFx24_ASAP7_75t_L
-  variable spef $::env(RESULTS_DIR)/5_4_eco.spef
   variable count 0
-  variable threads 4
-}
-
-# Pin the thread count of this session and of the extraction, route and check sessions
-# The flow runs this stage at ROUTE_CORES (8), while the repeat runs were made at 4 (run record
-# "ECO trial 6"). A first round at 2 threads gave the same database as at 4, and 8 was never tried.
-set_thread_count $eco::threads
-
-# Extract the input database in a session of its own
-# The extraction rewrites every wire of its session in path order, which drops the patches and
-# moved segment ends apart from the GDS (26 on ECO trial 4), so the wires held and written here
-# must not go through it.
-proc eco::extract_input {database} {
-  variable spef
-  exec env ECO_EXTRACT_DB=$database ECO_EXTRACT_SPEF=$spef \
-    openroad -exit -no_init -threads $eco::threads $::env(GOKYO_ROOT)/flow/eco_extract.tcl >@ stdout 2>@ stderr
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+  variable figures [dict create]
 }
 
 # Write a database and read it back, which a bad database fails
@@ -52,9 +154,19 @@ proc eco::worst {kind} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
 }
 
-proc eco::summary {label} {
-  puts [format "eco: %s: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations" \
-    $label [worst max] [worst min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+proc eco::summary {text} {
+  puts [format "eco: %s, %s: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations" \
+    $::label $text [worst max] [worst min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Hand this check's figures and outcome to the stage, and end the session
+proc eco::finish {state} {
+  variable figures
+  dict set figures state $state
+  set stream [open $::env(ECO_STATUS) w]
+  puts $stream $figures
+  close $stream
+  exit
 }
 
 proc eco::location {iterm} {
@@ -258,28 +370,35 @@ foreach net [$eco::block getNets] {
   if {[$eco::block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_net" }
 }
 
-# Time the routed database on its own extraction
+# Time the database on its own extraction in this mode
 # The constraints come after the parasitics, since the port budgets count from the clock's
 # mean arrival at the port registers on the routed tree.
-eco::extract_input $input
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 set ::clock_tree_built 1
-read_sdc $::env(GOKYO_ROOT)/constraints/func.sdc
-eco::summary "routed, extracted"
+read_sdc $::env(GOKYO_ROOT)/constraints/$mode.sdc
+eco::summary "[file tail $input] extracted"
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end
 
-# Leave a clean database as it is
+# Stop on a clean mode, or after the last repair
 # GOKYO_ECO_HOLD_MARGIN and GOKYO_ECO_SETUP_MARGIN ask for more hold or setup slack than sign-off
 # does, which makes repairs to route on a clean database when the stage itself is tested.
 set hold_goal [expr {[info exists ::env(GOKYO_ECO_HOLD_MARGIN)] ? $::env(GOKYO_ECO_HOLD_MARGIN) : 0}]
 set setup_goal [expr {[info exists ::env(GOKYO_ECO_SETUP_MARGIN)] ? $::env(GOKYO_ECO_SETUP_MARGIN) : 0}]
 set slow_clocks [eco::slow_clock_loads]
+set eco::figures [dict create mode $mode setup [eco::worst max] hold [eco::worst min] slew [sta::max_slew_violation_count] \
+  capacitance [sta::max_capacitance_violation_count] clocks [dict size $slow_clocks]]
 set misses [expr {[eco::worst max] < $setup_goal || [eco::worst min] < $hold_goal || [sta::max_slew_violation_count] > 0
                   || [sta::max_capacitance_violation_count] > 0 || [dict size $slow_clocks] > 0}]
 if {!$misses} {
-  puts "eco: nothing to fix, [file tail $output] is a copy of [file tail $input]"
-  file copy -force $input $output
-  exit
+  puts "eco: $label, nothing to fix"
+  eco::finish clean
+}
+if {!$::env(ECO_REPAIR)} {
+  puts "eco: $label, WARNING misses left after the last repair"
+  eco::finish missed
 }
 
 set before [eco::snapshot]
@@ -317,7 +436,7 @@ if {!$route_new} {
   if {[sta::max_slew_violation_count]} { lappend left "[sta::max_slew_violation_count] slew violations" }
   if {[sta::max_capacitance_violation_count]} { lappend left "[sta::max_capacitance_violation_count] capacitance violations" }
   if {[dict size $slow_clocks]} { lappend left "[dict size $slow_clocks] clock nets over $eco::clock_slew_limit ps" }
-  foreach miss $left { puts "eco: WARNING left for sign-off, a repair with new wires would be needed: $miss" }
+  foreach miss $left { puts "eco: $label, WARNING left for sign-off, a repair with new wires would be needed: $miss" }
 }
 
 # Legalize what is new or resized with the rest locked
@@ -348,13 +467,12 @@ dict for {name state} [lindex $before 1] {
   if {[$eco::block findInst $name] eq "NULL" && ![[[ord::get_db] findMaster [lindex $state 0]] isFiller]} { incr changed }
 }
 if {!$changed} {
-  puts "eco: the repairs changed no cell, [file tail $output] is a copy of [file tail $input]"
-  file copy -force $input $output
-  exit
+  puts "eco: $label, the repairs changed no cell"
+  eco::finish missed
 }
 
 set touched [eco::touched_nets $before]
-puts "eco: $changed cells new, removed, moved or changed, [dict size $touched] nets touched"
+puts "eco: $label, $changed cells new, removed, moved or changed, [dict size $touched] nets touched"
 
 # Copy back the wires that the repairs dropped from untouched nets
 # The resizer removes the wires of every net on a cell that it swaps, even between flavors of one
@@ -377,7 +495,7 @@ foreach net [$eco::block getNets] {
   incr restored
 }
 odb::dbDatabase_destroy $original
-puts "eco: wires of $restored untouched nets copied back from [file tail $input]"
+puts "eco: $label, wires of $restored untouched nets copied back from [file tail $input]"
 dict for {name net} $touched {
   set pins {}
   foreach iterm [$net getITerms] { lappend pins {*}[eco::location $iterm] }
@@ -408,13 +526,13 @@ if {[dict size $touched]} {
     $net clearGuides
     incr cleared
   }
-  puts "eco: [dict size $touched] nets to route again, guides cleared on $cleared others"
+  puts "eco: $label, [dict size $touched] nets to route again, guides cleared on $cleared others"
 
   # Route in a session of its own, with every other net held
   # The router's first pass otherwise rips up and routes again every net in reach, and holds a
   # quarter of the die at a time, over 46 GB here. A database written from this session after
   # the held route did not read back (run record "ECO trial 4").
-  set patched $::env(RESULTS_DIR)/5_4_eco_patched.odb
+  set patched $::env(ECO_WORK)/${tag}_patched.odb
   eco::write_checked $patched
 
   # Check the touched nets on the result in a fresh session, since the router does not hold a new
@@ -423,24 +541,23 @@ if {[dict size $touched]} {
   # later round (its wire goes and its guides are copied from the input), and the spot of each
   # violation that the check finds is blocked for the touched nets in every later round. The
   # stage stops after eight rounds.
-  set free_file $::env(RESULTS_DIR)/5_4_eco_free.txt
-  set spots_file $::env(RESULTS_DIR)/5_4_eco_spots.txt
+  set free_file $::env(ECO_WORK)/${tag}_free.txt
+  set spots_file $::env(ECO_WORK)/${tag}_spots.txt
   set free {}
   set spots {}
-  file delete $free_file $spots_file {*}[glob -nocomplain $::env(REPORTS_DIR)/5_4_eco_round*]
   for {set round 1} {1} {incr round} {
     # Keep each round's reports under its own name, so that two runs can be compared round by round
-    set prefix $::env(REPORTS_DIR)/5_4_eco_round$round
+    set prefix $::env(REPORTS_DIR)/5_4_eco_${tag}_round$round
     set neighbours_file ${prefix}_neighbours.txt
     set found_file ${prefix}_spots_found.txt
     set lists [list ECO_FREE_NETS=[expr {[llength $free] ? $free_file : ""}] ECO_SPOTS=[expr {[llength $spots] ? $spots_file : ""}] \
       ECO_NEIGHBOURS=$neighbours_file ECO_SPOTS_FOUND=$found_file]
     if {![catch {exec env ECO_ROUTE_IN=$patched ECO_ROUTE_OUT=$output ECO_DRC_REPORT=${prefix}_drc.rpt \
-          ECO_GUIDES_DB=$input {*}$lists \
-          openroad -exit -no_init -threads $eco::threads $::env(GOKYO_ROOT)/flow/eco_route.tcl >@ stdout 2>@ stderr} message]
+          ECO_GUIDES_DB=$::env(ECO_GUIDES_DB) {*}$lists \
+          openroad -exit -no_init -threads $::threads $::env(GOKYO_ROOT)/flow/eco_route.tcl >@ stdout 2>@ stderr} message]
         && ![catch {exec env ECO_CHECK_DB=$output ECO_CHECK_REPORT=${prefix}_check.rpt {*}$lists \
-          openroad -exit -no_init -threads $eco::threads $::env(GOKYO_ROOT)/flow/eco_check.tcl >@ stdout 2>@ stderr} message]} {
-      puts "eco: round $round clean, [llength $free] held nets freed and [llength $spots] spots blocked in all"
+          openroad -exit -no_init -threads $::threads $::env(GOKYO_ROOT)/flow/eco_check.tcl >@ stdout 2>@ stderr} message]} {
+      puts "eco: $label, round $round clean, [llength $free] held nets freed and [llength $spots] spots blocked in all"
       break
     }
     # A route that failed without naming a held net, or a check without spots, stops the stage
@@ -459,24 +576,19 @@ if {[dict size $touched]} {
       puts $stream [join [set $variable] \n]
       close $stream
     }
-    puts "eco: round $round left violations, [llength $free] held nets to free and [llength $spots] spots to block in round [expr {$round + 1}]"
+    puts "eco: $label, round $round left violations, [llength $free] held nets to free and [llength $spots] spots to block in round [expr {$round + 1}]"
     foreach name $free { puts "eco:   held net to free: $name" }
     foreach spot $spots { puts "eco:   spot to block: $spot" }
   }
   file delete $patched
 } else {
-  puts "eco: no net changed, nothing to route"
+  puts "eco: $label, no net changed, nothing to route"
 
   # Fill and join the supplies again
   filler_placement $::env(FILL_CELLS)
   global_connect
-  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${tag}_antennas.log
   if {![design_is_routed]} { error "eco: nets left without wires" }
   eco::write_checked $output
 }
-
-# Time the result on its own extraction; the final stage times it again with the flow's constraints
-eco::extract_input $output
-eco::summary "after the ECO, extracted"
-report_checks -path_delay min -group_path_count 5 -format end
-report_checks -path_delay max -group_path_count 5 -format end
+eco::finish repaired
