@@ -49,11 +49,11 @@ PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/place_done.tcl
 CTS_INPUTS = flow/layout.mk flow/flow.sdc flow/tree.sdc constraints/func.sdc flow/cts_pre.tcl flow/scan_stitch.tcl flow/scan_order.tcl flow/clock_trunks.tcl flow/clock_leaves.tcl flow/cts_post.tcl flow/cts_clocks.tcl flow/margins.tcl $(MARGIN_TABLE)
 GRT_INPUTS = flow/layout.mk flow/grt_post.tcl flow/margins.tcl $(MARGIN_TABLE) flow/grt_estimates.tcl flow/grt_parasitics.py $(SETUP_DIR)/grt_capacitance.tsv
 ROUTE_INPUTS = flow/layout.mk
-ECO_INPUTS = flow/layout.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_check.tcl constraints/func.sdc flow/margins.tcl $(MARGIN_TABLE)
+ECO_INPUTS = flow/layout.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_check.tcl constraints/func.sdc constraints/shift.sdc flow/margins.tcl $(MARGIN_TABLE)
 FINISH_INPUTS = flow/layout.mk flow/final_pre.tcl
 
 
-.PHONY: report-sram-lead setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad cap-breakdown model-breakdown calibrate-rc fit-grt-capacitance check-grt-parasitics-bad check-port-balance check-port-balance-bad check-margins check-margins-bad scan-check scan-check-bad hold-count hold-count-bad stage-loss check-targets check-targets-bad
+.PHONY: report-sram-lead setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad cap-breakdown model-breakdown calibrate-rc fit-grt-capacitance check-grt-parasitics-bad check-port-balance check-port-balance-bad check-margins check-margins-bad scan-check scan-check-bad eco-shift-bad hold-count hold-count-bad stage-loss check-targets check-targets-bad
 
 setup:
 	@mkdir -p $(FLOW_BUILD)
@@ -90,14 +90,45 @@ route: grt
 	@$(STAGE) route $(FLOW_BUILD) grt $(RESULTS)/5_route.odb $(ROUTE_INPUTS) -- \
 	  $(ROUTE_ENV) $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The ECO on the routed database (flow/eco.tcl), between routing and the final stage. It repairs
-# what the routed database still misses, by threshold-voltage swaps first and then by sizing and
-# buffering, and routes the new and changed nets with every other net held as it is
-# (runs/eco4.rst). It reads the router's filled database and leaves its result where the final
-# stage reads it; with nothing to fix, the result is a copy of its input.
+# The ECO on the routed database (flow/eco.tcl), between routing and the final stage. It times
+# both modes on its own extraction, each in a session of its own, repairs the first mode that
+# misses to the route stage's targets in the margin table, by threshold-voltage swaps first and then
+# by sizing and buffering, routes the new and changed nets with every other net held as it is
+# (runs/eco4.rst), and times both modes again after each repair (runs/eco7.rst). It reads the
+# router's filled database and leaves its result where the final stage reads it; with nothing to
+# fix, the result is a copy of its input.
 eco: route
 	@$(STAGE) eco $(FLOW_BUILD) route $(RESULTS)/5_4_eco.odb $(ECO_INPUTS) -- \
 	  $(ROUTE_ENV) sh -c '$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
+
+# The ECO stage on two copies of the routed database, each with a miss that only the shift mode
+# sees: without the hold buffers on the worst hold path from core_rst_n, and with the cells of the
+# worst setup path from core_rst_n at regular threshold. The stage must find each miss in the
+# shift mode alone and leave neither mode missing.
+ECO_CASES = $(FLOW_BUILD)/cases/eco
+eco-shift-bad:
+	@test -s $(RESULTS)/5_3_fillcell.odb || { echo "eco-shift-bad: FAIL $(RESULTS)/5_3_fillcell.odb is missing, run make route"; exit 1; }
+	@test -r $(JEMALLOC) || { echo "eco-shift-bad: FAIL $(JEMALLOC) is missing, install libjemalloc2"; exit 1; }
+	@for check in hold setup; do \
+	  build=$(ECO_CASES)/$$check; rm -rf $$build; mkdir -p $$build/results/asap7/gokyo_clic/base; \
+	  echo "eco-shift-bad: $$check case, making the input"; \
+	  $(ROUTE_ENV) $(MAKE) --no-print-directory FLOW_BUILD=$$build NUM_CORES=4 orfs-run \
+	    RUN_SCRIPT=$(CURDIR)/tests/cases/eco/shift_$${check}_bad.tcl ECO_BAD_INPUT=$(abspath $(RESULTS))/5_3_fillcell.odb \
+	    > $$build/make.log 2>&1 || { tail -n 20 $$build/make.log; echo "eco-shift-bad: FAIL the $$check input was not made"; exit 1; }; \
+	  grep '^shift-' $$build/make.log; \
+	  echo "eco-shift-bad: $$check case, running the stage"; \
+	  $(ROUTE_ENV) $(MAKE) --no-print-directory FLOW_BUILD=$$build NUM_CORES=4 orfs-run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	    > $$build/eco.log 2>&1 || { tail -n 20 $$build/eco.log; echo "eco-shift-bad: FAIL the stage stopped on the $$check input"; exit 1; }; \
+	  grep -E '^eco: (func|shift), check [0-9]+, [^ ]+ extracted|^eco: (result|repair|WARNING|nothing)|^eco: 5_4_eco' $$build/eco.log; \
+	  grep -q '^eco: func, check 1, nothing to fix' $$build/eco.log \
+	    || { echo "eco-shift-bad: FAIL the $$check input misses in the functional mode too"; exit 1; }; \
+	  grep -q "^eco: shift, check 1, 5_3_fillcell.odb extracted: .*worst $$check -[0-9]" $$build/eco.log \
+	    || { echo "eco-shift-bad: FAIL the stage saw no $$check miss in the shift mode"; exit 1; }; \
+	  grep -q '^eco: 5_4_eco.odb written after ' $$build/eco.log \
+	    || { echo "eco-shift-bad: FAIL the stage repaired nothing on the $$check input"; exit 1; }; \
+	  if grep -q '^eco: WARNING' $$build/eco.log; then echo "eco-shift-bad: FAIL misses left on the $$check input"; exit 1; fi; \
+	done
+	@echo "eco-shift-bad: both shift-only misses found and repaired"
 
 finish: eco
 	@$(STAGE) finish $(FLOW_BUILD) eco $(RESULTS)/6_final.odb $(FINISH_INPUTS) -- \

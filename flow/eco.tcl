@@ -383,10 +383,12 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end
 
 # Stop on a clean mode, or after the last repair
-# GOKYO_ECO_HOLD_MARGIN and GOKYO_ECO_SETUP_MARGIN ask for more hold or setup slack than sign-off
-# does, which makes repairs to route on a clean database when the stage itself is tested.
-set hold_goal [expr {[info exists ::env(GOKYO_ECO_HOLD_MARGIN)] ? $::env(GOKYO_ECO_HOLD_MARGIN) : 0}]
-set setup_goal [expr {[info exists ::env(GOKYO_ECO_SETUP_MARGIN)] ? $::env(GOKYO_ECO_SETUP_MARGIN) : 0}]
+# The goals are the route stage's repair targets in the margin table. GOKYO_ECO_HOLD_MARGIN and
+# GOKYO_ECO_SETUP_MARGIN replace them, which makes repairs to route on a clean database when the
+# stage itself is tested.
+source $::env(GOKYO_ROOT)/flow/margins.tcl
+set hold_goal [expr {[info exists ::env(GOKYO_ECO_HOLD_MARGIN)] ? $::env(GOKYO_ECO_HOLD_MARGIN) : [gokyo_stage_target route hold]}]
+set setup_goal [expr {[info exists ::env(GOKYO_ECO_SETUP_MARGIN)] ? $::env(GOKYO_ECO_SETUP_MARGIN) : [gokyo_stage_target route setup]}]
 set slow_clocks [eco::slow_clock_loads]
 set eco::figures [dict create mode $mode setup [eco::worst max] hold [eco::worst min] slew [sta::max_slew_violation_count] \
   capacitance [sta::max_capacitance_violation_count] clocks [dict size $slow_clocks]]
