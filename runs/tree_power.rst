@@ -173,8 +173,8 @@ Trial C against full run 8's own tree stage and the reference:
 
 The SRAM leads stay between 41.1 and 48.7 ps, and the front-end port groups
 within 4.4 ps of their mean. Clock power is the estimate above on 4_cts.odb
-with the placement estimate; hold buffers are the stage's ``RSZ-0032`` count;
-setup and hold are the stage's mode report (flow/mode_report.sh).
+with the placement estimate. Hold buffers are the stage's ``RSZ-0032`` count,
+and setup and hold come from the stage's mode report (flow/mode_report.sh).
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +240,106 @@ registers' clock-pin slew rises to 54.8 ps at SS.
 Global route
 ------------
 
-The global-route stage of trial C is running; its figures follow in the next
-revision of this record.
+Trial C's tree database went through the global-route stage of the same
+commit (``orfs-do-grt SKIP_INCREMENTAL_REPAIR=1``, two threads, 68 minutes):
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 480 hold buffers.
+   grt: repaired worst setup slack 21.3 ps, worst hold slack 10.6 ps
+   check-clock-slew: ok   func at slow: 23278 clock pins, worst slew 85.7 ps at g_slice\[0\].u_slice/u_sram/u_macro_clock_buffer/Y, 0 over the limit of 90 ps
+
+``make check-clock-slew-grt`` ran as in the Makefile, on the stage's database
+and model SPEF. The port register spread and the reference input's slack come
+from a script in the build folder (build/dev/treepower/grt_checks.tcl) that
+reads one corner's libraries, the database, the model SPEF and
+constraints/func.sdc with propagated clocks. It takes the registers on the
+uplink, cleaned, reference and status ports as ``cts_post::port_registers``
+finds them, and gives each group's farthest register from the group's mean
+arrival. Every figure of full run 8 in this table was made the same way on
+its own global-route database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Full run 8
+     - Reference
+     - Trial C
+   * - Clock network at TT, model SPEF
+     - 19.32 mW
+     - not measured
+     - 10.95 mW
+   * - Clock buffers and inverters
+     - 3,636, 1,228.2 um2
+     - not counted
+     - 1,913, 462.3 um2
+   * - Hold buffers inserted (repair target)
+     - 1,768 (15 ps)
+     - 1,491 (12 ps)
+     - 480 (12 ps)
+   * - Hold instances, tree and global route
+     - 7,203
+     - not counted
+     - 3,217
+   * - Standard cells
+     - 129,957, 19,151.5 um2
+     - not counted
+     - 123,975, 18,072.3 um2
+   * - func setup at SS, hold at FF
+     - +31.3 ps, +14.1 ps
+     - not measured
+     - +20.1 ps, +10.6 ps
+   * - shift setup at SS, hold at FF
+     - +53.1 ps, +14.1 ps
+     - not measured
+     - +78.7 ps, +10.6 ps
+   * - Worst clock slew at SS (limit 90 ps)
+     - 85.8 ps
+     - not measured
+     - 85.7 ps
+   * - core_clk port registers, farthest from their mean (limit 50 ps)
+     - 7.6 ps
+     - not measured
+     - 7.2 ps
+   * - fe_clk port groups, farthest from their mean (limit 30 ps)
+     - 3.1 ps
+     - not measured
+     - 5.6 ps
+   * - Reference input, setup slack at SS, hold slack at FF
+     - +31.3 ps, +16.2 ps
+     - not measured
+     - +20.1 ps, +15.2 ps
+
+The reference's global-route stage finished too late for its figures other
+than the hold count. At the same 12 ps target the two stages together
+inserted 3,262 hold buffers for trial C (2,782 and 480) against 4,015 for the
+reference (2,524 and 1,491).
+
+The clock network's estimate falls by 8.37 mW: the leaf buffers by 5.39 mW
+(8.17 to 2.78), the dummy loads by 2.34 mW with their pins, and the other
+clock pins by 0.52 mW, since the smaller leaf buffers load the nets above
+them less. The registers' own power, which sign-off counts apart from the
+clock network, rises from 15.93 to 16.01 mW with the slower clock-pin slew
+(the same script over every register). The net gain of about 8.3 mW is ten
+times the 0.8 mW that the power target needs, before any hold or setup
+change of the later stages.
+
+The clock-pin slew stays within 90 ps at SS, at the same SRAM clock pin as in
+full run 8. The port registers stay well within their limits.
+
+The reference input's setup slack at SS falls from 31.3 to 20.1 ps, and it
+is the stage's worst func path. At the tree stage, on the placement estimate,
+the 61 core_clk port registers arrived at 497.5 ps on average in trial C
+against 497.4 ps in the reference, but at global route they arrive at
+486.7 ps against 498.2 ps in full run 8. The leaf sizes were chosen on the
+placement estimate, and the clock wire is lighter on the global-route model
+(1.52 against 1.75 mW of wire switching in trial C). A small leaf buffer
+gains more from that than BUFx24 does, which would bring the registers behind
+small leaves about 10 ps early, and the reference input loses that much of
+its setup slack. This was not traced register by register. Sizing the leaves
+on the global-route model, or against the arrival at the registers rather
+than at the leaf buffer, is the next step.
 
 What is not covered
 -------------------
@@ -252,6 +350,8 @@ What is not covered
   reference tree (commit 9cf9ba1 with full run 8's leaf step) gives the hold
   count at the same target. The change has not run together with the new
   scan order.
+- The reference's global-route figures other than its hold count were not
+  measured.
 - Nothing was routed, extracted or signed off. The power figures are
   estimates on the global-route model SPEF, with run 8's workload activity
   and the gated activity carried down each gated branch. The register
