@@ -268,11 +268,11 @@ its own global-route database.
      - Trial C
    * - Clock network at TT, model SPEF
      - 19.32 mW
-     - not measured
+     - 19.32 mW
      - 10.95 mW
    * - Clock buffers and inverters
      - 3,636, 1,228.2 um2
-     - not counted
+     - 3,636, 1,228.2 um2
      - 1,913, 462.3 um2
    * - Hold buffers inserted (repair target)
      - 1,768 (15 ps)
@@ -280,39 +280,38 @@ its own global-route database.
      - 480 (12 ps)
    * - Hold instances, tree and global route
      - 7,203
-     - not counted
+     - 3,826
      - 3,217
    * - Standard cells
      - 129,957, 19,151.5 um2
-     - not counted
+     - 126,391, 18,890.5 um2
      - 123,975, 18,072.3 um2
    * - func setup at SS, hold at FF
      - +31.3 ps, +14.1 ps
-     - not measured
+     - +24.5 ps, +9.8 ps
      - +20.1 ps, +10.6 ps
    * - shift setup at SS, hold at FF
      - +53.1 ps, +14.1 ps
-     - not measured
+     - +69.9 ps, +9.8 ps
      - +78.7 ps, +10.6 ps
    * - Worst clock slew at SS (limit 90 ps)
      - 85.8 ps
-     - not measured
+     - 85.9 ps
      - 85.7 ps
    * - core_clk port registers, farthest from their mean (limit 50 ps)
      - 7.6 ps
-     - not measured
+     - 7.6 ps
      - 7.2 ps
    * - fe_clk port groups, farthest from their mean (limit 30 ps)
      - 3.1 ps
-     - not measured
+     - 2.0 ps
      - 5.6 ps
    * - Reference input, setup slack at SS, hold slack at FF
      - +31.3 ps, +16.2 ps
-     - not measured
+     - +24.5 ps, +13.3 ps
      - +20.1 ps, +15.2 ps
 
-The reference's global-route stage finished too late for its figures other
-than the hold count. At the same 12 ps target the two stages together
+At the same 12 ps target the two stages together
 inserted 3,262 hold buffers for trial C (2,782 and 480) against 4,015 for the
 reference (2,524 and 1,491).
 
@@ -328,11 +327,12 @@ change of the later stages.
 The clock-pin slew stays within 90 ps at SS, at the same SRAM clock pin as in
 full run 8. The port registers stay well within their limits.
 
-The reference input's setup slack at SS falls from 31.3 to 20.1 ps, and it
-is the stage's worst func path. At the tree stage, on the placement estimate,
-the 61 core_clk port registers arrived at 497.5 ps on average in trial C
-against 497.4 ps in the reference, but at global route they arrive at
-486.7 ps against 498.2 ps in full run 8. The leaf sizes were chosen on the
+The reference input's setup slack at SS falls from 24.5 ps in the reference
+to 20.1 ps, and it is the stage's worst func path (full run 8: 31.3 ps, the
+rest of the difference being the new margins). At the tree stage, on the
+placement estimate, the 61 core_clk port registers arrived at 497.5 ps on
+average in trial C against 497.4 ps in the reference, but at global route
+they arrive at 486.7 ps against 497.2 ps. The leaf sizes were chosen on the
 placement estimate, and the clock wire is lighter on the global-route model
 (1.52 against 1.75 mW of wire switching in trial C). A small leaf buffer
 gains more from that than BUFx24 does, which would bring the registers behind
@@ -350,8 +350,6 @@ What is not covered
   reference tree (commit 9cf9ba1 with full run 8's leaf step) gives the hold
   count at the same target. The change has not run together with the new
   scan order.
-- The reference's global-route figures other than its hold count were not
-  measured.
 - Nothing was routed, extracted or signed off. The power figures are
   estimates on the global-route model SPEF, with run 8's workload activity
   and the gated activity carried down each gated branch. The register
