@@ -290,9 +290,13 @@ Full run 4 (runs/full4.rst) is the first complete run of the trees.
        west taps come late and the balancer pads the others with 79 delay
        buffers, some four in series.
      - medium
-     - None yet. Taps at sink-count quantiles or split heavy taps would
-       reduce the padding.
-     - tree-stage log of full run 4 (CTS-0036)
+     - None in the taps. The padding drew 0.97 of the 19.32 mW that the clock
+       network drew at global route in full run 8, against 8.17 mW in the
+       leaf buffers, so release 1.2 lightens the leaf level instead (merged
+       leaves, sized leaf buffers, no dummy loads: 10.93 mW on the same
+       placement). Moving taps would move every branch's arrival and the port
+       budgets that count from them, for under 1 mW.
+     - tree-stage log of full run 4 (CTS-0036); runs/tree_power.rst
    * - T4
      - The balancer inserts delay buffers on trunk nets, so the trunk is no
        longer six equal stages and the new nets get no non-default rule.
@@ -320,8 +324,15 @@ Full run 4 (runs/full4.rst) is the first complete run of the trees.
      - Scan chains are stitched before the taps exist, so a chain crosses tap
        boundaries and the two ends of fe_clk.
      - medium
-     - None yet. Stitching after the trunks, keyed by tap and gate, is open.
-     - hold census (scan links by branch)
+     - The tree stage stitches every chain again once the tree is built, in
+       the tree's order and by placement within each leaf
+       (``flow/scan_order.tcl``). On full run 8's placement the links on one
+       leaf went from 10,540 to 17,379 of 19,132, and the hold buffers of the
+       tree and global-route stages from 8,178 to 2,959 with the new hold
+       targets (release 1.2 trial 1).
+     - ``scan-order:`` lines of the tree stage; runs/release12_trials.rst;
+       ``make scan-check`` and sign-off's scan and equivalence items on the
+       closing run of release 1.2
    * - T8
      - Nothing balances the core port registers; full run 3 missed the 50 ps
        port skew limit at 61.8 ps.
@@ -411,3 +422,81 @@ Full run 4 (runs/full4.rst) is the first complete run of the trees.
        register clock-pin slew of the slow-corner estimate went from 72.3 to
        45.4 ps. Full run 5's sign-off read 29.7 ps at TT at most.
      - sign-off clocks check, full run 5 (passes)
+
+Release 1.2 review
+------------------
+
+Release 1.2 recovers area and power after the RTL freeze, so its plan was
+worked through the same way before its closing run, against full run 8's
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The stage logs report 7,510 hold buffers in full run 8, while its final
+       layout holds 8,178: the tree stage's hold repair ran two passes and its
+       log counts only the second. A target of half the logged count would
+       be judged on the wrong base.
+     - medium
+     - The count is taken from the databases (``make hold-count``, hold
+       buffers named by the resizer at any level of the hierarchy), and the
+       target is half of 8,178, at most 4,089 in the final layout.
+     - ``make hold-count`` on full run 8 (8,178, refused); trials 1 and 2
+       (2,959 and 2,553 at global route); the closing run
+   * - P2
+     - A flat top reads hold inside a block a few ps worse than the block
+       alone, and full run 8 kept only +10.0 ps at FF. Lower hold targets
+       could end under that allowance with no check failing, since sign-off
+       holds hold to zero.
+     - high
+     - The block keeps a hold floor of +6 ps at FF in both modes at sign-off,
+       on top of the 8 ps uncertainty. The hold targets are the floor plus
+       each stage's per-endpoint loss to sign-off, and ``make
+       check-margins`` fails when the extracted hold at FF falls under the
+       floor in either mode.
+     - runs/stage_loss.rst; ``make check-margins`` and its bad input (5 ps);
+       trial 1 (routed); the closing run
+   * - P3
+     - One number in the margin table was both the global-route stage's
+       setup repair target and the margin that ``make check-margins`` holds it
+       to, so lowering the target to what the losses justify would also loosen
+       the check.
+     - medium
+     - The table gives each stage a repair target and a check margin apart,
+       for setup and hold. The check margins stay as they were; the
+       global-route setup target is 65 ps, from the largest per-endpoint loss
+       of 61.6 ps in full run 8.
+     - ``setup_margins.tsv``; ``make check-margins``; the closing run
+   * - P4
+     - A lighter leaf level can slow the register clock pins, move the port
+       registers' arrivals and the reference input's registers, and change
+       the nets that feed the SRAM clock buffers, whose output is the worst
+       clock pin (86.2 ps at SS against 90 ps).
+     - medium
+     - Leaves merge only within the 30 um reach, each leaf buffer is sized to
+       keep its slow arrival within 3 ps, and the SRAM clock buffers keep
+       their BUFx4, each fed from a net that a BUFx24 above the register
+       leaves drives. R12's lead still picks that net, and on trial 2 four of
+       the eight SRAMs took another such net than in full run 8, since the
+       registers' arrivals moved. On trial 2 at global route: worst
+       clock pin 85.7 ps at SS, core_clk port registers within 7.2 ps of
+       their mean, fe_clk port groups within 5.6 ps, reference input setup
+       28.2 ps at SS and hold 11.8 ps at FF.
+     - ``make check-clock-slew-grt`` and the port checks on trial 2; sign-off
+       clocks and slack items on the closing run
+   * - P5
+     - Full run 8's capacitance figure (87.0%) was called one of a layout that
+       the model was not fitted on, but its placement and tree are full run
+       7's, on which the model was fitted.
+     - low
+     - The README, the pending row and the records now say so. The closing run
+       of release 1.2 keeps full run 7's placement, so its figure is given for
+       the nets common to full run 8 and for the changed nets apart.
+     - README, signoff/pending; the closing run

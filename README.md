@@ -16,8 +16,9 @@ um, routing on M1 to M7, the SRAM row along the south edge.*
 
 **Release 1.1, not signed off.** Release 1.1 is commit fac35d4, built by full
 run 8 from a fresh clone with an empty build folder by `make signoff`
-(runs/full8.rst). The commits after it add only run records and documents.
-Every figure below comes from full run 8 unless a row names another run. The
+(runs/full8.rst). Every figure below comes from full run 8 unless a row names
+another run. The commits after it prepare release 1.2 (see below), which has
+not yet gone through a complete run. The
 sign-off command gave SIGNOFF PASS, with all 28 of its checks passing in both
 modes at SS, TT and FF, and `signoff run --release` on the same build gave
 SIGNOFF PASS with 29, the record of runs/signoff.csv among them. The same run
@@ -58,6 +59,18 @@ is not met in the tree and whose hazard is timed instead
 50,000 (design review N6), within the sign-off ceiling of 1.5 times the
 planned 100,000.
 
+**Release 1.2, in progress.** Release 1.2 recovers area and power at the same
+function, timing and outline. The tree and global-route stages repair hold to
+targets derived from each endpoint's loss to sign-off in full run 8 (12 ps
+each, over a floor of 6 ps at FF at sign-off, runs/stage_loss.rst), and the
+global-route stage repairs setup to 65 ps under its 75 ps check margin. The
+tree stage stitches the scan chains again in the tree's leaf order
+(flow/scan_order.tcl), merges small clock leaves within their reach, removes
+the tree builder's dummy loads and sizes each leaf buffer to its load
+(runs/tree_power.rst). The ECO stage times and repairs the shift mode as well
+as the functional one (runs/eco7.rst). The trials of these changes from full
+run 8's placement are in runs/release12_trials.rst.
+
 **RTL freeze.** The RTL was frozen at commit 72292f4. The die computed from
 its netlist, with every flop as a scan flop, at 52% starting utilization and
 5:1 is 491.616 x 98.280 um (48,316 um2). One fix followed, to the pacer's
@@ -91,6 +104,10 @@ die is unchanged. A change to the RTL needs a new complete run.
 | Extracted WNS against each stage's margin | within the margin | met: largest loss 13.8 ps (global route, shift) against 75 ps | full run 8, `make check-margins` |
 | RTL against the final netlist | proved equal | 19,222 of 19,224 registers proved, 2 by random cycles | full run 8, sign-off |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release`, 29 (runs/full8.rst) | full run 8 |
+| Hold buffers in the final layout (release 1.2) | at most 4,089, half of full run 8's | 8,178 (the baseline; the stage logs report 7,510, since the tree stage's log counts only its second pass) | full run 8, `make hold-count` |
+| Standard-cell area (release 1.2) | at most 18,960 um2, 1% under full run 8 | 19,151 um2 | full run 8, `make check-targets` |
+| Power at TT, each SRAM once at 3 mW (release 1.2) | at most 80.0 mW, 1% under full run 8 | 80.8 mW | full run 8, `make check-targets` |
+| Hold floor at FF (release 1.2) | at least +6 ps in both modes | +10.0 ps | full run 8, `make check-margins` |
 
 | Power on the workload at TT (full run 8) | mW |
 |---|---|
@@ -125,7 +142,8 @@ with a bad-input case that must fail.
 | `make setup` | Regenerates the technology set-up in flow/tech/generated/ from the kit. `make calibrate-rc` fits the layer table's near-neighbour weight (0.56 in the generator) on a routed run's global-route database against its extraction. |
 | `make fit-grt-capacitance FIT_RUN=...` | Fits the global-route capacitance model (flow/grt_parasitics.py) on a routed run's global-route database against its extraction, and writes flow/tech/generated/grt_capacitance.tsv. `make cap-breakdown` and then `make model-breakdown` split each long net's error into its causes. |
 | `make report-sram-lead` | The SRAM clock lead of review item R12 on the final layout at FF, per SRAM over the hold paths into its pins; exits non-zero while a path leads by less than 30 ps. A report, not one of the checks below. |
-| `make synth` ... `make finish` | The flow stages (synth, floorplan, place, cts, grt, route, finish), each saved as a database in build/flow/ and redone only when the content of its inputs changes. `make eco` runs the scripted ECO on the routed database (flow/eco.tcl) between routing and the final stage: it repairs what is still missed by threshold-voltage swaps, sizing and buffering, and routes the changed nets with every other net held as it is, in rounds (runs/eco5.rst). `GOKYO_ECO_HOLD_MARGIN` and `GOKYO_ECO_SETUP_MARGIN` (ps) ask it for more slack than sign-off does, to test it on a clean database. |
+| `make synth` ... `make finish` | The flow stages (synth, floorplan, place, cts, grt, route, finish), each saved as a database in build/flow/ and redone only when the content of its inputs changes. `make eco` runs the scripted ECO on the routed database (flow/eco.tcl) between routing and the final stage: it times both modes, repairs what is missed against the route stage's targets in the margin table by threshold-voltage swaps, sizing and buffering, and routes the changed nets with every other net held as it is, in rounds (runs/eco5.rst, runs/eco7.rst). `GOKYO_ECO_HOLD_MARGIN` and `GOKYO_ECO_SETUP_MARGIN` (ps) replace the targets, to test it on a clean database. `make eco-shift-bad` runs it on two routed copies with a miss that only the shift mode sees, which it must repair (about 34 minutes; not part of `make signoff`). |
+| `make stage-loss` | Each endpoint's setup and hold lost from the tree and global-route stages to the sign-off run (runs/stage_loss.rst). A report. |
 
 The route step took 108 to 134 minutes at the default of 8 threads on the
 15-core build machine (6,495 to 8,056 s in full runs 5 to 8), and peaked at
@@ -148,7 +166,9 @@ The project's own checks:
 | `make check-clock-slew-grt` | the same on the global-route database and its slow-corner parasitics, to judge a tree before detailed routing | as above |
 | `make check-port-balance` | each front-end port register group's clock arrivals within 30 ps of the group's mean, slow and fast corners | `make check-port-balance-bad`: a 1 ps limit |
 | `make check-capacitance` | global-route against extracted capacitance, nets over 20 um, 90% within 15% | `make check-capacitance-bad`: global-route parasitics 25% high; `make check-grt-parasitics-bad`: an estimate with a resistor off its layer code, and the model without one loaded net |
-| `make check-margins` | each stage's reported WNS against the sign-off run's extracted WNS, within the stage's margin | `make check-margins-bad`: a stage 100 ps better than the layout |
+| `make check-margins` | each stage's reported WNS against the sign-off run's extracted WNS, within the stage's check margin, and the extracted hold at FF in both modes at least the 6 ps floor | `make check-margins-bad`: a stage 100 ps better than the layout, a stage report without its shift figures, a shift hold of 5 ps |
+| `make hold-count` | the hold buffers of each stage's database against the stage logs, and at most 4,089 in the final layout, half of full run 8's 8,178 | `make hold-count-bad`: a tree database cut short |
+| `make check-targets` | standard-cell area at most 18,960 um2, and power at TT with each SRAM once at 3 mW at most 80.0 mW, from the sign-off run | `make check-targets-bad`: an area 1% over the limit |
 
 ## Layout of the repository
 
