@@ -140,6 +140,12 @@ its own extraction:
    * - hold lost from global route to the final layout, worst endpoint
      - 4.1 ps
      - 4.0 ps
+   * - power at TT with each SRAM once at 3 mW (sign-off's power item)
+     - 80.77 mW
+     - 80.32 mW
+   * - power of the hold buffers within it
+     - 0.61 mW
+     - 0.28 mW
 
 Hold ends at +7.0 ps at FF in both modes, the ECO stage's target and over the
 6 ps floor, with 2,959 hold buffers against 8,178. The worst hold endpoint
@@ -158,5 +164,21 @@ stage must repair from the extracted timing before the closing run. Trial 2
 splits that net at the tree stage (a ``BUFx24`` with 32 loads), but the hazard
 stays.
 
-Not run: sign-off on trial 1 (the chain's ``signoff run --only`` was stopped
-for time), the TT corner, power, and trial 2 beyond global route.
+``signoff run --only`` on trial 1 (without DRC, routing and IR drop, which
+were still running when it was stopped for time) passed size, structure,
+placement, grid, crossings, equivalence, LVS, macros, parasitics, slack (36 of
+36 items, every mode and corner), corners, power, constrained, clocks,
+exceptions and sdc, and failed electrical on the same eleven pins:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 420 s
+           fail slew/func/SS: 11 pins over; worst u_front/u_ring/g_word[2].word_even[16]$_DFF_P_/SE 0.3246 ns (at most 0.32), ...
+   PASS  slack        36 of 36 items passed, 422 s
+
+The power figures above come from that run's instance table. Without the
+lighter clock leaves, trial 1 takes 0.45 mW off, short of the 0.8 mW that the
+target needs.
+
+Not run: DRC, routing and IR drop on trial 1, the TT corner in the mode
+reports, and trial 2 beyond global route.
