@@ -119,7 +119,7 @@ its own extraction:
    eco: result, shift mode: worst setup 74.5 ps, worst hold 7.0 ps, 11 slew and 0 capacitance violations, 0 clock nets over the slew limit
    eco: WARNING the func mode still misses, left for sign-off
 
-.. list-table:: Full run 8 against trial 1, final layout (flow extraction, mode reports)
+.. list-table:: Full run 8 against trial 1, final layout (mode reports on the flow's extraction, and sign-off)
    :header-rows: 1
 
    * - Figure
@@ -130,7 +130,7 @@ its own extraction:
      - 2,959 (217.7 um2)
    * - standard-cell area (limit 18,960 um2)
      - 19,151 um2
-     - 18,752 um2
+     - 18,758 um2
    * - func setup SS / hold FF
      - +33.3 / +10.0 ps
      - +30.4 / +7.0 ps
@@ -164,21 +164,23 @@ stage must repair from the extracted timing before the closing run. Trial 2
 splits that net at the tree stage (a ``BUFx24`` with 32 loads), but the hazard
 stays.
 
-``signoff run --only`` on trial 1 (without DRC, routing and IR drop, which
-were still running when it was stopped for time) passed size, structure,
-placement, grid, crossings, equivalence, LVS, macros, parasitics, slack (36 of
-36 items, every mode and corner), corners, power, constrained, clocks,
-exceptions and sdc, and failed electrical on the same eleven pins:
+``signoff run --only`` on trial 1 (every layout and timing item, without the
+bench, coverage, mutants and the record) passed size, structure, placement,
+grid, crossings, equivalence, LVS, macros, parasitics, slack (36 of 36 items,
+every mode and corner), corners, power, IR drop, routing, DRC, constrained,
+clocks, exceptions and sdc, and failed electrical on the same eleven pins:
 
 .. code-block:: text
 
    FAIL  electrical   11 of 13 items passed, 420 s
            fail slew/func/SS: 11 pins over; worst u_front/u_ring/g_word[2].word_even[16]$_DFF_P_/SE 0.3246 ns (at most 0.32), ...
    PASS  slack        36 of 36 items passed, 422 s
+   SIGNOFF FAIL gokyo_clic (not signed off): 19 passed; failed: electrical; not applicable: antenna; ...
 
-The power figures above come from that run's instance table. Without the
-lighter clock leaves, trial 1 takes 0.45 mW off, short of the 0.8 mW that the
-target needs.
+Sign-off's own figures equal the mode reports': setup +30.4 ps (func) and
++74.8 ps (shift) at SS, hold +7.0 ps at FF in both modes, cell area
+18,757.9 um2, IR drop 1.60%, no DRC violation. The power figures above come
+from that run's instance table. Without the lighter clock leaves, trial 1
+takes 0.45 mW off, short of the 0.8 mW that the target needs.
 
-Not run: DRC, routing and IR drop on trial 1, the TT corner in the mode
-reports, and trial 2 beyond global route.
+Not run: trial 2 beyond global route.
