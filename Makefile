@@ -53,7 +53,7 @@ ECO_INPUTS = flow/layout.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl
 FINISH_INPUTS = flow/layout.mk flow/final_pre.tcl
 
 
-.PHONY: report-sram-lead setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad cap-breakdown model-breakdown calibrate-rc fit-grt-capacitance check-grt-parasitics-bad check-port-balance check-port-balance-bad check-margins check-margins-bad scan-check scan-check-bad eco-shift-bad hold-count hold-count-bad stage-loss check-targets check-targets-bad
+.PHONY: report-sram-lead setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad cap-breakdown model-breakdown calibrate-rc fit-grt-capacitance check-grt-parasitics-bad check-port-balance check-port-balance-bad check-margins check-margins-bad scan-check scan-check-bad eco-shift-bad hold-count hold-count-bad stage-loss check-targets check-targets-bad cap-split cap-split-bad integration-tables
 
 setup:
 	@mkdir -p $(FLOW_BUILD)
@@ -337,7 +337,7 @@ fit-grt-capacitance:
 	@openroad -python -exit -no_init -threads 1 flow/grt_parasitics.py --db $(RESULTS)/5_1_grt.odb --estimates $(FIT) \
 	  --coefficients $(SETUP_DIR)/grt_capacitance.tsv --output $(FIT)/model.spef 2>&1 | grep '^grt-parasitics:'
 	@python3 scripts/check_capacitance.py --grt $(FIT)/model.spef --extracted $(RESULTS)/6_final.spef --lengths $(FIT)/net_lengths.tsv \
-	  > $(FIT)/check.log 2>&1; cat $(FIT)/check.log; grep -Eq '^check-capacitance: (ok  |FAIL )[0-9]+ of ' $(FIT)/check.log
+	  > $(FIT)/check.log 2>&1; cat $(FIT)/check.log; grep -Eq '^check-capacitance: (ok +|FAIL )[0-9]+ of ' $(FIT)/check.log
 
 # Show it refusing global-route parasitics a quarter too high
 check-capacitance-bad:
@@ -461,6 +461,32 @@ check-targets-bad:
 	  grep -q '^check-targets: FAIL standard-cell area ' $(FLOW_BUILD)/cases/targets.log \
 	    || { echo "check-targets-bad: failed for another reason"; exit 1; }; \
 	  echo "check-targets-bad: refused as expected"
+
+# Split the capacitance check into nets common with a reference run and the others (REFERENCE=<build folder>)
+cap-split:
+	@test -f "$(REFERENCE)/flow/results/asap7/gokyo_clic/base/6_final.v" || { echo "cap-split: FAIL give REFERENCE=<build folder with a 6_final.v>"; exit 1; }
+	@CHECK_DB=$(RESULTS)/6_final.odb CHECK_OUTPUT=$(FLOW_BUILD)/net_lengths.tsv openroad -python -exit -no_init scripts/net_lengths.py \
+	  2>&1 | grep '^net-lengths:'
+	@python3 scripts/cap_split.py --reference $(REFERENCE)/flow/results/asap7/gokyo_clic/base/6_final.v \
+	  --grt $(RESULTS)/5_1_grt_slow.spef --extracted $(RESULTS)/6_final.spef --lengths $(FLOW_BUILD)/net_lengths.tsv \
+	  --report $(FLOW_BUILD)/cap_split.txt
+
+# Show it refusing a reference netlist with a statement that it does not read
+cap-split-bad:
+	@mkdir -p $(FLOW_BUILD)/cases
+	@sed '0,/^ wire /s// assign _0001_ = _0000_;\n&/' $(RESULTS)/6_final.v > $(FLOW_BUILD)/cases/assign.v
+	@python3 scripts/cap_split.py --reference $(FLOW_BUILD)/cases/assign.v --grt $(RESULTS)/5_1_grt_slow.spef \
+	  --extracted $(RESULTS)/6_final.spef --lengths $(FLOW_BUILD)/net_lengths.tsv > $(FLOW_BUILD)/cases/cap_split.log 2>&1; \
+	  status=$$?; cat $(FLOW_BUILD)/cases/cap_split.log; \
+	  if [ $$status -eq 0 ]; then echo "cap-split-bad: the netlist with an assign passed"; exit 1; fi; \
+	  grep -q "^cap-split: FAIL .*'assign' is not read" $(FLOW_BUILD)/cases/cap_split.log \
+	    || { echo "cap-split-bad: failed for another reason"; exit 1; }; \
+	  echo "cap-split-bad: refused as expected"
+
+# Print the integration notes' run tables and quoted figures from the build folder's sign-off run
+INTEGRATION_RUN ?= $(error give INTEGRATION_RUN, the run for the tables' titles, e.g. "full run 9, sign-off run of commit ea4f30f")
+integration-tables:
+	@python3 scripts/integration_tables.py --build build --run "$(INTEGRATION_RUN)"
 
 # Per-endpoint setup and hold lost from the tree and global-route stages to sign-off
 stage-loss:

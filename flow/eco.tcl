@@ -184,6 +184,86 @@ proc eco::pin_slew {name} {
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
 
+# Pins over their slew limit on the timing of this session, with their limits, from the checker's report
+proc eco::slew_violators {} {
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set found [dict create]
+  foreach line [split $report \n] {
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> name limit]} {
+      if {![dict exists $found $name] || $limit < [dict get $found $name]} { dict set found $name $limit }
+    }
+  }
+  if {[dict size $found] != [sta::max_slew_violation_count]} {
+    error "eco: [dict size $found] slew violators read from the report, [sta::max_slew_violation_count] counted"
+  }
+  return $found
+}
+
+# The masters of the same kind and threshold voltage as a master, wider ones only, narrowest first
+proc eco::wider_masters {name} {
+  if {![regexp {^(.+?)x[0-9p]+f?_(ASAP7_75t_[A-Z]+)$} $name -> kind flavor]} { return {} }
+  set start [[ord::get_db] findMaster $name]
+  if {$start eq "NULL"} { return {} }
+  set width [$start getWidth]
+  set found {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set other [$master getName]
+      if {![regexp "^[string map {+ \\+} $kind]x\[0-9p\]+f?_${flavor}\$" $other] || [$master getWidth] <= $width} continue
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) { if {[string match $pattern $other]} { set barred 1 } }
+      if {$barred || [get_lib_cells -quiet */$other] eq ""} continue
+      lappend found [list [$master getWidth] $other]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -index 1 $found]] { lindex $entry 1 }]
+}
+
+# Room under the limit of the worst pin of a set, in ps
+proc eco::slew_room {limits} {
+  set room inf
+  dict for {name limit} $limits { set room [expr {min($room, 0.98 * $limit - [pin_slew $name])}] }
+  return $room
+}
+
+# Size up the driver of each net whose pins are over their slew limit
+# repair_design judges slew on its own wire estimate, and on trial 1 of release 1.2 it saw one of
+# twelve scan-enable pins over the limit on a net of 41 loads, which sign-off then failed. Each
+# driver is swapped here, on the timing of this session (the extraction outside the touched nets),
+# for the narrowest master of its kind and threshold voltage that leaves every pin over the limit
+# 2% under it, or for the widest there is.
+proc eco::size_slew_drivers {} {
+  set by_driver [dict create]
+  dict for {name limit} [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_ports -quiet $name] }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { error "eco: slew violator $name has no net" }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "eco: $::label, slew violator $name: its net [get_full_name $net] has no single driving cell, left to repair_design"
+      continue
+    }
+    dict set by_driver [get_full_name [get_cells -of_objects $driver]] $name $limit
+  }
+  set sized 0
+  dict for {cell limits} $by_driver {
+    set inst [$eco::block findInst $cell]
+    set start [[$inst getMaster] getName]
+    set room [slew_room $limits]
+    foreach master [wider_masters $start] {
+      if {$room >= 0} break
+      replace_cell $cell $master
+      set room [slew_room $limits]
+    }
+    set now [[$inst getMaster] getName]
+    if {$now ne $start} { incr sized }
+    puts [format "eco: %s, slew driver %s: %s to %s for %d pins, %.1f ps under 98%% of the limit" \
+      $::label $cell $start $now [dict size $limits] $room]
+  }
+  return $sized
+}
+
 # The instance that now drives a pin; insert_buffer may add a number to the names it is given
 proc eco::driver_of {pin} {
   set net [get_nets -of_objects [get_pins $pin]]
@@ -421,6 +501,7 @@ set route_new [expr {![info exists ::env(GOKYO_ECO_ROUTE)] || $::env(GOKYO_ECO_R
 if {$route_new} {
   dict for {net far} $slow_clocks { eco::split_clock_net [$eco::block findNet $net] $far }
   if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} { repair_design }
+  if {[sta::max_slew_violation_count]} { eco::size_slew_drivers }
 }
 
 # Repair setup by threshold voltage first, which leaves every wire as it is, and then with other
