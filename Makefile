@@ -53,7 +53,7 @@ ECO_INPUTS = flow/layout.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl
 FINISH_INPUTS = flow/layout.mk flow/final_pre.tcl
 
 
-.PHONY: report-sram-lead setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad cap-breakdown model-breakdown calibrate-rc fit-grt-capacitance check-grt-parasitics-bad check-port-balance check-port-balance-bad check-margins check-margins-bad scan-check scan-check-bad eco-shift-bad hold-count hold-count-bad stage-loss check-targets check-targets-bad cap-split cap-split-bad integration-tables
+.PHONY: report-sram-lead setup synth floorplan place cts grt route eco finish check-place check-floorplan check-floorplan-bad check-layout check-layout-bad check-clock-slew check-clock-slew-grt check-clock-slew-bad check-capacitance check-capacitance-bad cap-breakdown model-breakdown calibrate-rc fit-grt-capacitance check-grt-parasitics-bad check-port-balance check-port-balance-bad check-margins check-margins-bad scan-check scan-check-bad eco-shift-bad hold-count hold-count-bad stage-loss check-targets check-targets-bad cap-split cap-split-bad integration-tables clock-cells
 
 setup:
 	@mkdir -p $(FLOW_BUILD)
@@ -487,6 +487,10 @@ cap-split-bad:
 INTEGRATION_RUN ?= $(error give INTEGRATION_RUN, the run for the tables' titles, e.g. "full run 9, sign-off run of commit ea4f30f")
 integration-tables:
 	@python3 scripts/integration_tables.py --build build --run "$(INTEGRATION_RUN)"
+
+# Count the clock tree's buffers and inverters in the final layout
+clock-cells:
+	@CLOCK_CELLS_DB=$(RESULTS)/6_final.odb openroad -exit -no_init -threads 1 scripts/clock_cells.tcl 2>&1 | grep -E '^clock-cells:|ERROR|Error'
 
 # Per-endpoint setup and hold lost from the tree and global-route stages to sign-off
 stage-loss:
