@@ -9,22 +9,19 @@ on the east edge, and the reference link, status, clocks, resets and test
 pins are on the north edge. Port behaviour is in the Gokyo-CLIC interface
 description and the algorithm in the Gokyo-CLIC specification.
 
-The run-specific figures below come from two runs. Full run 5, the release
-run of release 1.0 (the content of commit 1b0b911), gives the clock arrivals,
-the pins and layers, the IR drop and the scan chains. They come from its
-sign-off run, whose verdict is SIGNOFF PASS with 28 checks, and from the
-hand-off views that the same ``make signoff`` wrote. That sign-off run was
-made without ``--release``, and ``signoff run --release`` on the same build
-also gave SIGNOFF PASS, with 29 checks. Full run 8, the closing run of
-release 1.1 (a clean clone of commit fac35d4), gives the port slack, the
-power table and the hand-off views, from its own ``make signoff``, whose
-sign-off run gave SIGNOFF PASS with 28 checks. Its global-route stage repairs
-on the project's own capacitance model, so its layout is not full run 5's.
-Its hand-off puts the mean clock arrivals within 0.5 ps of full run 5's and
-the worst IR drop at the same 1.60%, and its LEF is byte for byte that of full
-run 7, whose layout repeated full run 5's. Each such figure stands in a table
-whose title names the run. Everything else follows from the RTL, the
-constraints and the flow scripts.
+The run-specific figures below come from full run 9, the closing run of
+release 1.2, built by ``make signoff`` in a clone of commit 9c808ac. Its
+sign-off run gave SIGNOFF PASS with 28 checks, and the hand-off views, the
+layout check and the scan shift simulation are those of the same ``make
+signoff``. The clone was made at commit ea4f30f and brought to 9c808ac before
+its ECO stage ran. The two commits differ in the ECO stage's script and in no
+input of an earlier stage. Every run figure of these notes comes from this
+run. Release 1.2 changed the clock tree's leaves, the scan chains and the hold
+repair, so the clock arrivals, the chains, the power and the port slack differ
+from those of full run 8 (release 1.1, commit fac35d4), and where the
+comparison helps, full run 8's figure is given as well. Each run figure stands
+in a table whose title names the run. Everything else follows from the RTL,
+the constraints and the flow scripts.
 
 Clocks
 ------
@@ -54,10 +51,11 @@ The block's timing takes each input, the clock pins included, as driven by a
 ``BUFx2_ASAP7_75t_R`` at the pin. A weaker driver or a long wire at the top
 adds latency that the tables below do not hold. The constraints limit the
 clock slew inside the block to 90 ps at every corner, and sign-off holds the
-register clock pins to 60 ps at TT. In full run 5 the worst of the 19,132
-register clock pins has 29.7 ps at TT (``g_slice[1].u_slice/ul_out[47]``).
+register clock pins to 60 ps at TT. In full run 9 the worst of the 19,132
+register clock pins has 42.2 ps at TT (``g_slice[5].u_slice/ul_out[163]``),
+against 29.6 ps in full run 8.
 
-.. list-table:: Clock arrival at the registers, ps after the edge at the clock pin (full run 5, sign-off run of commit 1b0b911, functional mode)
+.. list-table:: Clock arrival at the registers, ps after the edge at the clock pin (full run 9, sign-off run of commit 9c808ac, functional mode)
    :header-rows: 1
 
    * - Clock
@@ -69,55 +67,56 @@ register clock pins has 29.7 ps at TT (``g_slice[1].u_slice/ul_out[47]``).
      - Port registers, farthest from the mean (limit)
    * - ``core_clk``
      - SS
-     - 428.0
-     - 456.8
-     - 480.0
-     - 52.0
-     - 15.5 (50)
+     - 409.4
+     - 444.8
+     - 474.3
+     - 64.9
+     - 29.1 (50)
    * - ``core_clk``
      - TT
-     - 332.7
-     - 356.0
-     - 375.8
-     - 43.0
-     - 15.2 (50)
+     - 316.6
+     - 343.3
+     - 364.2
+     - 47.5
+     - 20.5 (50)
    * - ``core_clk``
      - FF
-     - 278.3
-     - 298.4
-     - 317.7
-     - 39.4
-     - 14.8 (50)
+     - 263.7
+     - 285.4
+     - 302.1
+     - 38.4
+     - 15.9 (50)
    * - ``fe_clk``
      - SS
-     - 327.3
-     - 334.4
-     - 352.7
-     - 25.4
-     - 18.1 (101.7)
+     - 321.8
+     - 327.8
+     - 352.5
+     - 30.7
+     - 12.1 (101.7)
    * - ``fe_clk``
      - TT
-     - 253.5
-     - 262.1
-     - 268.4
-     - 14.9
-     - 6.0 (101.7)
+     - 248.1
+     - 254.7
+     - 267.6
+     - 19.4
+     - 10.1 (101.7)
    * - ``fe_clk``
      - FF
-     - 211.3
-     - 220.8
-     - 226.8
-     - 15.4
-     - 5.9 (101.7)
+     - 205.8
+     - 212.8
+     - 221.7
+     - 15.9
+     - 8.9 (101.7)
 
-Each arrival lies midway between the early and the late latency, and the
-means are taken over every register of the clock, the SRAMs left out. The
-shift mode has the same trees and the same arrivals. In full run 5 the
-register that sets the last column is ``u_front/u_decoder/ref_word[23]`` on
-``core_clk`` at every corner, and on ``fe_clk`` it is the last flop of chain 0
-(``u_fe_reset/u_sync/stage_q[2]``) at SS and TT and ``cl_data[20]`` at FF.
-The uplink and cleaned port registers lie within 3.9 ps of their group's mean
-(``make check-port-balance``).
+Each arrival lies midway between the early and the late latency, and the means
+are taken over every register of the clock, the SRAMs left out. The shift mode
+has the same trees and the same arrivals. In full run 9 the register that sets
+the last column on ``core_clk`` is ``u_front/u_issue/popped_beat[61]`` at
+every corner, and on ``fe_clk`` it is ``cl_data[20]`` at every corner. The
+uplink and cleaned port registers lie within 6.5 ps of their group's mean
+(``make check-port-balance``). The tree of release 1.2 spreads the
+``core_clk`` arrivals at SS over 64.9 ps against 53.1 ps in full run 8, and
+the port register farthest from the mean there moved from 16.1 to 29.1 ps.
 
 **What the top balances against.** The port budgets count from the mean
 arrival in this table (see Port budgets). Balance the top's tree so that the
@@ -199,18 +198,17 @@ Pins
 
 Pins are placed by ``flow/pins.tcl``, which gives each interface its own
 stretch of edge, and ``PLACE_PINS_ARGS`` keeps them off the south edge. The
-placement inputs are the same in later runs, so the positions below hold
-until the floorplan changes. The tables were first read from full run 3's
-6_final.odb and have been checked against the hand-off LEF of full run 5,
-which has every signal pin and supply shape below at the same place. The
-hand-off LEF of full run 8 is byte for byte that of full run 7, which
-repeated full run 5's layout.
-Coordinates count from the die's lower left corner. Each signal pin is a
-0.024 by 0.084 um shape on the die edge, its long side across the edge, and
-neighbouring pins stand at least 0.096 um apart. The hand-off LEF gives every
-pin's shape.
+placement inputs are the same in later runs, so the positions below hold until
+the floorplan changes. The tables were first read from full run 3's
+6_final.odb. Full run 9's hand-off LEF has every signal pin and supply shape
+below at the same place. It differs from the hand-off LEF of full run 8 only
+in the lower edge of its seven obstructions (M1 to M7), which now lies
+0.031 um above the die's lower edge instead of 0.139 um. Coordinates count
+from the die's lower left corner. Each signal pin is a 0.024 by 0.084 um
+shape on the die edge, its long side across the edge, and neighbouring pins
+stand at least 0.096 um apart. The hand-off LEF gives every pin's shape.
 
-.. list-table:: Signal pins (full run 5, hand-off LEF of commit 1b0b911, as in full run 3)
+.. list-table:: Signal pins (full run 9, hand-off LEF of commit 9c808ac, as in full run 3)
    :header-rows: 1
 
    * - Interface
@@ -269,7 +267,7 @@ The supplies are ``VDD`` and ``VSS``. The power grid (``flow/pdn.tcl``) puts
 the block's supply pins on M9, and the hand-off LEF adds the M8 straps as
 pins as well.
 
-.. list-table:: Supply pins (full run 5, hand-off LEF of commit 1b0b911, as in full run 3)
+.. list-table:: Supply pins (full run 9, hand-off LEF of commit 9c808ac, as in full run 3)
    :header-rows: 1
 
    * - Layer
@@ -296,7 +294,7 @@ M8 and M9 straps that carry nothing but power. The LEF abstract that ``make
 handoff`` writes blocks M1 to M7 over the whole footprint and leaves M8 and
 M9 open apart from the supply pins.
 
-.. list-table:: Layers over the strip (full run 5, LEF abstract and sign-off wire of commit 1b0b911)
+.. list-table:: Layers over the strip (full run 9, sign-off run of commit 9c808ac, and its hand-off LEF)
    :header-rows: 1
 
    * - Layer
@@ -311,32 +309,32 @@ M9 open apart from the supply pins.
      - nothing
    * - M2
      - signals, rails
-     - 186,582
+     - 184,554
      - blocked
      - nothing
    * - M3
      - signals
-     - 248,863
+     - 221,364
      - blocked
      - nothing
    * - M4
      - signals, SRAM pins
-     - 134,299
+     - 132,685
      - blocked
      - nothing
    * - M5
      - signals, straps
-     - 16,503
+     - 13,531
      - blocked
      - nothing
    * - M6
      - signals, straps
-     - 39,698
+     - 40,229
      - blocked
      - nothing
    * - M7
      - straps, a few signals
-     - 154
+     - 181
      - blocked
      - nothing
    * - M8
@@ -431,7 +429,7 @@ corner, and a change to the clock tree moves the mean, so the budgets follow
 the layout. The hand-off constraints (see Hand-off views) write each budget
 out against the clock pin, with the reference register's arrival added.
 
-.. list-table:: Worst port slack, ps (full run 8, sign-off run of commit fac35d4)
+.. list-table:: Worst port slack, ps (full run 9, sign-off run of commit 9c808ac)
    :header-rows: 1
 
    * - Interface
@@ -442,105 +440,105 @@ out against the clock pin, with the reference register's arrival added.
      - Hold at FF
    * - Uplink in
      - functional
-     - 917.3
-     - 77.6
-     - 1,032.4
-     - 18.2
+     - 919.7
+     - 59.8
+     - 1,034.5
+     - 13.1
    * - Cleaned out
      - functional
-     - 863.9
-     - 101.2
-     - 962.7
-     - 47.2
+     - 856.3
+     - 111.0
+     - 958.8
+     - 52.2
    * - Reference in
      - functional
-     - 33.3
-     - 71.8
-     - 240.4
-     - 12.6
+     - 31.6
+     - 58.2
+     - 241.0
+     - 12.2
    * - Reference ready out
      - functional
-     - 296.9
-     - 130.9
-     - 383.3
-     - 66.6
+     - 299.8
+     - 128.5
+     - 386.1
+     - 63.3
    * - Status out
      - functional
-     - 293.4
-     - 112.4
-     - 378.6
-     - 57.7
+     - 288.2
+     - 119.0
+     - 380.2
+     - 57.9
    * - Scan in
      - functional
-     - 111.2
-     - 19.2
-     - 205.7
-     - 10.9
+     - 50.5
+     - 50.3
+     - 177.9
+     - 13.5
    * - Scan out
      - functional
      - 135.7
-     - 124.7
-     - 297.1
-     - 56.9
+     - 134.0
+     - 294.2
+     - 61.3
    * - Resets
      - functional
-     - 285.3
+     - 331.8
      - not checked
-     - 570.8
+     - 600.1
      - not checked
    * - Scan in
      - shift
-     - 7,263.9
-     - 19.2
-     - 7,403.1
-     - 10.9
+     - 7,280.5
+     - 50.3
+     - 7,407.9
+     - 13.5
    * - Scan out
      - shift
-     - 7,365.7
-     - 124.7
-     - 7,527.1
-     - 56.9
+     - 7,260.5
+     - 134.0
+     - 7,461.4
+     - 61.3
    * - Resets
      - shift
-     - 39.3
-     - 76.6
-     - 363.3
-     - 25.5
+     - 66.1
+     - 64.0
+     - 400.3
+     - 16.9
 
 The slack is read from the sign-off timing reports, one worst path for each
 endpoint. For outputs it is the worst at the group's ports. For inputs it is
 the worst over the endpoints whose worst path starts at one of the group's
 ports, so a port path that lies behind a worse path from inside the block is
-not counted. In full run 8 every port group meets its budget in both modes
-at both corners. The reference inputs have the least setup margin of the
-functional mode, 33.3 ps at SS (24.1 ps in full run 5), so the top must keep
+not counted. In full run 9 every port group meets its budget in both modes at
+both corners. The reference inputs have the least setup margin of the
+functional mode, 31.6 ps at SS (33.3 ps in full run 8), so the top must keep
 within their budget.
 
 Power and IR drop
 -----------------
 
-.. list-table:: Power on the workload at TT, functional mode, each SRAM counted once (full run 8, sign-off run of commit fac35d4, power table of the hand-off)
+.. list-table:: Power on the workload at TT, functional mode, each SRAM counted once (full run 9, sign-off run of commit 9c808ac, power table of the hand-off)
    :header-rows: 1
 
    * - Part
      - mW
    * - clock network
-     - 19.31
+     - 10.93
    * - registers
-     - 15.93
+     - 15.96
    * - other logic
-     - 21.53
+     - 21.05
    * - the eight SRAMs, at the specification's 3 mW each
      - 24.00
    * - total
-     - 80.77
+     - 71.94
    * - leakage, within the total
-     - 1.15
+     - 1.13
    * - the eight SRAMs at the pin power of their view, in place of the 3 mW
-     - 22.72 (total 79.49)
+     - 22.72 (total 70.66)
    * - given to the IR-drop analysis and reported as ``power_mw`` (each SRAM
        counted twice)
-     - 103.49
+     - 94.66
 
 The workload is the bench's sustained run (``test=workload``, 24.4 us at the
 full load of 983 Msps), with activity from a simulation without cell delays,
@@ -551,7 +549,7 @@ pin power that the SRAM's Liberty view gives on this workload.
 The power that the sign-off run reports (``power_mw``) and that its IR-drop
 analysis spread over the instances is larger. The sign-off limits add the
 3 mW to the pin power of each SRAM's own view, so each SRAM enters the drop
-analysis at 5.83 to 5.85 mW, and the block at 103.49 mW. The drop below is
+analysis at 5.83 to 5.85 mW, and the block at 94.66 mW. The drop below is
 therefore on the safe side. ``make handoff`` reads both figures from the
 sign-off run and fails unless they add up as described here.
 
@@ -561,7 +559,7 @@ of the levels add, these notes take that 2.5% (17.5 mV at 0.7 V) as the
 budget of the whole chip, from the bumps to any cell, and give the block the
 share that it measured. The rest is left for the top grid and the package.
 
-.. list-table:: Static IR drop at TT, 0.7 V, against a chip budget of 2.5% per rail (full run 5, sign-off run of commit 1b0b911)
+.. list-table:: Static IR drop at TT, 0.7 V, against a chip budget of 2.5% per rail (full run 9, sign-off run of commit 9c808ac)
    :header-rows: 1
 
    * - Rail
@@ -570,31 +568,36 @@ share that it measured. The rest is left for the top grid and the package.
      - Share of the chip budget
      - Left for the levels above
    * - ``VDD``
-     - 1.42% (9.92 mV)
+     - 1.41% (9.89 mV)
      - slice 6's SRAM, (383.768, 23.328)
-     - 57%
-     - 1.08% (7.6 mV)
+     - 56%
+     - 1.09% (7.6 mV)
    * - ``VSS``
      - 1.60% (11.2 mV)
      - slice 6's SRAM, (383.768, 22.944)
      - 64%
      - 0.90% (6.3 mV)
 
-The drop was computed with ideal supplies on all 23 M9 pin shapes of each
-rail and with the power given to the IR-drop analysis (103.48 mW in full
-run 5). Full run 8's drop analysis, at 103.49 mW, gave the same worst drop of
-1.60%. Feed all M9 straps from the top grid. A rail fed from fewer points
-drops more inside the block than the table shows.
+The drop was computed with ideal supplies on all 23 M9 pin shapes of each rail
+and with the power given to the IR-drop analysis (94.66 mW in full run 9).
+Full run 8's analysis, at 103.49 mW, gave the same worst drop at the same
+point, next to an SRAM whose power did not change. Feed all M9 straps from the
+top grid. A rail fed from fewer points drops more inside the block than the
+table shows.
 
 Test
 ----
 
-Every flop is a scan flop, and the flow stitches the chains by location
-ahead of the clock tree (``flow/scan_stitch.tcl``). Chain 0 holds every
-``fe_clk`` flop and chains 1 to 7 the ``core_clk`` flops, cut into seven
-strips of the die from west to east, so no chain crosses between clocks and
-none needs a lockup latch. The stages of each synchronizer sit together in
-stage order, so no chain ends on a synchronizer stage other than the last.
+Every flop is a scan flop. Chain 0 holds every ``fe_clk`` flop and chains 1 to
+7 the ``core_clk`` flops, so no chain crosses between clocks and none needs a
+lockup latch. The chains are stitched twice. Ahead of the clock tree,
+``flow/scan_stitch.tcl`` links the flops by location and gives each scan port
+a buffer. Once the tree is built, ``flow/scan_order.tcl`` links them again in
+the tree's order, leaf buffer by leaf buffer, each leaf's flops along a short
+path, and cuts the ``core_clk`` order into seven chains of equal length. Two
+flops on one leaf take their clock from the same buffer, so a link between
+them seldom needs a hold buffer. The stages of each synchronizer sit together
+in stage order, so no chain ends on a synchronizer stage other than the last.
 There is no capture mode, so only shifting is timed.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and run both clocks at
@@ -605,16 +608,16 @@ before the next rising edge, both counted at the mean arrival as in Port
 budgets. The scan shift simulation holds both resets high. A tester that
 moves a reset in shift must do so within 0.1 ns after the edge of that
 reset's clock, because each reset also reaches the first stage of a
-synchronizer on the other clock within the 1 ns crossing bound. Full run 8
-meets this with 39.3 ps to spare at SS (see the slack table), and full run 5
-with 79.9 ps. After shifting, the registers hold arbitrary values, so reset
-both domains before functional use. In the functional mode ``scan_out`` follows the last flop of each chain
-and toggles with the logic.
+synchronizer on the other clock within the 1 ns crossing bound. Full run 9
+meets this with 66.1 ps to spare at SS (see the slack table), against 39.3 ps
+in full run 8. After shifting, the registers hold arbitrary values, so reset
+both domains before functional use. In the functional mode ``scan_out``
+follows the last flop of each chain and toggles with the logic.
 
 The scan flops have only an inverted output, so a chain inverts its data once
 per flop. A chain of odd length delivers the pattern inverted.
 
-.. list-table:: Scan chains (full run 5, the layout check's scan chain lines)
+.. list-table:: Scan chains (full run 9, sign-off run of commit 9c808ac, the layout check's scan chain lines)
    :header-rows: 1
 
    * - Chain
@@ -630,7 +633,7 @@ per flop. A chain of odd length delivers the pattern inverted.
    * - 1
      - ``core_clk``
      - ``scan_in[1]``, ``scan_out[1]``
-     - 2,633
+     - 2,629
      - inverted
    * - 2
      - ``core_clk``
@@ -640,28 +643,28 @@ per flop. A chain of odd length delivers the pattern inverted.
    * - 3
      - ``core_clk``
      - ``scan_in[3]``, ``scan_out[3]``
-     - 2,627
+     - 2,629
      - inverted
    * - 4
      - ``core_clk``
      - ``scan_in[4]``, ``scan_out[4]``
-     - 2,625
-     - inverted
+     - 2,628
+     - as shifted in
    * - 5
      - ``core_clk``
      - ``scan_in[5]``, ``scan_out[5]``
-     - 2,625
+     - 2,629
      - inverted
    * - 6
      - ``core_clk``
      - ``scan_in[6]``, ``scan_out[6]``
-     - 2,625
+     - 2,629
      - inverted
    * - 7
      - ``core_clk``
      - ``scan_in[7]``, ``scan_out[7]``
-     - 2,638
-     - as shifted in
+     - 2,629
+     - inverted
    * - all
      -
      -
@@ -669,7 +672,7 @@ per flop. A chain of odd length delivers the pattern inverted.
      -
 
 A full load takes as many shift cycles as the longest chain on each clock.
-The scan shift simulation of full run 5's final netlist shifts all chains at
+The scan shift simulation of full run 9's final netlist shifts all chains at
 100 MHz and passes, with the polarity of the table on every chain.
 
 Hand-off views
@@ -678,11 +681,11 @@ Hand-off views
 ``make handoff`` writes the views from the final database that a sign-off run
 read, and refuses a database, GDS or constraints file that the run did not
 read. ``make signoff`` runs it right after the sign-off run. The figures of
-this section come from its run in full run 8's ``make signoff``, with the
-scripts of commit fac35d4, as the run record Hand-off views of full run 8
-describes.
+this section come from its run in full run 9's ``make signoff``, with the
+scripts of commit 9c808ac, as the run record Hand-off views describes in its
+section on full run 9.
 
-.. list-table:: Hand-off views (full run 8, commit fac35d4, sign-off of the same build)
+.. list-table:: Hand-off views (full run 9, hand-off of commit 9c808ac)
    :header-rows: 1
 
    * - File
@@ -721,11 +724,11 @@ more than 0.5 ps optimistic against the flat block at any load.
 Read the two models of a corner as a pair, the plain one for late analysis and
 the ``_early`` one for early analysis (in OpenSTA, ``read_liberty -max`` and
 ``read_liberty -min``). They differ only in the clock-to-output. The written
-model had one table for both, which lay 60 to 78 ps above the block's
+model had one table for both, which lay 58 to 77 ps above the block's
 earliest output change at SS, so a top that checked hold against it would
 have been that much optimistic.
 
-.. list-table:: Largest optimism of the models against the flat block, ps (full run 8, hand-off of commit fac35d4)
+.. list-table:: Largest optimism of the models against the flat block, ps (full run 9, hand-off of commit 9c808ac)
    :header-rows: 1
 
    * - Arcs
@@ -733,28 +736,28 @@ have been that much optimistic.
      - TT
      - FF
    * - setup, inputs
-     - 41.9
-     - 30.9
-     - 24.8
+     - 41.7
+     - 32.3
+     - 27.2
    * - hold, inputs
-     - 40.0
-     - 30.9
-     - 25.7
+     - 44.2
+     - 33.9
+     - 27.9
    * - clock-to-output, late
-     - 31.2
-     - 23.6
-     - 18.9
+     - 30.7
+     - 23.1
+     - 18.4
    * - clock-to-output, early
-     - 77.5
-     - 56.6
-     - 45.0
+     - 76.9
+     - 54.6
+     - 42.7
    * - after correction, any arc at any load
      - 0.14
      - 0.14
      - 0.14
 
 The first four rows are the written models at the constraints' 5 fF, the
-worst arc of any port group. Their reset arcs are left out. Those were 451 ps
+worst arc of any port group. Their reset arcs are left out. Those were 437 ps
 short at SS because the block bounds the resets by ``set_max_delay
 -ignore_clock_latency`` while the written arc counts the clock latency.
 
@@ -795,7 +798,7 @@ picks as nearest the mean, the late arrival for ``-max`` and the early one for
 ``-min``: added for an input and subtracted for an output. That arrival
 changes with the corner, so every corner has a file of its own.
 
-.. list-table:: Reference registers of the port budgets, ps after the edge at the clock pin (full run 8, both modes)
+.. list-table:: Reference registers of the port budgets, ps after the edge at the clock pin (full run 9, hand-off of commit 9c808ac, both modes)
    :header-rows: 1
 
    * - Clock
@@ -805,34 +808,34 @@ changes with the corner, so every corner has a file of its own.
      - Early
    * - ``fe_clk``
      - SS
-     - ``u_uplink_fifo/storage[2][56]$_SDFFCE_PN0P_``
-     - 358.589
-     - 309.766
+     - ``u_uplink_fifo/storage[6][3]$_SDFFCE_PN0P_``
+     - 351.657
+     - 303.949
    * - ``core_clk``
      - SS
-     - ``u_front/u_interp/g_chain[2].u_mac/row_carry[21]$_DFF_P_``
-     - 488.121
-     - 424.703
+     - ``u_front/u_tracker/effect_bias[0]$_SDFF_PP0_``
+     - 475.902
+     - 413.773
    * - ``fe_clk``
      - TT
-     - ``u_uplink_fifo/storage[3][12]$_SDFFCE_PN0P_``
-     - 280.812
-     - 243.042
+     - ``u_uplink_fifo/storage[7][57]$_SDFFCE_PN0P_``
+     - 272.903
+     - 236.570
    * - ``core_clk``
      - TT
-     - ``g_slice[7].u_slice/u_port/g_addend[0].first_stored[13]$_DFF_P_``
-     - 380.475
-     - 330.512
+     - ``g_slice[3].u_slice/u_fir/job_taps[9]$_DFF_P_``
+     - 367.875
+     - 318.668
    * - ``fe_clk``
      - FF
-     - ``ul_data_q[48]$_SDFF_PP0_``
-     - 236.346
-     - 204.935
+     - ``u_uplink_fifo/storage[1][56]$_SDFFCE_PN0P_``
+     - 227.726
+     - 197.841
    * - ``core_clk``
      - FF
-     - ``g_slice[6].u_slice/u_lms/taps[94]$_DFF_P_``
-     - 319.662
-     - 276.121
+     - ``g_slice[0].u_slice/u_port/buffer_word[2]$_DFF_P_``
+     - 305.308
+     - 265.558
 
 Read with the hand-off netlist, the SPEF and the libraries of the same corner
 and no other file, these constraints give every port path of the sign-off run
