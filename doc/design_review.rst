@@ -109,15 +109,15 @@ First review
      - Not met in the tree. The clock tree stage hangs each SRAM back on
        the tree ahead of its slice's register mean, but on the final layout
        the lead over the earliest launching register is under 30 ps on six
-       SRAMs, down to 21.8 ps (slice 6, full run 8; 22.2 ps in full run 7).
+       SRAMs, down to 17.8 ps (slice 4, full run 9; 21.8 ps in full run 8).
        The hazard that the lead guards against is hold at the macro pins,
        and that is timed directly instead: at FF, hold into every SRAM pin
-       keeps at least 30.5 ps (slice 5, full runs 7 and 8), where R12
-       expected about 2 ps without the lead.
+       keeps at least 21.4 ps (slice 7, full run 9; 30.5 ps in full runs 7
+       and 8), where R12 expected about 2 ps without the lead.
        The tree is left as it is, because moving the SRAMs' tap points would
        change the read and write paths' setup for a figure that the hold
        check already covers.
-     - ``make report-sram-lead`` and sign-off hold at FF, full run 8 (see
+     - ``make report-sram-lead`` and sign-off hold at FF, full run 9 (see
        T2)
    * - R13
      - ``set_max_delay -datapath_only`` is not an OpenSTA option.
@@ -277,14 +277,15 @@ Full run 4 (runs/full4.rst) is the first complete run of the trees.
        report-sram-lead``: launch register early against SRAM clock late,
        reconvergence credited, over the hold paths into each SRAM). On full
        run 4's final layout it is under 30 ps on six SRAMs, down to 19.9 ps
-       (slice 6), on full runs 5 and 7 down to 22.2 ps and on full run 8
-       down to 21.8 ps (slice 6), while
-       hold into every SRAM pin keeps at least 30.5 ps on each, so the hold
+       (slice 6), on full runs 5 and 7 down to 22.2 ps, on full run 8 down
+       to 21.8 ps (slice 6) and on full run 9 down to 17.8 ps (slice 4),
+       while hold into every SRAM pin keeps at least 21.4 ps (full run 9;
+       30.5 ps in full run 8), so the hold
        that R12 protects is met and R12's own figure is not (R12 gives the
        reason). Hanging the SRAMs against their earliest fan-in register
        rather than the slice mean is not done.
      - ``make report-sram-lead``; hold at FF in sign-off, full runs 4, 5,
-       7 and 8
+       7, 8 and 9
    * - T3
      - The taps carry unequal loads (287 to 1,406 direct sinks), so the heavy
        west taps come late and the balancer pads the others with 79 delay
@@ -293,10 +294,13 @@ Full run 4 (runs/full4.rst) is the first complete run of the trees.
      - None in the taps. The padding drew 0.97 of the 19.32 mW that the clock
        network drew at global route in full run 8, against 8.17 mW in the
        leaf buffers, so release 1.2 lightens the leaf level instead (merged
-       leaves, sized leaf buffers, no dummy loads: 10.93 mW on the same
-       placement). Moving taps would move every branch's arrival and the port
-       budgets that count from them, for under 1 mW.
-     - tree-stage log of full run 4 (CTS-0036); runs/tree_power.rst
+       leaves, sized leaf buffers, no dummy loads). Full run 9's clock
+       network draws 10.93 mW at sign-off, against 19.31 mW in full run 8,
+       with 1,913 clock buffers and inverters (462.3 um2) against 3,636
+       (1,228.2 um2). Moving taps would move every branch's arrival and the
+       port budgets that count from them, for under 1 mW. Closed.
+     - tree-stage log of full run 4 (CTS-0036); runs/tree_power.rst; sign-off
+       power and ``make clock-cells``, full run 9
    * - T4
      - The balancer inserts delay buffers on trunk nets, so the trunk is no
        longer six equal stages and the new nets get no non-default rule.
@@ -327,12 +331,13 @@ Full run 4 (runs/full4.rst) is the first complete run of the trees.
      - The tree stage stitches every chain again once the tree is built, in
        the tree's order and by placement within each leaf
        (``flow/scan_order.tcl``). On full run 8's placement the links on one
-       leaf went from 10,540 to 17,379 of 19,132, and the hold buffers of the
-       tree and global-route stages from 8,178 to 2,959 with the new hold
-       targets (release 1.2 trial 1).
+       leaf went from 10,540 to 17,379 of 19,132 (release 1.2 trial 1). On
+       full run 9, with the lighter leaves, 17,664 links stay on one leaf, 13
+       cross branches, and 272 links carry hold buffers (291) against 5,002
+       (5,271) in full run 8. Closed.
      - ``scan-order:`` lines of the tree stage; runs/release12_trials.rst;
-       ``make scan-check`` and sign-off's scan and equivalence items on the
-       closing run of release 1.2
+       the hold census and ``make scan-check``, sign-off's structure and
+       equivalence items, full run 9
    * - T8
      - Nothing balances the core port registers; full run 3 missed the 50 ps
        port skew limit at 61.8 ps.
@@ -449,7 +454,8 @@ figures.
        buffers named by the resizer at any level of the hierarchy), and the
        target is half of 8,178, at most 4,089 in the final layout.
      - ``make hold-count`` on full run 8 (8,178, refused); trials 1 and 2
-       (2,959 and 2,553 at global route); the closing run
+       (2,959 and 2,553 at global route); full run 9 (2,553 in the final
+       layout)
    * - P2
      - A flat top reads hold inside a block a few ps worse than the block
        alone, and full run 8 kept only +10.0 ps at FF. Lower hold targets
@@ -462,7 +468,7 @@ figures.
        check-margins`` fails when the extracted hold at FF falls under the
        floor in either mode.
      - runs/stage_loss.rst; ``make check-margins`` and its bad input (5 ps);
-       trial 1 (routed); the closing run
+       trial 1 (routed); full run 9 (+9.8 ps at FF in both modes)
    * - P3
      - One number in the margin table was both the global-route stage's
        setup repair target and the margin that ``make check-margins`` holds it
@@ -473,7 +479,7 @@ figures.
        for setup and hold. The check margins stay as they were; the
        global-route setup target is 65 ps, from the largest per-endpoint loss
        of 61.6 ps in full run 8.
-     - ``setup_margins.tsv``; ``make check-margins``; the closing run
+     - ``setup_margins.tsv``; ``make check-margins``; full run 9
    * - P4
      - A lighter leaf level can slow the register clock pins, move the port
        registers' arrivals and the reference input's registers, and change
@@ -490,7 +496,9 @@ figures.
        their mean, fe_clk port groups within 5.6 ps, reference input setup
        28.2 ps at SS and hold 11.8 ps at FF.
      - ``make check-clock-slew-grt`` and the port checks on trial 2; sign-off
-       clocks and slack items on the closing run
+       clocks and slack items on full run 9 (core_clk port registers 29.1 ps
+       at SS against 50, reference input +31.6 ps setup at SS and +12.2 ps
+       hold at FF, register clock slew 42.2 ps at TT against 60)
    * - P5
      - Full run 8's capacitance figure (87.0%) was called one of a layout that
        the model was not fitted on, but its placement and tree are full run
@@ -499,4 +507,16 @@ figures.
      - The README, the pending row and the records now say so. The closing run
        of release 1.2 keeps full run 7's placement, so its figure is given for
        the nets common to full run 8 and for the changed nets apart.
-     - README, signoff/pending; the closing run
+     - README, signoff/pending; ``make cap-split`` on full run 9 (common
+       nets 87.0%, changed nets 86.7%, in all 86.9%)
+   * - P6
+     - The ECO stage's ``repair_design`` judges slew on its own wire estimate.
+       On trial 1 it saw one of twelve scan-enable pins over the 320 ps limit
+       on one net of 41 loads, and sign-off failed the other eleven.
+     - high
+     - After ``repair_design``, the stage sizes up the driver of each net
+       whose pins are still over their limit on its extracted timing, to the
+       narrowest master of the same kind and threshold voltage that leaves
+       them 2% under the limit.
+     - runs/eco8.rst (trial 1's routed database: 11 violations to 0); sign-off
+       electrical item on full run 9

@@ -233,7 +233,7 @@ def layer_table(lef_path, figures, report_path):
         wire = figure(figures, f"wire_length_{layer}_um", report_path)
 
         # Take 99% as the whole footprint, because the abstract writer starts each obstruction
-        # 0.139 um above the die's lower edge
+        # a little above the die's lower edge (0.139 um in full run 8, 0.031 um in full run 9)
         share = coverage.get(layer, 0.0)
         if share >= 0.99:
             abstract, neighbours = "blocked", "nothing"
