@@ -6,8 +6,10 @@ ea4f30f with an empty build folder, started 15:03 on 2026-12-27. At 15:28,
 during the clock tree stage, the clone was moved forward to commit 9c808ac,
 whose only flow change is the ECO stage's sizing of slew drivers (run record
 "ECO trial 8"). The inputs of every stage before the ECO are the same in both
-commits, so their keys are the ones a clean checkout of 9c808ac gives, and the
-ECO stage and everything after it ran from 9c808ac. The same ``make signoff``
+commits, and the ECO stage and everything after it ran from 9c808ac. A fresh
+clone of commit 22c18e8 (this record's), with stand-in files for the stage
+outputs and this run's stamps, computed the same key for all twelve stages
+and took every one as up to date (``make finish``). The same ``make signoff``
 ran the sign-off command, built the hand-off views and ran the project's own
 checks. ``signoff run --release`` followed on the same build.
 
@@ -338,4 +340,5 @@ Failed or not checked
   edge, against 0.139 um in full run 8; the pins and straps are unchanged.
   The cause was not traced.
 - The clone moved from ea4f30f to 9c808ac during the run, as described at the
-  top. No clean checkout of 9c808ac was run to the end.
+  top. The stage keys of a clean checkout match, but no clean checkout of
+  9c808ac or later was run to the end.
