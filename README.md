@@ -18,8 +18,9 @@ um, routing on M1 to M7, the SRAM row along the south edge.*
 run 9 from a fresh clone with an empty build folder by `make signoff`
 (runs/full9.rst). The clone was made at commit ea4f30f and moved forward to
 9c808ac during the clock tree stage, before the ECO stage. No earlier stage's
-input differs between the two commits. Every figure below comes from full run 9 unless a
-row names another run. The sign-off command gave SIGNOFF PASS, with all 28 of
+input differs between the two commits, and a fresh clone of the release
+record's commit computes the run's key for every stage. Every figure below
+comes from full run 9 unless a row names another run. The sign-off command gave SIGNOFF PASS, with all 28 of
 its checks passing in both modes at SS, TT and FF, and `signoff run --release`
 on the same build gave SIGNOFF PASS with 29, the record of runs/signoff.csv
 among them. The same run wrote the hand-off views (runs/handoff_views.rst).
@@ -73,7 +74,7 @@ planned 100,000.
 **RTL freeze.** The RTL was frozen at commit 72292f4. The die computed from
 its netlist, with every flop as a scan flop, at 52% starting utilization and
 5:1 is 491.616 x 98.280 um (48,316 um2). One fix followed, to the pacer's
-look-ahead for `ref_ready` (design review N7); it is in full runs 3 to 8, and the
+look-ahead for `ref_ready` (design review N7); it is in full runs 3 to 9, and the
 die is unchanged. A change to the RTL needs a new complete run.
 
 ## Targets and results
