@@ -78,3 +78,35 @@ sign-off and in the stage's extraction on trial 1, and the sized driver
 leaves them 9.4 ps under 98% of the limit on the stage's timing. The sizing
 judges only the pins that were over the limit; the next check times every pin
 again.
+
+``make eco-shift-bad`` on full run 9
+------------------------------------
+
+The test ran again with this stage on a copy of full run 9's
+``5_3_fillcell.odb`` (build/dev/ecoshift9, 19:36 to 20:09 UTC). Its hold
+case removes the two hold buffers of the worst hold path from
+``core_rst_n`` and routes the joined nets again. On this database that route
+left violations against the held nets, so the case's input maker now routes
+and checks in rounds as the stage does (``tests/cases/eco/shift_hold_bad.tcl``).
+It was clean in the third round.
+
+.. code-block:: text
+
+   shift-hold-bad: round 1 left violations, 0 held nets to free and 2 spots to block
+   shift-hold-bad: round 2 left violations, 0 held nets to free and 5 spots to block
+   shift-hold-bad: round 3 clean
+   eco: func, check 1, 5_3_fillcell.odb extracted: worst setup 18.4 ps, worst hold 9.8 ps, 1 slew and 0 capacitance violations
+   eco: shift, check 2, func1.odb extracted: worst setup 97.2 ps, worst hold -6.8 ps, 0 slew and 0 capacitance violations
+   eco: result, func mode: worst setup 18.4 ps, worst hold 9.8 ps, 0 slew and 0 capacitance violations, 0 clock nets over the slew limit
+   eco: result, shift mode: worst setup 31.3 ps, worst hold 9.8 ps, 0 slew and 0 capacitance violations, 0 clock nets over the slew limit
+   eco-shift-bad: FAIL the hold case's input misses in the functional mode too
+
+The test failed, and it stays as a listed miss. Full run 9's routed database
+already has one slew violation in the functional mode, the one that full run
+9's own ECO stage mended with a buffer. The test expects the functional mode
+to be clean at the first check, so the case is not a shift-only miss on this
+database. The stage still repaired the functional slew first, then the
+shift-mode hold miss (-6.8 ps to +9.8 ps at FF), and left both modes clean.
+The setup case did not run, because the test stops at its first failed case.
+On full run 8's database, whose functional mode is clean, the test passed
+before this change (run record "ECO trial 7").

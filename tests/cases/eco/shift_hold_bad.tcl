@@ -65,10 +65,40 @@ foreach net [$block getNets] {
 set patched [file rootname $output]_patched.odb
 write_db $patched
 set report [file rootname $output]_route
-exec env ECO_ROUTE_IN=$patched ECO_ROUTE_OUT=$output ECO_DRC_REPORT=${report}_drc.rpt ECO_GUIDES_DB=$input \
-  ECO_NEIGHBOURS=${report}_neighbours.txt ECO_SPOTS_FOUND=${report}_spots.txt \
-  openroad -exit -no_init -threads $threads $::env(GOKYO_ROOT)/flow/eco_route.tcl >@ stdout 2>@ stderr
-exec env ECO_CHECK_DB=$output ECO_CHECK_REPORT=${report}_check.rpt ECO_SPOTS_FOUND=${report}_spots.txt \
-  openroad -exit -no_init -threads $threads $::env(GOKYO_ROOT)/flow/eco_check.tcl >@ stdout 2>@ stderr
+
+# Route and check in rounds, as the ECO stage does
+# A held net that the router leaves a violation against is freed in the later rounds, and each
+# spot that the check finds is blocked for the joined nets (full run 9's database needed this).
+set free {}
+set spots {}
+for {set round 1} {1} {incr round} {
+  set prefix ${report}_round$round
+  set lists [list ECO_FREE_NETS=[expr {[llength $free] ? "${report}_free.txt" : ""}] \
+    ECO_SPOTS=[expr {[llength $spots] ? "${report}_spots.txt" : ""}] \
+    ECO_NEIGHBOURS=${prefix}_neighbours.txt ECO_SPOTS_FOUND=${prefix}_spots_found.txt]
+  if {![catch {exec env ECO_ROUTE_IN=$patched ECO_ROUTE_OUT=$output ECO_DRC_REPORT=${prefix}_drc.rpt ECO_GUIDES_DB=$input {*}$lists \
+        openroad -exit -no_init -threads $threads $::env(GOKYO_ROOT)/flow/eco_route.tcl >@ stdout 2>@ stderr} message]
+      && ![catch {exec env ECO_CHECK_DB=$output ECO_CHECK_REPORT=${prefix}_check.rpt {*}$lists \
+        openroad -exit -no_init -threads $threads $::env(GOKYO_ROOT)/flow/eco_check.tcl >@ stdout 2>@ stderr} message]} {
+    puts "shift-hold-bad: round $round clean"
+    break
+  }
+  if {![file exists ${prefix}_neighbours.txt] && ![file exists ${prefix}_spots_found.txt]} { error "shift-hold-bad: round $round failed without naming a net or a spot: $message" }
+  if {$round == 8} { error "shift-hold-bad: violations on the joined nets after $round rounds: $message" }
+  set count [expr {[llength $free] + [llength $spots]}]
+  foreach {file variable} [list ${prefix}_neighbours.txt free ${prefix}_spots_found.txt spots] {
+    if {![file exists $file]} continue
+    set stream [open $file]
+    set $variable [lsort -unique [concat [set $variable] [lsearch -all -inline -not -exact [split [read $stream] \n] ""]]]
+    close $stream
+  }
+  if {[llength $free] + [llength $spots] == $count} { error "shift-hold-bad: round $round named nothing new: $message" }
+  foreach {file variable} [list ${report}_free.txt free ${report}_spots.txt spots] {
+    set stream [open $file w]
+    puts $stream [join [set $variable] \n]
+    close $stream
+  }
+  puts "shift-hold-bad: round $round left violations, [llength $free] held nets to free and [llength $spots] spots to block"
+}
 file delete $patched
 puts "shift-hold-bad: [file tail $output] written with [llength $buffers] hold buffers removed"
