@@ -99,7 +99,7 @@ It was clean in the third round.
    eco: shift, check 2, func1.odb extracted: worst setup 97.2 ps, worst hold -6.8 ps, 0 slew and 0 capacitance violations
    eco: result, func mode: worst setup 18.4 ps, worst hold 9.8 ps, 0 slew and 0 capacitance violations, 0 clock nets over the slew limit
    eco: result, shift mode: worst setup 31.3 ps, worst hold 9.8 ps, 0 slew and 0 capacitance violations, 0 clock nets over the slew limit
-   eco-shift-bad: FAIL the hold case's input misses in the functional mode too
+   eco-shift-bad: FAIL the hold input misses in the functional mode too
 
 The test failed, and it stays as a listed miss. Full run 9's routed database
 already has one slew violation in the functional mode, the one that full run

@@ -142,7 +142,7 @@ with a bad-input case that must fail.
 | `make setup` | Regenerates the technology set-up in flow/tech/generated/ from the kit. `make calibrate-rc` fits the layer table's near-neighbour weight (0.56 in the generator) on a routed run's global-route database against its extraction. |
 | `make fit-grt-capacitance FIT_RUN=...` | Fits the global-route capacitance model (flow/grt_parasitics.py) on a routed run's global-route database against its extraction, and writes flow/tech/generated/grt_capacitance.tsv. `make cap-breakdown` and then `make model-breakdown` split each long net's error into its causes. |
 | `make report-sram-lead` | The SRAM clock lead of review item R12 on the final layout at FF, per SRAM over the hold paths into its pins; exits non-zero while a path leads by less than 30 ps. A report, not one of the checks below. |
-| `make synth` ... `make finish` | The flow stages (synth, floorplan, place, cts, grt, route, finish), each saved as a database in build/flow/ and redone only when the content of its inputs changes. `make eco` runs the scripted ECO on the routed database (flow/eco.tcl) between routing and the final stage: it times both modes, repairs what is missed against the route stage's targets in the margin table by threshold-voltage swaps, sizing and buffering, and routes the changed nets with every other net held as it is, in rounds (runs/eco5.rst, runs/eco7.rst). `GOKYO_ECO_HOLD_MARGIN` and `GOKYO_ECO_SETUP_MARGIN` (ps) replace the targets, to test it on a clean database. `make eco-shift-bad` runs it on two routed copies with a miss that only the shift mode sees, which it must repair (about 34 minutes; not part of `make signoff`). |
+| `make synth` ... `make finish` | The flow stages (synth, floorplan, place, cts, grt, route, finish), each saved as a database in build/flow/ and redone only when the content of its inputs changes. `make eco` runs the scripted ECO on the routed database (flow/eco.tcl) between routing and the final stage: it times both modes, repairs what is missed against the route stage's targets in the margin table by threshold-voltage swaps, sizing and buffering, and routes the changed nets with every other net held as it is, in rounds (runs/eco5.rst, runs/eco7.rst). `GOKYO_ECO_HOLD_MARGIN` and `GOKYO_ECO_SETUP_MARGIN` (ps) replace the targets, to test it on a clean database. `make eco-shift-bad` runs it on two routed copies with a miss that only the shift mode sees, which it must repair (about 34 minutes; not part of `make signoff`). It passed on full run 8's database and fails on full run 9's, whose functional mode has one slew violation before the case is made, so the case is not a shift-only miss there (runs/eco8.rst, a listed miss). |
 | `make stage-loss` | Each endpoint's setup and hold lost from the tree and global-route stages to the sign-off run (runs/stage_loss.rst). A report. |
 | `make cap-split REFERENCE=<build folder>` | The capacitance check split into nets with the same pins as in another run's final netlist and the rest (`make cap-split-bad`: a netlist it cannot read). A report. |
 | `make clock-cells` | The clock tree's buffers, inverters and dummy loads in the final layout, by master, with their area. A report. |
