@@ -20,7 +20,8 @@ module clic_correlator
 
   localparam int LAG_W = 11;
   localparam int STEPS = (1024 + LANES - 1) / LANES;
-  localparam int SWEEP_W = $clog2(LANES + 1);
+  localparam int PAIRS = (LANES + 1) / 2;
+  localparam int SWEEP_W = $clog2(PAIRS + 1);
   localparam logic signed [LAG_W-1:0] FIRST_STEP_LAG = LAG_W'(512 - LANES);
   localparam logic signed [LAG_W-1:0] LAST_STEP_LAG = LAG_W'(512 - LANES * STEPS);
 
@@ -266,9 +267,9 @@ module clic_correlator
     end
   end
 
-  // Sweep the lanes into the peak search
+  // Sweep the lanes into the peak search, two lanes a cycle
   // Lanes 0 and 1 double as the early and late accumulators in tracking, so
-  // a tracking sweep reads two lanes only.
+  // a tracking sweep takes one cycle.
   logic [SWEEP_W-1:0] sweep_remaining;
   logic               sweeping;
   logic               sweep_track;
@@ -281,7 +282,7 @@ module clic_correlator
       sweep_remaining <= '0;
     end
     else if (step_valid && (step == 2'd3) && word_accumulate && word_closes) begin
-      sweep_remaining <= sweep_track ? SWEEP_W'(2) : SWEEP_W'(LANES);
+      sweep_remaining <= sweep_track ? SWEEP_W'(1) : SWEEP_W'(PAIRS);
     end
     else if (sweeping) begin
       sweep_remaining <= sweep_remaining - SWEEP_W'(1);
@@ -320,11 +321,14 @@ module clic_correlator
   end
 
   // Lanes
-  wire [ACC_W-1:0] chain_re [LANES+1];
-  wire [ACC_W-1:0] chain_im [LANES+1];
+  // A sweep shifts each pair two lanes toward lane 0 and zeros behind it.
+  wire [ACC_W-1:0] chain_re [LANES+2];
+  wire [ACC_W-1:0] chain_im [LANES+2];
 
   assign chain_re[LANES] = '0;
   assign chain_im[LANES] = '0;
+  assign chain_re[LANES+1] = '0;
+  assign chain_im[LANES+1] = '0;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     clic_corr_lane u_lane (
@@ -333,8 +337,8 @@ module clic_correlator
       .scan_en   (scan_en),
       .enable    (lane_enable[lane]),
       .shift     (sweeping),
-      .shift_re  (chain_re[lane+1]),
-      .shift_im  (chain_im[lane+1]),
+      .shift_re  (chain_re[lane+2]),
+      .shift_im  (chain_im[lane+2]),
       .sign      ({lane_q_neg[lane], lane_i_neg[lane]}),
       .sign_empty(lane_empty[lane]),
       .first     (step_first),
@@ -348,7 +352,7 @@ module clic_correlator
   logic                    peak_done;
   logic signed [LAG_W-1:0] best_lag;
   logic [MAG_W-1:0]        best_magnitude;
-  logic [MAG_W-1:0]        magnitude;
+  logic [MAG_W-1:0]        odd_magnitude;
 
   clic_corr_peak #(
     .LAG_W(LAG_W)
@@ -359,14 +363,16 @@ module clic_correlator
     .sample        (sweeping),
     .sample_last   (sweep_remaining == SWEEP_W'(1)),
     .track         (sweep_track),
-    .acc_re        (chain_re[0]),
-    .acc_im        (chain_im[0]),
+    .even_re       (chain_re[0]),
+    .even_im       (chain_im[0]),
+    .odd_re        (chain_re[1]),
+    .odd_im        (chain_im[1]),
     .lag_load      (step_ends),
     .lag_start     (step_lag),
     .done          (peak_done),
     .best_lag      (best_lag),
     .best_magnitude(best_magnitude),
-    .magnitude     (magnitude)
+    .odd_magnitude (odd_magnitude)
   );
 
   // Result
@@ -376,7 +382,7 @@ module clic_correlator
     result.word_end = word_end;
     result.best_lag = 16'(best_lag);
     result.mag_early = best_magnitude;
-    result.mag_late = magnitude;
+    result.mag_late = odd_magnitude;
   end
 
   // Check the beat spacing

@@ -95,8 +95,7 @@ module clic_slice_fir
 
   // The released word stays on the slice's reference bus register until the
   // next word arrives, so it waits there until the previous word has issued
-  // its last product and the LMS has finished the update of the round before
-  // its own.
+  // its last product and the LMS has finished every round before its own.
   assign word_pending = (word_held || released_valid) && !clear;
   assign free = !issuing || count == 4'd15;
   assign start = word_pending && free && taps_ready;

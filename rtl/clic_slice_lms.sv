@@ -33,6 +33,8 @@ module clic_slice_lms
   logic [4:0]                    beat_next;
   logic                          launch;
   logic                          finish;
+  logic                          updating;
+  logic signed [3:0]             balance;
   logic                          stepping;
   logic                          skipping;
   logic [2:0]                    step;
@@ -63,17 +65,32 @@ module clic_slice_lms
 
   // Order the FIR starts and the updates
 
-  // The FIR may take the working taps only while taps_ready is set, and
-  // the update of round r only runs after the FIR has taken them for the
-  // word released in round r. Words and updates therefore alternate, and
-  // the word of round r sees the taps after update r-1 and before update r,
-  // whatever the order in which words and beats reach the slice.
+  // Words and rounds pair up by their order after a clear. The balance
+  // counts FIR starts less finished rounds. The FIR takes the taps for the
+  // word of round r once every earlier round has finished (balance 0 or
+  // less), and a round that updates the taps launches only after the FIR
+  // has taken them for its own round's word (balance 1). The word of round
+  // r therefore sees the taps after update r-1 and before update r. A round
+  // without an update can run ahead of a late word.
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      balance <= '0;
+    end
+    else if (fir_start && !finish) begin
+      balance <= balance + 4'sd1;
+    end
+    else if (finish && !fir_start) begin
+      balance <= balance - 4'sd1;
+    end
+  end
+
+  // Register balance <= 0 for the FIR's start path
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       taps_ready <= 1'b1;
     end
-    else if (fir_start) begin
-      taps_ready <= 1'b0;
+    else if (fir_start && !finish) begin
+      taps_ready <= (balance < 4'sd0);
     end
     else if (finish) begin
       taps_ready <= 1'b1;
@@ -117,9 +134,12 @@ module clic_slice_lms
 
   // A round needs its own beat and the aligned pair of its round in the
   // history. It steps through the eight tap components when tracking is in
-  // effect and the history holds no empty position. Otherwise it only turns
-  // the history and leaves the taps unchanged.
-  assign launch = beat_valid[beat_head] && history_ready && !taps_ready && !stepping && !skipping && !applying;
+  // effect and the history holds no empty position, but only once the FIR
+  // has taken the taps for its round's word. Otherwise it only turns the
+  // history, leaves the taps unchanged and needs no FIR start.
+  assign updating = beat_next[4] && !(|older_empty) && !(|newer_empty);
+  assign launch = beat_valid[beat_head] && history_ready && !(updating && taps_ready) && !stepping && !skipping
+                  && !applying;
   assign finish = applying_last || (skipping && step == 3'd2);
 
   always_ff @(posedge clk) begin
@@ -129,8 +149,8 @@ module clic_slice_lms
       step <= '0;
     end
     else if (launch) begin
-      stepping <= beat_next[4] && !(|older_empty) && !(|newer_empty);
-      skipping <= !(beat_next[4] && !(|older_empty) && !(|newer_empty));
+      stepping <= updating;
+      skipping <= !updating;
       step <= '0;
     end
     else if (stepping || skipping) begin
@@ -336,13 +356,16 @@ module clic_slice_lms
     assign taps[tap].q = ring[2*tap+1][TAP_W-1:4];
   end
 
-  // Check the queues and the step size
+  // Check the queues, the balance and the step size
 
+  // The balance stays from -7 to 1, clear of the counter's wrap.
   always_ff @(posedge clk) begin
     if (!rst && !clear) begin
       assert (!(aligned_valid && pair_held));
       assert (!(own_beat && &beat_valid && !finish));
       assert (!(fir_start && !taps_ready));
+      assert (balance >= -4'sd7 && balance <= 4'sd1);
+      assert (taps_ready == (balance <= 4'sd0));
       assert (!(stepping && mu_shift < 4'd4));
     end
   end

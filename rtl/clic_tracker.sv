@@ -136,7 +136,10 @@ module clic_tracker #(
     pending_due <= pending_due_next;
   end
 
-  // The pacer waits for its anchor to follow any change of these offsets.
+  // Warn the pacer of a register write before an enable
+  // Until an enable takes effect the offsets follow the live registers, and
+  // an enable in the cycle after a write already takes it, so the write holds
+  // the pacer from its own cycle. While enabled a write changes no offset.
   always_ff @(posedge clk) begin
     if (rst_local) begin
       config_write_q <= 1'b0;
@@ -146,7 +149,7 @@ module clic_tracker #(
     end
   end
 
-  assign offsets_changed = pending_write || config_write_q;
+  assign offsets_changed = (config_write && !enabled && !enabling) || (config_write_q && !enabled);
 
   always_comb begin
     if (!enabled) begin
@@ -276,7 +279,7 @@ module clic_tracker #(
     end
   end
 
-  // Offsets in effect
+  // Offsets in effect, taken from the operating values at the enable
   always_comb begin
     d_current_next = d_current;
     mu_current_next = mu_current;
@@ -285,6 +288,13 @@ module clic_tracker #(
       d_current_next = d_nom_op;
       mu_current_next = '0;
       best_lag_next = '0;
+    end
+    else if (enabling) begin
+      d_current_next = d_initial_next;
+      mu_current_next = mu_initial;
+      if (search_live) begin
+        best_lag_next = '0;
+      end
     end
     else if (window_start) begin
       d_current_next = word_d;

@@ -110,7 +110,7 @@ reason = "asynchronous reset port, asserted asynchronously and released through 
 [[crossing]]
 scheme = "reset"
 from = ["u_cleaned_fifo.rd_in_reset_q", "u_core_reset.u_sync.stage_q[2]", "u_fe_reset.u_sync.stage_q[2]", "u_uplink_fifo.rd_in_reset_q"]
-reason = "each FIFO side's reset reaches the other side through a three-flop synchronizer, so both sides leave reset together"
+reason = "each FIFO side's reset reaches the other side through a three-flop synchronizer, so both sides leave reset together; the front-end reset reaches the overflow pulse synchronizer the same way, so that no toggle is seen across a reset of either side"
 
 [[crossing]]
 scheme = "qualified"
