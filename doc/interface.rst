@@ -163,6 +163,16 @@ beats before the first tag 0 after a reset, are dropped. The latency from
 clocks) but never exceeds 40 ``fe_clk`` cycles. Gaps in ``ul_valid`` are
 allowed.
 
+A round starts at its tick, the core cycle in which the block takes the
+round's tag-0 beat from the uplink FIFO. The tick follows the ``fe_clk`` edge
+that takes the tag-0 beat on ``ul_*`` by 7 to 8 core cycles (the range over
+every bench run, at the full load and with gaps). An enable takes effect at
+the first tick after its ``CTRL`` write has been checked, two cycles after the
+write's CRC word transfers, and that tick starts round 0. A beat out of tag
+order loses timing in the cycle in which it is taken from the FIFO. The word's acceptance window opens at the
+tick unless something holds it (specification, Pacing), and from that cycle
+samples below t - 2 of the new word are skipped samples.
+
 A cleaned beat carries the uplink samples minus the antenna's buffer word, each
 component sat16(u - b), when the block is enabled and the beat is in tag
 order. Otherwise it carries the uplink samples unchanged.
@@ -245,8 +255,11 @@ its packet's CRC word is taken.
      - 0
      - ``ENABLE`` = 1 starts the block at the next tag-0 beat; accepted only
        after a ``D_NOM`` write since the last reset or loss of timing, and held
-       until a running buffer clear ends and both domains are out of reset. ``SEARCH`` = 1 starts with a coarse
-       search. ``ANT_SEL`` selects the antenna of the search and the tracker.
+       until a running buffer clear ends and both domains are out of reset.
+       ``ENABLE`` = 0 written while an enable waits for its tag-0 beat
+       withdraws it without a buffer clear. ``SEARCH`` = 1 starts with a
+       coarse search. ``ANT_SEL`` selects the antenna of the search and the
+       tracker.
    * - 0x01
      - ``LEAD``
      - [5:0]
@@ -365,6 +378,17 @@ follows.
    * - Reference sample one cycle after its deadline
      - Taken, discarded, counted in ``LATE``, ``st_ref_late`` set; the
        positions that anchor on it are empty.
+   * - Needed sample behind many skipped samples
+     - Missing if it has not transferred in the ninth cycle after the tick of
+       its word's round (the 48th during a search), however many skipped
+       samples transferred in the window; late when it arrives.
+   * - Skipped samples ahead of a window that timed out
+     - Skipped, not late. ``LATE`` counts only the missing samples from t - 2
+       of that window on, and ``st_ref_late`` rises with the first of them.
+   * - Block header whose CRC word transfers in the last three cycles before
+       a tick
+     - Accepted during that round's window, which opens at its tick: the
+       header adds no need to it, and its samples wait for the next window.
    * - Packet word and a pending sample
      - Packets come in stream order; a packet behind a held sample waits for
        the sample's window. A marker in place of a sample ends the block.

@@ -245,29 +245,40 @@ At the tick the pacer opens the word's **acceptance window**. Let t be the
 anchor of the word's first position (t + 1 is the second's). When either
 anchor lies in the range of the open block, the word needs that block's
 samples with indices t - 2 to t + 2. The needs are fixed at the tick from the
-block headers accepted before it; a header accepted during the window adds no
-need, and its samples wait for the next window. ``ref_ready`` rises in the
+block headers whose CRC word transferred at least four cycles before it. A
+header whose CRC word transfers later counts as accepted during the window: it
+adds no need, and its samples wait for the next window. ``ref_ready`` rises in the
 first cycle of the window if a needed sample is still outstanding. Samples
 below t - 2 that are still ahead in the stream are skipped samples: they are
-taken as they come, enter the history, and their transfer cycles do not count
-toward the deadline.
+taken whenever they come, inside a window or between windows, enter the
+history, and their transfer cycles do not count toward the deadline.
 
 The window closes when the needed samples are in, or after eight cycles not
-counting the cycles in which a skipped sample transfers. A needed sample that
-has not transferred by then is **missing**: it counts as zero in the window,
-and a position whose anchor is missing is empty. When a missing sample
-arrives later it is **late**: it is taken at once (``ref_ready`` stays high
-while the stream is behind), discarded, counted in ``LATE``, and sets
-``st_ref_late``. So a sample that transfers in the eighth counted cycle of its
-word's window is on time, and one that transfers in the ninth is late.
+counting the cycles in which a skipped sample transfers, but at the latest in
+the ninth cycle after its tick, counting every cycle (the 48th while the word
+is not reconstructed, during a search). A needed sample that has not
+transferred by then is **missing**: it counts as zero in the window, and a
+position whose anchor is missing is empty. When a missing sample arrives later
+it is **late**: it is taken at once (``ref_ready`` stays high while the stream
+is behind), discarded, counted in ``LATE``, and sets ``st_ref_late``. So a
+sample that transfers in the eighth counted cycle of its word's window is on
+time, and one that transfers in the ninth is late. The late range of a window
+reaches from its t - 2 to its highest missing sample. A later window that
+misses samples while the stream has not yet passed that range extends it to
+its own highest missing sample. A sample below the range is not late, and is
+skipped or needed as any other sample. From the cycle after a late sample
+until the next window opens, ``ref_ready`` stays low unless the next sample
+is late or skipped. Each block header clears the late range.
 
 Packet words are always taken, whether or not a window is open: the decoder
-holds ``ref_ready`` high whenever it expects a packet word. Samples are held
-back (``ref_ready`` low) outside the window until their word is due, so the
-source queues them ahead of ``ref_ready``. While the block is disabled, from
-a reset until an enable, and from an enable until the first block header,
-``ref_ready`` is high and samples are discarded. ``ref_ready`` is low during
-reset and during each buffer clear.
+holds ``ref_ready`` high whenever it expects a packet word. While
+``CTRL.ENABLE`` is 1, ``ref_ready`` is low in the two cycles after a block
+header's CRC word (in one if N is a multiple of 8192), whether the header is
+accepted or dropped. Samples are held back (``ref_ready`` low) outside the
+window until their word is due, so the source queues them ahead of
+``ref_ready``. While the block is disabled, from a reset until an enable, and
+from an enable until the first block header, ``ref_ready`` is high and samples
+are discarded. ``ref_ready`` is low during reset and during each buffer clear.
 
 The pacer keeps the five most recently taken samples (on time or skipped)
 with their indices; late samples do not enter it. A window sample that is not
@@ -280,15 +291,26 @@ block header), and a last mark when it is non-empty and its anchor is the
 N-th sample of its block header. A truncated block, or one whose last sample
 is late or skipped, gives no last mark.
 
+A window opens at its tick, with two exceptions. While the previous window
+is still open, which only a search step's long window can cause, the next
+word's window opens in the third cycle after that one closes. At round 0, a
+register write in the last three cycles before the tick holds the window
+until the new offsets have reached the pacer, for up to three cycles. The
+interpolator takes one word every nine cycles, so windows close at least nine
+cycles apart: a window whose needs are in sooner takes no more samples and
+closes when the interpolator is free.
+
 A released word reaches each slice some cycles after the tag-0 beat of its
-round, depending on when its last sample arrives. The slices accept it from 7
-cycles before to 20 cycles after that beat, and an assertion in each slice
-checks the bound in every bench run. A
-search step skips ``LANES`` - 3 samples in one window, which can hold the
-window open past the next tick. The next word's window then opens when this
-one closes. The FIR is idle during the search, and the correlator uses word w
-only in round w, ``LEAD``/2 rounds after its release, so the delay changes no
-result.
+round, depending on when its window closes. A slice must take the word of
+round r before it updates its taps in round r, and accepts it from 7 cycles
+before to 20 cycles after that beat, which the ninth-cycle bound keeps. A
+round that updates no taps does not wait for the word, so during a search,
+where the FIR and the LMS are idle, a slice takes a word up to seven rounds
+late. The
+correlator uses word w only in round w, ``LEAD``/2 rounds after its release,
+which the 48-cycle bound keeps, so a search step's long window changes no
+result. Assertions in each slice and in the tracker check these bounds in
+every bench run.
 
 Interpolator
 ------------
@@ -382,9 +404,10 @@ g is zero. The taps start at zero at each enable.
 **Tap copy.** The FIR for word w uses the taps as they stood after the
 update of round w - ``LEAD``/2 - 1 and before that of round w - ``LEAD``/2.
 Rounds last 16 or 17 cycles depending on the phase between the clocks, so
-this rule, and not the arrival order, fixes the result: each slice keeps a
-copy of its taps taken when it commits round r's update, and the FIR waits
-for the commit if it must.
+this rule, and not the arrival order, fixes the result: the FIR of the word
+released in round r waits until every round before r has finished, and a
+round that updates the taps waits until the FIR has taken its own round's
+word.
 
 Search and tracking
 -------------------
@@ -419,10 +442,13 @@ the offset D_s(k) + l. The first starts at word 0. At its end the lanes are
 compared in order l = 0, 1, ...; a lane whose magnitude is strictly greater
 than the best so far (initially 0) becomes the best, with lag
 D_s(k) + l - ``D_NOM``. Lowering D by ``LANES`` between accumulations only
-skips reference samples forward. After the last accumulation D becomes
-``D_NOM`` plus the best lag (``D_NOM`` if no lane exceeded 0), mu becomes 0,
-and tracking starts at E'. Cancellation is off during the search: the FIR
-and the LMS are idle and the buffers stay at zero.
+skips reference samples forward. Because the lanes' sums are compared as they
+stand and every accumulation after the first starts at E', the blocks of a
+search must have one length (one reference symbol each) of at least
+10 * (8 + ``LEAD``) samples for the search to find the offset. After the last
+accumulation D becomes ``D_NOM`` plus the best lag (``D_NOM`` if no lane
+exceeded 0), mu becomes 0, and tracking starts at E'. Cancellation is off
+during the search: the FIR and the LMS are idle and the buffers stay at zero.
 
 **Tracking.** Without ``CTRL.SEARCH`` an enable starts tracking at word 0 with
 D = ``D_NOM`` and mu = ``MU_INIT``. At the end of each accumulation:

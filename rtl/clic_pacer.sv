@@ -203,8 +203,10 @@ module clic_pacer (
   // Anchors
   // The current anchor belongs to the last word whose window opened. The
   // next anchor is prepared for the coming tick. Its distances and flags
-  // take three cycles to follow a change of the offsets, the block or the
-  // configuration, and a window opens only once they have settled.
+  // take three cycles to follow a change of the next word's offset, and a
+  // window opens only once they have settled. The block range flags take
+  // three cycles to follow a block header, so a header opened fewer than
+  // three cycles before a window start adds no need to that window.
 
   logic [31:0] word_next;
   logic [31:0] word_position;
@@ -215,6 +217,13 @@ module clic_pacer (
   logic        released_next;
   logic [1:0]  settle;
   logic [1:0]  settle_next;
+  logic [31:0] word_d_previous;
+  logic        offset_changed;
+  logic        word_stepped;
+  logic [1:0]  header_age;
+  logic [1:0]  header_age_next;
+  logic        header_settled;
+  logic        header_settled_next;
 
   always_ff @(posedge clk) begin
     if (rst_local || !active) begin
@@ -222,6 +231,9 @@ module clic_pacer (
     end
     else if (window_start) begin
       word_next <= word_next + 32'd1;
+    end
+    else if (enabling) begin
+      word_next <= {27'd0, lead_half};
     end
   end
 
@@ -237,15 +249,40 @@ module clic_pacer (
     end
   end
 
+  // Detect a change of the next word's offset or position
+  // The anchor, its distances and its flags follow such a change in three
+  // cycles. The tracker also warns of a register write before an enable,
+  // whose offset arrives later.
+  always_ff @(posedge clk) begin
+    word_d_previous <= word_d;
+    word_stepped <= window_start;
+  end
+
+  assign offset_changed = word_d != word_d_previous;
+
   always_comb begin
     settle_next = settle;
-    if (rst_local || offsets_changed || window_start || open_request) begin
+    if (rst_local || offset_changed || word_stepped || offsets_changed) begin
       settle_next = '0;
     end
-    else if (settle != 2'd3) begin
+    else if (settle != 2'd2) begin
       settle_next = settle + 2'd1;
     end
   end
+
+  // Count the cycles since the last header opened a block
+  always_comb begin
+    header_age_next = header_age;
+    if (rst_local || open_request) begin
+      header_age_next = '0;
+    end
+    else if (header_age != 2'd2) begin
+      header_age_next = header_age + 2'd1;
+    end
+  end
+
+  assign header_settled = header_age == 2'd2;
+  assign header_settled_next = header_age_next == 2'd2;
 
   always_comb begin
     released_next = released;
@@ -261,6 +298,7 @@ module clic_pacer (
   // kept beside the anchor.
   always_ff @(posedge clk) begin
     settle <= settle_next;
+    header_age <= header_age_next;
     released <= released_next;
     if (rst_local || !active) begin
       anchor_current <= '0;
@@ -277,12 +315,15 @@ module clic_pacer (
   // a transfer in this cycle only selects between two subtractions.
 
   logic [31:0] late_limit;
+  logic [31:0] late_low;
   logic        late_valid;
+  logic        late_passed;
   logic [2:1]  late_just;
   logic [2:1]  late_just_next;
   logic [31:0] current_distance;
   logic [31:0] next_distance;
   logic [31:0] late_distance;
+  logic [31:0] low_distance;
   logic [31:0] start_distance;
   logic [31:0] end_distance;
 
@@ -291,12 +332,13 @@ module clic_pacer (
       current_distance <= '0;
       next_distance <= '0;
       late_distance <= '0;
+      low_distance <= '0;
       start_distance <= '0;
       end_distance <= '0;
     end
     else begin
       if (open_request) begin
-        current_distance <= open_start - anchor_current;
+        current_distance <= window_start ? open_start - anchor_next : open_start - anchor_current;
       end
       else if (window_start) begin
         current_distance <= sample_transfer ? index_plus_one - anchor_next : sample_index - anchor_next;
@@ -304,8 +346,14 @@ module clic_pacer (
       else begin
         current_distance <= sample_transfer ? index_plus_one - anchor_current : sample_index - anchor_current;
       end
-      next_distance <= sample_transfer ? index_plus_one - anchor_next : sample_index - anchor_next;
+      if (open_request) begin
+        next_distance <= open_start - anchor_next;
+      end
+      else begin
+        next_distance <= sample_transfer ? index_plus_one - anchor_next : sample_index - anchor_next;
+      end
       late_distance <= sample_transfer ? late_limit - index_plus_one : late_limit - sample_index;
+      low_distance <= sample_transfer ? index_plus_one - late_low : sample_index - late_low;
       start_distance <= block_start - anchor_next;
       end_distance <= block_last - anchor_next;
     end
@@ -320,6 +368,7 @@ module clic_pacer (
   head_flags_t [1:0] next_flags_next;
   logic              late_flag;
   logic [1:0]        late_flags_next;
+  logic              late_passed_next;
   logic              next_start_near;
   logic              next_start_near_next;
   logic              next_end_reached;
@@ -331,15 +380,20 @@ module clic_pacer (
     logic signed [7:0] current_offset;
     logic signed [7:0] next_offset;
     logic signed [7:0] late_room;
+    logic signed [7:0] low_room;
     next_offset = clamp_difference(next_distance);
     current_offset = window_start ? next_offset : clamp_difference(current_distance);
     late_room = clamp_difference(late_distance);
+    low_room = clamp_difference(low_distance);
     for (int j = 0; j < 2; j++) begin
       current_flags_next[j] = sample_control ? decode_head(current_offset, j + 1) : decode_head(current_offset, j);
       next_flags_next[j] = sample_control ? decode_head(next_offset, j + 1) : decode_head(next_offset, j);
     end
-    late_flags_next[0] = late_valid && (sample_control ? late_room >= 8'sd1 : late_room >= 8'sd0);
-    late_flags_next[1] = late_valid && (sample_control ? late_room >= 8'sd2 : late_room >= 8'sd1);
+    late_flags_next[0] = late_valid && (sample_control ? late_room >= 8'sd1 && low_room >= -8'sd1 :
+                                                         late_room >= 8'sd0 && low_room >= 8'sd0);
+    late_flags_next[1] = late_valid && (sample_control ? late_room >= 8'sd2 && low_room >= -8'sd2 :
+                                                         late_room >= 8'sd1 && low_room >= -8'sd1);
+    late_passed_next = late_valid && (sample_control ? late_room < 8'sd1 : late_room < 8'sd0);
     next_start_near_next = clamp_difference(start_distance) <= 8'sd1;
     next_end_reached_next = !end_distance[31];
     next_end_close_next = clamp_difference(end_distance) <= 8'sd2;
@@ -347,6 +401,7 @@ module clic_pacer (
       current_flags_next = '0;
       next_flags_next = '0;
       late_flags_next = '0;
+      late_passed_next = 1'b0;
       next_start_near_next = 1'b0;
       next_end_reached_next = 1'b0;
       next_end_close_next = 1'b0;
@@ -357,18 +412,21 @@ module clic_pacer (
     current_flags <= current_flags_next;
     next_flags <= next_flags_next;
     late_flag <= late_flags_next[0];
+    late_passed <= late_passed_next;
     next_start_near <= next_start_near_next;
     next_end_reached <= next_end_reached_next;
     next_end_close <= next_end_close_next;
   end
 
   // Classification
-  // A head sample is late (up to the late limit of its block), skipped
+  // A head sample is late (in the late range of its block), skipped
   // (below the current anchor - 2, at any time), needed (in the open
   // window up to its high end) or held. The late flags lag a new limit by
   // two cycles, which the anchor's own flags cover meanwhile.
 
   logic        window_open;
+  logic        window_due;
+  logic        window_due_next;
   logic        window_needs;
   logic        high_at_end;
   logic        late_stale;
@@ -377,9 +435,9 @@ module clic_pacer (
   logic        need_now;
 
   assign late_stale = late_just[1] || late_just[2];
-  assign late_now = late_flag || (late_stale && (high_at_end || current_flags[0].up_to_two));
+  assign late_now = late_flag || (late_stale && !current_flags[0].below && (high_at_end || current_flags[0].up_to_two));
   assign skip_now = released && current_flags[0].below;
-  assign need_now = window_open && window_needs && !current_flags[0].below &&
+  assign need_now = window_open && !window_due && window_needs && !current_flags[0].below &&
                     (high_at_end || current_flags[0].up_to_two);
 
   logic transfer_late;
@@ -398,14 +456,79 @@ module clic_pacer (
   assign control_need = sample_control && !late_now && !skip_now && need_now;
   assign control_skip = sample_control && !late_now && !control_need;
 
+  // Window deadline
+  // Each tick's cycle is kept until its window opens, so that a window that
+  // opens late behind a long one keeps the deadline of its own tick. The
+  // age counts cycles from that tick.
+  localparam logic [5:0] TRACK_BOUND = 6'd9;
+  localparam logic [5:0] SEARCH_BOUND = 6'd48;
+
+  logic [5:0]      cycle_count;
+  logic [3:0][5:0] tick_time;
+  logic [1:0]      tick_write;
+  logic [1:0]      tick_read;
+  logic [5:0]      start_age;
+  logic [5:0]      window_age;
+  logic [5:0]      window_age_next;
+  logic [5:0]      window_bound;
+  logic [5:0]      window_bound_next;
+
+  assign start_age = tick_read == tick_write ? 6'd0 : cycle_count - tick_time[tick_read];
+
+  always_comb begin
+    window_age_next = window_age == 6'd63 ? window_age : window_age + 6'd1;
+    window_bound_next = window_bound;
+    if (window_start) begin
+      window_age_next = start_age + 6'd1;
+      window_bound_next = word_fir ? TRACK_BOUND : SEARCH_BOUND;
+    end
+  end
+
+  // Tick times, always written before use
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 4; entry++) begin
+      if (round_tick && tick_write == 2'(entry)) begin
+        tick_time[entry] <= cycle_count;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      cycle_count <= '0;
+    end
+    else begin
+      cycle_count <= cycle_count + 6'd1;
+    end
+    if (rst_local || !active) begin
+      tick_write <= '0;
+      tick_read <= '0;
+      window_age <= '0;
+      window_bound <= TRACK_BOUND;
+    end
+    else begin
+      if (round_tick) begin
+        tick_write <= tick_write + 2'd1;
+      end
+      if (window_start) begin
+        tick_read <= tick_read + 2'd1;
+      end
+      window_age <= window_age_next;
+      window_bound <= window_bound_next;
+    end
+  end
+
   // Window control
 
   logic [3:0] counted_cycles;
   logic [3:0] counted_cycles_next;
   logic [1:0] pending_ticks;
   logic [1:0] pending_ticks_next;
-  logic [2:0] since_close;
-  logic [2:0] since_close_next;
+  logic [3:0] since_close;
+  logic [3:0] since_close_next;
+  logic       deadline;
+  logic       close_due;
+  logic       interpolator_free;
   logic       window_start_next;
   logic       window_open_next;
   logic       window_needs_next;
@@ -420,7 +543,8 @@ module clic_pacer (
   logic [1:0] pending_nonempty;
 
   assign counted = !control_skip;
-  assign timeout = window_open && counted && counted_cycles == 4'd7;
+  assign timeout = window_open && !window_due && counted && counted_cycles == 4'd7;
+  assign deadline = window_open && !window_due && window_age >= window_bound;
 
   // Index 0 assumes no sample transfer in this cycle, index 1 one transfer.
   // A header check cannot meet an open window or a window start (the marker
@@ -437,13 +561,16 @@ module clic_pacer (
     end
   end
 
-  assign window_close = window_open && (!remain_after[sample_control] || timeout);
-  assign missing = timeout && remain_after[sample_control];
+  // The interpolator takes a word every nine cycles, so a window that is due
+  // sooner after the previous close stays due until then and takes no more
+  // samples.
+  assign interpolator_free = since_close == 4'd8;
+  assign close_due = window_open && (window_due || !remain_after[sample_control] || timeout || deadline);
+  assign window_close = close_due && interpolator_free;
+  assign missing = (timeout || deadline) && remain_after[sample_control];
 
-  // A window does not open in the cycle after a history push, because the
-  // gather offsets are one cycle behind the history. The start itself is
-  // registered from its look-ahead below, because it drives most of the
-  // unit.
+  // The start is registered from its look-ahead below, because it drives
+  // most of the unit.
   always_ff @(posedge clk) begin
     window_start <= window_start_next;
   end
@@ -455,26 +582,33 @@ module clic_pacer (
     counted_cycles_next = counted_cycles;
     pending_ticks_next = pending_ticks;
     since_close_next = since_close;
+    window_due_next = window_due;
     if (rst_local || !active) begin
       window_open_next = 1'b0;
       window_needs_next = 1'b0;
       high_at_end_next = 1'b0;
       counted_cycles_next = '0;
       pending_ticks_next = '0;
-      since_close_next = 3'd7;
+      since_close_next = 4'd8;
+      window_due_next = 1'b0;
     end
     else begin
       if (window_start) begin
         window_open_next = 1'b1;
-        window_needs_next = pending_nonempty[sample_control];
+        window_needs_next = pending_nonempty[sample_control] && header_settled;
         high_at_end_next = next_end_close;
         counted_cycles_next = '0;
+        window_due_next = 1'b0;
       end
       else begin
         if (window_close) begin
           window_open_next = 1'b0;
+          window_due_next = 1'b0;
         end
-        if (window_open && counted) begin
+        else if (close_due) begin
+          window_due_next = 1'b1;
+        end
+        if (window_open && counted && counted_cycles != 4'd8) begin
           counted_cycles_next = counted_cycles + 4'd1;
         end
       end
@@ -487,8 +621,8 @@ module clic_pacer (
       if (window_close) begin
         since_close_next = '0;
       end
-      else if (since_close != 3'd7) begin
-        since_close_next = since_close + 3'd1;
+      else if (since_close != 4'd8) begin
+        since_close_next = since_close + 4'd1;
       end
     end
   end
@@ -500,9 +634,13 @@ module clic_pacer (
     counted_cycles <= counted_cycles_next;
     pending_ticks <= pending_ticks_next;
     since_close <= since_close_next;
+    window_due <= window_due_next;
   end
 
-  // Late limit, kept for the block that it belongs to
+  // Late range, kept for the block that it belongs to
+  // A window that closes with samples missing makes its range from t - 2 to
+  // its highest need late. A later miss extends the range while the stream
+  // has not passed it, and starts a new one once it has.
   always_comb begin
     late_just_next = {late_just[1], missing};
     if (rst_local || !armed) begin
@@ -515,6 +653,7 @@ module clic_pacer (
     if (rst_local || !armed) begin
       late_valid <= 1'b0;
       late_limit <= '0;
+      late_low <= '0;
     end
     else begin
       if (block_ends || open_request) begin
@@ -523,6 +662,9 @@ module clic_pacer (
       else if (missing) begin
         late_valid <= 1'b1;
         late_limit <= high_at_end ? block_last : anchor_limit;
+        if (!late_valid || late_passed) begin
+          late_low <= anchor_current - 32'd2;
+        end
       end
     end
   end
@@ -537,14 +679,12 @@ module clic_pacer (
   logic [1:0] remain_after_next;
   logic [1:0] pending_nonempty_next;
   logic       open_check_next;
-  logic       pushed_next;
   logic       can_open_next;
   logic       late_now_next;
   logic       skip_now_next;
   logic       counted_next;
   logic [1:0] take;
 
-  assign pushed_next = !rst_local && (control_skip || control_need);
   assign open_check_next = !rst_local && open_request;
 
   // The remaining count after this cycle is classified from the count
@@ -580,12 +720,14 @@ module clic_pacer (
     end
   end
 
-  assign can_open_next = !window_open_next && settle_next == 2'd3 && !pushed_next &&
-                         since_close_next == 3'd7 && active_next;
+  // A window opens two cycles after a close at the earliest, once the late
+  // range of that close has reached its flags.
+  assign can_open_next = !window_open_next && settle_next == 2'd2 && since_close_next >= 4'd2 && active_next;
   assign window_start_next = (round_tick_next || pending_ticks_next != 2'd0) && can_open_next;
 
   assign late_now_next = late_flags_next[0] ||
-                         ((late_just_next[1] || late_just_next[2]) && (high_at_end_next || current_flags_next[0].up_to_two));
+                         ((late_just_next[1] || late_just_next[2]) && !current_flags_next[0].below &&
+                          (high_at_end_next || current_flags_next[0].up_to_two));
   assign skip_now_next = released_next && current_flags_next[0].below;
   assign counted_next = late_now_next || !skip_now_next;
 
@@ -597,19 +739,21 @@ module clic_pacer (
       logic late_a;
       logic skip_a;
       logic need_a;
-      timeout_a = window_open_next && (a == 0 || counted_next) && counted_cycles_next == 4'd7;
+      timeout_a = window_open_next && !window_due_next &&
+                  (((a == 0 || counted_next) && counted_cycles_next == 4'd7) || window_age_next >= window_bound_next);
       missing_a = timeout_a && remain_after_next[a];
       late_a = late_flags_next[a] ||
-               ((late_just_next[1] || late_just_next[2] || missing_a) &&
+               ((late_just_next[1] || late_just_next[2] || missing_a) && !current_flags_next[a].below &&
                 (high_at_end_next || current_flags_next[a].up_to_two));
       if (window_start_next) begin
         skip_a = next_flags_next[a].below;
-        need_a = pending_nonempty_next[a] && !next_flags_next[a].below &&
+        need_a = pending_nonempty_next[a] && header_settled_next && !next_flags_next[a].below &&
                  (next_end_close_next || next_flags_next[a].up_to_two);
       end
       else begin
         skip_a = released_next && current_flags_next[a].below;
-        need_a = window_open_next && !timeout_a && remain_after_next[a] && !current_flags_next[a].below;
+        need_a = window_open_next && !window_due_next && !timeout_a && remain_after_next[a] &&
+                 !current_flags_next[a].below;
       end
       take[a] = !open_check_next && (late_a || skip_a || need_a);
     end
@@ -784,7 +928,10 @@ module clic_pacer (
   // History update
   // Consumed samples enter the history as they are classified. Entry
   // distances are counted from the newest entry, and 31 stands for any
-  // larger distance.
+  // larger distance. The gap to the head is counted from the newest entry,
+  // and an accepted header sets it from the newest entry to the block's first
+  // sample. No sample transfers in the header's check cycle, because ready
+  // stays low then.
 
   logic [4:0] gap_count;
   logic [4:0] block_jump_q;
@@ -793,15 +940,15 @@ module clic_pacer (
   assign push = transfer_skip || transfer_need;
   // The jump is tested for 0 to 31 on its upper bits without a full
   // subtraction.
-  assign block_jump_near = open_start[4:0] < sample_index[4:0] ?
-                           is_successor(open_start, sample_index, 5) : open_start[31:5] == sample_index[31:5];
+  assign block_jump_near = open_start[4:0] < history_index[4:0] ?
+                           is_successor(open_start, history_index, 5) : open_start[31:5] == history_index[31:5];
 
   always_ff @(posedge clk) begin
     if (rst_local) begin
       block_jump_q <= 5'd31;
     end
-    else begin
-      block_jump_q <= block_jump_near ? open_start[4:0] - sample_index[4:0] : 5'd31;
+    else if (open_request) begin
+      block_jump_q <= block_jump_near ? open_start[4:0] - history_index[4:0] : 5'd31;
     end
   end
 
@@ -809,8 +956,8 @@ module clic_pacer (
     if (rst_local || !armed) begin
       gap_count <= 5'd31;
     end
-    else if (open_request) begin
-      gap_count <= 6'(gap_count) + 6'(block_jump_q) >= 6'd31 ? 5'd31 : gap_count + block_jump_q;
+    else if (open_check && open_accept) begin
+      gap_count <= block_jump_q;
     end
     else if (push) begin
       gap_count <= 5'd1;
@@ -847,12 +994,27 @@ module clic_pacer (
     end
   end
 
+  // Form the offset of the newest entry as it will be after this cycle's
+  // push, so that a window may open in the cycle after a push.
+  logic signed [7:0] offset_before_push;
+  logic signed [7:0] offset_after_push;
+
+  assign offset_before_push = history_offset(history_index, anchor_next);
+  assign offset_after_push = history_offset(sample_index, anchor_next);
+
   always_ff @(posedge clk) begin
     if (rst_local) begin
       history_offset_q <= '0;
     end
     else begin
-      history_offset_q <= history_offset(history_index, anchor_next);
+      history_offset_q <= push ? offset_after_push : offset_before_push;
+    end
+  end
+
+  // Check the tick queue
+  always_ff @(posedge clk) begin
+    if (!rst_local && active) begin
+      assert (!(round_tick && !window_start && pending_ticks == 2'd3));
     end
   end
 
