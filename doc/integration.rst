@@ -184,8 +184,10 @@ Bringing the block up
    for the search in ``ANT_SEL``. The enable takes effect at the next uplink
    beat with tag 0, and ``st_enabled`` and ``st_search`` then rise.
 4. Send block headers and samples as the neighbor's downlink provides them,
-   in index order. Queue the words ahead of ``ref_ready``. The block takes
-   each sample in the round in which it is needed.
+   in index order, each reference symbol as one block, so that the blocks of
+   the search have one length (the least length is given in the Gokyo-CLIC
+   specification, Search). Queue the words ahead of ``ref_ready``. The block
+   takes each sample in the round in which it is needed.
 5. After ceil(1024 / ``LANES``) blocks (128 at the built ``LANES`` of 8) the
    search ends, ``st_track`` rises and cancellation starts.
 

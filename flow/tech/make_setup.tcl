@@ -197,9 +197,11 @@ proc cap_at {table spacing} {
 # Estimate each layer: between the layers below and above, neighbours at minimum spacing and one track further,
 # weighted by how often the near track is taken. The rules give ohm/nm, the same figure as kohm/um, and fF/nm,
 # scaled here to fF/um.
-# The weight 0.56 puts the median of global-route over extracted capacitance on nets over 20 um at 1.00 on the
-# full-size layout (0.953 with the plain mean). It raises every layer by about 4%, so the estimate only tightens.
-# NEAR_WEIGHT overrides it for 'make calibrate-rc', which writes the bounding tables at 0 and 1.
+# The weight 0.56 put the median of global-route over extracted capacitance on nets over 20 um at 1.00 on the
+# full-size layout with the fitted figures alone (0.953 with the plain mean). It raises every layer's capacitance
+# by about 4% over the plain mean.
+# NEAR_WEIGHT overrides it for 'make calibrate-rc' and 'make cap-breakdown', which write the bounding tables at
+# 0 and 1 and interpolate between them, so those tables keep the fitted figures without the platform's floor.
 set near_weight 0.56
 if {[info exists ::env(NEAR_WEIGHT)]} { set near_weight $::env(NEAR_WEIGHT) }
 set layer_rc {}
@@ -220,11 +222,35 @@ foreach index {1 2 3 4 5 6 7 8 9} {
   dict set layer_rc M$index [list [dict get $rules $index resistance] $total]
 }
 
-# Take the via resistances from the platform's own set-up
+# Read the platform's own set-up: via resistances, and the layer and wire figures that bound the table from below
 set via_rc {}
+set platform_layer_rc {}
+set platform_wire_rc {}
 foreach line [split [read_text $platform_dir/setRC.tcl] "\n"] {
   if {[regexp {set_layer_rc -via (V\d) -resistance (\S+)} $line -> via resistance]} {
     dict set via_rc $via $resistance
+  } elseif {[regexp {^set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+    dict set platform_layer_rc $layer [list $resistance $capacitance]
+  } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+    dict set platform_wire_rc $kind [list $resistance $capacitance]
+  }
+}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  if {![dict exists $platform_layer_rc $layer]} { error "no $layer figures in $platform_dir/setRC.tcl" }
+}
+foreach kind {signal clock} {
+  if {![dict exists $platform_wire_rc $kind]} { error "no $kind wire figures in $platform_dir/setRC.tcl" }
+}
+
+# Take the higher of the fitted and the platform's figure, one by one, so that the set-up only tightens
+proc at_least {fitted platform} {
+  return [lmap value $fitted base $platform { expr {max($value, $base)} }]
+}
+
+set floored [expr {![info exists ::env(NEAR_WEIGHT)]}]
+if {$floored} {
+  dict for {layer figures} $platform_layer_rc {
+    dict set layer_rc $layer [at_least [dict get $layer_rc $layer] $figures]
   }
 }
 
@@ -242,6 +268,11 @@ puts $channel "# Source: the kit's extraction rules (rcx_patterns.rules) and tra
 puts $channel "# Resistance is the rules' RESOVER figure for a minimum-width wire. Capacitance is fringe plus"
 puts $channel "# coupling to both neighbours, for a minimum-width wire between the layers below and above it,"
 puts $channel "# with neighbours at minimum spacing (weight $near_weight) or one track further out. Units are kohm/um and fF/um."
+if {$floored} {
+  puts $channel "# Each figure of M1 to M7 and of the placement estimates is the platform's own (setRC.tcl) where that is higher."
+} else {
+  puts $channel "# A bounding table for calibration: fitted figures only, none raised to the platform's."
+}
 puts $channel "# M8 and M9 carry only the power grid. They are listed because the drop analysis needs their resistance."
 puts $channel "# Vias are as the platform's own setRC.tcl gives them."
 puts $channel ""
@@ -256,11 +287,13 @@ foreach via [lsort [dict keys $via_rc]] {
   puts $channel "set_layer_rc -via $via -resistance [dict get $via_rc $via]"
 }
 puts $channel ""
-puts $channel "# Placement estimates: signals as the mean of M2 to M7, clocks as the mean of M4 and M5"
-puts $channel [format "set_wire_rc -signal -resistance %.5E -capacitance %.5E" \
-  [mean_of $layer_rc {M2 M3 M4 M5 M6 M7} 0] [mean_of $layer_rc {M2 M3 M4 M5 M6 M7} 1]]
-puts $channel [format "set_wire_rc -clock -resistance %.5E -capacitance %.5E" \
-  [mean_of $layer_rc {M4 M5} 0] [mean_of $layer_rc {M4 M5} 1]]
+puts $channel "# Placement estimates: signals as the mean of M2 to M7, clocks as the mean of M4 and M5[expr {$floored ? {, or the platform's where higher} : {}}]"
+foreach {kind layers} {signal {M2 M3 M4 M5 M6 M7} clock {M4 M5}} {
+  set estimate [list [mean_of $layer_rc $layers 0] [mean_of $layer_rc $layers 1]]
+  if {$floored} { set estimate [at_least $estimate [dict get $platform_wire_rc $kind]] }
+  lassign $estimate resistance capacitance
+  puts $channel [format "set_wire_rc -%s -resistance %.5E -capacitance %.5E" $kind $resistance $capacitance]
+}
 close $channel
 
 # Write the stage margins

@@ -5,17 +5,18 @@
 # Resistance is the rules' RESOVER figure for a minimum-width wire. Capacitance is fringe plus
 # coupling to both neighbours, for a minimum-width wire between the layers below and above it,
 # with neighbours at minimum spacing (weight 0.56) or one track further out. Units are kohm/um and fF/um.
+# Each figure of M1 to M7 and of the placement estimates is the platform's own (setRC.tcl) where that is higher.
 # M8 and M9 carry only the power grid. They are listed because the drop analysis needs their resistance.
 # Vias are as the platform's own setRC.tcl gives them.
 
 # Routing layers
-set_layer_rc -layer M1 -resistance 3.12870E-02 -capacitance 1.59949E-01
-set_layer_rc -layer M2 -resistance 2.97125E-02 -capacitance 1.42194E-01
-set_layer_rc -layer M3 -resistance 3.12870E-02 -capacitance 1.48290E-01
-set_layer_rc -layer M4 -resistance 1.80365E-02 -capacitance 1.72816E-01
-set_layer_rc -layer M5 -resistance 1.89934E-02 -capacitance 1.74123E-01
-set_layer_rc -layer M6 -resistance 1.18795E-02 -capacitance 1.63352E-01
-set_layer_rc -layer M7 -resistance 1.25095E-02 -capacitance 1.80139E-01
+set_layer_rc -layer M1 -resistance 7.04175E-02 -capacitance 1.59949E-01
+set_layer_rc -layer M2 -resistance 4.62311E-02 -capacitance 1.84542E-01
+set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 1.53955E-01
+set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 1.89434E-01
+set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 1.74123E-01
+set_layer_rc -layer M6 -resistance 1.18795E-02 -capacitance 1.76146E-01
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.80139E-01
 set_layer_rc -layer M8 -resistance 8.44656E-03 -capacitance 1.71656E-01
 set_layer_rc -layer M9 -resistance 8.89465E-03 -capacitance 1.72570E-01
 
@@ -29,6 +30,6 @@ set_layer_rc -via V6 -resistance 8.20E-03
 set_layer_rc -via V7 -resistance 8.20E-03
 set_layer_rc -via V8 -resistance 6.30E-03
 
-# Placement estimates: signals as the mean of M2 to M7, clocks as the mean of M4 and M5
-set_wire_rc -signal -resistance 2.04031E-02 -capacitance 1.63486E-01
-set_wire_rc -clock -resistance 1.85150E-02 -capacitance 1.73469E-01
+# Placement estimates: signals as the mean of M2 to M7, clocks as the mean of M4 and M5, or the platform's where higher
+set_wire_rc -signal -resistance 3.23151E-02 -capacitance 1.76390E-01
+set_wire_rc -clock -resistance 5.13971E-02 -capacitance 1.81779E-01
