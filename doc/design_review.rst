@@ -29,8 +29,9 @@ First review
      - high
      - Every update takes effect at a stated word: results at
        E' = w_end + 4 + LEAD/2, the tap copy of round w - LEAD/2 - 1 for
-       word w, register values at the enable. The 8-cycle tracker bound is an
-       assertion in the tracker RTL.
+       word w, register values at the enable. The tracker RTL asserts the two
+       cycles from its discriminator register to its phase register; the
+       bound to the interpolator's new phase is row S4.
      - bit-exact runs ``test=phases`` (several clock phases) and
        ``test=track_wrap``; RTL assertions
    * - R2
@@ -162,6 +163,17 @@ Second review
        due round, so the FIR always runs in the round its tap copy belongs
        to; the source queues samples ahead of ``ref_ready``.
      - ``test=late``
+   * - S4
+     - The 8-cycle bound of the tracking loop is checked only from the
+       discriminator register to the tracker's phase register (2 cycles). The
+       new phase then waits for the window of E', 33 to 126 core cycles after
+       the discriminator register in the bench runs (33 to 49 at the full
+       uplink load, 79 to 126 with uplink gaps).
+     - medium
+     - None in this release, listed in signoff/pending. Results take effect
+       at their stated word E' (R1). Loading the discriminator at a fixed
+       beat at most 8 cycles before that window would meet the bound.
+     - ``make loop-latency``
 
 Findings from the specification
 -------------------------------

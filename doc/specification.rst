@@ -432,8 +432,11 @@ the word that ends the accumulation. Every result of it takes effect at word
 E' = w_end + 4 + ``LEAD``/2, which is released at the tick of round
 w_end + 4, and the next accumulation starts at E'. The four rounds cover the
 correlator's latency from the far antenna, the peak search, the westbound
-pipeline and the tracker, at most 8 cycles of which run from the
-discriminator register to the phase register.
+pipeline and the tracker. The tracker's phase register takes a result two
+cycles after its discriminator register, and the interpolator takes the new
+phase when the window of E' opens, 33 to 126 core cycles after the
+discriminator register in the bench runs. The requirements' bound of 8 cycles
+from the discriminator to the interpolator's new phase is therefore not met.
 
 **Search.** With ``CTRL.SEARCH`` set, an enable starts a search of
 S = ceil(1024 / ``LANES``) accumulations. Accumulation k (k = 0..S-1) uses
