@@ -376,6 +376,13 @@ module clic_pacer (
   logic              next_end_close;
   logic              next_end_close_next;
 
+  // The late distances follow a range one cycle after it is set. The flags
+  // ignore a new range until then, and an extended one keeps its old part.
+  logic late_current;
+  logic late_restarted;
+
+  assign late_current = late_valid && !late_restarted;
+
   always_comb begin
     logic signed [7:0] current_offset;
     logic signed [7:0] next_offset;
@@ -389,11 +396,11 @@ module clic_pacer (
       current_flags_next[j] = sample_control ? decode_head(current_offset, j + 1) : decode_head(current_offset, j);
       next_flags_next[j] = sample_control ? decode_head(next_offset, j + 1) : decode_head(next_offset, j);
     end
-    late_flags_next[0] = late_valid && (sample_control ? late_room >= 8'sd1 && low_room >= -8'sd1 :
+    late_flags_next[0] = late_current && (sample_control ? late_room >= 8'sd1 && low_room >= -8'sd1 :
                                                          late_room >= 8'sd0 && low_room >= 8'sd0);
-    late_flags_next[1] = late_valid && (sample_control ? late_room >= 8'sd2 && low_room >= -8'sd2 :
+    late_flags_next[1] = late_current && (sample_control ? late_room >= 8'sd2 && low_room >= -8'sd2 :
                                                          late_room >= 8'sd1 && low_room >= -8'sd1);
-    late_passed_next = late_valid && (sample_control ? late_room < 8'sd1 : late_room < 8'sd0);
+    late_passed_next = late_current && (sample_control ? late_room < 8'sd1 : late_room < 8'sd0);
     next_start_near_next = clamp_difference(start_distance) <= 8'sd1;
     next_end_reached_next = !end_distance[31];
     next_end_close_next = clamp_difference(end_distance) <= 8'sd2;
@@ -650,6 +657,7 @@ module clic_pacer (
 
   always_ff @(posedge clk) begin
     late_just <= late_just_next;
+    late_restarted <= 1'b0;
     if (rst_local || !armed) begin
       late_valid <= 1'b0;
       late_limit <= '0;
@@ -664,6 +672,7 @@ module clic_pacer (
         late_limit <= high_at_end ? block_last : anchor_limit;
         if (!late_valid || late_passed) begin
           late_low <= anchor_current - 32'd2;
+          late_restarted <= 1'b1;
         end
       end
     end
