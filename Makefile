@@ -532,7 +532,7 @@ include flow/handoff.mk
 # Model, bench, sign-off and CI
 # ==============================================================================
 
-.PHONY: model cases bench mutants coverage reset-check reset-check-bad ci ci-place signoff
+.PHONY: model cases bench lanes32 mutants coverage reset-check reset-check-bad loop-latency ci ci-place signoff
 
 # Check the reference model and write the bench's cases from it
 model: cases
@@ -548,6 +548,10 @@ reset-check:
 reset-check-bad:
 	scripts/reset_check.sh --bad build/reset_check
 
+# Measure the tracking loop on traced bench runs against the requirements' bound of 8 cycles
+loop-latency:
+	python3 scripts/loop_latency.py --build build/loop_latency
+
 # Run the bench and its mutants through the sign-off command
 bench:
 	signoff run signoff/gokyo_clic.toml --only lock,design,bench --out build/signoff_bench -j $(NUM_CORES)
@@ -557,6 +561,11 @@ mutants:
 
 coverage:
 	signoff run signoff/gokyo_clic.toml --only coverage --out build/signoff_coverage -j $(NUM_CORES)
+
+# Repeat the bench's search run on a copy of the RTL at LANES 32
+LANES32_JOBS ?= 4
+lanes32:
+	JOBS=$(LANES32_JOBS) scripts/lanes32.sh build/lanes32
 
 # CI's flow: global placement, then a plain legalization of it, since check-place's placement,
 # macro halo and rail checks need cells on rows. The legalization skips the timing repair of the
@@ -575,8 +584,8 @@ ci-place: floorplan
 	@$(STAGE) ci_legalize $(FLOW_BUILD) ci_place_gp $(CI_RESULTS)/3_place.odb $(PLACE_INPUTS) -- \
 	  $(CI_ORFS) ENABLE_DPO=0 SKIP_REPORT_METRICS=1 do-3_5_place_dp do-3_place
 
-# The landing checks: model, cases, bench, mutants and coverage, the flow to global placement,
-# early sign-off, placement and floorplan targets. Six threads in all.
+# The landing checks: model, cases, bench, mutants and coverage, the search run at LANES 32, the
+# flow to global placement, early sign-off, placement and floorplan targets. Six threads in all.
 ci:
 	JOBS=6 scripts/ci.sh
 

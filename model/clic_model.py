@@ -3,7 +3,7 @@
 Bit-exact model of one enabled period of the block, by positions and words:
 
     from model.clic_model import run_enabled
-    result = run_enabled(lanes, regs, rounds, ref_words, delays=None)
+    result = run_enabled(lanes, regs, rounds, ref_words, delays=None, holds=None)
 
 ``lanes`` is LANES (8 to 32). ``regs`` holds the operating values taken at the
 enable: LEAD, D_NOM, SEARCH, ANT_SEL, MU_SHIFT, TRK_SHIFT and MU_INIT.
@@ -13,6 +13,9 @@ lists the reference words that the source presents after ``st_enabled`` rose.
 The source has the next word queued at all times, except that a word listed
 in ``delays`` ({index: J}) is presented only in cycle J counted from the cycle
 in which ``ref_ready`` rose for it, the words after it following back to back.
+A word listed in ``holds`` ({index: (round, cycles)}) is presented no earlier
+than ``cycles`` core cycles after the tick of that round (before it when
+negative), as when the source waits for an uplink beat.
 
 The result is a dict whose keys can also be read as attributes: ``cleaned``
 (shaped as ``rounds``), ``counters`` (LATE, SKIPPED, DISCARDED, PKT_ERR,
@@ -29,8 +32,8 @@ Inputs that the specification leaves open raise ``NotCovered``. Some of them
 are found by timing: the stream is run twice, against rounds of 16 and of 17
 core cycles (the two lengths of a round at the full uplink load) with the
 stream starting 6 cycles or 0 cycles after the tick of round 0, and every
-released word, counter and sample fate must agree. Cycles in which a skipped
-sample transfers take no time in this count, as in the deadline rule.
+released word, counter and sample fate must agree. The figures of the
+acceptance window stand together below.
 """
 
 from collections import deque
@@ -43,7 +46,22 @@ EXPECT, PACKET, HUNT, BLOCK = "expect", "packet", "hunt", "block"
 COUNTER_NAMES = ("LATE", "SKIPPED", "DISCARDED", "PKT_ERR", "BLOCKS")
 COUNTER_MAX = 0xFFFF
 
+# Acceptance window
+# A window closes after WINDOW_CYCLES counted cycles, or at the latest in cycle
+# FIR_BOUND (a word that the FIR uses) or SEARCH_BOUND (any other word) after
+# its tick, and no sooner than CLOSE_SPACING cycles after the previous window.
+# A window held by the previous one opens CATCH_UP cycles after that one
+# closes. A block header adds a need to a window only if its CRC word
+# transferred HEADER_CLOSE or more cycles before the tick, and ref_ready is low
+# for HEADER_GAP cycles after that word.
 WINDOW_CYCLES = 8
+FIR_BOUND = 9
+SEARCH_BOUND = 48
+CLOSE_SPACING = 9
+CATCH_UP = 3
+HEADER_CLOSE = 4
+HEADER_GAP = 2
+
 ACCUMULATOR_BITS = 28
 STEP_LIMIT = 64
 SEARCH_SPAN = 1024
@@ -132,12 +150,20 @@ class Pacer:
     """Packet decoder, acceptance windows, history and interpolator.
 
     Time counts core cycles, with tick r at r * round_cycles and the window of
-    that tick starting in the cycle after it. Where the specification leaves
-    the window open to reading, the model takes these rules:
+    that tick starting in the cycle after it, or CATCH_UP cycles after the
+    previous window's last cycle while that one is still open at the tick.
+    Every transfer takes one cycle. Where the specification leaves the window
+    open to reading, the model takes these rules:
 
     - A window needs the samples t - 2 to t + 2 of the open block when either
       anchor (t or t + 1) lies in it, fixed at the tick. A header that arrives
-      during the window adds nothing to it.
+      during the window, or in its last HEADER_CLOSE cycles before the tick,
+      adds nothing to it. A header between the tick and a catch-up window's
+      start is not covered.
+    - Cycles in which a skipped sample transfers are not counted toward
+      WINDOW_CYCLES, but every cycle counts toward the bound.
+    - A window whose needs are in before CLOSE_SPACING cycles have passed
+      since the previous close takes no more samples until it closes.
     - Samples below t - 2 are taken whenever they reach the head of the
       stream and enter the history. Late samples do not.
     - A position is empty when its anchor is not in the history as its window
@@ -145,13 +171,15 @@ class Pacer:
       header carries a last mark.
     """
 
-    def __init__(self, words, delays, first_anchor, round_cycles, start_cycle):
+    def __init__(self, words, delays, holds, first_anchor, round_cycles, start_cycle):
         self.words = words
         self.delays = delays
+        self.holds = holds
         self.round_cycles = round_cycles
         self.first_anchor = first_anchor
         self.now = start_cycle
         self.tick = 0
+        self.opened = 0
         self.round = 0
         self.index = 0
         self.head_ready = None
@@ -160,6 +188,7 @@ class Pacer:
         self.mode = EXPECT
         self.packet = []
         self.block = None
+        self.header_cycle = None
         self.previous_end = None
         self.serial = 0
         self.parity = 0
@@ -169,6 +198,11 @@ class Pacer:
         self.pending = deque()
         self.window_open = False
         self.deadline = 0
+        self.bound = 0
+        self.closed_at = -CLOSE_SPACING
+        self.sample_pause = 0
+        self.packet_pause = 0
+        self.late_low = None
         self.late_limit = None
         self.record = None
         self.history = deque(maxlen=5)
@@ -195,7 +229,7 @@ class Pacer:
         if self.mode != BLOCK:
             return FREE
         index = self.block.next
-        if self.late_limit is not None and index <= self.late_limit:
+        if self.late_limit is not None and self.late_low <= index <= self.late_limit:
             return LATE
         if index < self.t0 - 2:
             return SKIPPED
@@ -215,33 +249,42 @@ class Pacer:
 
     # Stream events up to a cycle
 
-    def advance(self, until):
-        boundary = 4 * until + 3
+    def advance(self, until, stop_on_close=False):
         while True:
             kind = self.classify()
             self.check_head(kind)
             takeable = kind is not None and kind != HELD
             if takeable:
                 if self.head_ready is None:
-                    self.head_ready = max(self.now + 1, self.tick + 1)
+                    self.head_ready = max(self.now + 1, self.opened + 1, self.packet_pause + 1)
+                    if self.mode == BLOCK:
+                        self.head_ready = max(self.head_ready, self.sample_pause + 1)
+                    if self.index in self.holds:
+                        hold_round, hold_cycles = self.holds[self.index]
+                        self.head_ready = max(self.head_ready, hold_round * self.round_cycles + hold_cycles)
                     self.head_class = kind
                 cycle = self.head_ready + self.delays.get(self.index, 1) - 1
-                # a skipped sample transfers after counted cycle `cycle - 1`
-                free_time = kind == SKIPPED and self.words[self.index] != MARKER
-                time = 4 * cycle - 2 if free_time else 4 * cycle
 
-            if self.window_open:
-                close = 4 * self.deadline + 1
-                if not takeable or time > close:
-                    if close > boundary:
-                        return
-                    self.close_window(late=True)
-                    continue
+            # the window closes after its last cycle
+            if self.window_open and (not takeable or cycle > self.deadline):
+                if self.deadline > until:
+                    return
+                self.close_window(late=True, cycle=self.deadline)
+                if stop_on_close:
+                    return
+                continue
 
-            if not takeable or time > boundary:
+            if not takeable or cycle > until:
                 return
-            self.now = cycle - 1 if free_time else cycle
+            self.now = cycle
+            was_open = self.window_open
             self.transfer(kind, cycle)
+
+            # a skipped sample's cycle is not counted
+            if self.window_open and kind == SKIPPED and self.words[self.index - 1] != MARKER:
+                self.deadline = min(self.deadline + 1, self.bound)
+            if stop_on_close and was_open and not self.window_open:
+                return
 
     def transfer(self, kind, cycle):
         word = self.words[self.index]
@@ -256,7 +299,7 @@ class Pacer:
             block = self.block
             if word == MARKER:
                 entry.update(kind="marker", fate="truncates block")
-                self.end_block()
+                self.end_block(cycle)
                 self.begin_packet()
                 return
             index = block.next
@@ -274,9 +317,9 @@ class Pacer:
                 if kind == NEEDED:
                     self.pending.popleft()
                     if not self.pending:
-                        self.close_window(late=False)
+                        self.close_window(late=False, cycle=max(cycle, self.closed_at + CLOSE_SPACING))
             if block.next == block.end:
-                self.end_block()
+                self.end_block(cycle)
                 self.mode = EXPECT
             return
 
@@ -307,19 +350,24 @@ class Pacer:
                 self.mode = HUNT
         elif len(self.packet) == 4:
             entry["fate"] = self.finish_packet()
+            if self.packet[0] >> 24 == 0x01:
+                count = self.packet[2] & 0xFFFF
+                self.packet_pause = cycle + (HEADER_GAP - 1 if count % 8192 == 0 else HEADER_GAP)
+            if self.mode == BLOCK:
+                self.header_cycle = cycle
             self.mode = EXPECT if self.mode == PACKET else self.mode
 
     def begin_packet(self):
         self.mode = PACKET
         self.packet = []
 
-    def end_block(self):
+    def end_block(self, cycle):
         self.block = None
         self.late_limit = None
         if self.window_open:
             # truncation: the rest of the window never arrives and is not late
             self.pending.clear()
-            self.close_window(late=False)
+            self.close_window(late=False, cycle=cycle)
 
     def finish_packet(self):
         header, first, second, crc_word = self.packet
@@ -386,9 +434,16 @@ class Pacer:
 
     # Pacing: acceptance window and release
 
-    def release(self, round_index, word, offset, mu):
+    def release(self, round_index, word, offset, mu, fir):
         tick = round_index * self.round_cycles
         self.advance(tick)
+
+        # catch-up behind a window that is still open
+        if self.window_open:
+            self.advance(1 << 60, stop_on_close=True)
+        opened = tick
+        if self.closed_at >= tick:
+            opened = self.closed_at + CATCH_UP
 
         # anchors
         t0 = 2 * word - offset
@@ -396,13 +451,22 @@ class Pacer:
             self.count("SKIPPED", t0 - self.t0 - 2)
         self.t0 = t0
         self.tick = tick
+        self.opened = opened
         self.round = round_index
         self.mu = mu
 
-        # needed samples of the anchors' block
+        # needed samples of the anchors' block, if its header came in time
         self.pending = deque()
-        block = self.block
-        if self.mode == BLOCK and block.m0 <= t0 + 1 and t0 < block.end:
+        block = self.block if self.mode == BLOCK else None
+        if block is not None and not (block.m0 <= t0 + 1 and t0 < block.end):
+            block = None
+        if block is not None and self.header_cycle > tick - HEADER_CLOSE:
+            if opened > tick:
+                raise NotCovered(
+                    f"the header of block {block.serial} arrives before the catch-up window of word {word} "
+                    "starts")
+            block = None
+        if block is not None:
             low = max(block.next, t0 - 2)
             if self.late_limit is not None:
                 low = max(low, self.late_limit + 1)
@@ -415,19 +479,29 @@ class Pacer:
         self.record = None
         if self.pending:
             self.window_open = True
-            self.deadline = tick + WINDOW_CYCLES
-            self.advance(self.deadline)
+            self.bound = tick + (FIR_BOUND if fir else SEARCH_BOUND)
+            self.deadline = min(opened + WINDOW_CYCLES, self.bound)
+            self.advance(self.bound, stop_on_close=True)
         else:
             self.window_open = False
+            self.closed_at = max(opened, self.closed_at + CLOSE_SPACING)
             self.record = self.interpolate()
+        self.sample_pause = max(self.sample_pause, self.closed_at)
         return self.record
 
-    def close_window(self, late):
+    def close_window(self, late, cycle):
         if late and self.pending:
             top = self.pending[-1]
-            self.late_limit = top if self.late_limit is None else max(self.late_limit, top)
+            # a new late range from t - 2 once the stream has passed the last one
+            if self.late_limit is None or self.block.next > self.late_limit:
+                self.late_low = self.t0 - 2
+                self.late_limit = top
+            else:
+                self.late_limit = max(self.late_limit, top)
         self.pending.clear()
         self.window_open = False
+        self.closed_at = cycle
+        self.sample_pause = cycle
         self.record = self.interpolate()
 
     def finish(self):
@@ -474,7 +548,7 @@ class Pacer:
 
 # Whole enabled period
 
-def check_inputs(lanes, regs, rounds, ref_words, delays):
+def check_inputs(lanes, regs, rounds, ref_words, delays, holds):
     if not 8 <= lanes <= 32:
         raise NotCovered(f"LANES = {lanes} is outside 8 to 32")
     limits = {
@@ -495,11 +569,15 @@ def check_inputs(lanes, regs, rounds, ref_words, delays):
     for index, cycles in delays.items():
         if not 0 <= index < len(ref_words) or cycles < 1:
             raise NotCovered(f"delay {cycles} of word {index} is not usable")
+    for index, (hold_round, _) in holds.items():
+        if not 0 <= index < len(ref_words) or not 0 <= hold_round < len(rounds) or delays.get(index, 1) > 1:
+            raise NotCovered(f"hold of word {index} until round {hold_round} is not usable")
 
 
-def run_enabled(lanes, regs, rounds, ref_words, delays=None):
+def run_enabled(lanes, regs, rounds, ref_words, delays=None, holds=None):
     delays = dict(delays or {})
-    check_inputs(lanes, regs, rounds, ref_words, delays)
+    holds = dict(holds or {})
+    check_inputs(lanes, regs, rounds, ref_words, delays, holds)
     lead = regs["LEAD"]
     half = lead // 2
     nominal = signed32(regs["D_NOM"])
@@ -532,7 +610,7 @@ def run_enabled(lanes, regs, rounds, ref_words, delays=None):
     # pacers for the two timing runs
     first_anchor = lead - offset
     ref_words = list(ref_words)
-    pacers = [Pacer(ref_words, delays, first_anchor, cycles, start)
+    pacers = [Pacer(ref_words, delays, holds, first_anchor, cycles, start)
               for cycles, start in TIMINGS]
 
     # released positions, unreleased ones empty
@@ -571,7 +649,8 @@ def run_enabled(lanes, regs, rounds, ref_words, delays=None):
                     track_start = word
 
         # release
-        records = [pacer.release(round_index, word, offset, mu) for pacer in pacers]
+        fir = track_start is not None and word >= track_start
+        records = [pacer.release(round_index, word, offset, mu, fir) for pacer in pacers]
         if records[0] != records[1]:
             raise NotCovered(f"word {word} depends on the round length: {records[0]} / {records[1]}")
         positions = records[0]

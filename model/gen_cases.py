@@ -10,7 +10,8 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model.clic_model import pack_beat, run_enabled, sat16  # noqa: E402
+from model import clic_model  # noqa: E402
+from model.clic_model import NotCovered, pack_beat, run_enabled, sat16  # noqa: E402
 from model.packets import (REGISTERS, block_header, block_words, packet, register_write,  # noqa: E402
                            sample_word)
 from model.signals import Waveform, make_uplink, ramp, random_channels, residual_db  # noqa: E402
@@ -261,6 +262,93 @@ def words_before(result, round_limit):
     return all(entry["round"] < round_limit for entry in result.stream)
 
 
+# Starts of the stream and shifts of a held word, in cycles, that a scenario run through robust_run
+# must not depend on. The bench pushes a held word one or two cycles before it transfers, and a tick
+# follows the fe_clk edge that takes its tag-0 beat by 7 to 8 cycles.
+START_PAIRS = (((16, 0), (17, 6)), ((16, 3), (17, 3)))
+HOLD_SHIFTS = (-1, 1)
+
+# A word that the bench pushes as the tag-0 beat of a round is driven transfers about this many
+# cycles before that round's tick, and about two cycles later for each tag after 0.
+BEAT_LEAD = 8
+
+
+def beat_hold(round_index, tag):
+    return round_index, round(2.0345 * tag) - BEAT_LEAD
+
+
+def outcome(result):
+    return (result.cleaned, result.counters, result.flags, result.d_offset, result.mu, result.best_lag,
+            result.state)
+
+
+def robust_run(name, lanes, regs, rounds, words, delays=None, holds=None):
+    """The model's result, checked against the timing that the bench does not pin down."""
+    result = run_enabled(lanes, regs, rounds, words, delays, holds)
+    expected = outcome(result)
+    holds = holds or {}
+    variants = [(timings, 0) for timings in START_PAIRS]
+    if holds:
+        variants += [(clic_model.TIMINGS, shift) for shift in HOLD_SHIFTS]
+    saved = clic_model.TIMINGS
+    for timings, shift in variants:
+        clic_model.TIMINGS = timings
+        shifted = {index: (round_index, cycles + shift) for index, (round_index, cycles) in holds.items()}
+        try:
+            other = run_enabled(lanes, regs, rounds, words, delays, shifted)
+        except NotCovered as error:
+            raise SystemExit(f"{name}: not covered with rounds and starts {timings}, hold shift {shift}: {error}")
+        finally:
+            clic_model.TIMINGS = saved
+        if outcome(other) != expected:
+            raise SystemExit(f"{name}: the outcome changes with rounds and starts {timings}, hold shift {shift}")
+    return result
+
+
+def run_pinned_phase(script, name, regs, rounds, words, delays, pins):
+    """An enabled period whose source waits for uplink beats: word `index` of `pins` and the words
+    after it are pushed when beat (round, tag) is driven."""
+    delays = delays or {}
+    holds = {index: beat_hold(*pin) for index, pin in pins.items()}
+    result = robust_run(name, script.lanes, regs, rounds, words, delays, holds)
+    if len(result.stream) != len(words):
+        raise SystemExit(f"{name}: {len(words) - len(result.stream)} reference words are never taken")
+    starts = sorted(pins)
+    ends = starts[1:] + [len(words)]
+    script.add("ref_hold")
+    script.words(words[:starts[0]], delays)
+    script.add("mark")
+    phase_beats(script, name, rounds, result.cleaned)
+    for start, end in zip(starts, ends):
+        round_index, tag = pins[start]
+        script.add(f"wait_beat {8 * round_index + tag + 1}")
+        script.words(words[start:end], {index - start: cycles for index, cycles in delays.items()
+                                        if start <= index < end})
+    script.add("drain")
+    script.add("ref_wait 100")
+    check_result(script, result)
+    return result
+
+
+def block_layout(first, count, lengths):
+    """Blocks (m0, N) back to back from `first`, as contiguous() lays them."""
+    layout = []
+    m0 = first
+    index = 0
+    while m0 < first + count:
+        length = min(lengths[index % len(lengths)], first + count - m0)
+        if length < 8:
+            break
+        layout.append((m0, length))
+        m0 += length
+        index += 1
+    return layout
+
+
+def layout_segments(wave, layout):
+    return [block_segment(wave, m0, length) for m0, length in layout]
+
+
 # Runs
 
 def case_workload(lanes):
@@ -281,6 +369,21 @@ def case_workload(lanes):
 
 def case_search(lanes):
     script = Script("search", lanes, "coarse search finds a planted offset over contiguous blocks, then tracks")
+    script.add("power_up 40")
+    script.add("wait_clear_pulse")
+
+    # The planted lag is placed for 8 lanes
+    if lanes == 8:
+        planted_search(script, lanes)
+    decoy_search(script, lanes)
+    history_search(script, lanes)
+    skip_search(script, lanes)
+    far_antenna_search(script, lanes)
+    script.save()
+
+
+def planted_search(script, lanes):
+    """A search for a planted lag over contiguous blocks of 64 samples, then tracking."""
     nominal = 1000
     # The lag falls on the last lane at 8 lanes, with bit 4 clear, so that a
     # lane that never adds or a stuck bit of the result changes the outcome.
@@ -291,8 +394,6 @@ def case_search(lanes):
     rounds = 28 * steps + 150
     wave, uplink = uplink_signals(rounds, ramp([(0, nominal + lag + 0.25)]), 9, first_anchor - 60,
                                   2 * rounds + 2200)
-    script.add("power_up 40")
-    script.add("wait_clear_pulse")
     regs = enable(script, dict(LEAD=lead, MU_SHIFT=8, TRK_SHIFT=9, MU_INIT=0), nominal, search=1, antenna=2)
     segments, _ = contiguous(wave, first_anchor + 8, 2 * rounds + 1100, [64])
     words, _, result = fit_stream(lanes, regs, uplink.beats, segments)
@@ -305,8 +406,6 @@ def case_search(lanes):
         f"SKIPPED {result.counters['SKIPPED']}")
     run_phase(script, "search", regs, uplink.beats, words)
     disable(script)
-    decoy_search(script, lanes)
-    script.save()
 
 
 def decoy_search(script, lanes):
@@ -360,6 +459,113 @@ def decoy_search(script, lanes):
     disable(script)
 
 
+def search_offset(nominal, lanes, step):
+    return nominal + 512 - lanes * (step + 1)
+
+
+def step_layout(nominal, lanes, lead, lengths, start):
+    """Blocks (m0, N) of search steps 0, 1, ..., one of lengths[k] for step k, each starting at the
+    anchor - 2 of its step's first word, so that no window skips a sample; and the word at which
+    the step after them starts."""
+    layout = []
+    for step, length in enumerate(lengths):
+        offset = search_offset(nominal, lanes, step)
+        m0 = 2 * start - offset - 2
+        layout.append((m0, length))
+        start = (m0 + length - 1 + offset) // 2 + 4 + lead // 2
+    return layout, start
+
+
+def history_search(script, lanes):
+    """A search whose result takes the anchors back over a block boundary that the sample history holds."""
+    nominal = 1000
+    lead = 8
+    half = lead // 2
+    lag = -502
+    steps = -(-1024 // lanes)
+    lag_step = -(-(512 - lag) // lanes) - 1
+    regs = enable(script, dict(LEAD=lead, MU_SHIFT=8, TRK_SHIFT=9, MU_INIT=0), nominal, search=1, antenna=3)
+
+    # Short blocks for every step but the one of the lag. Block A follows the last step's block
+    # and ends on the anchor of the last search word, so that this word's window also takes the
+    # first two samples of block B. The history then holds the last three samples of A, and the
+    # anchors come back to them five words later.
+    short = [8, 11, 9, 12, 10]
+    lengths = [64 if step == lag_step else short[step % len(short)] for step in range(steps)]
+    layout, effective = step_layout(nominal, lanes, lead, lengths, half + 6)
+    boundary = 2 * (effective - 1) - search_offset(nominal, lanes, steps - 1)
+    last_end = layout[-1][0] + layout[-1][1]
+    layout += [(last_end, boundary + 1 - last_end), (boundary + 1, 16)]
+    layout += block_layout(boundary + 17, 240, [8, 13, 11, 16, 9, 12, 15, 10])
+    rounds = effective - half + 60
+    wave, uplink = uplink_signals(rounds, ramp([(0, nominal + lag + 0.25)]), 17, layout[0][0] - 60,
+                                  2 * rounds + 200)
+    words, _, result = fit_stream(lanes, regs, uplink.beats, layout_segments(wave, layout))
+
+    # the first accumulation of tracking ends on the last sample of A, found in the history
+    tracks = [a for a in result.accumulations if a["kind"] == "track"]
+    ends = [w for w in result.words if w["word"] >= effective and boundary in w["anchors"]]
+    position = ends[0]["anchors"].index(boundary) if ends else None
+    if (result.best_lag != lag or result.track_start != effective or not tracks or not ends
+            or ends[0]["empty"][position] or not ends[0]["last"][position]
+            or tracks[0]["end"] != ends[0]["word"]):
+        raise SystemExit(f"history search: lag {result.best_lag}, block end {boundary} not taken from the "
+                         f"history after word {effective}")
+    say(f"  history search: best lag {result.best_lag}, tracking from word {effective}, sample {boundary} "
+        f"ends block A and the first accumulation at word {ends[0]['word']}, {rounds} rounds")
+    robust_run("history search", lanes, regs, uplink.beats, words)
+    run_phase(script, "history_search", regs, uplink.beats, words)
+    disable(script)
+
+
+def skip_search(script, lanes):
+    """Three search steps over blocks back to back, each step skipping LANES - 3 samples in one window."""
+    nominal = 1000
+    lead = 8
+    half = lead // 2
+    first_anchor = lead - search_offset(nominal, lanes, 0)
+    regs = enable(script, dict(LEAD=lead, MU_SHIFT=8, TRK_SHIFT=9, MU_INIT=0), nominal, search=1, antenna=2)
+    rounds = 200
+    wave, uplink = uplink_signals(rounds, ramp([(0, nominal - 200.5)]), 19, first_anchor - 60, 2 * rounds + 1200)
+    segments, _ = contiguous(wave, first_anchor + 8, 2 * rounds + 600, [64])
+    trial = run_enabled(lanes, regs, uplink.beats, flatten(segments))
+    rounds = trial.accumulations[2]["effective"] - half + 4
+    words, _, result = fit_stream(lanes, regs, uplink.beats[:rounds], segments)
+    skipped = max(len([e for e in result.stream if e.get("fate") == "skipped" and e["round"] == r])
+                  for r in range(rounds))
+    if skipped != lanes - 3:
+        raise SystemExit(f"skip search: up to {skipped} samples skipped in one round")
+    say(f"  skip search: {len(result.accumulations)} steps in {rounds} rounds, up to {skipped} samples "
+        "skipped in one round")
+    robust_run("skip search", lanes, regs, uplink.beats[:rounds], words)
+    run_phase(script, "skip_search", regs, uplink.beats[:rounds], words)
+    disable(script)
+
+
+def far_antenna_search(script, lanes):
+    """Search steps on antenna 7 over blocks of 8 to 64 samples, none of which skips a sample."""
+    nominal = 700
+    lead = 8
+    half = lead // 2
+    steps = min(24, -(-1024 // lanes) - 1)
+    regs = enable(script, dict(LEAD=lead, MU_SHIFT=8, TRK_SHIFT=9, MU_INIT=0), nominal, search=1, antenna=7)
+    lengths = [23, 64, 8, 41, 17, 56, 30, 12, 49, 35, 61, 26]
+    layout, start = step_layout(nominal, lanes, lead, [lengths[step % len(lengths)] for step in range(steps)],
+                                half + 6)
+    rounds = start - half + 4
+    wave, uplink = uplink_signals(rounds, ramp([(0, nominal - 250.75)]), 23, layout[0][0] - 60, 2 * rounds + 200)
+    words, _, result = fit_stream(lanes, regs, uplink.beats, layout_segments(wave, layout))
+    skipped = sum(1 for e in result.stream if e.get("fate") == "skipped")
+    searches = [a for a in result.accumulations if a["kind"] == "search"]
+    if len(searches) != steps or skipped:
+        raise SystemExit(f"far antenna search: {len(searches)} steps, {skipped} samples skipped")
+    say(f"  far antenna search: {steps} steps in {rounds} rounds, results at words "
+        f"{searches[0]['effective']} to {searches[-1]['effective']}")
+    robust_run("far antenna search", lanes, regs, uplink.beats, words)
+    run_phase(script, "far_antenna_search", regs, uplink.beats, words)
+    disable(script)
+
+
 def wrap_counts(result):
     up = down = 0
     for before, after in zip(result.words, result.words[1:]):
@@ -388,7 +594,106 @@ def case_track_wrap(lanes):
     run_phase(script, "track_wrap", regs, uplink.beats, words)
     say(f"  depth over the last 300 rounds: {depth_summary(uplink, result, rounds - 300, rounds)} dB")
     disable(script)
+    enable_timing(script)
     script.save()
+
+
+def check_period(script, result):
+    """Flags, counters and offsets at the end of a period without a search step.
+
+    The best lag is not read, since the interface description (Counters and
+    st_count) does not fix it before the first step of a search takes effect.
+    """
+    script.add("wait_core 20")
+    state = SEARCH if result.state == "search" else TRACK
+    script.flags(ALL_FLAGS, ENABLED | state | result_flags(result))
+    script.counters = dict(result.counters)
+    script.check_counters()
+    script.count(5, result.d_offset)
+    script.count(6, result.mu)
+
+
+def marked_beats(rounds, tag):
+    return [[pack_beat(n, -n, tag, a) for a in range(8)] for n in range(rounds)]
+
+
+def quiet_period(script, name, search, rounds=4):
+    """An enable without reference samples, written while the uplink is idle."""
+    regs = enable(script, {}, script.registers["D_NOM"], search=search)
+    beats = marked_beats(rounds, 1)
+    result = run_enabled(script.lanes, regs, beats, [])
+    phase_beats(script, name, beats, result.cleaned)
+    script.add("drain")
+    check_period(script, result)
+    disable(script)
+
+
+def timed_enable(script, name, search, before_tag0, cycles, late_write=None, rounds=8):
+    """An enable whose round 0 follows a register write by a few cycles.
+
+    The uplink runs through the write. The write's first word is queued
+    `cycles` core cycles after the beat `before_tag0` beats ahead of round 0's
+    tag-0 beat is presented. With `late_write` the enable is written first
+    and that register write follows it.
+    """
+    regs = dict(script.registers)
+    regs.update(SEARCH=search, ANT_SEL=0)
+    beats = marked_beats(rounds, 2)
+    result = run_enabled(script.lanes, regs, beats, [])
+    script.clear()
+    script.flags(ALL_FLAGS, 0)
+
+    # a pass-through round, then round 0 on, back to back
+    script.add("mark")
+    script.add("beats 8")
+    phase_beats(script, name, beats, result.cleaned)
+    script.add(f"wait_beat {9 - before_tag0}")
+    if late_write is None:
+        script.add(f"wait_core {cycles}")
+        script.write("CTRL", 1 | (search << 1))
+    else:
+        script.write("CTRL", 1 | (search << 1))
+        script.add(f"wait_core {cycles}")
+        script.write(*late_write)
+    script.add("drain")
+    check_period(script, result)
+    disable(script)
+
+
+def enable_timing(script):
+    """Enables whose round 0 comes within a few cycles of a register write."""
+    lanes = script.lanes
+    nominal = 300
+    lead = 8
+    first_anchor = lead - (nominal + 512 - lanes)
+
+    # a search whose first step takes effect
+    regs = enable(script, dict(LEAD=lead, MU_SHIFT=8, TRK_SHIFT=10, MU_INIT=700), nominal, search=1, antenna=0)
+    rounds = 52
+    wave, uplink = uplink_signals(rounds, ramp([(0, nominal + 0.3)]), 33, first_anchor - 60, 2 * rounds + 200)
+    segments, _ = contiguous(wave, first_anchor + 8, 2 * rounds, [64])
+    words, _, result = fit_stream(lanes, regs, uplink.beats, segments)
+    if result.d_offset != 512 - 2 * lanes:
+        raise SystemExit(f"track_wrap: D - D_NOM {result.d_offset} after the first search step")
+    run_phase(script, "first_step", regs, uplink.beats, words)
+    disable(script)
+
+    # Each timed enable follows a period that ends with other offsets. A step
+    # of `cycles` moves the write's CRC word a cycle nearer round 0's tick, so
+    # five steps cover the cycles that matter at any phase between the clocks.
+    for cycles in range(2, 7):
+        quiet_period(script, f"before_track_{cycles}", 1)
+        timed_enable(script, f"track_{cycles}", 0, 2, cycles)
+        quiet_period(script, f"before_search_{cycles}", 0)
+        timed_enable(script, f"search_{cycles}", 1, 2, cycles)
+
+    # a register write in the last cycles before the tick of a pending enable
+    mu_shift = script.registers["MU_SHIFT"]
+    for cycles in range(1, 6):
+        quiet_period(script, f"before_pending_track_{cycles}", 1)
+        timed_enable(script, f"pending_track_{cycles}", 0, 5, cycles, ("MU_SHIFT", mu_shift))
+        quiet_period(script, f"before_pending_search_{cycles}", 0)
+        timed_enable(script, f"pending_search_{cycles}", 1, 5, cycles, ("D_NOM", nominal))
 
 
 def bad_packets(wave, start):
@@ -472,7 +777,52 @@ def case_packets(lanes):
     words, _, result = fit_stream(lanes, regs, uplink.beats, segments)
     run_phase(script, "stored", regs, uplink.beats, words)
     disable(script)
+    header_at_tick(script, lanes)
     script.save()
+
+
+def header_at_tick(script, lanes):
+    """Three register writes and a block header back to back while the reference is quiet, the
+    header's CRC word within a cycle or two of a tick. The block waits for the next window."""
+    nominal = 320
+    lead = 8
+    half = lead // 2
+    regs = enable(script, dict(LEAD=lead, MU_SHIFT=7, TRK_SHIFT=10, MU_INIT=450), nominal, antenna=4)
+
+    # contiguous blocks up to the anchors of round 40, then quiet for three rounds
+    first = lead - nominal + 10
+    quiet = 2 * (40 + half) - nominal + 3
+    before = block_layout(first, quiet - first, [64])
+    end = before[-1][0] + before[-1][1]
+    if end != quiet:
+        before.append((end, quiet - end))
+
+    # The packets are pushed at beat 3 of the round before `tick`, so that the header's CRC word
+    # transfers in the last three cycles before the tick or just after it. The block starts at
+    # that round's anchors, and its third sample is presented in the tenth cycle after ref_ready
+    # rose for it.
+    tick = 44
+    start = 2 * (tick + half) - nominal
+    rounds = tick + 50
+    wave, uplink = uplink_signals(rounds, ramp([(0, nominal + 0.45)]), 47, first - 60, 2 * rounds + 200)
+    writes = (register_write("MU_SHIFT", regs["MU_SHIFT"]) + register_write("TRK_SHIFT", regs["TRK_SHIFT"])
+              + register_write("MU_INIT", regs["MU_INIT"]))
+    prefix = flatten(layout_segments(wave, before))
+    block = flatten(layout_segments(wave, block_layout(start, 2 * (rounds + half) - nominal - start, [64])))
+    words = prefix + writes + block
+    pins = {len(prefix): (tick - 1, 3)}
+    delays = {len(prefix) + len(writes) + 5 + 2: 10}
+    result = run_enabled(lanes, regs, uplink.beats, words, delays, {len(prefix): beat_hold(*pins[len(prefix)])})
+
+    # the block's samples wait for the window of round `tick` + 1
+    fates = [(e["fate"], e["round"]) for e in result.stream if "index" in e and start <= e["index"] < start + 5]
+    if fates != [("used", tick + 1)] * 2 + [("late", tick + 1)] * 3:
+        raise SystemExit(f"header at tick: samples 0 to 4 of the block {fates}")
+    say(f"  header at tick: samples 0 and 1 of the block used in round {tick + 1}, 2 to 4 late; "
+        f"counters {result.counters}")
+    run_pinned_phase(script, "header_at_tick", regs, uplink.beats, words, delays, pins)
+    stream_writes(script, words, result)
+    disable(script)
 
 
 def case_deadline(lanes):
@@ -509,7 +859,82 @@ def case_deadline(lanes):
     script.comment("samples " + ", ".join(f"{s} in cycle {c}" for s, c in cases.items()))
     run_phase(script, "deadline", regs, uplink.beats, words, delays)
     disable(script)
+    late_second_sample(script)
+    skipped_after_timeout(script)
     script.save()
+
+
+def late_second_sample(script):
+    """Windows whose second new sample is late, the next sample held back.
+
+    The sample after the late one is needed only by the next window, so
+    ref_ready must stay low for it until that window opens, and the bench's
+    ready check for held-back words sees any early rise.
+    """
+    lanes = script.lanes
+    regs = enable(script, {}, 150, antenna=4)
+    pairs = [(first, second) for first in range(2, 7) for second in range(4, 12) if 9 <= first + second <= 14]
+    run = 4
+    spacing = 3
+    rounds = (run + spacing) * len(pairs) + 60
+    wave, uplink = uplink_signals(rounds, ramp([(0, 150.6)]), 55, -400, 2 * rounds + 100)
+    length = 200
+    segments, _ = contiguous(wave, -130, 2 * rounds - 40, [length])
+    words, _, base = fit_stream(lanes, regs, uplink.beats, segments)
+
+    # runs of windows that each take two new samples of one block
+    position_of = {entry["index"]: entry["word"] for entry in base.stream if "index" in entry}
+    firsts = {word: sample for sample, (word, order) in base.sample_windows.items() if order == 0}
+    delays = {}
+    word = min(firsts) + 6
+    last_word = max(firsts) - run - 2
+    for first, second in pairs:
+        # a run of contiguous windows away from the block boundaries
+        while not all(word + k in firsts and firsts[word + k] == firsts[word] + 2 * k
+                      and 10 < (firsts[word + k] + 130) % length < length - 10 for k in range(run + 1)):
+            word += 1
+            if word > last_word:
+                raise SystemExit("deadline: no room for the late second samples")
+        for k in range(run):
+            sample = firsts[word + k]
+            delays[position_of[sample]] = first
+            delays[position_of[sample + 1]] = second
+        delays[position_of[firsts[word + run]]] = 4
+        word += run + spacing
+    result = run_enabled(lanes, regs, uplink.beats, words, delays)
+    say(f"  late second samples: counters {result.counters}")
+    run_phase(script, "late_second", regs, uplink.beats, words, delays)
+    disable(script)
+
+
+def skipped_after_timeout(script):
+    """A block whose first samples are skipped, held behind a window that times out.
+
+    The header comes after a pause, once the anchors have passed the block's
+    first four samples, and the source holds the first sample until the next
+    window has run its eight counted cycles. Only the five needed samples
+    behind it are late.
+    """
+    lanes = script.lanes
+    regs = enable(script, {}, 150, antenna=4)
+    rounds = 90
+    wave, uplink = uplink_signals(rounds, ramp([(0, 150.4)]), 53, -400, 2 * rounds + 100)
+    first = regs["LEAD"] - regs["D_NOM"] + 10
+    before = block_segment(wave, first, 60)
+    start = first + 60
+    block = block_segment(wave, start, 40)
+    after, _ = contiguous(wave, start + 40, 2 * rounds, [50])
+    # Hold the header's marker and the first sample. Both delays lie inside the
+    # range for which rounds of 16 and of 17 cycles give the same fates.
+    marker = len(before)
+    words, delays, result = fit_stream(lanes, regs, uplink.beats, [before, block] + after,
+                                       {marker: 51, marker + 5: 21})
+    fates = [entry["fate"] for entry in result.stream if entry.get("index", start - 1) >= start][:10]
+    if fates != ["skipped"] * 4 + ["late"] * 5 + ["used"]:
+        raise SystemExit(f"deadline: fates {fates} behind the timeout")
+    say(f"  skipped samples behind a timeout: counters {result.counters}")
+    run_phase(script, "skipped_after_timeout", regs, uplink.beats, words, delays)
+    disable(script)
 
 
 def case_gap(lanes):
@@ -535,7 +960,50 @@ def case_gap(lanes):
     run_phase(script, "gap", regs, uplink.beats, words)
     say(f"  depth over the last 100 rounds: {depth_summary(uplink, result, rounds - 100, rounds)} dB")
     disable(script)
+    skip_burst(script, lanes)
     script.save()
+
+
+def skip_burst(script, lanes):
+    """Tracking whose source pauses until the anchors are 40 samples past its next index. The window
+    that first needs the block after the pause meets its skipped samples and closes at its bound."""
+    nominal = 240
+    lead = 12
+    half = lead // 2
+    regs = enable(script, dict(LEAD=lead, MU_SHIFT=6, TRK_SHIFT=11, MU_INIT=300), nominal, antenna=5)
+
+    # contiguous blocks up to the anchors of round 60
+    first = lead - nominal + 10
+    pause = 2 * (60 + half) - nominal
+    before = block_layout(first, pause - first, [64])
+    end = before[-1][0] + before[-1][1]
+    if end != pause:
+        before.append((end, pause - end))
+
+    # The source resumes at beat 5 of the round before the window that first needs block R1. R1
+    # ends with that window's samples, and block R2 starts far enough ahead to be needed only
+    # once the anchors reach it.
+    needing = (pause + 42 + nominal) // 2 - half
+    anchor = 2 * (needing + half) - nominal
+    second = anchor + 20
+    rounds = needing + 70
+    after = block_layout(second, 2 * (rounds + half) - nominal - second, [64])
+    wave, uplink = uplink_signals(rounds, ramp([(0, nominal + 0.3)]), 63, first - 60, 2 * rounds + 200)
+    resume = len(flatten(layout_segments(wave, before)))
+    words = flatten(layout_segments(wave, before + [(pause, anchor + 3 - pause)] + after))
+    pins = {resume: (needing - 1, 5)}
+    result = run_enabled(lanes, regs, uplink.beats, words, holds={resume: beat_hold(*pins[resume])})
+
+    # the window of round `needing` misses its samples behind the skipped ones
+    fates = {e["index"]: e["fate"] for e in result.stream if "index" in e}
+    skipped = sum(1 for e in result.stream if e.get("fate") == "skipped" and e["round"] >= needing)
+    if skipped < 30 or any(fates[index] != "late" for index in range(anchor - 2, anchor + 3)):
+        raise SystemExit(f"skip burst: {skipped} samples skipped from round {needing}, samples {anchor - 2} to "
+                         f"{anchor + 2} not late")
+    say(f"  skip burst: resume in round {needing - 1}, {skipped} samples skipped from round {needing}, "
+        f"counters {result.counters}")
+    run_pinned_phase(script, "skip_burst", regs, uplink.beats, words, {}, pins)
+    disable(script)
 
 
 def stream_writes(script, words, result):
@@ -665,7 +1133,49 @@ def case_timing_lost(lanes):
     script.add("traffic 4")
     script.add("drain")
     script.flags(ALL_FLAGS & ~CLEARING, TIMING_LOST)
+    core_reset_after_overflow(script)
     script.save()
+
+
+def core_reset_after_overflow(script):
+    """A core reset alone after uplink FIFO overflows of several lengths.
+
+    Each burst loses a number of beats that depends on its length, so the
+    count of beats lost since the last front-end reset is odd before some of
+    the core resets and even before others. Each core reset must set
+    st_cfg_lost alone.
+    """
+    # the first core reset follows the overflows above
+    for burst in [None] + list(range(12, 20)):
+        if burst is not None:
+            script.comment(f"enabled, then a burst of {burst} beats on a 250 ps fe_clk")
+            enable(script, {}, 120, antenna=7)
+            script.add("traffic 2")
+            script.add("drain")
+            script.flags(ENABLED | TIMING_LOST, ENABLED)
+            script.add("mark")
+            script.add("fe_period_ps 250")
+            script.add(f"beats {burst}")
+            script.add(f"wait_beat {burst}")
+            script.add("fe_period_ps 0")
+            script.add("drain")
+            script.add("traffic 4")
+            script.add("drain")
+            script.add("wait_clear")
+            script.flags(ALL_FLAGS, TIMING_LOST)
+
+        # core reset alone with the uplink running
+        script.write("CLEAR", 1)
+        script.flags(ALL_FLAGS, 0)
+        script.add("mark")
+        script.add("traffic 16")
+        script.add("wait_beat 17")
+        script.add("reset core 3 0 1")
+        script.add("drain")
+        script.core_reset_state()
+        script.counters["DISCARDED"] = 1
+        script.flags(ALL_FLAGS, CFG_LOST)
+        script.count(2, 1)
 
 
 def case_boundaries(lanes):
@@ -868,8 +1378,12 @@ def main():
     parser = argparse.ArgumentParser(description="Write the bench cases from the reference model.")
     parser.add_argument("--lanes", type=int, help="LANES of the block (default: from rtl/gokyo_clic.sv)")
     parser.add_argument("--only", nargs="*", choices=sorted(CASES_BY_NAME), help="cases to write")
+    parser.add_argument("--out", help="folder to write the cases to (default: tests/cases)")
     args = parser.parse_args()
     lanes = args.lanes or read_lanes()
+    global CASES
+    if args.out:
+        CASES = os.path.abspath(args.out)
     os.makedirs(CASES, exist_ok=True)
     for name in args.only or CASES_BY_NAME:
         start = time.time()

@@ -71,6 +71,7 @@ step cases cases_current
 step signoff-function signoff_function
 step reset-check make reset-check
 step reset-check-bad-input make reset-check-bad
+step lanes32 make lanes32 LANES32_JOBS="$HALF_JOBS"
 
 finish flow
 grep -E '^[a-z_]+: (done in|up to date|FAILED)' "$CI_OUT/flow.log" | sed 's/^/  | /'
