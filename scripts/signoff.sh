@@ -53,6 +53,7 @@ step hold-count make hold-count
 step hold-count-bad-input make hold-count-bad
 step targets make check-targets
 step targets-bad-input make check-targets-bad
+step loop-latency make loop-latency
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
