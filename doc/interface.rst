@@ -333,8 +333,10 @@ and on ``CLEAR`` bit 1. They keep their values through a loss of timing.
      - the best lag so far of the current or last search, two's complement,
        as each search step takes effect at the pacer
 
-Values 5 to 7 show the offsets as they take effect at the pacer. Each change
-of the selected value reaches ``st_count`` within 4 cycles.
+Values 5 to 7 show the offsets as they take effect at the pacer. An enable
+sets values 5 and 6 to its starting offsets (512 - ``LANES`` and 0 for a
+search, 0 and ``MU_INIT`` for tracking), and a search enable sets value 7 to
+0. Each change of the selected value reaches ``st_count`` within 4 cycles.
 
 Status flags
 ------------

@@ -138,6 +138,8 @@ with a bad-input case that must fail.
 | `make signoff` | The complete run: the layout to GDS, `signoff run` on both modes at every corner, the hand-off views (`make handoff`: GDS, LEF, Liberty at SS, TT and FF for late and early analysis, netlists, SPEF, stand-alone SDC per mode and corner, power table, in build/handoff), and the project's own checks on the final layout (scripts/signoff.sh). Misses stand in signoff/pending. |
 | `make handoff-bad` | Gives the hand-off checks four bad inputs (tests/cases/handoff), each of which must fail. |
 | `make model` | Writes the bench's cases from the reference model and checks the model. |
+| `make lanes32` | Copies the RTL with `LANES` = 32 into build/lanes32, writes the search cases for that width and runs the bench's search run on it (part of `make ci`). The bench itself builds the RTL's default of 8. |
+| `make loop-latency` | Builds the bench with the tracker traced, runs the twelve bench runs, and counts for every tracker result the core cycles from the discriminator register to the acceptance window that first takes its phase, against the requirements' 8 cycles. It fails now (a listed miss) and runs with the own checks of `make signoff`. |
 | `make bench`, `make mutants`, `make coverage` | The bench, its mutants and its line and branch coverage, through `signoff`. |
 | `make setup` | Regenerates the technology set-up in flow/tech/generated/ from the kit. `make calibrate-rc` fits the layer table's near-neighbour weight (0.56 in the generator) on a routed run's global-route database against its extraction. |
 | `make fit-grt-capacitance FIT_RUN=...` | Fits the global-route capacitance model (flow/grt_parasitics.py) on a routed run's global-route database against its extraction, and writes flow/tech/generated/grt_capacitance.tsv. `make cap-breakdown` and then `make model-breakdown` split each long net's error into its causes. |
@@ -172,6 +174,7 @@ The project's own checks:
 | `make check-margins` | each stage's reported WNS against the sign-off run's extracted WNS, within the stage's check margin, and the extracted hold at FF in both modes at least the 6 ps floor | `make check-margins-bad`: a stage 100 ps better than the layout, a stage report without its shift figures, a shift hold of 5 ps |
 | `make hold-count` | the hold buffers of each stage's database against the stage logs, and at most 4,089 in the final layout, half of full run 8's 8,178 | `make hold-count-bad`: a tree database cut short |
 | `make check-targets` | standard-cell area at most 18,960 um2, and power at TT with each SRAM once at 3 mW at most 80.0 mW, from the sign-off run | `make check-targets-bad`: an area 1% over the limit |
+| `make loop-latency` | the tracking loop, discriminator register to the window of the new phase, at most 8 cycles, on traced bench runs | fails on a missing or truncated trace and on a trace without the tracker's signals |
 
 ## Layout of the repository
 
