@@ -247,8 +247,8 @@ anchor lies in the range of the open block, the word needs that block's
 samples with indices t - 2 to t + 2. The needs are fixed at the tick from the
 block headers whose CRC word transferred at least four cycles before it. A
 header whose CRC word transfers later counts as accepted during the window: it
-adds no need, and its samples wait for the next window. ``ref_ready`` rises in the
-first cycle of the window if a needed sample is still outstanding. Samples
+adds no need, and its samples wait for the next window. ``ref_ready`` rises
+in the first cycle of the window if a needed sample is still outstanding. Samples
 below t - 2 that are still ahead in the stream are skipped samples: they are
 taken whenever they come, inside a window or between windows, enter the
 history, and their transfer cycles do not count toward the deadline.
@@ -294,8 +294,8 @@ is late or skipped, gives no last mark.
 A window opens at its tick, with two exceptions. While the previous window
 is still open, which only a search step's long window can cause, the next
 word's window opens in the third cycle after that one closes. At round 0, a
-register write in the last three cycles before the tick holds the window
-until the new offsets have reached the pacer, for up to three cycles. The
+register write in the last four cycles before the tick holds the window
+until the new offsets have reached the pacer, for up to four cycles. The
 interpolator takes one word every nine cycles, so windows close at least nine
 cycles apart: a window whose needs are in sooner takes no more samples and
 closes when the interpolator is free.
@@ -306,10 +306,9 @@ round r before it updates its taps in round r, and accepts it from 7 cycles
 before to 20 cycles after that beat, which the ninth-cycle bound keeps. A
 round that updates no taps does not wait for the word, so during a search,
 where the FIR and the LMS are idle, a slice takes a word up to seven rounds
-late. The
-correlator uses word w only in round w, ``LEAD``/2 rounds after its release,
-which the 48-cycle bound keeps, so a search step's long window changes no
-result. Assertions in each slice and in the tracker check these bounds in
+late. The correlator uses word w only in round w, ``LEAD``/2 rounds after its
+release, which the 48-cycle bound keeps, so a search step's long window
+changes no result. Assertions in each slice and in the tracker check these bounds in
 every bench run.
 
 Interpolator
