@@ -180,6 +180,27 @@ proc scan_order::shorten {start elements} {
   return $elements
 }
 
+# Print the drivers from a clock pin up towards its port, for a trace that fails
+proc scan_order::report_path {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} { set driver $it; break }
+    }
+    if {$driver eq ""} {
+      puts "scan order: net [$net getName] has no driving instance ([llength [$net getBTerms]] ports)"
+      return
+    }
+    set inst [$driver getInst]
+    puts "scan order: net [$net getName] from [$inst getName] ([[$inst getMaster] getName])"
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    if {$input eq "NULL"} { return }
+    set net [$input getNet]
+  }
+}
+
 proc scan_order::run {} {
   variable block
   variable core_chains
@@ -231,6 +252,7 @@ proc scan_order::run {} {
     foreach element [lindex $elements $domain] {
       set clock [[lindex $element 0] findITerm CLK]
       if {[scan_stitch::clock_port $clock] ne $port} {
+        scan_order::report_path $clock
         error "scan order: [[lindex $element 0] getName] is clocked from '[scan_stitch::clock_port $clock]', not $port"
       }
       set leaf [$clock getNet]

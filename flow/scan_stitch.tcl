@@ -21,7 +21,7 @@ namespace eval scan_stitch {
 # The clock port behind a flop's clock pin, through clock gates, buffers and inverters
 proc scan_stitch::clock_port {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     if {$net eq "NULL"} { return "" }
     foreach bterm [$net getBTerms] { return [$bterm getName] }
     set driver ""
