@@ -14,6 +14,43 @@ OpenROAD-flow-scripts.
 *Full run 9, the final layout (commit 9c808ac, runs/full9.rst): 491.6 x 98.3
 um, routing on M1 to M7, the SRAM row along the south edge.*
 
+**This tree has not been laid out.** The commits after release 1.2 repair
+seven faults of its RTL, found by verification against the specification,
+and raise the technology set-up's per-layer RC table and placement estimates
+to at least the platform's figures. No complete run has yet been made of
+this RTL and set-up: full run 10, from a fresh clone of commit 1b06ba5 with an
+empty build folder, had passed synthesis, the floorplan, placement and the
+clock tree stage when this README was written, and its record follows when it
+ends. Until then every layout, timing, power and sign-off figure below is of
+release 1.2 (commit 9c808ac, full run 9), not of this tree, and the block is
+not signed off. The bench, coverage, mutant, reset-check and LANES 32 figures
+are of this tree.
+
+The repairs, each with a bench scenario that fails on the RTL of 9c808ac and
+passes now (tb/runs.txt):
+
+| Fault in release 1.2 | Repair | Scenario |
+|---|---|---|
+| An enable whose round 0 came within a few cycles of a register write kept the previous epoch's D and MU | the enable loads the offsets from the operating values it takes; a register write holds the pacer only before an enable | `track_wrap`, timed enables |
+| Every accepted block header dropped the previous block's samples from the sample history | the gap to a new block is taken from the newest entry's index at the accepted header | `search`, history_search |
+| A released word could reach the slices later than the 20 cycles that they accept (long search-step windows at LANES 32, skipped transfers after a pause, a tick among register writes and a header) | windows open at their tick and close by the ninth cycle after it (48th during a search); rounds without a tap update no longer wait for the FIR | `search` skip_search (LANES 32), `gap` skip_burst, `packets` header_at_tick |
+| At LANES 32 with ANT_SEL 7 the search result missed the tracker's deadline | the peak search sweeps two lanes a cycle | `search` far_antenna_search (LANES 32) |
+| Skipped samples ahead of a timed-out window counted as late | the late range has a lower end at t - 2 of its window | `deadline`, skipped_after_timeout |
+| After a late sample, `ref_ready` took the next sample before its window | the late flags ignore a new range until its distances follow it | `deadline`, late_second_sample |
+| A core reset alone after an uplink overflow set `st_timing_lost` | the overflow pulse synchronizer emits no pulse across a reset of either side | `timing_lost`, core_reset_after_overflow |
+
+The LANES 32 scenarios run in `make lanes32` (CI), on a copy of the RTL with
+`LANES` = 32, because the bench builds the default of 8.
+
+Two requirements are listed as misses in signoff/pending. The tracking loop,
+from the discriminator to the interpolator's new phase, is bounded at 8
+cycles, and a result takes 33 to 126 core cycles from the discriminator
+register to the window that first takes its phase (33 to 49 at the full
+uplink load; `make loop-latency` on the RTL of 99169c7, 183 results in the
+twelve bench runs), because it waits for the word E' at which the
+specification makes it take effect (design review S4). The global-route
+capacitance target stays missed as below.
+
 **Release 1.2, not signed off.** Release 1.2 is commit 9c808ac, built by full
 run 9 from a fresh clone with an empty build folder by `make signoff`
 (runs/full9.rst). The clone was made at commit ea4f30f and moved forward to
@@ -74,17 +111,20 @@ planned 100,000.
 **RTL freeze.** The RTL was frozen at commit 72292f4. The die computed from
 its netlist, with every flop as a scan flop, at 52% starting utilization and
 5:1 is 491.616 x 98.280 um (48,316 um2). One fix followed, to the pacer's
-look-ahead for `ref_ready` (design review N7); it is in full runs 3 to 9, and the
-die is unchanged. A change to the RTL needs a new complete run.
+look-ahead for `ref_ready` (design review N7); it is in full runs 3 to 9. The
+seven repairs above followed release 1.2 (commits 8674dd3, b7f9c22 and
+0f84957) and are in full run 10. The die is unchanged. A change to the RTL
+needs a new complete run.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Cleaned-sample rate | at least 983 Msps, no beat dropped | 983.04 Msps, none dropped | bench `test=workload` |
-| Bench, bit-exact against the model | every run | 12 of 12 runs pass (16 of 16 items) | `make bench`, CI |
-| Coverage | 90% of lines and branches | 100% lines, 99.3% branches (4-state reset check passes as well) | `make coverage`, CI |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (runs/mutants.rst) | full run 9, CI |
+| Bench, bit-exact against the model | every run | 12 of 12 runs pass (16 of 16 items), and the LANES 32 search run | `make bench`, `make lanes32`, CI, this tree |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches (4-state reset check passes as well) | `make coverage`, CI, this tree |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 14 of 20 on this tree (29 of 30, 15 of 20 on release 1.2; runs/mutants.rst) | `signoff run --only ...,mutants` on commit 1bfc352 |
+| Tracking loop, discriminator to the interpolator's new phase | at most 8 core cycles | missed: 33 to 126 (33 to 49 at the full uplink load), 183 results | `make loop-latency`, RTL of 99169c7 |
 | Cells | about 50,000 (estimate); at most 150,000 synthesized | 126,285 synthesized at LANES 8; 122,496 in the final layout (129,957 in full run 8) | full run 9 |
 | Outline | 5:1 at 52% start | 491.616 x 98.280 um, 5.002:1, 51.79% start, 51.86% final | full run 9 |
 | Scan | full scan, chains by clock, none ending on a synchronizer stage | 19,132 scan flops, 8 chains (730 on fe_clk, 2,628 to 2,629 on core_clk), ordered by clock leaf after the tree, shift simulation passes on the final netlist | full run 9 |
