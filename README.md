@@ -19,9 +19,9 @@ seven faults of its RTL, found by verification against the specification,
 and raise the technology set-up's per-layer RC table and placement estimates
 to at least the platform's figures. No complete run has yet been made of
 this RTL and set-up: full run 10, from a fresh clone of commit 1b06ba5 with an
-empty build folder, had passed synthesis, the floorplan, placement and the
-clock tree stage when this README was written, and its record follows when it
-ends. Until then every layout, timing, power and sign-off figure below is of
+empty build folder, had passed every flow stage to the final layout and was
+in its sign-off run when this README was written, and its record follows when
+it ends. Until then every layout, timing, power and sign-off figure below is of
 release 1.2 (commit 9c808ac, full run 9), not of this tree, and the block is
 not signed off. The bench, coverage, mutant, reset-check and LANES 32 figures
 are of this tree.
