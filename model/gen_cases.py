@@ -11,7 +11,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model import clic_model  # noqa: E402
-from model.clic_model import NotCovered, pack_beat, run_enabled, sat16  # noqa: E402
+from model.clic_model import STEP_LIMIT, NotCovered, pack_beat, run_enabled, sat16  # noqa: E402
 from model.packets import (REGISTERS, block_header, block_words, packet, register_write,  # noqa: E402
                            sample_word)
 from model.signals import Waveform, make_uplink, ramp, random_channels, residual_db  # noqa: E402
@@ -595,6 +595,8 @@ def case_track_wrap(lanes):
     say(f"  depth over the last 300 rounds: {depth_summary(uplink, result, rounds - 300, rounds)} dB")
     disable(script)
     enable_timing(script)
+    negative_late_track(script)
+    counted_enable(script)
     script.save()
 
 
@@ -694,6 +696,128 @@ def enable_timing(script):
         timed_enable(script, f"pending_track_{cycles}", 0, 5, cycles, ("MU_SHIFT", mu_shift))
         quiet_period(script, f"before_pending_search_{cycles}", 0)
         timed_enable(script, f"pending_search_{cycles}", 1, 5, cycles, ("D_NOM", nominal))
+
+
+def negative_late_track(script):
+    """Tracking whose late sums have a negative I part, with steps small enough to show every unit.
+
+    At TRK_SHIFT 4 an error of 16 in a late magnitude moves the next phase, so
+    the absolute value of a negative sum is checked through MU and the output.
+    """
+    lanes = script.lanes
+    nominal = 260
+    seed = 71
+    regs = enable(script, dict(LEAD=8, MU_SHIFT=7, TRK_SHIFT=4, MU_INIT=300), nominal, antenna=0)
+    rounds = 70
+    wave, uplink = uplink_signals(rounds, ramp([(0, nominal + 0.4)]), seed, -400, 2 * rounds + 100)
+    segments, _ = contiguous(wave, regs["LEAD"] - nominal + 10, 2 * rounds + 40, [16])
+    words, _, result = fit_stream(lanes, regs, uplink.beats, segments)
+    steps = [entry["step"] for entry in result.accumulations
+             if entry["kind"] == "track" and entry["late"][0] < 0 and abs(entry["step"]) < STEP_LIMIT - 2]
+    if len(steps) < 4:
+        raise SystemExit(f"track_wrap: {len(steps)} unclamped steps from a negative late I sum")
+    say(f"  negative late I sums: {len(steps)} unclamped steps {steps}, MU {result.mu}")
+    run_phase(script, "negative_late", regs, uplink.beats, words)
+    disable(script)
+
+
+# Enables at a counted cycle
+# The bench waits only for uplink beats or for core cycles, and the phase of a
+# tick against the beat that the bench drove moves from round to round. A
+# window fixes one tick on ref_ready instead: its held samples transfer from
+# the tick's cycle on. At the full load 29 rounds span 472.004 core cycles, so
+# the tick 29 rounds later comes exactly 472 cycles after it, at any phase
+# between the clocks but those that put a core edge within 4 ps of the tick's
+# fe_clk edge.
+FE_PERIOD_NS = 2.0345
+COUNTED_ROUNDS = 29
+COUNTED_CYCLES = round(COUNTED_ROUNDS * 8 * FE_PERIOD_NS)
+
+# While ref_ready is high, the five words of a register write transfer in the
+# five cycles after its command, the next command comes in the cycle after the
+# CRC word, and the decoder checks the write two cycles after the CRC word.
+# ref_wait ends in the cycle after the last word transfers.
+WRITE_CYCLES = 6
+WRITE_CHECK = 7
+
+
+def counted_enable(script):
+    """An enable whose tick is counted from a tick seen on ref_ready, with a LEAD write just before it.
+
+    A search period ends with a window whose two new samples are the last of
+    the stream, held until its tick. After a disable the next enable is
+    written so that it takes effect at the tick 29 rounds later, and a LEAD
+    write is checked in the cycle before that tick. The enable takes the new
+    LEAD, so its window waits until the new word has reached the pacer, and
+    st_enabled must be low in the cycle before the tick and high in the tick's
+    cycle, as ref_ready is for a window.
+    """
+    lanes = script.lanes
+    nominal = 280
+    lead = 8
+    half = lead // 2
+    regs = enable(script, dict(LEAD=lead, MU_SHIFT=7, TRK_SHIFT=8, MU_INIT=200), nominal, search=1, antenna=0)
+
+    # one block that ends with the two new samples of the window of `last_round`
+    offset = nominal + 512 - lanes
+    first_anchor = lead - offset
+    last_round = 12
+    start = first_anchor + 10
+    end = 2 * (last_round + half) - offset + 3
+    rounds = last_round + 2
+    wave, uplink = uplink_signals(rounds, ramp([(0, offset + 0.3)]), 81, first_anchor - 60, 2 * rounds + 100)
+    words = block_segment(wave, start, end - start)
+    result = run_enabled(lanes, regs, uplink.beats, words)
+    tail = [(entry["round"], entry["cycle"]) for entry in result.stream[-3:]]
+    if len(result.stream) != len(words) or tail[1:] != [(last_round, 1), (last_round, 2)] or tail[0][0] >= last_round:
+        raise SystemExit(f"track_wrap: the counted enable's reference window takes {tail}")
+    if result.cleaned != uplink.beats:
+        raise SystemExit("track_wrap: the search period before the counted enable cancels")
+
+    # the tracking period, round 0 at the tick COUNTED_ROUNDS after that window's
+    nominal_counted = 300
+    counted = dict(regs)
+    counted.update(LEAD=16, D_NOM=nominal_counted, SEARCH=0, MU_SHIFT=6, TRK_SHIFT=7, MU_INIT=500)
+    counted_rounds = 40
+    first = counted["LEAD"] - nominal_counted
+    wave, counted_uplink = uplink_signals(counted_rounds, ramp([(0, nominal_counted + 0.6)]), 83, first - 60,
+                                          2 * counted_rounds + 100)
+    segments, _ = contiguous(wave, first + 10, 2 * counted_rounds + 20, [32])
+    counted_words, _, counted_result = fit_stream(lanes, counted, counted_uplink.beats, segments)
+    say(f"  counted enable {COUNTED_CYCLES} cycles after the tick of round {last_round}: "
+        f"D - D_NOM {counted_result.d_offset}, MU {counted_result.mu}")
+
+    # the uplink runs through from the search to the end of the tracking period
+    script.add("ref_hold")
+    script.words(words)
+    phase_beats(script, "counted_reference", uplink.beats, result.cleaned)
+    script.add(f"traffic {last_round + COUNTED_ROUNDS - rounds}")
+    phase_beats(script, "counted_enable", counted_uplink.beats, counted_result.cleaned)
+
+    # Count from the tick of `last_round`: ref_wait ends two cycles after it,
+    # and the LEAD write's check falls in the cycle before the counted tick.
+    setup = ["MU_SHIFT", "TRK_SHIFT", "MU_INIT", "D_NOM"]
+    pause = COUNTED_CYCLES - 1 - (2 + WRITE_CYCLES + WRITE_CYCLES * (len(setup) + 2) + WRITE_CHECK)
+    script.add("ref_wait 1000")
+    script.write("CTRL", 0)
+    script.add(f"wait_core {pause}")
+    for name in setup:
+        script.write(name, counted[name])
+    script.clear()
+    script.write("CTRL", 1)
+    script.write("LEAD", counted["LEAD"])
+
+    # the LEAD write ends two cycles before the tick
+    script.add("wait_core 1")
+    script.add(f"expect_flags {ENABLED:02x} 00")
+    script.add("wait_core 1")
+    script.add(f"expect_flags {ENABLED:02x} {ENABLED:02x}")
+    script.add("ref_hold")
+    script.words(counted_words)
+    script.add("drain")
+    script.add("ref_wait 100")
+    check_period(script, counted_result)
+    disable(script)
 
 
 def bad_packets(wave, start):

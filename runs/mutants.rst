@@ -25,6 +25,12 @@ modules and 20 more in control logic. Runs at commit 503259f and after:
    * - commit 89ffb53 (cases for the survivors, pacer fix N7), CI run
      - pass (29 of 30, 15 of 20)
      - 1 / 5
+   * - faults of release 1.2 repaired, CI-equivalent run
+     - pass (26 of 30, 14 of 20)
+     - 4 / 6
+   * - cases for the survivors of that run (track_wrap), CI-equivalent run
+     - pass (28 of 30, 15 of 20)
+     - 2 / 5
 
 The search case now plants a lag on the last lane with bit 4 of the lag
 clear, which caught a lane that never adds and a stuck bit of the search
@@ -165,3 +171,129 @@ starts on address 255 in that form. It stays listed as a weakness of the
 bench, with the five survivors that the ports cannot show (decoder bit 11,
 ``meta_fir``, ``early_rounds`` bit 4, ``own_stage``, and ``cleared`` in the
 access choice).
+
+Survivors after the release 1.2 repairs
+---------------------------------------
+
+The CI-equivalent run on the repaired tree (``signoff run --only
+lock,design,bench,mutants,coverage``) passed at the bars, with four new
+survivors beside the seven listed above:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 464 s
+           note: survivor 7 (all): rtl/clic_tracker.sv:143: u_front.u_tracker.config_write_q inverted
+           note: survivor 18 (all): rtl/clic_corr_peak.sv:47: bit 5 of '-odd_re' stuck at 1, in the logic of u_correlator.u_peak.abs_odd_re (Yosys's $neg, pin Y, bit 5 of 28)
+           note: survivor 20 (all): rtl/clic_control.sv:186: u_front.u_control.enable_ready_next stuck at 0 in 'tick_candidate_next && enable_ready_next', in the logic of u_front.u_control.enabling_next
+           note: survivor 99 (control): rtl/clic_pacer.sv:734: 'settle_next == 2'd2' stuck at 1 in '!window_open_next && settle_next == 2'd2', in the logic of u_front.u_pacer.can_open_next
+
+Each of the four was applied by hand to a copy of ``rtl/`` outside the
+repository, only in the logic that it names, and the twelve runs were run on
+the copy. All twelve passed on each copy with the old cases. The new scenarios
+sit at the end of the track_wrap case. Three of the survivors now fail that
+run. The fourth changes nothing that the ports show for the inputs that the
+specification covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What the ports show
+     - Test
+     - Hand-mutated copy
+   * - ``clic_corr_peak``, bit 5 of the negated odd I sum stuck at 1
+     - The absolute value of a negative odd-lane I sum gains 32 when its bit 5
+       is clear. In tracking the odd lane is the late sum, so the
+       discriminator falls by 32. The late I sums of the old tracking periods
+       were either positive or met steps at ``TRK_SHIFT`` 9 to 12, where 32
+       moved no step.
+     - track_wrap: tracking at ``TRK_SHIFT`` 4 whose late sums have a
+       negative I part in six accumulations with steps below the clamp, so
+       that an error of 16 moves ``MU``
+     - track_wrap fails from round 32 of that period, output one or two LSB
+       off on several antennas
+   * - ``clic_control``, ``enabling_next`` without ``enable_ready_next``
+     - ``st_enabled``, ``st_search`` and ``st_track`` rise one cycle after the
+       tick of round 0. By the RTL, the window of round 0 also opens a cycle
+       late, which no sample can reach, since the stream follows
+       ``st_enabled``.
+     - track_wrap: an enable whose tick is counted from a tick seen on
+       ``ref_ready`` (below); ``st_enabled`` low in the cycle before that
+       tick and high in its cycle
+     - track_wrap fails at the counted tick, ``st_enabled`` 0 where 1 is
+       expected
+   * - ``clic_pacer``, the settle count left out of ``can_open_next``
+     - A window opens at a tick that follows a change of the next word's
+       offset or position by fewer than three cycles. Tracker results must be
+       pending three cycles before their tick (an assertion checks it), so
+       only a register write before an enable does this. After a ``LEAD``
+       write checked in the cycle before the tick, round 0 releases the word
+       of the old ``LEAD``/2 while the slices work with the new one, and every
+       word is reconstructed in the wrong round.
+     - track_wrap: the same counted enable, with the ``LEAD`` write checked
+       in the cycle before its tick and the tracking period after it checked
+       bit-exact with the new ``LEAD``
+     - track_wrap fails from round 24 of that period on every antenna
+   * - ``clic_tracker``, ``config_write_q`` inverted
+     - Nothing. The mutant drops the warning in the cycle after a write and
+       gives it in every other cycle before the enable, so every window of
+       round 0 opens three cycles after its tick, and after a write checked
+       in the cycle before the tick one cycle earlier than the RTL's. A write
+       that changes D holds the window anyway, through the change of the
+       offset itself. The first sample that round 0 can take comes at least
+       eight cycles after the tick (the stream follows ``st_enabled``, then
+       five header words and two cycles of low ``ref_ready``), after either
+       window has opened. Only a block header accepted between the ``CTRL``
+       write and the tick would give round 0 a need, and the specification
+       does not fix what such a header does (the model declines it).
+     - none
+     - all runs pass; a probe on a copy, in the track_wrap run, showed the
+       windows of round 0 of its 45 enables open with the RTL's words and
+       offsets, 32 of them three cycles later than the RTL's, 8 one or two
+       later, 2 at the same cycle, and 3 one cycle earlier, the counted
+       enable's among them
+
+The bench can wait only for uplink beats or for core cycles, and the phase of
+a tick against the beat that the bench drove moves from round to round, so a
+check tied to one exact tick needs a tick that the bench has seen. The counted
+enable takes it from a search period whose last window takes the last two
+samples of the stream, held back until that window's tick. At the full load
+29 rounds span 472.004 core cycles, so the enable is written to take effect
+at the tick 472 cycles later. On the RTL, the track_wrap run passed at 340
+phases between the clocks from 0 to 1,017 ps in 3 ps steps, and at 41 from 0
+to 2,000 ps in 50 ps steps. The copies for survivors 18, 20 and 99 failed it at
+each of 21 phases from 0 to 2,000 ps. The mutated build of the earlier sign-off run,
+with one mutant selected at a time, fails the new track_wrap run for 18, 20
+and 99 and passes it for 7.
+
+The check on the new cases caught the three survivors as drawn, and its
+survivors are the seven that the ports cannot show, or that no short case
+reaches (decoder bit 11, ``config_write_q``, ``meta_fir``, ``early_rounds``
+bit 4, ``own_stage``, ``clear_last`` and ``cleared``):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 40 s
+   PASS  mutants      2 of 2 items passed, 394 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - ``mutants_percent``
+     - 86.7
+     - 93.3
+   * - ``control_mutants_percent``
+     - 70.0
+     - 75.0
+   * - track_wrap simulated time
+     - 43 us
+     - 47 us
+   * - ``rtl_simulation_s``
+     - 7.85
+     - 9.03 (7.52 in a bench-only run)
+
+The figure of 9.03 s came with the machine under other load: the search run,
+whose case did not change, took 4.8 s in it against 3.5 s before.
