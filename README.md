@@ -123,7 +123,7 @@ needs a new complete run.
 | Cleaned-sample rate | at least 983 Msps, no beat dropped | 983.04 Msps, none dropped | bench `test=workload` |
 | Bench, bit-exact against the model | every run | 12 of 12 runs pass (16 of 16 items), and the LANES 32 search run | `make bench`, `make lanes32`, CI, this tree |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches (4-state reset check passes as well) | `make coverage`, CI, this tree |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 14 of 20 on this tree (29 of 30, 15 of 20 on release 1.2; runs/mutants.rst) | `signoff run --only ...,mutants` on commit 1bfc352 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 on this tree (29 of 30, 15 of 20 on release 1.2; runs/mutants.rst) | `signoff run --only ...,mutants` on commit 0c5ff77 |
 | Tracking loop, discriminator to the interpolator's new phase | at most 8 core cycles | missed: 33 to 126 (33 to 49 at the full uplink load), 183 results | `make loop-latency`, RTL of 99169c7 |
 | Cells | about 50,000 (estimate); at most 150,000 synthesized | 126,285 synthesized at LANES 8; 122,496 in the final layout (129,957 in full run 8) | full run 9 |
 | Outline | 5:1 at 52% start | 491.616 x 98.280 um, 5.002:1, 51.79% start, 51.86% final | full run 9 |
