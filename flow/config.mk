@@ -40,6 +40,8 @@ export PRE_FLOORPLAN_TCL = $(GOKYO_ROOT)/flow/floorplan.tcl
 export START_UTILIZATION = 52
 export OUTLINE_ASPECT = 5
 export CORE_SPACE = 2.16
+# The die measured at RTL freeze (commit 72292f4), width and height in um
+export FROZEN_DIE = 491.616 98.280
 
 # Macros
 # A row along the south core edge, pins facing west, slice 0 westmost

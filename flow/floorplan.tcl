@@ -43,6 +43,17 @@ if {abs($space / 2.16 - round($space / 2.16)) > 1e-6} {
 set core_height [expr {ceil(($height - 2 * $space) / $row_height - 1e-6) * $row_height}]
 set die_height [expr {$core_height + 2 * $space}]
 set die_width [expr {ceil($aspect * $die_height / $column - 1e-6) * $column}]
+puts [format "floorplan: this netlist alone would need a die of %.3f x %.3f um" $die_width $die_height]
+
+# Keep the die of the RTL freeze; a later repair changes the netlist but not the outline
+if {[info exists ::env(FROZEN_DIE)] && $::env(FROZEN_DIE) ne ""} {
+  lassign $::env(FROZEN_DIE) die_width die_height
+  set rows [expr {($die_height - 2 * $space) / $row_height}]
+  if {abs($rows - round($rows)) > 1e-6 || abs($die_width / $column - round($die_width / $column)) > 1e-6} {
+    error "floorplan: FROZEN_DIE $::env(FROZEN_DIE) is not whole rows and columns"
+  }
+  set core_height [expr {$die_height - 2 * $space}]
+}
 set core_width [expr {$die_width - 2 * $space}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
