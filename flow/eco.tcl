@@ -372,6 +372,66 @@ proc eco::split_clock_net {net far} {
   }
 }
 
+# The database name and master of the cell that drives a pin, empty for a port
+proc eco::db_driver {pin} {
+  set source [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
+  if {[llength $source] != 1} { return {"" ""} }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $source]]
+  return [list [$inst getName] [[$inst getMaster] getName]]
+}
+
+# Hold endpoints under the goal on the extracted parasitics, with the driver of each and its setup slack
+proc eco::hold_endpoints {goal} {
+  # A search frees the path ends of the one before, so the ends are read out first
+  set holds {}
+  foreach end [find_timing_paths -path_delay min -slack_max $goal -group_path_count 1000 -endpoint_path_count 1] {
+    lappend holds [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]
+  }
+  set endpoints {}
+  foreach {pin hold} $holds {
+    set setup [find_timing_paths -to [get_pins $pin] -path_delay max -group_path_count 1]
+    set setup_slack [expr {[llength $setup] ? [sta::time_sta_ui [[lindex $setup 0] slack]] : 1e9}]
+    lassign [db_driver $pin] driver driver_master
+    dict set endpoints $pin [list $hold $setup_slack $driver $driver_master]
+  }
+  return $endpoints
+}
+
+# Delay the hold endpoints that repair_timing left as they were
+# repair_timing -hold times its candidates on its own estimates once the incremental global route
+# is open, and then leaves some endpoints under the goal that the extraction still shows (full
+# run 10: one at 5.9 ps against 7, with no cell changed). Each gets a buffer at its own pin, where
+# the setup slack can take one.
+proc eco::delay_hold_endpoints {endpoints setup_goal} {
+  variable block
+  variable count
+  set master BUFx2_ASAP7_75t_R
+  set inserted 0
+  dict for {pin state} $endpoints {
+    lassign $state hold setup driver driver_master
+    if {$driver_master eq ""} {
+      puts [format "eco: WARNING hold endpoint %s (%.1f ps) left, it is driven from a port" $pin $hold]
+      continue
+    }
+    if {[db_driver $pin] ne [list $driver $driver_master]} {
+      puts [format "eco:   hold endpoint %s (%.1f ps) repaired by repair_timing" $pin $hold]
+      continue
+    }
+    if {$setup < $setup_goal + 30.0} {
+      puts [format "eco: WARNING hold endpoint %s (%.1f ps) left, setup slack %.1f ps has no room for a buffer" $pin $hold $setup]
+      continue
+    }
+    set name "eco_hold_[incr count]"
+    set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getBBox]
+    insert_buffer -buffer_cell $master -net [get_full_name [get_nets -of_objects [get_pins $pin]]] -load_pins [list $pin] \
+      -location [list [expr {[$box xMin] / double($::eco::units)}] [expr {[$box yMin] / double($::eco::units)}]] \
+      -buffer_name $name -net_name ${name}_net
+    puts [format "eco:   hold endpoint %s (%.1f ps, setup %.1f ps): buffer %s" $pin $hold $setup [driver_of $pin]]
+    incr inserted
+  }
+  return $inserted
+}
+
 # Pins of each signal net, and the master, place and orientation of each instance
 proc eco::snapshot {} {
   variable block
@@ -484,6 +544,8 @@ if {!$::env(ECO_REPAIR)} {
 }
 
 set before [eco::snapshot]
+set hold_endpoints [eco::hold_endpoints $hold_goal]
+puts "eco: $label, [dict size $hold_endpoints] hold endpoints under $hold_goal ps on the extraction"
 
 # Set up routing, padding and barred cells as the flow does
 source $::env(FASTROUTE_TCL)
@@ -511,6 +573,7 @@ if {[eco::worst max] < $setup_goal} { repair_timing -setup -setup_margin $setup_
 if {$route_new && [eco::worst max] < $setup_goal} { repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning }
 
 if {$route_new && [eco::worst min] < $hold_goal} { repair_timing -hold -hold_margin [expr {max(5, $hold_goal)}] }
+if {$route_new && [dict size $hold_endpoints]} { eco::delay_hold_endpoints $hold_endpoints $setup_goal }
 eco::summary "after the repairs, routed parasitics outside the touched nets"
 if {!$route_new} {
   set left {}
