@@ -43,7 +43,13 @@ netlist (18,427.6 um2 of cells with scan flops, 5,617.9 um2 of SRAMs) and
 made it two rows taller and six columns wider (494.208 x 98.820 um). The die is
 fixed at RTL freeze. Commit 26a6289 gives the frozen die to the script
 (``FROZEN_DIE``) and makes ``make check-floorplan`` fail on any other outline.
-The repaired netlist fills 52.52% of the frozen core.
+The repaired netlist fills 52.52% of the frozen core. The new check, run on
+this run's placed database, refuses it:
+
+.. code-block:: text
+
+   check-floorplan: FAIL outline against the die of the RTL freeze, 491.616 x 98.280 um
+   check-floorplan: 1 failed
 
 **Hold floor.** The ECO stage found one endpoint under its 7 ps target on its
 extraction, and ``repair_timing -hold`` read it at 8.4 ps on its own estimates

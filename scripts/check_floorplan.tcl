@@ -83,7 +83,7 @@ foreach inst [[[$synth_chip getChip] getBlock] getInsts] {
   set start_area [expr {$start_area + [dict get $masters $name]}]
 }
 set start [expr {100.0 * $start_area / $core_area}]
-note [format "start utilization of this netlist in the frozen die %.2f%% (%.1f um2 over a core of %.1f um2; 52%% sized the die at RTL freeze)" $start $start_area $core_area]
+note [format "start utilization of the netlist in this die %.2f%% (%.1f um2 over a core of %.1f um2; 52%% sized the die at RTL freeze)" $start $start_area $core_area]
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
