@@ -109,16 +109,16 @@ First review
      - medium
      - Not met in the tree. The clock tree stage hangs each SRAM back on
        the tree ahead of its slice's register mean, but on the final layout
-       the lead over the earliest launching register is under 30 ps on six
-       SRAMs, down to 17.8 ps (slice 4, full run 9; 21.8 ps in full run 8).
+       the lead over the earliest launching register is under 30 ps on seven
+       SRAMs, down to 6.9 ps (slice 1, full run 11; 17.8 ps in full run 9).
        The hazard that the lead guards against is hold at the macro pins,
        and that is timed directly instead: at FF, hold into every SRAM pin
-       keeps at least 21.4 ps (slice 7, full run 9; 30.5 ps in full runs 7
-       and 8), where R12 expected about 2 ps without the lead.
+       keeps at least 19.8 ps (slice 3, full run 11; 21.4 ps in full run 9),
+       where R12 expected about 2 ps without the lead.
        The tree is left as it is, because moving the SRAMs' tap points would
        change the read and write paths' setup for a figure that the hold
        check already covers.
-     - ``make report-sram-lead`` and sign-off hold at FF, full run 9 (see
+     - ``make report-sram-lead`` and sign-off hold at FF, full run 11 (see
        T2)
    * - R13
      - ``set_max_delay -datapath_only`` is not an OpenSTA option.
@@ -290,14 +290,14 @@ Full run 4 (runs/full4.rst) is the first complete run of the trees.
        reconvergence credited, over the hold paths into each SRAM). On full
        run 4's final layout it is under 30 ps on six SRAMs, down to 19.9 ps
        (slice 6), on full runs 5 and 7 down to 22.2 ps, on full run 8 down
-       to 21.8 ps (slice 6) and on full run 9 down to 17.8 ps (slice 4),
-       while hold into every SRAM pin keeps at least 21.4 ps (full run 9;
-       30.5 ps in full run 8), so the hold
+       to 21.8 ps (slice 6), on full run 9 down to 17.8 ps (slice 4) and on
+       full run 11 down to 6.9 ps (slice 1), while hold into every SRAM pin
+       keeps at least 19.8 ps (full run 11; 21.4 ps in full run 9), so the hold
        that R12 protects is met and R12's own figure is not (R12 gives the
        reason). Hanging the SRAMs against their earliest fan-in register
        rather than the slice mean is not done.
      - ``make report-sram-lead``; hold at FF in sign-off, full runs 4, 5,
-       7, 8 and 9
+       7, 8, 9 and 11
    * - T3
      - The taps carry unequal loads (287 to 1,406 direct sinks), so the heavy
        west taps come late and the balancer pads the others with 79 delay
@@ -467,7 +467,7 @@ figures.
        target is half of 8,178, at most 4,089 in the final layout.
      - ``make hold-count`` on full run 8 (8,178, refused); trials 1 and 2
        (2,959 and 2,553 at global route); full run 9 (2,553 in the final
-       layout)
+       layout); full run 11 (3,357)
    * - P2
      - A flat top reads hold inside a block a few ps worse than the block
        alone, and full run 8 kept only +10.0 ps at FF. Lower hold targets
@@ -480,7 +480,8 @@ figures.
        check-margins`` fails when the extracted hold at FF falls under the
        floor in either mode.
      - runs/stage_loss.rst; ``make check-margins`` and its bad input (5 ps);
-       trial 1 (routed); full run 9 (+9.8 ps at FF in both modes)
+       trial 1 (routed); full run 9 (+9.8 ps at FF in both modes); full run
+       10 (+5.9 ps, refused, runs/full10.rst); full run 11 (+8.1 ps)
    * - P3
      - One number in the margin table was both the global-route stage's
        setup repair target and the margin that ``make check-margins`` holds it

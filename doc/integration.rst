@@ -9,19 +9,20 @@ on the east edge, and the reference link, status, clocks, resets and test
 pins are on the north edge. Port behaviour is in the Gokyo-CLIC interface
 description and the algorithm in the Gokyo-CLIC specification.
 
-The run-specific figures below come from full run 9, the closing run of
-release 1.2, built by ``make signoff`` in a clone of commit 9c808ac. Its
-sign-off run gave SIGNOFF PASS with 28 checks, and the hand-off views, the
-layout check and the scan shift simulation are those of the same ``make
-signoff``. The clone was made at commit ea4f30f and brought to 9c808ac before
-its ECO stage ran. The two commits differ in the ECO stage's script and in no
-input of an earlier stage. Every run figure of these notes comes from this
-run. Release 1.2 changed the clock tree's leaves, the scan chains and the hold
-repair, so the clock arrivals, the chains, the power and the port slack differ
-from those of full run 8 (release 1.1, commit fac35d4), and where the
-comparison helps, full run 8's figure is given as well. Each run figure stands
-in a table whose title names the run. Everything else follows from the RTL,
-the constraints and the flow scripts.
+The run-specific figures below come from full run 11, built by ``make
+signoff`` in a clone of commit 732992e, which holds the RTL as repaired after
+release 1.2 and keeps the die of the RTL freeze. Its sign-off run gave SIGNOFF
+PASS with 28 checks, and the hand-off views, the layout check and the scan
+shift simulation are those of the same ``make signoff``. The clone was made at
+commit 26a6289 and brought to 732992e before its ECO stage ran. Among the
+inputs of the stages, the commits in between change the ECO stage's script
+alone. Every run figure of these notes comes from this run. The repaired RTL
+was built again from synthesis, so the cells, the clock arrivals, the chains,
+the power, the port slack and the uplink and cleaned pin positions differ from
+those of full run 9 (release 1.2, commit 9c808ac), and where the comparison
+helps, full run 9's figure is given as well. The die is that of full run 9.
+Each run figure stands in a table whose title names the run. Everything else
+follows from the RTL, the constraints and the flow scripts.
 
 Clocks
 ------
@@ -51,11 +52,11 @@ The block's timing takes each input, the clock pins included, as driven by a
 ``BUFx2_ASAP7_75t_R`` at the pin. A weaker driver or a long wire at the top
 adds latency that the tables below do not hold. The constraints limit the
 clock slew inside the block to 90 ps at every corner, and sign-off holds the
-register clock pins to 60 ps at TT. In full run 9 the worst of the 19,132
-register clock pins has 42.2 ps at TT (``g_slice[5].u_slice/ul_out[163]``),
-against 29.6 ps in full run 8.
+register clock pins to 60 ps at TT. In full run 11 the worst of the 19,403
+register clock pins has 52.6 ps at TT (``cl_data[52]``), against 42.2 ps in
+full run 9.
 
-.. list-table:: Clock arrival at the registers, ps after the edge at the clock pin (full run 9, sign-off run of commit 9c808ac, functional mode)
+.. list-table:: Clock arrival at the registers, ps after the edge at the clock pin (full run 11, sign-off run of commit 732992e, functional mode)
    :header-rows: 1
 
    * - Clock
@@ -67,56 +68,60 @@ against 29.6 ps in full run 8.
      - Port registers, farthest from the mean (limit)
    * - ``core_clk``
      - SS
-     - 409.4
-     - 444.8
-     - 474.3
-     - 64.9
-     - 29.1 (50)
+     - 406.8
+     - 449.2
+     - 481.0
+     - 74.2
+     - 27.1 (50)
    * - ``core_clk``
      - TT
-     - 316.6
-     - 343.3
-     - 364.2
-     - 47.5
-     - 20.5 (50)
+     - 314.5
+     - 347.0
+     - 368.7
+     - 54.2
+     - 18.4 (50)
    * - ``core_clk``
      - FF
-     - 263.7
-     - 285.4
-     - 302.1
-     - 38.4
-     - 15.9 (50)
+     - 261.9
+     - 288.8
+     - 306.9
+     - 45.0
+     - 15.1 (50)
    * - ``fe_clk``
      - SS
-     - 321.8
-     - 327.8
-     - 352.5
-     - 30.7
-     - 12.1 (101.7)
+     - 284.1
+     - 310.1
+     - 375.2
+     - 91.0
+     - 21.0 (101.7)
    * - ``fe_clk``
      - TT
-     - 248.1
-     - 254.7
-     - 267.6
-     - 19.4
-     - 10.1 (101.7)
+     - 221.7
+     - 242.0
+     - 284.4
+     - 62.7
+     - 14.6 (101.7)
    * - ``fe_clk``
      - FF
-     - 205.8
-     - 212.8
-     - 221.7
-     - 15.9
-     - 8.9 (101.7)
+     - 185.7
+     - 202.9
+     - 232.8
+     - 47.1
+     - 10.7 (101.7)
 
 Each arrival lies midway between the early and the late latency, and the means
 are taken over every register of the clock, the SRAMs left out. The shift mode
-has the same trees and the same arrivals. In full run 9 the register that sets
-the last column on ``core_clk`` is ``u_front/u_issue/popped_beat[61]`` at
-every corner, and on ``fe_clk`` it is ``cl_data[20]`` at every corner. The
-uplink and cleaned port registers lie within 6.5 ps of their group's mean
-(``make check-port-balance``). The tree of release 1.2 spreads the
-``core_clk`` arrivals at SS over 64.9 ps against 53.1 ps in full run 8, and
-the port register farthest from the mean there moved from 16.1 to 29.1 ps.
+has the same trees and the same arrivals. In full run 11 the register that
+sets the last column on ``core_clk`` is
+``g_slice[4].u_slice/u_fir/window_stored[124]``, the last flop of chain 6, at
+SS and TT, and ``u_front/u_control/st_clearing`` at FF. On ``fe_clk`` it is
+``cl_data[16]`` at every corner. The uplink and cleaned port registers lie
+within 9.5 ps of their group's mean (``make check-port-balance``). The
+``core_clk`` arrivals at SS spread over 74.2 ps against 64.9 ps in full
+run 9, and the port register farthest from the mean there moved from 29.1 to
+27.1 ps. The ``fe_clk`` arrivals at SS spread over 91.0 ps against 30.7 ps,
+because the three flops of the front-end reset synchronizer get their clock
+at 375.2 ps, 40 ps after the latest other ``fe_clk`` register.
 
 **What the top balances against.** The port budgets count from the mean
 arrival in this table (see Port budgets). Balance the top's tree so that the
@@ -199,18 +204,20 @@ Pins
 ----
 
 Pins are placed by ``flow/pins.tcl``, which gives each interface its own
-stretch of edge, and ``PLACE_PINS_ARGS`` keeps them off the south edge. The
-placement inputs are the same in later runs, so the positions below hold until
-the floorplan changes. The tables were first read from full run 3's
-6_final.odb. Full run 9's hand-off LEF has every signal pin and supply shape
-below at the same place. It differs from the hand-off LEF of full run 8 only
-in the lower edge of its seven obstructions (M1 to M7), which now lies
-0.031 um above the die's lower edge instead of 0.139 um. Coordinates count
-from the die's lower left corner. Each signal pin is a 0.024 by 0.084 um
-shape on the die edge, its long side across the edge, and neighbouring pins
-stand at least 0.096 um apart. The hand-off LEF gives every pin's shape.
+stretch of edge, and ``PLACE_PINS_ARGS`` keeps them off the south edge.
+Within its stretch the pin placer puts each pin near the cells that it
+connects, so a new netlist can move the pins along their edge. The tables
+below are read from full run 11's hand-off LEF. Its north pins span the same
+stretches as in full run 9, and its supply shapes are those of full run 9.
+The uplink pins moved up the west edge and the cleaned pins down the east
+edge, from y = 45.036 to 71.052 and 36.876 to 68.268 um in full run 9. The
+seven obstructions (M1 to M7) begin 0.103 um above the die's lower edge
+(0.031 um in full run 9). Coordinates count from the die's lower left corner.
+Each signal pin is a 0.024 by 0.084 um shape on the die edge, its long side
+across the edge, and neighbouring pins stand at least 0.096 um apart. The
+hand-off LEF gives every pin's shape.
 
-.. list-table:: Signal pins (full run 9, hand-off LEF of commit 9c808ac, as in full run 3)
+.. list-table:: Signal pins (full run 11, hand-off LEF of commit 732992e)
    :header-rows: 1
 
    * - Interface
@@ -224,13 +231,13 @@ stand at least 0.096 um apart. The hand-off LEF gives every pin's shape.
      - 68
      - west
      - M4
-     - y = 45.036 to 71.052
+     - y = 46.764 to 76.812
    * - Cleaned out
      - ``cl_valid``, ``cl_data[63:0]``, ``cl_ant[2:0]``
      - 68
      - east
      - M4
-     - y = 36.876 to 68.268
+     - y = 28.332 to 66.060
    * - Reference and status
      - ``ref_valid``, ``ref_data[31:0]``, ``ref_ready``, ``st_*``
      - 58
@@ -269,7 +276,7 @@ The supplies are ``VDD`` and ``VSS``. The power grid (``flow/pdn.tcl``) puts
 the block's supply pins on M9, and the hand-off LEF adds the M8 straps as
 pins as well.
 
-.. list-table:: Supply pins (full run 9, hand-off LEF of commit 9c808ac, as in full run 3)
+.. list-table:: Supply pins (full run 11, hand-off LEF of commit 732992e, as in full run 3)
    :header-rows: 1
 
    * - Layer
@@ -296,7 +303,7 @@ M8 and M9 straps that carry nothing but power. The LEF abstract that ``make
 handoff`` writes blocks M1 to M7 over the whole footprint and leaves M8 and
 M9 open apart from the supply pins.
 
-.. list-table:: Layers over the strip (full run 9, sign-off run of commit 9c808ac, and its hand-off LEF)
+.. list-table:: Layers over the strip (full run 11, sign-off run of commit 732992e, and its hand-off LEF)
    :header-rows: 1
 
    * - Layer
@@ -311,32 +318,32 @@ M9 open apart from the supply pins.
      - nothing
    * - M2
      - signals, rails
-     - 184,554
+     - 188,415
      - blocked
      - nothing
    * - M3
      - signals
-     - 221,364
+     - 228,784
      - blocked
      - nothing
    * - M4
      - signals, SRAM pins
-     - 132,685
+     - 133,894
      - blocked
      - nothing
    * - M5
      - signals, straps
-     - 13,531
+     - 16,304
      - blocked
      - nothing
    * - M6
      - signals, straps
-     - 40,229
+     - 43,005
      - blocked
      - nothing
    * - M7
      - straps, a few signals
-     - 181
+     - 165
      - blocked
      - nothing
    * - M8
@@ -431,7 +438,7 @@ corner, and a change to the clock tree moves the mean, so the budgets follow
 the layout. The hand-off constraints (see Hand-off views) write each budget
 out against the clock pin, with the reference register's arrival added.
 
-.. list-table:: Worst port slack, ps (full run 9, sign-off run of commit 9c808ac)
+.. list-table:: Worst port slack, ps (full run 11, sign-off run of commit 732992e)
    :header-rows: 1
 
    * - Interface
@@ -442,105 +449,105 @@ out against the clock pin, with the reference register's arrival added.
      - Hold at FF
    * - Uplink in
      - functional
-     - 919.7
-     - 59.8
-     - 1,034.5
-     - 13.1
+     - 892.5
+     - 97.5
+     - 1,021.9
+     - 30.3
    * - Cleaned out
      - functional
-     - 856.3
-     - 111.0
-     - 958.8
-     - 52.2
+     - 854.1
+     - 91.6
+     - 953.0
+     - 41.1
    * - Reference in
      - functional
-     - 31.6
-     - 58.2
-     - 241.0
-     - 12.2
+     - 63.3
+     - 75.2
+     - 259.1
+     - 25.0
    * - Reference ready out
      - functional
-     - 299.8
-     - 128.5
-     - 386.1
-     - 63.3
+     - 281.5
+     - 143.6
+     - 377.4
+     - 71.7
    * - Status out
      - functional
-     - 288.2
-     - 119.0
-     - 380.2
-     - 57.9
+     - 280.1
+     - 113.0
+     - 372.6
+     - 60.4
    * - Scan in
      - functional
-     - 50.5
-     - 50.3
-     - 177.9
-     - 13.5
+     - 135.3
+     - 70.7
+     - 229.4
+     - 20.0
    * - Scan out
      - functional
-     - 135.7
-     - 134.0
-     - 294.2
-     - 61.3
+     - 96.8
+     - 140.8
+     - 270.0
+     - 64.3
    * - Resets
      - functional
-     - 331.8
+     - 287.4
      - not checked
-     - 600.1
+     - 580.2
      - not checked
    * - Scan in
      - shift
-     - 7,280.5
-     - 50.3
-     - 7,407.9
-     - 13.5
+     - 7,365.3
+     - 70.7
+     - 7,459.4
+     - 20.0
    * - Scan out
      - shift
-     - 7,260.5
-     - 134.0
-     - 7,461.4
-     - 61.3
+     - 7,269.9
+     - 140.8
+     - 7,465.7
+     - 64.3
    * - Resets
      - shift
-     - 66.1
-     - 64.0
-     - 400.3
-     - 16.9
+     - 150.2
+     - 54.6
+     - 427.5
+     - 12.6
 
 The slack is read from the sign-off timing reports, one worst path for each
 endpoint. For outputs it is the worst at the group's ports. For inputs it is
 the worst over the endpoints whose worst path starts at one of the group's
 ports, so a port path that lies behind a worse path from inside the block is
-not counted. In full run 9 every port group meets its budget in both modes at
-both corners. The reference inputs have the least setup margin of the
-functional mode, 31.6 ps at SS (33.3 ps in full run 8), so the top must keep
+not counted. In full run 11 every port group meets its budget in both modes
+at both corners. The reference inputs have the least setup margin of the
+functional mode, 63.3 ps at SS (31.6 ps in full run 9), so the top must keep
 within their budget.
 
 Power and IR drop
 -----------------
 
-.. list-table:: Power on the workload at TT, functional mode, each SRAM counted once (full run 9, sign-off run of commit 9c808ac, power table of the hand-off)
+.. list-table:: Power on the workload at TT, functional mode, each SRAM counted once (full run 11, sign-off run of commit 732992e, power table of the hand-off)
    :header-rows: 1
 
    * - Part
      - mW
    * - clock network
-     - 10.93
+     - 11.90
    * - registers
-     - 15.96
+     - 16.26
    * - other logic
-     - 21.05
+     - 21.32
    * - the eight SRAMs, at the specification's 3 mW each
      - 24.00
    * - total
-     - 71.94
+     - 73.49
    * - leakage, within the total
      - 1.13
    * - the eight SRAMs at the pin power of their view, in place of the 3 mW
-     - 22.72 (total 70.66)
+     - 22.72 (total 72.21)
    * - given to the IR-drop analysis and reported as ``power_mw`` (each SRAM
        counted twice)
-     - 94.66
+     - 96.21
 
 The workload is the bench's sustained run (``test=workload``, 24.4 us at the
 full load of 983 Msps), with activity from a simulation without cell delays,
@@ -551,7 +558,7 @@ pin power that the SRAM's Liberty view gives on this workload.
 The power that the sign-off run reports (``power_mw``) and that its IR-drop
 analysis spread over the instances is larger. The sign-off limits add the
 3 mW to the pin power of each SRAM's own view, so each SRAM enters the drop
-analysis at 5.83 to 5.85 mW, and the block at 94.66 mW. The drop below is
+analysis at 5.83 to 5.85 mW, and the block at 96.21 mW. The drop below is
 therefore on the safe side. ``make handoff`` reads both figures from the
 sign-off run and fails unless they add up as described here.
 
@@ -561,7 +568,7 @@ of the levels add, these notes take that 2.5% (17.5 mV at 0.7 V) as the
 budget of the whole chip, from the bumps to any cell, and give the block the
 share that it measured. The rest is left for the top grid and the package.
 
-.. list-table:: Static IR drop at TT, 0.7 V, against a chip budget of 2.5% per rail (full run 9, sign-off run of commit 9c808ac)
+.. list-table:: Static IR drop at TT, 0.7 V, against a chip budget of 2.5% per rail (full run 11, sign-off run of commit 732992e)
    :header-rows: 1
 
    * - Rail
@@ -570,9 +577,9 @@ share that it measured. The rest is left for the top grid and the package.
      - Share of the chip budget
      - Left for the levels above
    * - ``VDD``
-     - 1.41% (9.89 mV)
+     - 1.41% (9.9 mV)
      - slice 6's SRAM, (383.768, 23.328)
-     - 56%
+     - 57%
      - 1.09% (7.6 mV)
    * - ``VSS``
      - 1.60% (11.2 mV)
@@ -581,11 +588,10 @@ share that it measured. The rest is left for the top grid and the package.
      - 0.90% (6.3 mV)
 
 The drop was computed with ideal supplies on all 23 M9 pin shapes of each rail
-and with the power given to the IR-drop analysis (94.66 mW in full run 9).
-Full run 8's analysis, at 103.49 mW, gave the same worst drop at the same
-point, next to an SRAM whose power did not change. Feed all M9 straps from the
-top grid. A rail fed from fewer points drops more inside the block than the
-table shows.
+and with the power given to the IR-drop analysis (96.21 mW in full run 11).
+Full run 9's analysis, at 94.66 mW, gave the same worst drop to 0.01% at the
+same point, next to slice 6's SRAM. Feed all M9 straps from the top grid. A
+rail fed from fewer points drops more inside the block than the table shows.
 
 Test
 ----
@@ -610,16 +616,16 @@ before the next rising edge, both counted at the mean arrival as in Port
 budgets. The scan shift simulation holds both resets high. A tester that
 moves a reset in shift must do so within 0.1 ns after the edge of that
 reset's clock, because each reset also reaches the first stage of a
-synchronizer on the other clock within the 1 ns crossing bound. Full run 9
-meets this with 66.1 ps to spare at SS (see the slack table), against 39.3 ps
-in full run 8. After shifting, the registers hold arbitrary values, so reset
+synchronizer on the other clock within the 1 ns crossing bound. Full run 11
+meets this with 150.2 ps to spare at SS (see the slack table), against 66.1 ps
+in full run 9. After shifting, the registers hold arbitrary values, so reset
 both domains before functional use. In the functional mode ``scan_out``
 follows the last flop of each chain and toggles with the logic.
 
 The scan flops have only an inverted output, so a chain inverts its data once
 per flop. A chain of odd length delivers the pattern inverted.
 
-.. list-table:: Scan chains (full run 9, sign-off run of commit 9c808ac, the layout check's scan chain lines)
+.. list-table:: Scan chains (full run 11, sign-off run of commit 732992e, the layout check's scan chain lines)
    :header-rows: 1
 
    * - Chain
@@ -635,46 +641,46 @@ per flop. A chain of odd length delivers the pattern inverted.
    * - 1
      - ``core_clk``
      - ``scan_in[1]``, ``scan_out[1]``
-     - 2,629
-     - inverted
+     - 2,668
+     - as shifted in
    * - 2
      - ``core_clk``
      - ``scan_in[2]``, ``scan_out[2]``
-     - 2,629
+     - 2,667
      - inverted
    * - 3
      - ``core_clk``
      - ``scan_in[3]``, ``scan_out[3]``
-     - 2,629
-     - inverted
+     - 2,668
+     - as shifted in
    * - 4
      - ``core_clk``
      - ``scan_in[4]``, ``scan_out[4]``
-     - 2,628
-     - as shifted in
+     - 2,667
+     - inverted
    * - 5
      - ``core_clk``
      - ``scan_in[5]``, ``scan_out[5]``
-     - 2,629
-     - inverted
+     - 2,668
+     - as shifted in
    * - 6
      - ``core_clk``
      - ``scan_in[6]``, ``scan_out[6]``
-     - 2,629
+     - 2,667
      - inverted
    * - 7
      - ``core_clk``
      - ``scan_in[7]``, ``scan_out[7]``
-     - 2,629
-     - inverted
+     - 2,668
+     - as shifted in
    * - all
      -
      -
-     - 19,132
+     - 19,403
      -
 
 A full load takes as many shift cycles as the longest chain on each clock.
-The scan shift simulation of full run 9's final netlist shifts all chains at
+The scan shift simulation of full run 11's final netlist shifts all chains at
 100 MHz and passes, with the polarity of the table on every chain.
 
 Hand-off views
@@ -683,11 +689,11 @@ Hand-off views
 ``make handoff`` writes the views from the final database that a sign-off run
 read, and refuses a database, GDS or constraints file that the run did not
 read. ``make signoff`` runs it right after the sign-off run. The figures of
-this section come from its run in full run 9's ``make signoff``, with the
-scripts of commit 9c808ac, as the run record Hand-off views describes in its
-section on full run 9.
+this section come from its run in full run 11's ``make signoff``, with the
+scripts of commit 732992e, as the run record Hand-off views describes in its
+section on full run 11.
 
-.. list-table:: Hand-off views (full run 9, hand-off of commit 9c808ac)
+.. list-table:: Hand-off views (full run 11, hand-off of commit 732992e)
    :header-rows: 1
 
    * - File
@@ -726,11 +732,11 @@ more than 0.5 ps optimistic against the flat block at any load.
 Read the two models of a corner as a pair, the plain one for late analysis and
 the ``_early`` one for early analysis (in OpenSTA, ``read_liberty -max`` and
 ``read_liberty -min``). They differ only in the clock-to-output. The written
-model had one table for both, which lay 58 to 77 ps above the block's
+model had one table for both, which lay 59 to 78 ps above the block's
 earliest output change at SS, so a top that checked hold against it would
 have been that much optimistic.
 
-.. list-table:: Largest optimism of the models against the flat block, ps (full run 9, hand-off of commit 9c808ac)
+.. list-table:: Largest optimism of the models against the flat block, ps (full run 11, hand-off of commit 732992e)
    :header-rows: 1
 
    * - Arcs
@@ -738,28 +744,28 @@ have been that much optimistic.
      - TT
      - FF
    * - setup, inputs
-     - 41.7
-     - 32.3
-     - 27.2
+     - 40.7
+     - 29.7
+     - 24.6
    * - hold, inputs
-     - 44.2
-     - 33.9
-     - 27.9
+     - 39.4
+     - 30.2
+     - 25.0
    * - clock-to-output, late
-     - 30.7
-     - 23.1
-     - 18.4
+     - 32.8
+     - 24.8
+     - 19.8
    * - clock-to-output, early
-     - 76.9
-     - 54.6
-     - 42.7
+     - 78.3
+     - 56.4
+     - 44.0
    * - after correction, any arc at any load
-     - 0.14
-     - 0.14
-     - 0.14
+     - 0.08
+     - 0.09
+     - 0.09
 
 The first four rows are the written models at the constraints' 5 fF, the
-worst arc of any port group. Their reset arcs are left out. Those were 437 ps
+worst arc of any port group. Their reset arcs are left out. Those were 438 ps
 short at SS because the block bounds the resets by ``set_max_delay
 -ignore_clock_latency`` while the written arc counts the clock latency.
 
@@ -800,7 +806,7 @@ picks as nearest the mean, the late arrival for ``-max`` and the early one for
 ``-min``: added for an input and subtracted for an output. That arrival
 changes with the corner, so every corner has a file of its own.
 
-.. list-table:: Reference registers of the port budgets, ps after the edge at the clock pin (full run 9, hand-off of commit 9c808ac, both modes)
+.. list-table:: Reference registers of the port budgets, ps after the edge at the clock pin (full run 11, hand-off of commit 732992e, both modes)
    :header-rows: 1
 
    * - Clock
@@ -810,34 +816,34 @@ changes with the corner, so every corner has a file of its own.
      - Early
    * - ``fe_clk``
      - SS
-     - ``u_uplink_fifo/storage[6][3]$_SDFFCE_PN0P_``
-     - 351.657
-     - 303.949
+     - ``u_uplink_fifo/storage[4][20]$_SDFFCE_PN0P_``
+     - 332.915
+     - 287.345
    * - ``core_clk``
      - SS
-     - ``u_front/u_tracker/effect_bias[0]$_SDFF_PP0_``
-     - 475.902
-     - 413.773
+     - ``u_front/u_ring/g_word[0].word_odd[6]$_DFF_P_``
+     - 481.553
+     - 416.812
    * - ``fe_clk``
      - TT
-     - ``u_uplink_fifo/storage[7][57]$_SDFFCE_PN0P_``
-     - 272.903
-     - 236.570
+     - ``u_uplink_fifo/storage[6][4]$_SDFFCE_PN0P_``
+     - 259.425
+     - 224.668
    * - ``core_clk``
      - TT
-     - ``g_slice[3].u_slice/u_fir/job_taps[9]$_DFF_P_``
-     - 367.875
-     - 318.668
+     - ``g_slice[4].u_slice/u_lms/taps[49]$_DFF_P_``
+     - 372.110
+     - 321.856
    * - ``fe_clk``
      - FF
-     - ``u_uplink_fifo/storage[1][56]$_SDFFCE_PN0P_``
-     - 227.726
-     - 197.841
+     - ``u_uplink_fifo/storage[6][61]$_SDFFCE_PN0P_``
+     - 217.303
+     - 188.575
    * - ``core_clk``
      - FF
-     - ``g_slice[0].u_slice/u_port/buffer_word[2]$_DFF_P_``
-     - 305.308
-     - 265.558
+     - ``g_slice[0].u_slice/ref_out[31]$_DFF_P_``
+     - 309.234
+     - 268.391
 
 Read with the hand-off netlist, the SPEF and the libraries of the same corner
 and no other file, these constraints give every port path of the sign-off run

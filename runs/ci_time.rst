@@ -97,3 +97,10 @@ shared the machine, took 961.7 s (``real 16m1.668s``) and passed all ten steps
 A clean clone of commit 37adfdd, run the same way while full run 7's final
 stage and ECO trials shared the machine, took 946.6 s (``real 15m46.641s``)
 and passed all ten steps (``ci: 10 passed, 0 failed``).
+
+A clean clone of commit d7220b7, run the same way while full run 11's clock
+tree and global-route stages shared the machine at 8 threads, took 1,341 s
+(``real 22m20.951s``) and passed all eleven steps (``ci: 11 passed, 0
+failed``). The flow step took 1,078 s, and the function steps beside it
+(model, cases, ``signoff-function``, reset check and LANES 32) ended within
+it.

@@ -20,3 +20,4 @@ rel12trial1,58f6b77,signoff,8,n/a,30.4,0,7.0,0,0,18758,491.616x98.280,release 1.
 rel12trial2,121579f,grt,8,n/a,28.2,0,11.7,0,n/a,17959,491.616x98.280,release 1.2 all changes to global route from full run 8's placement: lighter clock leaves with the scan order and hold targets; 2553 hold buffers; clock network estimate 10.93 mW (full run 8 19.32)
 full9,9c808ac,signoff,8,126285,18.4,0,9.8,0,0,17959,491.616x98.280,closing run of release 1.2 (clone at ea4f30f moved to 9c808ac before the ECO stage); hold targets 12/12/7 ps; scan order after the tree; lighter clock leaves; ECO in both modes with slew driver sizing; SIGNOFF PASS (28; --release 29); 2553 hold buffers (full run 8: 8178); power with each SRAM once 71.94 mW (80.77); own capacitance check 86.9% of 7448 fails; route 5838 s and 37.44 GB at 8 threads
 full10,1b06ba5,signoff,8,128690,48.3,0,5.9,0,0,18532,494.208x98.820,the seven RTL repairs after release 1.2; the floorplan solved a new die from the grown netlist (sign-off goal die_area failed: 48838 against 48322 um2) and the ECO stage left one hold endpoint at 5.9 ps under the 6 ps floor (repair_timing read it at 8.4 ps on its estimates); capacitance 86.5% and loop-latency listed misses; 3951 hold buffers; power 74.07 mW
+full11,732992e,signoff,8,128694,45.7,0,8.1,0,0,18440,491.616x98.280,the seven RTL repairs after release 1.2 in the frozen die (clone at 26a6289 moved to 732992e before the ECO stage); SIGNOFF PASS with 28 checks; ECO nothing to fix; 3357 hold buffers; power with each SRAM once 73.49 mW; capacitance 86.9% of 7863 and loop-latency 33 to 126 cycles listed misses; make signoff 5 h 22 min
