@@ -244,19 +244,20 @@ after an enable are never released and stay empty.
 At the tick the pacer opens the word's **acceptance window**. Let t be the
 anchor of the word's first position (t + 1 is the second's). When either
 anchor lies in the range of the open block, the word needs that block's
-samples with indices t - 2 to t + 2. The needs are fixed at the tick from the
-block headers whose CRC word transferred at least four cycles before it. A
-header whose CRC word transfers later counts as accepted during the window: it
-adds no need, and its samples wait for the next window. ``ref_ready`` rises
-in the first cycle of the window if a needed sample is still outstanding. Samples
-below t - 2 that are still ahead in the stream are skipped samples: they are
-taken whenever they come, inside a window or between windows, enter the
-history, and their transfer cycles do not count toward the deadline.
+samples with indices t - 2 to t + 2. The needs are fixed when the window
+opens, from the block headers whose CRC word transferred at least four cycles
+before that. A header whose CRC word transfers later counts as accepted during
+the window: it adds no need, and its samples wait for the next window.
+``ref_ready`` rises in the first cycle of the window if a needed sample is
+still outstanding. Samples below t - 2 that are still ahead in the stream are
+skipped samples: they are taken whenever they come, inside a window or between
+windows, enter the history, and their transfer cycles do not count toward the
+deadline.
 
-The window closes when the needed samples are in, or after eight cycles not
-counting the cycles in which a skipped sample transfers, but at the latest in
-the ninth cycle after its tick, counting every cycle (the 48th while the word
-is not reconstructed, during a search). A needed sample that has not
+The window closes in the cycle after its needed samples are in, or after eight
+cycles not counting the cycles in which a skipped sample transfers, but at the
+latest in the ninth cycle after its tick, counting every cycle (the 48th while
+the word is not reconstructed, during a search). A needed sample that has not
 transferred by then is **missing**: it counts as zero in the window, and a
 position whose anchor is missing is empty. When a missing sample arrives later
 it is **late**: it is taken at once (``ref_ready`` stays high while the stream
@@ -267,8 +268,8 @@ reaches from its t - 2 to its highest missing sample. A later window that
 misses samples while the stream has not yet passed that range extends it to
 its own highest missing sample. A sample below the range is not late, and is
 skipped or needed as any other sample. From the cycle after a late sample
-until the next window opens, ``ref_ready`` stays low unless the next sample
-is late or skipped. Each block header clears the late range.
+until the next window opens, ``ref_ready`` stays low unless the next sample is
+late or skipped. Each block header clears the late range.
 
 Packet words are always taken, whether or not a window is open: the decoder
 holds ``ref_ready`` high whenever it expects a packet word. While
